@@ -1,0 +1,186 @@
+// ------------------------------------------------------------------
+// apb_bridge.sv  APB3 slave with request and acknowledge handshake
+// ------------------------------------------------------------------
+module apb_bridge (
+  input  logic        apb_clk,
+  input  logic        apb_rst,
+  input  logic [11:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  input  logic        clk,
+  input  logic        rst,
+  output logic        core_access,
+  output logic        core_write,
+  output logic [11:0] core_addr,
+  output logic [31:0] core_wdata,
+  input  logic [31:0] core_rdata,
+  input  logic        core_error
+);
+
+  // APB side states
+  localparam logic [1:0] IDLE    = 2'd0;
+  localparam logic [1:0] DRAIN   = 2'd1;
+  localparam logic [1:0] WAIT    = 2'd2;
+  localparam logic [1:0] RESPOND = 2'd3;
+
+  logic [1:0]  state;
+  logic        request;
+  logic [11:0] hold_addr;
+  logic [31:0] hold_wdata;
+  logic        hold_write;
+  logic        core_reset_seen;
+  logic        acknowledge_seen;
+
+  logic        request_seen;
+  logic        armed;
+  logic        acknowledge;
+  logic [31:0] response_data;
+  logic        response_error;
+
+  // ------------------------------------------------------------------
+  // Synchronizers
+  // ------------------------------------------------------------------
+  // These run through either reset, so each side sees the other's true level
+  // on the first cycle after its own reset ends.
+  sync_bit u_core_reset_sync (
+    .clk (apb_clk),
+    .rst (1'b0),
+    .d   (rst),
+    .q   (core_reset_seen)
+  );
+
+  sync_bit u_acknowledge_sync (
+    .clk (apb_clk),
+    .rst (1'b0),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  sync_bit u_request_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  // ------------------------------------------------------------------
+  // APB side
+  // ------------------------------------------------------------------
+  // Access held stable while the request is high
+  always_ff @(posedge apb_clk) begin
+    if (state == IDLE && apb_psel) begin
+      hold_addr  <= apb_paddr;
+      hold_wdata <= apb_pwdata;
+      hold_write <= apb_pwrite;
+    end
+  end
+
+  // Handshake and response
+  // The response is held until the access phase, where the transfer ends.
+  // An acknowledge left over from an access cut off by an APB reset must fall
+  // before a new request rises, which the drain state waits for.
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      state       <= IDLE;
+      request     <= 1'b0;
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (apb_psel) begin
+            if (core_reset_seen) begin
+              apb_pready  <= 1'b1;
+              apb_pslverr <= 1'b1;
+              state       <= RESPOND;
+            end else if (acknowledge_seen) begin
+              state <= DRAIN;
+            end else begin
+              request <= 1'b1;
+              state   <= WAIT;
+            end
+          end
+        end
+        DRAIN: begin
+          if (core_reset_seen) begin
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+            state       <= RESPOND;
+          end else if (!acknowledge_seen) begin
+            request <= 1'b1;
+            state   <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (core_reset_seen) begin
+            request     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+            state       <= RESPOND;
+          end else if (acknowledge_seen) begin
+            request     <= 1'b0;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= response_error;
+            apb_prdata  <= response_data;
+            state       <= RESPOND;
+          end
+        end
+        default: begin
+          if (apb_penable) begin
+            apb_pready  <= 1'b0;
+            apb_pslverr <= 1'b0;
+            apb_prdata  <= '0;
+            state       <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Core side
+  // ------------------------------------------------------------------
+  // After a core reset the request must be seen low once before it is served,
+  // so a request raised before or during the reset is never acted on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed       <= 1'b0;
+      core_access <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_seen) begin
+        armed <= 1'b1;
+      end
+      core_access <= armed && request_seen && !acknowledge && !core_access;
+      if (core_access) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // Access captured from the held APB registers
+  always_ff @(posedge clk) begin
+    if (armed && request_seen && !acknowledge && !core_access) begin
+      core_addr  <= hold_addr;
+      core_wdata <= hold_wdata;
+      core_write <= hold_write;
+    end
+  end
+
+  // Response held while the acknowledge is high
+  always_ff @(posedge clk) begin
+    if (core_access) begin
+      response_data  <= core_rdata;
+      response_error <= core_error;
+    end
+  end
+
+endmodule
