@@ -1,0 +1,26 @@
+// ------------------------------------------------------------------
+// fakeram_256x128.v  Behavioural model of the window bank macro
+// ------------------------------------------------------------------
+
+module fakeram_256x128 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // A write replaces the word and returns the old word on rd_out.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
