@@ -1,0 +1,55 @@
+// ------------------------------------------------------------------
+// sad_group.sv  Four SAD columns behind one input register
+// ------------------------------------------------------------------
+
+module sad_group (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         clock_enable,
+  input  logic [151:0] window_pixels,
+  input  logic [127:0] block_row,
+  input  logic         accumulate,
+  input  logic         first_row,
+  input  logic         hold_load,
+  input  logic         hold_shift,
+  input  logic [15:0]  shift_in,
+  output logic [15:0]  shift_out
+);
+
+  logic         group_clk;
+  logic [151:0] window_q;
+  logic [127:0] block_q;
+  logic [15:0]  hold [0:4];
+
+  clock_gate u_group_gate (
+    .clk        (clk),
+    .enable     (clock_enable),
+    .test_enable(scan_en),
+    .gated_clk  (group_clk)
+  );
+
+  // Group input register
+  always_ff @(posedge group_clk) begin
+    window_q <= window_pixels;
+    block_q  <= block_row;
+  end
+
+  // Columns
+  assign hold[4]   = shift_in;
+  assign shift_out = hold[0];
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    sad_column u_column (
+      .clk          (group_clk),
+      .window_pixels(window_q[8*c +: 128]),
+      .block_pixels (block_q),
+      .accumulate   (accumulate),
+      .first_row    (first_row),
+      .hold_load    (hold_load),
+      .hold_shift   (hold_shift),
+      .shift_in     (hold[c+1]),
+      .hold         (hold[c])
+    );
+  end
+
+endmodule
