@@ -1,0 +1,466 @@
+Balsa-ME specification
+======================
+
+Balsa-ME is the long-term-reference motion search engine of the video-conferencing encoder. It runs a coarse integer
+search on 4:1 downsampled 8-bit luma, in which each 16x16 block (one 64x64 CTU) is matched against up to four
+reference slots, the previous frame and up to three long-term frames. The best candidate by SAD plus a motion-vector
+cost is returned. Each of the chip's two encoder cores carries one instance of the hard macro ``balsa_me``, built in
+ASAP7 at 1.125 GHz with ten SRAM macros and about 45,000 standard cells (planning estimate).
+
+The macro is implemented as one flat level. Any partition boundary would cut the alignment network, which carries the
+widest and most timing-critical wiring of the block. What is seen at the ports and registers is specified in the
+Balsa-ME interface specification.
+
+
+1. Function
+-----------
+
+The engine takes the window columns of each reference slot into a ring of ten columns per slot, and blocks with their
+descriptors into a queue of four. It searches each block against every slot of the block's slot set over 65 x 33
+candidate vectors (dx from -32 to 32, dy from -16 to 16). For each candidate it computes the 16-bit SAD and adds lambda
+times the L1 distance from the block's predictor, saturating at 18 bits. It keeps the minimum of each slot and then
+picks across slots. Ties go to the lower raster index and then to the lower slot. One result for each block leaves on
+a 64-bit valid/ready port, in queue order.
+
+Firmware keeps a frame number and valid, long-term and acknowledged flags for each slot. A lost-frame report
+invalidates every valid, unacknowledged slot at or after the lost frame. Searches on those slots are cancelled, and
+each affected block is searched again against the slots that are valid, acknowledged and long-term. No result ever
+names an invalidated slot. The exact arithmetic is given in the interface specification, section 5, and the rules of
+invalidation in its section 9.
+
+
+2. Clocks, resets and modes
+---------------------------
+
+The block has two clock domains, listed below. Every name in the table is used unchanged in the RTL, the constraints
+and the sign-off configuration.
+
+=====  =========  =========================================  ============  ===========
+Clock  Port       Functional period                          Shift period  Reset
+=====  =========  =========================================  ============  ===========
+Core   clk        0.889 ns (1.125 GHz)                       10 ns         rst_n
+APB    apb_clk    5.0 ns (200 MHz), asynchronous to ``clk``  10 ns         apb_rst_n
+=====  =========  =========================================  ============  ===========
+
+Two modes are signed off, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from their own pins and
+``scan_en`` is 1. Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both modes. Timing is closed
+at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset. Each raw
+reset enters only a reset synchronizer in its own domain, and both resets are active low. The core domain's internal
+reset is held for at least 32 core cycles after ``rst_n`` rises. That is 28.4 ns, more than five APB cycles, so the
+APB domain always sees a core reset. All registers are kept in the core domain, and the APB bridge passes each access
+there by a request and acknowledge handshake.
+
+A reset of one domain alone leaves the other domain running. The table gives what each does at the ports.
+
+===========  ==========================================================================================================
+Reset        Behaviour at the ports
+===========  ==========================================================================================================
+Core alone   ``win_ready``, ``cur_ready`` and ``res_valid`` are 0, and the queue, rings, slot table, error counters and
+             search are cleared. An APB access that reaches the core domain in reset ends with ``apb_pslverr`` = 1,
+             reads 0 and has no effect. The APB domain keeps running.
+APB alone    ``apb_pready`` and ``apb_pslverr`` are 0. The core domain keeps searching with its slot table. An access
+             in flight gets no response, and it takes effect in the core domain only if the core side had already
+             taken it.
+===========  ==========================================================================================================
+
+The interface specification, section 11, gives the first access after each reset and the accesses that overlap the
+end of a core reset.
+
+
+3. Ports
+--------
+
+Ports are grouped by interface, and each interface sits on one edge. The table gives the edges, the pin counts and
+the budgets in ``func`` mode.
+
+====================  =================================  ====  ================  ==================================
+Interface             Edge                               Pins  Budget            Ports
+====================  =================================  ====  ================  ==================================
+Window stream         North, over the centre gap         146   470 ps in, out    ``win_valid``, ``win_ready``,
+                                                                                 ``win_data[127:0]``,
+                                                                                 ``win_slot[1:0]``, ``win_col[7:0]``,
+                                                                                 ``win_row[5:0]``
+Current-block stream  North, over the centre gap         131   330 ps in, out    ``cur_valid``, ``cur_ready``,
+                                                                                 ``cur_data[127:0]``, ``cur_desc``
+Result                South, centre                      66    400 ps in, out    ``res_valid``, ``res_ready``,
+                                                                                 ``res_data[63:0]``
+APB3                  South, east half                   81    2.0 ns in, out    ``apb_paddr[11:0]``, ``apb_psel``,
+                                                                                 ``apb_penable``, ``apb_pwrite``,
+                                                                                 ``apb_pwdata[31:0]``,
+                                                                                 ``apb_prdata[31:0]``,
+                                                                                 ``apb_pready``, ``apb_pslverr``
+Clocks and resets     ``clk`` at the south-west corner,  4     Asynchronous      ``clk``, ``rst_n``, ``apb_clk``,
+                      the others on the south edge             resets            ``apb_rst_n``
+Scan                  South, west half                   25    Shift-mode        ``scan_en``, ``scan_in[11:0]``,
+                                                               constraints       ``scan_out[11:0]``
+====================  =================================  ====  ================  ==================================
+
+The north edge carries 277 pins and the south edge 176. The budget of a stream applies to its ready as well, because
+the ready travels the same distance back. Budgets count from the mean clock arrival at the registers. Each output
+leaves from a register near its pin. Each stream input enters a two-entry skid buffer near its pin, so that its ready
+can come from a register. The second entry takes the one beat that still transfers after the buffer's output stops.
+
+``res_ready`` is the one input that acts in its own cycle. It drives the load enable of the result register and the
+release of the queue entry through a few gates next to the pin, because a registered ready would transfer a result
+twice. The table gives the time that each budget leaves inside the block, which is the period less the external delay
+and the 27 ps setup uncertainty.
+
+========================================  ========  ========  ========
+Path                                      Period    External  Inside
+========================================  ========  ========  ========
+Window stream pin to first register       889 ps    470 ps    392 ps
+Current-block pin to first register       889 ps    330 ps    532 ps
+``res_ready`` to the result load enable   889 ps    400 ps    462 ps
+APB pin to first register                 5,000 ps  2,000 ps  2,973 ps
+========================================  ========  ========  ========
+
+
+4. Memories
+-----------
+
+The ten macros are kit macros, each behind a wrapper module (``sram_sp_256x128``, ``sram_1r1w_64x64``). The window
+has an even and an odd bank for each slot, and the queue two macros side by side. The macros are listed below.
+
+=============  ============================================  =====  =====================  ============
+Use            Macro                                         Count  Organisation           Size (um)
+=============  ============================================  =====  =====================  ============
+Window banks   ``fakeram_256x128``, single port              8      256 words of 128 bits  16.72 x 84.0
+Queue          ``fakeregfile_64x64``, one read, one write    2      64 words of 64 bits    8.36 x 28.0
+=============  ============================================  =====  =====================  ============
+
+A slot's window is a ring of ten places, each holding one column of 16 pixels by 48 rows. Five places hold the search
+window of the oldest queued block (32 pixels on either side of it), and five hold look-ahead. Column numbers are 8
+bits and wrap at 256, which is not a multiple of ten. Each slot therefore keeps a place counter, which advances by the
+difference in column number (modulo 10) whenever a new column starts, and each place keeps the tag of its column.
+Even places go to the even bank and odd places to the odd bank, at word (place div 2) x 48 + row, so each bank uses
+240 of its 256 words. The five columns of a block lie in consecutive places, so the two columns that a pass reads
+always lie in different banks.
+
+The queue holds four blocks of 16 rows of 128 bits, at word entry x 16 + row. Macro 0 holds pixels 0 to 7 of each row
+and macro 1 pixels 8 to 15.
+
+Both macros have a typical view only. Timing carries the 10% derate for such views, and every figure in this document
+that rests on these models is marked as an estimate. The read takes 0.227 ns in the typical view (estimate). The
+signal pins of both macros are on the left edge on M4, with the clock pins near the top of that edge, and their
+inputs need 50 ps of hold at every corner.
+
+The kit's simulation models are not used. The queue macro's model has single-port pins that differ from its LEF, and
+both models OR a write into the old word. The project's own behavioural model of each macro has the LEF's pin names
+and a write that replaces the word (the unmasked bits, for the queue macro). A read during a write of the same word
+returns the old word, and an access with ``ce_in`` or ``ren_in`` low leaves the read data unchanged. These models are
+named as the macros' models in the sign-off configuration.
+
+The clock of each bank pair is gated and runs only while the pair is read or written. The queue's write clock runs
+only on load beats and its read clock only on search reads.
+
+
+5. Units
+--------
+
+The RTL has one module per file. The units are listed below.
+
+=====================  =========================================================================================
+Unit                   Function
+=====================  =========================================================================================
+``win_writer``         Registers window beats, checks them against the ring state, and writes them into the bank
+                       pair of their slot
+``win_bank`` (x4)      The even and odd bank of one slot, with their address, enable and write registers beside
+                       the macros
+``block_queue``        Loads blocks into the queue macros, keeps the four descriptors and slot sets, and frees an
+                       entry when its result has transferred
+``search_ctl``         Orders slots, passes, vertical offsets and rows, checks window supply, and starts, cancels
+                       and restarts searches
+``align_net``          Selects the slot, orders the even and odd words, and spreads 31 pixels across the candidate
+                       columns
+``sad_column`` (x16)   Sixteen absolute differences, a carry-save reduction and the row accumulator of one
+                       candidate column
+``cost_select``        Adds lambda times the L1 distance to each SAD with saturation, keeps each slot's minimum,
+                       picks across slots and drives the result port
+``slot_table``         Frame number and valid, long-term and acknowledged flags of each slot, and the invalidation
+                       event
+``apb_bridge``         APB3 slave on ``apb_clk``, which passes each access to the core domain by a request and
+                       acknowledge handshake
+``core_regs``          The registers, in the core domain behind the bridge
+``skid_buffer``        Two-entry input buffer of each stream, with its ready from a register
+Wrappers               ``sram_sp_256x128``, ``sram_1r1w_64x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+=====================  =========================================================================================
+
+
+6. Search pipeline and throughput
+---------------------------------
+
+A slot is searched in passes of 16 horizontal candidates, one for each candidate column (parameter ``COLUMNS`` =
+16). For each pass and each vertical offset dy from -16 to 16, rows 0 to 15 of the block are compared with window rows
+dy + 16 to dy + 31, one row per cycle. Column c of pass p is candidate dx = -32 + 16p + c. Candidates with dx above 32
+are masked, so pass 4 keeps only column 0 and reads only one bank. Only 8 and 16 candidate columns keep every pass
+inside one even and odd word pair, because a pass needs the column count plus 15 pixels from two 16-pixel words.
+
+The path from the window read address to the updated row accumulator may take at most 8 cycles. The design uses 7,
+counted in rising edges after the address generator's register launches the address, as the table shows.
+
+====  =================================================================================================
+Edge  Stage
+====  =================================================================================================
+1     Address generator to the slot's address register beside its bank pair
+2     Address register to the SRAM, which latches the address
+3     SRAM read (0.227 ns, estimate), slot select along the AND-OR chain and word order, into the
+      aligned-row register of 31 pixels
+4     Aligned row and block row into the column-group registers, one copy for every four columns
+5     Sixteen absolute differences in each column
+6     Carry-save reduction
+7     Final add into the row accumulator
+====  =================================================================================================
+
+The block row is read from the queue with the same row index and meets the window row at edge 4. After row 15 each
+accumulator passes its SAD to ``cost_select`` and reloads with the next row's sum, so vertical offsets follow each
+other without a bubble. ``cost_select`` takes the 16 SADs one per cycle over the next 16 cycles. The cost widths
+(11-bit L1, 19-bit product and sum, then a clamp at 262,143) are given in the interface specification, section 5.1.
+Ties are decided on the raster index explicitly, because passes do not visit candidates in raster order.
+
+The 4K30 budget is derived from the frame size. A 3840 x 2160 frame holds 60 x 34 CTUs of 64 x 64, which is 2,040
+blocks per frame and 61,200 blocks per second at 30 frames per second. At 1.125 GHz that leaves 1.125 GHz / 61,200 =
+18,382 cycles per block. Cycles per slot scale with the number of passes, ceil(65 / columns). The table compares the
+two column counts with all four slots searched.
+
+=======  ======  =================  ====================  ===================
+Columns  Passes  Cycles per slot    Cycles per block,     4K30 budget per
+                                    four slots            block
+=======  ======  =================  ====================  ===================
+16       5       2,640 + fill,      under 10,800          18,382
+                 under 2,700
+8        9       4,752 + fill       above 19,008          18,382
+=======  ======  =================  ====================  ===================
+
+The design uses 16 columns, which leaves more than 7,500 cycles (41%) of the budget per block with four slots. Eight
+columns miss the budget. The workload run of the testbench prints ``FIGURE block_cycles N``, the mean cycles per block
+over a sustained run with four valid slots and window loading in parallel.
+
+The search pipeline does not stall, so back-pressure from the result port acts at the start of a block. At most one
+result waits at the port and one finished block waits in ``cost_select`` with its minima. The next block's search
+starts only when ``cost_select`` can take another block.
+
+
+7. Ordering rules
+-----------------
+
+The rules below are binding, and each one has a directed test. Each is stated as behaviour at the ports. The exact
+conditions are given in the interface specification, sections 4, 9, 10 and 12.
+
+1. Bank use. A search of a slot reads its bank pair in every cycle, so a window beat for that slot waits from the
+   search's first read to its last. Beats are taken in order, so beats for other slots wait behind it.
+2. Window order. Each slot's columns arrive in increasing column number, and each column's rows in order from 0 to
+   47. A beat of an older column or a row out of order is dropped and counted in WIN_ERRORS. A column left before it
+   is complete is marked lost and counted. A gap in column numbers leaves the skipped columns absent, and a gap of
+   ten or more empties the ring. After a core reset, or when a slot becomes valid, the ring is empty and beats are
+   dropped until one starts a column at row 0.
+3. Window reads. A block's search of a slot starts only when the slot's ring holds the five columns that the block
+   needs, completely written. A slot whose ring can no longer supply them is left out for that block, and the result's
+   ``searched`` mask shows it. Otherwise the search waits for the stream. The window source streams every column of
+   every valid slot, whatever the request masks say, because a re-queue can move a block to a slot that no block
+   requested.
+4. Window writes. Let L be the centre column of the newest accepted descriptor. A new column waits until each place
+   it replaces is empty or lost, or holds a column below L - 1 that no block holding a queue entry needs in any slot.
+   Before the first descriptor after a core reset, new columns fill only empty places. Column numbers are compared
+   modulo 256.
+5. Lost frame. A LOST_FRAME write of F invalidates every valid and unacknowledged slot whose frame number is F or
+   later, compared modulo 2^16. A SLOT write that clears a valid flag invalidates that slot. The invalidation is one
+   registered event that clears the valid flags, empties the rings, steers the search start decision, cancels the
+   affected searches and withdraws the waiting result at one clock edge. A result that transfers at that edge
+   transfers before the invalidation. Beats of an invalid slot are discarded, and firmware sets a slot valid again
+   only after the old frame's beats have ended and before the new frame's begin.
+6. Cancel and re-queue. Each block carries a slot set, at first its request mask. When an invalidation hits the set,
+   the set becomes the slots that are valid, acknowledged and long-term, any search of the block that has begun is
+   cancelled and restarts from its first pass, and the result has ``requeued`` set. The set is replaced at each
+   re-queue. If the set is empty, or every slot in it is left out, the result has ``no_reference`` set and names no
+   slot.
+7. Result withdrawal and order. A result that waits at the port and names an invalidated slot is withdrawn at the
+   invalidation edge, so ``res_valid`` falls without a transfer. A waiting result that names a slot still valid
+   stands, and its block is not searched again. The oldest affected block is searched again before any younger block.
+   The searches of younger blocks that have begun or finished, including a finished block waiting in ``cost_select``,
+   are discarded and rerun after it, so results always leave in queue order. No result names a slot that is invalid
+   at its transfer edge.
+8. Queue entries. A block keeps its queue entry until its result transfers, so a re-queued block is searched from its
+   own pixels.
+9. Core reset alone. While the core domain is in reset, ``win_ready``, ``cur_ready`` and ``res_valid`` are 0. An APB
+   access that reaches the core domain in reset, or waits there when the reset begins, ends with ``apb_pslverr`` and
+   has no effect. Queue, ring, slot and counter state are cleared.
+10. APB reset alone. The core domain keeps searching with its current slot table. The handshake returns to idle on
+    both sides. An access in flight gets no bus response, and it is completed in the core domain if the core side had
+    already taken it and dropped otherwise.
+11. Framing. A descriptor inside a block, or a row beat without a descriptor, is counted in CUR_ERRORS and the partial
+    block is dropped. The engine never hangs on a malformed stream. A window stream that stalls on a beat that can
+    never be written is released by invalidating the slot concerned.
+
+
+8. Floorplan
+------------
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized for 46% starting utilization, counted as standard
+cells and macros over the core area. The standard-cell area is a planning estimate until synthesis gives the measured
+figure, which replaces it together with the run that produced it. The table derives the sizes from these inputs.
+
+===================================================  ===============================================
+Item                                                 Value
+===================================================  ===============================================
+Standard cells                                       6,000 um2, about 45,000 cells with 7,000 scan
+                                                     flip-flops (planning estimate)
+Window banks, 8 x 16.72 x 84.0 um                    11,235.8 um2
+Queue macros, 2 x 8.36 x 28.0 um                     468.2 um2
+Macros                                               11,704.0 um2
+Core area, (6,000 + 11,704) / 0.46                   38,487 um2
+Core width and height at 1.5:1                       240.3 x 160.2 um
+Bank pair width, 2 x 16.72 + 15 um channel           48.44 um
+Bank row width, 4 x 48.44                            193.76 um
+Centre gap, 240.27 - 193.76                          46.5 um
+Bank row height                                      84.0 um, 52% of the core height
+Height below the bank row, 160.18 - 84.0             76.2 um, for the network, array and south bands
+Area outside the macros, 38,487 - 11,704             26,783 um2, of which the cells fill 22%
+===================================================  ===============================================
+
+The floor is arranged from north to south in the order of the data flow. The regions are listed below.
+
+============  ===================  ===============================================================================
+Region        Place                Contents
+============  ===================  ===============================================================================
+Bank row      North, 84 um high    Four bank pairs. In each pair the even bank is mirrored (FN, pins east) and
+                                   faces the odd bank (N, pins west) across a 15 um channel, which holds the
+                                   pair's address, enable and write registers and its hold buffers. Pairs 0 and 1
+                                   stand flush from the west edge, pairs 2 and 3 flush from the east edge, and
+                                   within each side the pairs abut back to back.
+Centre gap    North, between       Window and block input registers below the north pins, and the two queue
+              pairs 1 and 2        macros stacked one above the other with their pins facing west into the gap
+Network band  Below the bank row,  The slot-select AND-OR chain along the bank row, the word-order swap and the
+              full width           aligned-row register at the centre. Each pair gates its 256 bits by its select
+                                   and ORs them into the chain toward the centre, so no cross-section carries more
+                                   than 256 bits.
+Array band    Middle               The 16 candidate columns from west to east in candidate order, with a
+                                   column-group register block at the centre of each group of four
+South band    South                ``cost_select`` at the centre with the result registers below it,
+                                   ``apb_bridge`` and ``core_regs`` in the east half, reset synchronizers and scan
+                                   ports in the west half
+============  ===================  ===============================================================================
+
+Macros are placed in orientations N and FN only, on the manufacturing grid, and flush with the core edge or at least
+14 um from it, so that no strip of standard-cell rows too narrow for well taps is left beside them. The queue stack is
+2 x 28.0 = 56.0 um high and 8.36 um wide, so it fits in the 46.5 um centre gap beside the banks with 14 um above it
+for the input registers and 14 um below it.
+
+The 277 window and current-block pins stand on the north edge over the centre gap. Even on one vertical layer at the
+M5 pitch of 0.048 um, the 46.5 um gap offers about 970 tracks for them. The result pins stand at the centre of the
+south edge, the APB pins in its east half, and ``clk`` at the south-west corner. The network band is named once in the
+floorplan script as the region whose global-route congestion report must show zero overflow on every layer.
+
+
+9. Clock tree
+-------------
+
+The clock enters at the south-west corner and must reach the centre of the array. A trunk of large buffers runs from
+``clk`` to the array centre on M6 and M7 with double width and spacing, and the tree builder works below the trunk. The
+SRAM clock pins are taken off the macro tree and hung on the register tree, so they stay within the skew limit of the
+flip-flops near them. Insertion delay is at most 350 ps and skew at most 80 ps, both measured over every sink of
+``clk``, SRAM clock pins included. The table gives the budget of the insertion delay.
+
+====================================  =======
+Part                                  Budget
+====================================  =======
+Trunk, corner to array centre         100 ps
+Distribution below the trunk          150 ps
+Clock gates and leaf buffers          80 ps
+Reserve                               20 ps
+Total, the insertion limit            350 ps
+====================================  =======
+
+The longest leg runs from the array centre to the north-east bank pair, about 220 um. The bank clock pins lie near
+the top of the macros' pin edge, close to the north edge of the core. Clock buffers may use SLVT cells.
+
+Sign-off holds every register on a port path within 44 ps (5% of the period) of the mean clock arrival, at SS and at
+FF. The north stream registers and the south result registers sit at opposite ends of the tree, so they get their own
+branches, tapped where the latency equals the expected mean. The design keeps them within 35 ps of it, which leaves
+9 ps of margin.
+
+Every register group with an enable is gated by a ``clock_gate`` wrapper around an ASAP7 ICG, with its test enable on
+``scan_en``. The columns are gated in groups of four, and the write path, the queue and the APB registers have their
+own gates.
+
+
+10. Power grid
+--------------
+
+The grid uses the layers listed below. Signals use M1 to M7 only.
+
+======  ==========  ========================================================================================
+Layer   Direction   Use
+======  ==========  ========================================================================================
+M1, M2  Horizontal  Standard-cell rails
+M4                  SRAM supply pins
+M5      Vertical    Straps feeding the rails, and over the SRAMs straps that connect their M4 supply pins
+M6      Horizontal  Straps feeding the rails
+M8      Horizontal  Straps across the block
+M9      Vertical    Straps across the block, which are the block's supply pins
+======  ==========  ========================================================================================
+
+Static IR drop is at most 3% of the supply on each rail at the workload's power. That limit is the block's own share,
+and the drop in the chip's grid above it is the integrator's.
+
+The limit assumes 2.5 mW for each window SRAM and 1.0 mW for each queue SRAM, 22 mW for the ten macros. Sign-off adds
+these figures to the power that the macros' Liberty views give for the workload, so the drop is checked against more
+power than the specification assumes. The Liberty views charge 1.345 pJ for each clock edge, rising and falling, so an
+ungated clock pin draws 2 x 1.345 pJ x 1.125 GHz = 3.0 mW. The table gives the ungated figures. All of them rest on
+the typical-only models and are estimates.
+
+==============  =======  ==========  =============  ==================================
+Macro           Assumed  Clock pins  Ungated clock  Ungated total, from the design review
+==============  =======  ==========  =============  ==================================
+Window bank     2.5 mW   1           3.0 mW         3.2 mW
+Queue macro     1.0 mW   2           6.1 mW         6.2 mW
+All ten macros  22 mW    12          36.3 mW        38.0 mW
+==============  =======  ==========  =============  ==================================
+
+Gating the SRAM clocks keeps the difference small. A bank pair is clocked only while it is read or written, and the
+queue's clocks only on load beats and search reads. The checked figure comes from the sign-off power run at the
+workload's activity, and it exceeds the assumed figure.
+
+
+11. Test
+--------
+
+Every flip-flop is a scan flip-flop, and the SRAMs are not scanned. The block has 12 scan chains, 11 in the core domain
+and 1 in the APB domain, each with at most 1,000 flip-flops. With the planning estimate of 7,000 scan flip-flops, the
+core chains hold about 640 each. A chain of 1,000 loads in 10 us at the 100 MHz shift clock.
+
+Chains are stitched by location after global placement, each within one clock domain, and no chain ends on the first
+stage of a synchronizer. The scan ports stand in the RTL with ``scan_in`` unread and ``scan_out`` tied low, and the
+flow connects them. ``scan_en`` gets a buffer tree and drives the test enables of the clock gates, so the gated
+clocks run during shift.
+
+
+12. Sign-off names and own checks
+---------------------------------
+
+The sign-off configuration uses the names in the table, and the locked limits use the same names.
+
+===================================  =========================================================================
+Item                                 Name
+===================================  =========================================================================
+Level and top module                 ``balsa_me``
+Configuration                        ``signoff/balsa_me.toml``, which includes ``signoff/balsa_me.limits.toml``
+Modes                                ``func``, ``shift``
+Clocks, SDC name equal to the port   ``clk``, ``apb_clk``
+Port prefixes                        ``win_``, ``cur_``, ``res_``, ``apb_p``, ``scan_``
+Throughput figure                    ``block_cycles``, printed by the workload run and held to at most 18,382
+                                     cycles as ``bench_block_cycles``
+===================================  =========================================================================
+
+The project's own scripts measure what the sign-off command does not:
+
+* starting utilization and outline
+* the SLVT share, at most 28% of cells
+* clock insertion delay and skew over all sinks, and the port registers' offset from the mean arrival
+* the network band's global-route congestion on every layer
+* a scan shift simulation through every chain
+* a four-state simulation in which no control output is unknown after reset
+* the floorplan and scan targets of the placed design
+
+Flat timing across a hierarchy does not arise, because the block is one level.
