@@ -57,6 +57,27 @@ module win_writer (
     return difference[3:0];
   endfunction
 
+  function automatic logic [7:0] place_base(input logic [2:0] pair);
+    case (pair)
+      3'd0:    return 8'd0;
+      3'd1:    return 8'd48;
+      3'd2:    return 8'd96;
+      3'd3:    return 8'd144;
+      default: return 8'd192;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] state_at(input logic [PLACES-1:0][1:0] states, input logic [3:0] place);
+    logic [1:0] state;
+    state = EMPTY;
+    for (int p = 0; p < PLACES; p++) begin
+      if (place == 4'(p)) begin
+        state = states[p];
+      end
+    end
+    return state;
+  endfunction
+
   // ------------------------------------------------------------------
   // Ring state
   // ------------------------------------------------------------------
@@ -67,94 +88,130 @@ module win_writer (
   logic [3:0][3:0]             newest_place;
   logic [3:0]                  newest_filling;
   logic [3:0][5:0]             next_row;
-  logic [3:0]                  started_last;
+  logic [3:0][1:0]             recent_start;
   logic [3:0]                  ring_clear;
 
-  // Replacement permission, registered from the ring and queue state
+  // Replacement permission, two register stages behind the ring and queue state
+  logic [3:0][7:0]             below_base;
+  logic [3:0][3:0][7:0]        needed_base;
+  logic [3:0]                  entry_live_seen;
+  logic                        centre_known_seen;
+  logic [3:0][PLACES-1:1]      free_by_distance;
   logic [3:0][9:1]             start_allowed;
   logic [3:0]                  older_replaceable;
   logic [3:0]                  newest_replaceable;
-  logic [3:0][9:1]             start_allowed_next;
-  logic [3:0]                  older_replaceable_next;
-  logic [3:0]                  newest_replaceable_next;
 
   // ------------------------------------------------------------------
-  // Beat classification
+  // Beat classification, per slot
   // ------------------------------------------------------------------
+  // Each slot judges the beat as if it were its own, and the slot field picks
+  // one result at the end, which keeps the slot select off the long paths.
   logic [5:0]      beat_row;
   logic [7:0]      beat_column;
   logic [1:0]      beat_slot;
-  logic [3:0][7:0] gap_by_slot;
-  logic [7:0]      gap;
-  logic            discard;
-  logic            first_start;
-  logic            continues;
-  logic            next_start;
-  logic            wide_gap;
-  logic            start_permitted;
-  logic            take;
-  logic            writes;
-  logic [3:0]      slot_newest_place;
-  logic [3:0]      new_place;
-  logic [3:0]      target_place;
-  logic [7:0]      target_base;
+  logic            row_zero;
+  logic [3:0]      own;
+  logic [3:0][7:0] gap;
+  logic [3:0]      discard;
+  logic [3:0]      first_start;
+  logic [3:0]      continues;
+  logic [3:0]      next_start;
+  logic [3:0]      starts;
+  logic [3:0]      wide_gap;
+  logic [3:0]      start_permitted;
+  logic [3:0]      ready;
+  logic [3:0]      take;
+  logic [3:0][PLACES-1:0][3:0] distance;
+  logic [3:0][PLACES-1:0][3:0] place_ahead;
+  logic [3:0][3:0]             step;
+  logic [3:0][3:0]             new_place;
+  logic [3:0][PLACES-1:0]      new_column_here;
+  logic [3:0][7:0]             slot_write_addr;
+  logic [3:0]                  slot_write_odd;
 
   assign beat_row    = beat[143:138];
   assign beat_column = beat[137:130];
   assign beat_slot   = beat[129:128];
+  assign row_zero    = beat_row == 6'd0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      gap_by_slot[s] = beat_column - newest_column[s];
+      own[s]         = beat_slot == 2'(s);
+      gap[s]         = beat_column - newest_column[s];
+      discard[s]     = !slot_valid[s] || (inval_event && inval_mask[s]);
+      first_start[s] = !has_newest[s] && row_zero;
+      continues[s]   = has_newest[s] && gap[s] == 8'd0 && newest_filling[s] && beat_row == next_row[s];
+      next_start[s]  = has_newest[s] && gap[s] != 8'd0 && !gap[s][7] && row_zero;
+      starts[s]      = first_start[s] || next_start[s];
+      wide_gap[s]    = gap[s] >= 8'd10;
     end
   end
-
-  assign gap               = gap_by_slot[beat_slot];
-  assign slot_newest_place = newest_place[beat_slot];
-  assign discard           = !slot_valid[beat_slot] || (inval_event && inval_mask[beat_slot]);
-  assign first_start       = !has_newest[beat_slot] && beat_row == 6'd0;
-  assign continues         = has_newest[beat_slot] && gap == 8'd0 && newest_filling[beat_slot] && beat_row == next_row[beat_slot];
-  assign next_start        = has_newest[beat_slot] && gap != 8'd0 && !gap[7] && beat_row == 6'd0;
-  assign wide_gap          = gap >= 8'd10;
 
   // Replacement check
-  // A start in the cycle after a start of the same slot waits one cycle, because
-  // the registered permission still describes the ring before that start.
-  always_comb begin
-    if (started_last[beat_slot]) begin
-      start_permitted = 1'b0;
-    end else if (wide_gap) begin
-      start_permitted = older_replaceable[beat_slot] && (newest_replaceable[beat_slot] || (centre_known && newest_filling[beat_slot]));
-    end else begin
-      start_permitted = start_allowed[beat_slot][gap[3:0]];
-    end
-  end
-
-  assign beat_ready = !search_busy[beat_slot] && (discard || !next_start || start_permitted);
-  assign take       = beat_valid && beat_ready && !discard;
-  assign writes     = first_start || continues || next_start;
-
-  // Target place and bank address
-  assign new_place = wide_gap ? place_add(slot_newest_place, 4'd1) : place_add(slot_newest_place, gap[3:0]);
+  // A start waits two cycles after a start of the same slot, because the
+  // registered permission still describes the ring before that start.
+  logic [3:0][15:0] gap_allowed;
 
   always_comb begin
-    if (first_start) begin
-      target_place = 4'd0;
-    end else if (continues) begin
-      target_place = slot_newest_place;
-    end else begin
-      target_place = new_place;
+    for (int s = 0; s < 4; s++) begin
+      gap_allowed[s] = {6'd0, start_allowed[s], 1'b0};
+      if (recent_start[s] != 2'b00) begin
+        start_permitted[s] = 1'b0;
+      end else if (wide_gap[s]) begin
+        start_permitted[s] = older_replaceable[s] && (newest_replaceable[s] || (centre_known_seen && newest_filling[s]));
+      end else begin
+        start_permitted[s] = gap_allowed[s][gap[s][3:0]];
+      end
     end
   end
 
   always_comb begin
-    case (target_place[3:1])
-      3'd0:    target_base = 8'd0;
-      3'd1:    target_base = 8'd48;
-      3'd2:    target_base = 8'd96;
-      3'd3:    target_base = 8'd144;
-      default: target_base = 8'd192;
-    endcase
+    for (int s = 0; s < 4; s++) begin
+      ready[s] = !search_busy[s] && (discard[s] || !next_start[s] || start_permitted[s]);
+      take[s]  = beat_valid && own[s] && ready[s] && !discard[s];
+    end
+  end
+
+  assign beat_ready = ready[beat_slot];
+
+  // Target place
+  // Place distances come from the registered newest place alone, so the late
+  // gap only selects among them.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < PLACES; p++) begin
+        distance[s][p]    = place_sub(4'(p), newest_place[s]);
+        place_ahead[s][p] = place_add(newest_place[s], 4'(p));
+      end
+      step[s]      = wide_gap[s] ? 4'd1 : gap[s][3:0];
+      new_place[s] = 4'd0;
+      for (int p = 0; p < PLACES; p++) begin
+        if (step[s] == 4'(p)) begin
+          new_place[s] = place_ahead[s][p];
+        end
+        if (first_start[s]) begin
+          new_column_here[s][p] = p == 0;
+        end else begin
+          new_column_here[s][p] = distance[s][p] == step[s];
+        end
+      end
+    end
+  end
+
+  // Bank address, (place div 2) * 48 + row; a new column starts at row 0
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (continues[s]) begin
+        slot_write_addr[s] = place_base(newest_place[s][3:1]) + {2'b00, beat_row};
+        slot_write_odd[s]  = newest_place[s][0];
+      end else if (first_start[s]) begin
+        slot_write_addr[s] = 8'd0;
+        slot_write_odd[s]  = 1'b0;
+      end else begin
+        slot_write_addr[s] = place_base(new_place[s][3:1]);
+        slot_write_odd[s]  = new_place[s][0];
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -171,42 +228,46 @@ module win_writer (
       if (rst || ring_clear[s]) begin
         has_newest[s]     <= 1'b0;
         newest_filling[s] <= 1'b0;
-        started_last[s]   <= 1'b0;
+        recent_start[s]   <= 2'b00;
         place_state[s]    <= '0;
       end else begin
-        started_last[s] <= take && beat_slot == 2'(s) && (first_start || next_start);
-        if (take && beat_slot == 2'(s)) begin
+        recent_start[s] <= {recent_start[s][0], take[s] && starts[s]};
+        if (take[s]) begin
 
           // New column
-          if (first_start || next_start) begin
+          if (starts[s]) begin
             for (int p = 0; p < PLACES; p++) begin
-              if (4'(p) == target_place) begin
+              if (new_column_here[s][p]) begin
                 place_state[s][p] <= FILLING;
-              end else if (next_start) begin
-                if (wide_gap) begin
+              end else if (next_start[s]) begin
+                if (wide_gap[s]) begin
                   place_state[s][p] <= EMPTY;
-                end else if (place_sub(4'(p), slot_newest_place) == 4'd0) begin
+                end else if (distance[s][p] == 4'd0) begin
                   if (newest_filling[s]) begin
                     place_state[s][p] <= LOST;
                   end
-                end else if (place_sub(4'(p), slot_newest_place) < gap[3:0]) begin
+                end else if (distance[s][p] < step[s]) begin
                   place_state[s][p] <= EMPTY;
                 end
               end
             end
             has_newest[s]     <= 1'b1;
             newest_column[s]  <= beat_column;
-            newest_place[s]   <= target_place;
+            newest_place[s]   <= first_start[s] ? 4'd0 : new_place[s];
             newest_filling[s] <= 1'b1;
             next_row[s]       <= 6'd1;
           end
 
           // Next row of the newest column
-          if (continues) begin
+          if (continues[s]) begin
             next_row[s] <= next_row[s] + 6'd1;
             if (beat_row == LAST_ROW) begin
-              newest_filling[s]                   <= 1'b0;
-              place_state[s][slot_newest_place] <= COMPLETE;
+              newest_filling[s] <= 1'b0;
+              for (int p = 0; p < PLACES; p++) begin
+                if (4'(p) == newest_place[s]) begin
+                  place_state[s][p] <= COMPLETE;
+                end
+              end
             end
           end
 
@@ -217,68 +278,75 @@ module win_writer (
 
   // Column tags
   always_ff @(posedge clk) begin
-    if (take && (first_start || next_start)) begin
-      place_column[beat_slot][target_place] <= beat_column;
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < PLACES; p++) begin
+        if (take[s] && starts[s] && new_column_here[s][p]) begin
+          place_column[s][p] <= beat_column;
+        end
+      end
     end
   end
 
   // ------------------------------------------------------------------
   // Replacement permission
   // ------------------------------------------------------------------
-  // A held column lies exactly its place distance behind the newest column, so
-  // the checks below work on the distance k instead of each place's tag.
-  logic [3:0][7:0]      below_base;
-  logic [3:0][3:0][7:0] needed_base;
-
-  always_comb begin
+  // A held column lies exactly its place distance k behind the newest column,
+  // so the checks work on k instead of each place's tag. The first stage forms
+  // the distances to L - 1 and to each live block's first column.
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      below_base[s] = newest_centre - 8'd1 - newest_column[s];
+      below_base[s] <= newest_centre - 8'd1 - newest_column[s];
       for (int e = 0; e < 4; e++) begin
-        needed_base[s][e] = newest_column[s] - entry_centre[8*e +: 8] + 8'd2;
+        needed_base[s][e] <= newest_column[s] - entry_centre[8*e +: 8] + 8'd2;
+      end
+    end
+    entry_live_seen   <= entry_live;
+    centre_known_seen <= centre_known;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] state;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 1; k < PLACES; k++) begin
+        state                  = state_at(place_state[s], place_sub(newest_place[s], 4'(k)));
+        free_by_distance[s][k] <= state == EMPTY || (centre_known && state == LOST);
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     logic [7:0]        below_distance;
     logic              below;
     logic              needed;
     logic              column_free;
-    logic [1:0]        state;
     logic [PLACES-1:0] replaceable;
+    logic              passed_replaceable;
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < PLACES; k++) begin
         below_distance = below_base[s] + 8'(k);
         below          = below_distance != 8'd0 && !below_distance[7];
         needed         = 1'b0;
         for (int e = 0; e < 4; e++) begin
-          if (entry_live[e] && needed_base[s][e] >= 8'(k) && needed_base[s][e] <= 8'(k + 4)) begin
+          if (entry_live_seen[e] && needed_base[s][e] >= 8'(k) && needed_base[s][e] <= 8'(k + 4)) begin
             needed = 1'b1;
           end
         end
-        column_free    = centre_known && below && !needed;
-        state          = place_state[s][place_sub(newest_place[s], 4'(k))];
-        replaceable[k] = state == EMPTY || (centre_known && state == LOST) || column_free;
+        column_free    = centre_known_seen && below && !needed;
         if (k == 0) begin
-          newest_replaceable_next[s] = column_free;
+          replaceable[k]        = column_free;
+          newest_replaceable[s] <= column_free;
+        end else begin
+          replaceable[k] = free_by_distance[s][k] || column_free;
         end
       end
-      older_replaceable_next[s] = &replaceable[PLACES-1:1];
+      // A gap of g replaces the g oldest places
+      older_replaceable[s] <= &replaceable[PLACES-1:1];
+      passed_replaceable    = 1'b1;
       for (int g = 1; g < PLACES; g++) begin
-        start_allowed_next[s][g] = 1'b1;
-        for (int k = PLACES - g; k < PLACES; k++) begin
-          if (!replaceable[k]) begin
-            start_allowed_next[s][g] = 1'b0;
-          end
-        end
+        passed_replaceable  = passed_replaceable && replaceable[PLACES-g];
+        start_allowed[s][g] <= passed_replaceable;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    start_allowed      <= start_allowed_next;
-    older_replaceable  <= older_replaceable_next;
-    newest_replaceable <= newest_replaceable_next;
   end
 
   // ------------------------------------------------------------------
@@ -290,19 +358,18 @@ module win_writer (
       drop_pulse  <= 1'b0;
       lost_pulse  <= 1'b0;
     end else begin
-      write_valid <= take && writes;
-      drop_pulse  <= take && !writes;
-      lost_pulse  <= take && next_start && newest_filling[beat_slot];
+      write_valid <= |(take & (starts | continues));
+      drop_pulse  <= |(take & ~(starts | continues));
+      lost_pulse  <= |(take & next_start & newest_filling);
     end
   end
 
+  // Loaded every cycle, since write_valid qualifies them and an enable would only add a multiplexer
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      write_slot <= beat_slot;
-      write_odd  <= target_place[0];
-      write_addr <= target_base + {2'b00, beat_row};
-      write_data <= beat[127:0];
-    end
+    write_slot <= beat_slot;
+    write_odd  <= slot_write_odd[beat_slot];
+    write_addr <= slot_write_addr[beat_slot];
+    write_data <= beat[127:0];
   end
 
   // ------------------------------------------------------------------
@@ -318,10 +385,10 @@ module win_writer (
 
   always_comb begin
     logic [7:0] wanted;
-    logic [7:0] distance;
+    logic [7:0] lead;
     for (int j = 0; j < 5; j++) begin
       wanted                = query_centre + 8'(j) - 8'd2;
-      distance              = wanted - newest_column[query_slot];
+      lead                   = wanted - newest_column[query_slot];
       held[j]               = 1'b0;
       supply_place[4*j +: 4] = 4'd0;
       for (int p = 0; p < PLACES; p++) begin
@@ -330,7 +397,7 @@ module win_writer (
           supply_place[4*j +: 4] = supply_place[4*j +: 4] | 4'(p);
         end
       end
-      passed[j] = has_newest[query_slot] && distance[7];
+      passed[j] = has_newest[query_slot] && lead[7];
     end
   end
 
