@@ -80,7 +80,7 @@ module core_regs (
 
   always_comb begin
     rdata = '0;
-    if (access) begin
+    if (access && !write) begin
       if (hit_id) begin
         rdata = ID_VALUE;
       end

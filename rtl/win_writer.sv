@@ -106,28 +106,28 @@ module win_writer (
   // ------------------------------------------------------------------
   // Each slot judges the beat as if it were its own, and the slot field picks
   // one result at the end, which keeps the slot select off the long paths.
-  logic [5:0]      beat_row;
-  logic [7:0]      beat_column;
-  logic [1:0]      beat_slot;
-  logic            row_zero;
-  logic [3:0]      own;
-  logic [3:0][7:0] gap;
-  logic [3:0]      discard;
-  logic [3:0]      first_start;
-  logic [3:0]      continues;
-  logic [3:0]      next_start;
-  logic [3:0]      starts;
-  logic [3:0]      wide_gap;
-  logic [3:0]      start_permitted;
-  logic [3:0]      ready;
-  logic [3:0]      take;
-  logic [3:0][PLACES-1:0][3:0] distance;
-  logic [3:0][PLACES-1:0][3:0] place_ahead;
-  logic [3:0][3:0]             step;
-  logic [3:0][3:0]             new_place;
-  logic [3:0][PLACES-1:0]      new_column_here;
-  logic [3:0][7:0]             slot_write_addr;
-  logic [3:0]                  slot_write_odd;
+  logic [5:0]                   beat_row;
+  logic [7:0]                   beat_column;
+  logic [1:0]                   beat_slot;
+  logic                         row_zero;
+  logic [3:0]                   own;
+  logic [3:0][7:0]              gap;
+  logic [3:0]                   discard;
+  logic [3:0]                   first_start;
+  logic [3:0]                   continues;
+  logic [3:0]                   next_start;
+  logic [3:0]                   starts;
+  logic [3:0]                   wide_gap;
+  logic [3:0]                   start_permitted;
+  logic [3:0]                   ready;
+  logic [3:0]                   take;
+  logic [3:0][PLACES-1:0][3:0]  distance;
+  logic [3:0][PLACES-1:0][3:0]  place_ahead;
+  logic [3:0][3:0]              step;
+  logic [3:0][3:0]              new_place;
+  logic [3:0][PLACES-1:0]       new_column_here;
+  logic [3:0][7:0]              slot_write_addr;
+  logic [3:0]                   slot_write_odd;
 
   assign beat_row    = beat[143:138];
   assign beat_column = beat[137:130];
@@ -150,7 +150,7 @@ module win_writer (
   // Replacement check
   // A start waits two cycles after a start of the same slot, because the
   // registered permission still describes the ring before that start.
-  logic [3:0][15:0] gap_allowed;
+  logic [3:0][15:0]       gap_allowed;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -319,7 +319,7 @@ module win_writer (
     logic              below;
     logic              needed;
     logic              column_free;
-    logic [PLACES-1:0] replaceable;
+    logic [PLACES-1:1] replaceable;
     logic              passed_replaceable;
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < PLACES; k++) begin
@@ -333,7 +333,6 @@ module win_writer (
         end
         column_free    = centre_known_seen && below && !needed;
         if (k == 0) begin
-          replaceable[k]        = column_free;
           newest_replaceable[s] <= column_free;
         end else begin
           replaceable[k] = free_by_distance[s][k] || column_free;
@@ -387,9 +386,9 @@ module win_writer (
     logic [7:0] wanted;
     logic [7:0] lead;
     for (int j = 0; j < 5; j++) begin
-      wanted                = query_centre + 8'(j) - 8'd2;
+      wanted                 = query_centre + 8'(j) - 8'd2;
       lead                   = wanted - newest_column[query_slot];
-      held[j]               = 1'b0;
+      held[j]                = 1'b0;
       supply_place[4*j +: 4] = 4'd0;
       for (int p = 0; p < PLACES; p++) begin
         if (query_states[p] == COMPLETE && query_columns[p] == wanted) begin
