@@ -284,7 +284,6 @@ module search_ctl (
   logic [3:0] place [0:4];
   logic [7:0] place_base [0:4];
   logic [2:0] setup_pass;
-  logic [2:0] setup_right;
   logic       setup_swap;
   logic [7:0] left_base;
   logic [7:0] right_base;
@@ -314,11 +313,37 @@ module search_ctl (
   logic       last_pass;
   logic       pass_end;
 
-  assign setup_pass  = ((state == CLAIM) || last_pass) ? 3'd0 : pass + 3'd1;
-  assign setup_right = (setup_pass == 3'd4) ? 3'd4 : setup_pass + 3'd1;
-  assign setup_swap  = place[setup_pass][0];
-  assign left_base   = place_base[setup_pass];
-  assign right_base  = place_base[setup_right];
+  assign setup_pass = ((state == CLAIM) || last_pass) ? 3'd0 : pass + 3'd1;
+
+  always_comb begin
+    case (setup_pass)
+      3'd0: begin
+        setup_swap = place[0][0];
+        left_base  = place_base[0];
+        right_base = place_base[1];
+      end
+      3'd1: begin
+        setup_swap = place[1][0];
+        left_base  = place_base[1];
+        right_base = place_base[2];
+      end
+      3'd2: begin
+        setup_swap = place[2][0];
+        left_base  = place_base[2];
+        right_base = place_base[3];
+      end
+      3'd3: begin
+        setup_swap = place[3][0];
+        left_base  = place_base[3];
+        right_base = place_base[4];
+      end
+      default: begin
+        setup_swap = place[4][0];
+        left_base  = place_base[4];
+        right_base = place_base[4];
+      end
+    endcase
+  end
 
   assign last_row    = (row == 4'd15);
   assign last_offset = (offset_row == 6'd32);
