@@ -243,8 +243,9 @@ module balsa_me (
   logic [1:0]   read_slot;
   logic         read_even;
   logic         read_odd;
-  logic [7:0]   read_even_addr;
-  logic [7:0]   read_odd_addr;
+  logic [3:0]   read_row;
+  logic [3:0]   read_even_high;
+  logic [3:0]   read_odd_high;
   logic [511:0] even_data;
   logic [511:0] odd_data;
 
@@ -264,8 +265,9 @@ module balsa_me (
       .read_slot     (read_slot),
       .read_even     (read_even),
       .read_odd      (read_odd),
-      .read_even_addr(read_even_addr),
-      .read_odd_addr (read_odd_addr),
+      .read_row      (read_row),
+      .read_even_high(read_even_high),
+      .read_odd_high (read_odd_high),
       .even_data     (even_data[128*s +: 128]),
       .odd_data      (odd_data[128*s +: 128])
     );
@@ -323,11 +325,11 @@ module balsa_me (
     .block_row      (block_row)
   );
 
-  logic [GROUPS-1:0] group_enable;
-  logic              accumulate;
-  logic              first_row;
-  logic              hold_load;
-  logic              hold_shift;
+  logic [GROUPS-1:0] group_enable_next;
+  logic              accumulate_next;
+  logic              first_row_next;
+  logic              hold_load_next;
+  logic              hold_shift_next;
   logic              block_start;
   logic [7:0]        start_tag;
   logic [9:0]        start_pred_x;
@@ -343,6 +345,7 @@ module balsa_me (
   logic [3:0]        cand_searched;
   logic [2:0]        generation;
   logic              discard;
+  logic              search_discard;
   logic              withdraw;
   logic              cost_busy;
   logic              result_load;
@@ -379,17 +382,18 @@ module balsa_me (
     .read_slot        (read_slot),
     .read_even        (read_even),
     .read_odd         (read_odd),
-    .read_even_addr   (read_even_addr),
-    .read_odd_addr    (read_odd_addr),
+    .read_row         (read_row),
+    .read_even_high   (read_even_high),
+    .read_odd_high    (read_odd_high),
     .queue_read_addr  (queue_read_addr),
     .align_capture    (align_capture),
     .align_select     (align_select),
     .align_swap       (align_swap),
-    .group_enable     (group_enable),
-    .accumulate       (accumulate),
-    .first_row        (first_row),
-    .hold_load        (hold_load),
-    .hold_shift       (hold_shift),
+    .group_enable_next(group_enable_next),
+    .accumulate_next  (accumulate_next),
+    .first_row_next   (first_row_next),
+    .hold_load_next   (hold_load_next),
+    .hold_shift_next  (hold_shift_next),
     .block_start      (block_start),
     .start_tag        (start_tag),
     .start_pred_x     (start_pred_x),
@@ -405,6 +409,7 @@ module balsa_me (
     .cand_searched    (cand_searched),
     .generation       (generation),
     .discard          (discard),
+    .search_discard   (search_discard),
     .withdraw         (withdraw),
     .cost_busy        (cost_busy),
     .result_load      (result_load),
@@ -436,17 +441,18 @@ module balsa_me (
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     sad_group u_sad_group (
-      .clk          (clk),
-      .scan_en      (scan_en),
-      .clock_enable (group_enable[g]),
-      .window_pixels(aligned_row[32*g +: 152]),
-      .block_row    (block_row),
-      .accumulate   (accumulate),
-      .first_row    (first_row),
-      .hold_load    (hold_load),
-      .hold_shift   (hold_shift),
-      .shift_in     (group_hold[g+1]),
-      .shift_out    (group_hold[g])
+      .clk            (clk),
+      .rst            (rst),
+      .scan_en        (scan_en),
+      .enable_next    (group_enable_next[g]),
+      .window_pixels  (aligned_row[32*g +: 152]),
+      .block_row      (block_row),
+      .accumulate_next(accumulate_next),
+      .first_row_next (first_row_next),
+      .hold_load_next (hold_load_next),
+      .hold_shift_next(hold_shift_next),
+      .shift_in       (group_hold[g+1]),
+      .shift_out      (group_hold[g])
     );
   end
 
@@ -474,6 +480,7 @@ module balsa_me (
     .cand_searched  (cand_searched),
     .generation     (generation),
     .discard        (discard),
+    .search_discard (search_discard),
     .withdraw       (withdraw),
     .busy           (cost_busy),
     .result_load    (result_load),

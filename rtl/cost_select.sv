@@ -25,6 +25,7 @@ module cost_select (
   input  logic [2:0]  generation,
 
   input  logic        discard,
+  input  logic        search_discard,
   input  logic        withdraw,
   output logic        busy,
   output logic        result_load,
@@ -189,8 +190,9 @@ module cost_select (
   logic [18:0] level1 [0:5];
   logic [18:0] level2 [0:3];
   logic [18:0] level3 [0:2];
+  logic [37:0] cost_pair;
   logic [18:0] cost_sum4;
-  logic [18:0] cost_carry4;
+  logic [18:2] cost_carry4;
   logic [11:0] raster4;
   logic [15:0] sad4;
   logic [6:0]  dx4;
@@ -214,8 +216,12 @@ module cost_select (
   assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
   assign level3[2] = level2[3];
 
+  // The carry's two low bits are always zero.
+  assign cost_pair = compress(level3[0], level3[1], level3[2]);
+
   always_ff @(posedge pipe_clk) begin
-    {cost_carry4, cost_sum4} <= compress(level3[0], level3[1], level3[2]);
+    cost_sum4   <= cost_pair[18:0];
+    cost_carry4 <= cost_pair[37:21];
     raster4   <= raster3;
     sad4      <= sad3;
     dx4       <= dx3;
@@ -234,7 +240,7 @@ module cost_select (
   logic [1:0]  slot5;
   logic [3:0]  searched5;
 
-  assign cost_full = cost_sum4 + cost_carry4;
+  assign cost_full = cost_sum4 + {cost_carry4, 2'd0};
 
   always_ff @(posedge pipe_clk) begin
     cost5     <= cost_full[18] ? 18'h3FFFF : cost_full[17:0];
@@ -267,8 +273,10 @@ module cost_select (
   logic [3:0]  searched;
 
   assign better         = !have_minimum || ({cost5, raster5} < {min_cost, min_raster});
-  assign take_candidate = valid_q[5] && busy && !finished && !discard && better;
-  assign take_done      = done_q[5] && busy && !finished && !discard;
+  // A discard clears busy and have_minimum at the same edge, so these loads
+  // need not wait for it, which keeps res_ready off the minimum's enables.
+  assign take_candidate = valid_q[5] && busy && !finished && better;
+  assign take_done      = done_q[5] && busy && !finished;
 
   clock_gate u_minimum_gate (
     .clk        (clk),
@@ -324,10 +332,11 @@ module cost_select (
 
   logic        result_clk;
   logic        no_reference;
-  logic [63:0] result_word;
+  logic [62:0] result_word;
 
   assign transfer     = res_valid && res_ready;
-  assign result_load  = finished && !discard && (!res_valid || res_ready);
+  // A load needs a free port, and then only a search discard can cancel it.
+  assign result_load  = finished && !search_discard && (!res_valid || res_ready);
   assign no_reference = (searched == 4'd0);
 
   assign result_word[7:0]   = tag;
@@ -339,7 +348,6 @@ module cost_select (
   assign result_word[60:57] = searched;
   assign result_word[61]    = requeued;
   assign result_word[62]    = no_reference;
-  assign result_word[63]    = 1'b0;
 
   clock_gate u_result_gate (
     .clk        (clk),
@@ -349,8 +357,10 @@ module cost_select (
   );
 
   always_ff @(posedge result_clk) begin
-    res_data <= result_word;
+    res_data[62:0] <= result_word;
   end
+
+  assign res_data[63] = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

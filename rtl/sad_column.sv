@@ -30,9 +30,12 @@ module sad_column (
   logic [11:0] level3 [0:5];
   logic [11:0] level4 [0:3];
   logic [11:0] level5 [0:2];
-  logic [11:0] row_sum_q;
-  logic [11:0] row_carry_q;
+  logic [23:0] row_pair;
+  logic [10:0] row_sum_q;
+  logic [11:2] row_carry_q;
   logic [15:0] base;
+  logic [15:0] row_sum;
+  logic [15:0] row_carry;
   logic [15:0] merged_sum;
   logic [15:0] merged_carry;
   logic [15:0] accumulator;
@@ -78,14 +81,20 @@ module sad_column (
   assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
   assign level5[2] = level4[3];
 
+  // The sum's top bit and the carry's two low bits are always zero.
+  assign row_pair = compress(level5[0], level5[1], level5[2]);
+
   always_ff @(posedge clk) begin
-    {row_carry_q, row_sum_q} <= compress(level5[0], level5[1], level5[2]);
+    row_sum_q   <= row_pair[10:0];
+    row_carry_q <= row_pair[23:14];
   end
 
   // Row accumulator
   assign base         = first_row ? 16'd0 : accumulator;
-  assign merged_sum   = base ^ {4'd0, row_sum_q} ^ {4'd0, row_carry_q};
-  assign merged_carry = ((base & {4'd0, row_sum_q}) | (base & {4'd0, row_carry_q}) | ({4'd0, row_sum_q} & {4'd0, row_carry_q})) << 1;
+  assign row_sum      = {5'd0, row_sum_q};
+  assign row_carry    = {4'd0, row_carry_q, 2'd0};
+  assign merged_sum   = base ^ row_sum ^ row_carry;
+  assign merged_carry = ((base & row_sum) | (base & row_carry) | (row_sum & row_carry)) << 1;
 
   always_ff @(posedge clk) begin
     if (accumulate) begin

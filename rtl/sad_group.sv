@@ -4,22 +4,47 @@
 
 module sad_group (
   input  logic         clk,
+  input  logic         rst,
   input  logic         scan_en,
-  input  logic         clock_enable,
+  input  logic         enable_next,
   input  logic [151:0] window_pixels,
   input  logic [127:0] block_row,
-  input  logic         accumulate,
-  input  logic         first_row,
-  input  logic         hold_load,
-  input  logic         hold_shift,
+  input  logic         accumulate_next,
+  input  logic         first_row_next,
+  input  logic         hold_load_next,
+  input  logic         hold_shift_next,
   input  logic [15:0]  shift_in,
   output logic [15:0]  shift_out
 );
 
   logic         group_clk;
+  logic         clock_enable;
+  logic         accumulate;
+  logic         first_row;
+  logic         hold_load;
+  logic         hold_shift;
   logic [151:0] window_q;
   logic [127:0] block_q;
   logic [15:0]  hold [0:4];
+
+  // Local control registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clock_enable <= 1'b0;
+      accumulate   <= 1'b0;
+      hold_load    <= 1'b0;
+      hold_shift   <= 1'b0;
+    end else begin
+      clock_enable <= enable_next;
+      accumulate   <= accumulate_next;
+      hold_load    <= hold_load_next;
+      hold_shift   <= hold_shift_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_row <= first_row_next;
+  end
 
   clock_gate u_group_gate (
     .clk        (clk),

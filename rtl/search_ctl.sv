@@ -38,19 +38,20 @@ module search_ctl (
   output logic [1:0]  read_slot,
   output logic        read_even,
   output logic        read_odd,
-  output logic [7:0]  read_even_addr,
-  output logic [7:0]  read_odd_addr,
+  output logic [3:0]  read_row,
+  output logic [3:0]  read_even_high,
+  output logic [3:0]  read_odd_high,
   output logic [5:0]  queue_read_addr,
 
   output logic        align_capture,
   output logic [3:0]  align_select,
   output logic        align_swap,
 
-  output logic [3:0]  group_enable,
-  output logic        accumulate,
-  output logic        first_row,
-  output logic        hold_load,
-  output logic        hold_shift,
+  output logic [3:0]  group_enable_next,
+  output logic        accumulate_next,
+  output logic        first_row_next,
+  output logic        hold_load_next,
+  output logic        hold_shift_next,
 
   output logic        block_start,
   output logic [7:0]  start_tag,
@@ -67,6 +68,7 @@ module search_ctl (
   output logic [3:0]  cand_searched,
   output logic [2:0]  generation,
   output logic        discard,
+  output logic        search_discard,
   output logic        withdraw,
   input  logic        cost_busy,
   input  logic        result_load,
@@ -119,10 +121,11 @@ module search_ctl (
     assign requeue_entries[e] = entry_hit[e] && !(port_stands && (head == 2'(e)));
   end
 
-  assign requeue       = inval_event;
-  assign requeue_slots = slot_valid & ~inval_mask & slot_acknowledged & slot_long_term;
-  assign withdraw      = inval_event && port_hit && !transfer;
-  assign discard       = inval_event && ((port_hit && !transfer) || search_hit);
+  assign requeue        = inval_event;
+  assign requeue_slots  = slot_valid & ~inval_mask & slot_acknowledged & slot_long_term;
+  assign withdraw       = inval_event && port_hit && !transfer;
+  assign search_discard = inval_event && search_hit;
+  assign discard        = search_discard || withdraw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -281,14 +284,15 @@ module search_ctl (
 
   // Place j holds column centre - 2 + j. Pass p reads places p and p + 1,
   // which always lie in different banks because the ring has ten places.
+  // A place starts at word (place div 2) * 48, kept here in units of 16 words.
   logic [3:0] place [0:4];
-  logic [7:0] place_base [0:4];
+  logic [3:0] place_base [0:4];
   logic [2:0] setup_pass;
   logic       setup_swap;
-  logic [7:0] left_base;
-  logic [7:0] right_base;
-  logic [7:0] even_base;
-  logic [7:0] odd_base;
+  logic [3:0] left_base;
+  logic [3:0] right_base;
+  logic [3:0] even_base;
+  logic [3:0] odd_base;
   logic       even_enable;
   logic       odd_enable;
   logic       pass_swap;
@@ -300,7 +304,7 @@ module search_ctl (
       end
     end
     for (int j = 0; j < 5; j++) begin
-      place_base[j] <= {1'b0, place[j][3:1], 4'd0} + {place[j][3:1], 5'd0};
+      place_base[j] <= {1'b0, place[j][3:1]} + {place[j][3:1], 1'b0};
     end
   end
 
@@ -410,8 +414,9 @@ module search_ctl (
     read_slot       <= slot;
     read_even       <= even_enable;
     read_odd        <= odd_enable;
-    read_even_addr  <= even_base + {2'd0, window_row};
-    read_odd_addr   <= odd_base + {2'd0, window_row};
+    read_row        <= window_row[3:0];
+    read_even_high  <= even_base + {2'd0, window_row[5:4]};
+    read_odd_high   <= odd_base + {2'd0, window_row[5:4]};
     queue_read_addr <= {search_entry, row};
   end
 
@@ -420,17 +425,16 @@ module search_ctl (
   // ------------------------------------------------------------------
 
   logic [7:1] stage_valid;
-  logic [1:0] stage_slot   [0:7];
+  logic [1:0] stage_slot   [1:7];
   logic       stage_swap   [0:2];
   logic       stage_wide   [0:7];
-  logic       stage_first  [0:6];
+  logic       stage_first  [0:5];
   logic       stage_last   [0:7];
   logic [2:0] stage_pass   [0:7];
   logic [5:0] stage_offset [0:7];
   logic [2:0] stage_gen    [0:7];
 
   always_ff @(posedge clk) begin
-    stage_slot[0]   <= slot;
     stage_swap[0]   <= pass_swap;
     stage_wide[0]   <= !last_pass;
     stage_first[0]  <= (row == 4'd0);
@@ -449,15 +453,18 @@ module search_ctl (
   end
 
   always_ff @(posedge clk) begin
+    stage_slot[1] <= read_slot;
+    for (int k = 2; k <= 7; k++) begin
+      stage_slot[k] <= stage_slot[k-1];
+    end
     for (int k = 1; k <= 7; k++) begin
-      stage_slot[k]   <= stage_slot[k-1];
       stage_wide[k]   <= stage_wide[k-1];
       stage_last[k]   <= stage_last[k-1];
       stage_pass[k]   <= stage_pass[k-1];
       stage_offset[k] <= stage_offset[k-1];
       stage_gen[k]    <= stage_gen[k-1];
     end
-    for (int k = 1; k <= 6; k++) begin
+    for (int k = 1; k <= 5; k++) begin
       stage_first[k] <= stage_first[k-1];
     end
     for (int k = 1; k <= 2; k++) begin
@@ -473,27 +480,33 @@ module search_ctl (
     assign align_select[s] = (stage_slot[2] == 2'(s));
   end
 
-  // Array, stages 3 to 7
-  logic seq_active;
-  logic seq_wide;
+  // Array controls, one cycle ahead
+  // Each column group registers these next to its columns, so the wide
+  // broadcast gets a whole cycle and the group clock gates enable from a local flop.
+  logic       seq_active;
+  logic       seq_wide;
   logic [3:0] seq_count;
-  logic wide_needed;
-  logic any_needed;
+  logic       hold_load;
+  logic       seq_wide_next;
+  logic       wide_needed;
+  logic       any_needed;
 
-  assign accumulate = stage_valid[6];
-  assign first_row  = stage_first[6];
-  assign hold_load  = stage_valid[7] && stage_last[7];
-  assign hold_shift = seq_active && (seq_count != 4'd15);
+  assign hold_load       = stage_valid[7] && stage_last[7];
+  assign accumulate_next = stage_valid[5];
+  assign first_row_next  = stage_first[5];
+  assign hold_load_next  = stage_valid[6] && stage_last[6];
+  assign hold_shift_next = hold_load || (seq_active && (seq_count < 4'd14));
+  assign seq_wide_next   = hold_load ? stage_wide[7] : seq_wide;
 
-  assign wide_needed = (stage_valid[3] && stage_wide[3])
+  assign wide_needed = (stage_valid[2] && stage_wide[2])
+                    || (stage_valid[3] && stage_wide[3])
                     || (stage_valid[4] && stage_wide[4])
                     || (stage_valid[5] && stage_wide[5])
-                    || (stage_valid[6] && stage_wide[6])
-                    || (hold_load && stage_wide[7])
-                    || (hold_shift && seq_wide);
-  assign any_needed  = (|stage_valid[6:3]) || hold_load || hold_shift;
+                    || (hold_load_next && stage_wide[6])
+                    || (hold_shift_next && seq_wide_next);
+  assign any_needed  = (|stage_valid[5:2]) || hold_load_next || hold_shift_next;
 
-  assign group_enable = {wide_needed, wide_needed, wide_needed, any_needed};
+  assign group_enable_next = {wide_needed, wide_needed, wide_needed, any_needed};
 
   // ------------------------------------------------------------------
   // Candidate sequence, one SAD per cycle from column 0

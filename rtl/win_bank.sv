@@ -19,8 +19,9 @@ module win_bank #(
   input  logic [1:0]   read_slot,
   input  logic         read_even,
   input  logic         read_odd,
-  input  logic [7:0]   read_even_addr,
-  input  logic [7:0]   read_odd_addr,
+  input  logic [3:0]   read_row,
+  input  logic [3:0]   read_even_high,
+  input  logic [3:0]   read_odd_high,
 
   output logic [127:0] even_data,
   output logic [127:0] odd_data
@@ -32,8 +33,9 @@ module win_bank #(
   logic         odd_enable;
   logic         even_write;
   logic         odd_write;
-  logic [7:0]   even_addr;
-  logic [7:0]   odd_addr;
+  logic [3:0]   row_addr;
+  logic [3:0]   even_high;
+  logic [3:0]   odd_high;
   logic [127:0] data_q;
   logic         data_clk;
   logic         pair_clk;
@@ -56,13 +58,16 @@ module win_bank #(
     end
   end
 
+  // Places start on multiples of 16 words, so both banks share the low bits.
   always_ff @(posedge clk) begin
     if (write_hit) begin
-      even_addr <= write_addr;
-      odd_addr  <= write_addr;
+      row_addr  <= write_addr[3:0];
+      even_high <= write_addr[7:4];
+      odd_high  <= write_addr[7:4];
     end else begin
-      even_addr <= read_even_addr;
-      odd_addr  <= read_odd_addr;
+      row_addr  <= read_row;
+      even_high <= read_even_high;
+      odd_high  <= read_odd_high;
     end
   end
 
@@ -90,7 +95,7 @@ module win_bank #(
     .clk         (pair_clk),
     .chip_enable (even_enable),
     .write_enable(even_write),
-    .address     (even_addr),
+    .address     ({even_high, row_addr}),
     .write_data  (data_q),
     .read_data   (even_data)
   );
@@ -99,7 +104,7 @@ module win_bank #(
     .clk         (pair_clk),
     .chip_enable (odd_enable),
     .write_enable(odd_write),
-    .address     (odd_addr),
+    .address     ({odd_high, row_addr}),
     .write_data  (data_q),
     .read_data   (odd_data)
   );
