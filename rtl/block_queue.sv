@@ -54,7 +54,6 @@ module block_queue (
   logic [1:0]   new_entry;
 
   assign is_descriptor   = beat[128];
-  assign tail            = head + count[1:0];
   assign beat_ready      = !is_descriptor || loading || (count != 3'd4);
   assign take            = beat_valid && beat_ready;
   assign take_descriptor = take && is_descriptor;
@@ -69,11 +68,16 @@ module block_queue (
       loading       <= 1'b0;
       row_count     <= 4'd0;
       load_entry    <= 2'd0;
+      tail          <= 2'd0;
       entry_loaded  <= 4'd0;
       framing_pulse <= 1'b0;
       centre_known  <= 1'b0;
     end else begin
       framing_pulse <= (take_descriptor && loading) || drop_row;
+
+      if (take_descriptor && !loading) begin
+        tail <= tail + 2'd1;
+      end
 
       if (take_descriptor) begin
         loading                 <= 1'b1;
