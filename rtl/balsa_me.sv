@@ -345,7 +345,6 @@ module balsa_me (
   logic [3:0]        cand_searched;
   logic [2:0]        generation;
   logic              discard;
-  logic              search_discard;
   logic              withdraw;
   logic              cost_busy;
   logic              result_load;
@@ -409,7 +408,6 @@ module balsa_me (
     .cand_searched    (cand_searched),
     .generation       (generation),
     .discard          (discard),
-    .search_discard   (search_discard),
     .withdraw         (withdraw),
     .cost_busy        (cost_busy),
     .result_load      (result_load),
@@ -480,7 +478,6 @@ module balsa_me (
     .cand_searched  (cand_searched),
     .generation     (generation),
     .discard        (discard),
-    .search_discard (search_discard),
     .withdraw       (withdraw),
     .busy           (cost_busy),
     .result_load    (result_load),

@@ -25,7 +25,6 @@ module cost_select (
   input  logic [2:0]  generation,
 
   input  logic        discard,
-  input  logic        search_discard,
   input  logic        withdraw,
   output logic        busy,
   output logic        result_load,
@@ -335,8 +334,7 @@ module cost_select (
   logic [62:0] result_word;
 
   assign transfer     = res_valid && res_ready;
-  // A load needs a free port, and then only a search discard can cancel it.
-  assign result_load  = finished && !search_discard && (!res_valid || res_ready);
+  assign result_load  = finished && !discard && (!res_valid || res_ready);
   assign no_reference = (searched == 4'd0);
 
   assign result_word[7:0]   = tag;

@@ -68,7 +68,6 @@ module search_ctl (
   output logic [3:0]  cand_searched,
   output logic [2:0]  generation,
   output logic        discard,
-  output logic        search_discard,
   output logic        withdraw,
   input  logic        cost_busy,
   input  logic        result_load,
@@ -124,8 +123,10 @@ module search_ctl (
   assign requeue        = inval_event;
   assign requeue_slots  = slot_valid & ~inval_mask & slot_acknowledged & slot_long_term;
   assign withdraw       = inval_event && port_hit && !transfer;
-  assign search_discard = inval_event && search_hit;
-  assign discard        = search_discard || withdraw;
+  // A discard leaves res_ready out, so a result that names an invalidated slot
+  // and transfers at the event edge still restarts the younger block's search.
+  // That search is repeated from its own pixels and gives the same result.
+  assign discard        = inval_event && (port_hit || search_hit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
