@@ -189,7 +189,6 @@ module cost_select (
   logic [18:0] level1 [0:5];
   logic [18:0] level2 [0:3];
   logic [18:0] level3 [0:2];
-  logic [37:0] cost_pair;
   logic [18:0] cost_sum4;
   logic [18:2] cost_carry4;
   logic [11:0] raster4;
@@ -216,11 +215,9 @@ module cost_select (
   assign level3[2] = level2[3];
 
   // The carry's two low bits are always zero.
-  assign cost_pair = compress(level3[0], level3[1], level3[2]);
-
   always_ff @(posedge pipe_clk) begin
-    cost_sum4   <= cost_pair[18:0];
-    cost_carry4 <= cost_pair[37:21];
+    cost_sum4   <= level3[0] ^ level3[1] ^ level3[2];
+    cost_carry4 <= 17'(((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) >> 1);
     raster4   <= raster3;
     sad4      <= sad3;
     dx4       <= dx3;

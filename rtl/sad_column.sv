@@ -30,7 +30,6 @@ module sad_column (
   logic [11:0] level3 [0:5];
   logic [11:0] level4 [0:3];
   logic [11:0] level5 [0:2];
-  logic [23:0] row_pair;
   logic [10:0] row_sum_q;
   logic [11:2] row_carry_q;
   logic [15:0] base;
@@ -82,11 +81,9 @@ module sad_column (
   assign level5[2] = level4[3];
 
   // The sum's top bit and the carry's two low bits are always zero.
-  assign row_pair = compress(level5[0], level5[1], level5[2]);
-
   always_ff @(posedge clk) begin
-    row_sum_q   <= row_pair[10:0];
-    row_carry_q <= row_pair[23:14];
+    row_sum_q   <= 11'(level5[0] ^ level5[1] ^ level5[2]);
+    row_carry_q <= 10'(((level5[0] & level5[1]) | (level5[0] & level5[2]) | (level5[1] & level5[2])) >> 1);
   end
 
   // Row accumulator
