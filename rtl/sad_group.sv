@@ -19,8 +19,8 @@ module sad_group (
 
   logic         group_clk;
   logic         clock_enable;
-  logic         accumulate;
-  logic         first_row;
+  logic [3:0]   accumulate;
+  logic [3:0]   first_row;
   logic         hold_load;
   logic         hold_shift;
   logic [151:0] window_q;
@@ -28,22 +28,24 @@ module sad_group (
   logic [15:0]  hold [0:4];
 
   // Local control registers
+  // Accumulate and first row get one copy per column, because they steer the
+  // accumulator's final add, the longest path of the column.
   always_ff @(posedge clk) begin
     if (rst) begin
       clock_enable <= 1'b0;
-      accumulate   <= 1'b0;
+      accumulate   <= 4'd0;
       hold_load    <= 1'b0;
       hold_shift   <= 1'b0;
     end else begin
       clock_enable <= enable_next;
-      accumulate   <= accumulate_next;
+      accumulate   <= {4{accumulate_next}};
       hold_load    <= hold_load_next;
       hold_shift   <= hold_shift_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_row <= first_row_next;
+    first_row <= {4{first_row_next}};
   end
 
   clock_gate u_group_gate (
@@ -68,8 +70,8 @@ module sad_group (
       .clk          (group_clk),
       .window_pixels(window_q[8*c +: 128]),
       .block_pixels (block_q),
-      .accumulate   (accumulate),
-      .first_row    (first_row),
+      .accumulate   (accumulate[c]),
+      .first_row    (first_row[c]),
       .hold_load    (hold_load),
       .hold_shift   (hold_shift),
       .shift_in     (hold[c+1]),
