@@ -1,0 +1,140 @@
+# ------------------------------------------------------------------
+# Makefile  Synthesis, layout stages and checks of balsa_me
+# ------------------------------------------------------------------
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+THREADS       := 8
+BUILD         := build/flow
+LOGS          := $(BUILD)/logs
+STAMPS        := $(BUILD)/stamps
+SYNTH_DIR     := $(BUILD)/synth
+SIGNOFF_DIR   := $(BUILD)/signoff
+
+TOP           := $(shell tclsh scripts/design.tcl top)
+RTL_FILES     := $(shell tclsh scripts/design.tcl files)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan pdn global_place place timing picture equivalence early \
+        check-floorplan check-slvt self-test bench ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: timing picture
+
+# ------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------
+
+# A stage is redone when the checksum of its inputs changes, not their dates.
+SETTINGS            := flow/settings.tcl flow/settings/platform.tcl flow/load.tcl constraints/func.sdc tools/tools.mk
+INPUTS_synth        := $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/settings/platform.tcl constraints/func.sdc tools/tools.mk
+INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl scripts/floorplan_rules.tcl $(SETTINGS)
+INPUTS_scan         := $(BUILD)/floorplan.odb flow/scan.tcl flow/settings/scan.tcl $(SETTINGS)
+INPUTS_pdn          := $(BUILD)/scan.odb flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS)
+INPUTS_global_place := $(BUILD)/pdn.odb flow/global_place.tcl flow/settings/place.tcl scripts/floorplan_rules.tcl $(SETTINGS)
+INPUTS_detail_place := $(BUILD)/global_place.odb flow/detail_place.tcl flow/settings/place.tcl scripts/floorplan_rules.tcl $(SETTINGS)
+INPUTS_timing       := $(BUILD)/placed.odb flow/report_timing.tcl flow/settings/timing.tcl flow/settings/place.tcl $(SETTINGS)
+INPUTS_equiv        := $(BUILD)/placed.v $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_prepare.tcl tools/equiv_libraries.tcl tools/tools.mk
+
+$(STAMPS)/synth.sum:
+$(STAMPS)/floorplan.sum:    $(SYNTH_NETLIST)
+$(STAMPS)/scan.sum:         $(BUILD)/floorplan.odb
+$(STAMPS)/pdn.sum:          $(BUILD)/scan.odb
+$(STAMPS)/global_place.sum: $(BUILD)/pdn.odb
+$(STAMPS)/detail_place.sum: $(BUILD)/global_place.odb
+$(STAMPS)/timing.sum:       $(BUILD)/placed.odb
+$(STAMPS)/equiv.sum:        $(BUILD)/placed.v $(SYNTH_NETLIST)
+
+$(STAMPS)/%.sum: FORCE
+	@scripts/stamp.sh $@ $(INPUTS_$*)
+
+# ------------------------------------------------------------------
+# Synthesis and layout stages
+# ------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	$(call run_synthesis)
+
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_layout,floorplan)
+
+scan: $(BUILD)/scan.odb
+$(BUILD)/scan.odb: $(STAMPS)/scan.sum
+	$(call run_layout,scan)
+
+pdn: $(BUILD)/pdn.odb
+$(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(STAMPS)/pdn.sum
+	$(call run_layout,pdn)
+
+global_place: $(BUILD)/global_place.odb
+$(BUILD)/global_place.odb: $(STAMPS)/global_place.sum
+	$(call run_layout,global_place)
+
+place: $(BUILD)/placed.odb
+$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(STAMPS)/detail_place.sum
+	$(call run_layout,detail_place)
+
+timing: $(BUILD)/reports/summary.txt
+$(BUILD)/reports/summary.txt: $(STAMPS)/timing.sum
+	$(call run_layout,report_timing)
+	@cat $@
+
+equivalence: $(BUILD)/equiv.pass
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+	@echo "picture    -> $@"
+	@DEF=$(BUILD)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+early: $(BUILD)/placed.def
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/early --early $(BUILD)/placed.def
+
+START_RULES  := outline utilization
+PLACED_RULES := outline macros keepouts band pins layers scan settings
+check_layout  = DEF=$(1) RULES="$(2)" FAULT=$(3) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+                    > $(LOGS)/check_floorplan$(if $(3),_$(3)).log 2>&1; \
+                status=$$?; grep -v -e '^\[INFO' -e '^read ' $(LOGS)/check_floorplan$(if $(3),_$(3)).log; exit $$status
+
+check-floorplan: $(BUILD)/placed.def $(BUILD)/pdn.def
+	@$(call check_layout,$(BUILD)/pdn.def,$(START_RULES),)
+	@$(call check_layout,$(BUILD)/placed.def,$(PLACED_RULES),)
+
+check-slvt: $(SYNTH_NETLIST) $(BUILD)/placed.v
+	tclsh scripts/check_slvt.tcl $(SYNTH_NETLIST) $(BUILD)/placed.v
+
+plant_fault = DEF=$(1) RULES="$(2)" FAULT=$(3) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+                    > $(LOGS)/check_floorplan_$(3).log 2>&1; \
+                status=$$?; grep '^self-test' $(LOGS)/check_floorplan_$(3).log; exit $$status
+
+self-test: $(BUILD)/placed.def $(BUILD)/pdn.def
+	tclsh scripts/check_slvt.tcl --self-test
+	@for fault in $(START_RULES); do \
+	    ( $(call plant_fault,$(BUILD)/pdn.def,$(START_RULES),$$fault) ) || exit 1; done
+	@for fault in $(filter-out outline,$(PLACED_RULES)); do \
+	    ( $(call plant_fault,$(BUILD)/placed.def,$(PLACED_RULES),$$fault) ) || exit 1; done
+
+bench:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench
+
+ci: bench timing equivalence early check-floorplan check-slvt self-test picture
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------
+# detail_place.tcl  Legal placement and hand-off of the placed design
+# ------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/settings/place.tcl
+source scripts/floorplan_rules.tcl
+
+open_stage global_place
+
+set block [ord::get_db_block]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+set faults [rule_macros $block]
+if {[llength $faults]} {
+    error "illegal macro placement:\n[join $faults \n]"
+}
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+
+save_stage placed
+write_def     $flow_dir/placed.def
+write_verilog -remove_cells [list $tap_cell] $flow_dir/placed.v

@@ -1,0 +1,200 @@
+# ------------------------------------------------------------------
+# floorplan.tcl  Outline, macros, pins and taps of balsa_me
+# ------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/settings/floorplan.tcl
+source scripts/floorplan_rules.tcl
+
+read_physical_libraries
+read_timing_libraries
+read_verilog $::env(NETLIST)
+link_design $top
+read_constraints
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {dbu} { expr {[ord::dbu_to_microns $dbu]} }
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Flip-flops count at the area of their scan twins, which the scan stage puts in before placement.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set twin [scan_twin $name]
+    if {$twin ne ""} {
+        set master [$db findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+foreach lib [$db getLibs] {
+    set row_site [$lib findSite $site]
+    if {$row_site ne "NULL"} break
+}
+set row_height [microns [$row_site getHeight]]
+set site_width [microns [$row_site getWidth]]
+
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set rows        [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y \
+                     [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $tracks_tcl
+
+set core_left   $core_margin_x
+set core_right  [expr {$core_margin_x + $core_width}]
+set core_bottom $core_margin_y
+set core_top    [expr {$core_margin_y + $core_height}]
+
+# ------------------------------------------------------------------
+# Bank row
+# ------------------------------------------------------------------
+
+# Each slot's pair has its even bank mirrored, pins east, facing the odd bank across the channel. Pairs 0 and 1
+# stand from the west edge and pairs 2 and 3 from the east edge, each pair's back abutting the next.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set name [$inst getName]
+    if {![regexp $bank_pattern $name -> prefix slot rest parity]} {
+        error "window bank $name has no slot and parity in its name"
+    }
+    dict set banks $slot $parity $inst
+}
+if {[dict size $banks] != 4} {
+    error "expected four bank pairs, found slots [dict keys $banks]"
+}
+
+set bank_master [$db findMaster fakeram_256x128]
+set bank_width  [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+set pair_width  [expr {2 * $bank_width + $bank_channel}]
+set bank_bottom [expr {$core_top - $bank_height}]
+
+set pair_left [dict create \
+    0 $core_left \
+    1 [expr {$core_left + $pair_width}] \
+    2 [expr {$core_right - 2 * $pair_width}] \
+    3 [expr {$core_right - $pair_width}]]
+
+foreach slot [lsort -integer [dict keys $banks]] {
+    set left [dict get $pair_left $slot]
+    place_macro -macro_name [[dict get $banks $slot even] getName] -exact \
+        -location [list $left $bank_bottom] -orientation MY
+    place_macro -macro_name [[dict get $banks $slot odd] getName] -exact \
+        -location [list [expr {$left + $bank_width + $bank_channel}] $bank_bottom] -orientation R0
+}
+
+set gap_left  [expr {$core_left + 2 * $pair_width}]
+set gap_right [expr {$core_right - 2 * $pair_width}]
+
+# ------------------------------------------------------------------
+# Queue macros
+# ------------------------------------------------------------------
+
+# Stacked against the back of pair 2, pins west into the centre gap, the lower one on the bank row's bottom.
+set queues [lsort [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    $inst getName
+}]]
+if {[llength $queues] != 2} {
+    error "expected two queue macros, found [llength $queues]"
+}
+
+set queue_master [$db findMaster fakeregfile_64x64]
+set queue_width  [microns [$queue_master getWidth]]
+set queue_height [microns [$queue_master getHeight]]
+set queue_left   [expr {$gap_right - $queue_width}]
+
+foreach name [lreverse $queues] index {0 1} {
+    place_macro -macro_name $name -exact -orientation R0 \
+        -location [list $queue_left [expr {$bank_bottom + $index * $queue_height}]]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+set faults [rule_macros $block]
+if {[llength $faults]} {
+    error "illegal macro placement:\n[join $faults \n]"
+}
+
+# ------------------------------------------------------------------
+# Network band
+# ------------------------------------------------------------------
+
+# The band under the bank row that carries the slot select and word order. It guides nothing, and is named
+# here once so that the congestion report finds it.
+set band [odb::dbRegion_create $block $network_band_name]
+$band setRegionType SUGGESTED
+odb::dbBox_create $band \
+    [ord::microns_to_dbu $core_left]  [ord::microns_to_dbu [expr {$bank_bottom - $network_band_height}]] \
+    [ord::microns_to_dbu $core_right] [ord::microns_to_dbu $bank_bottom]
+
+# ------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+proc ports {pattern} {
+    lmap port [get_ports $pattern] { get_name $port }
+}
+
+proc span {from to} {
+    format "%.3f-%.3f" $from $to
+}
+
+set centre [expr {$die_width / 2}]
+
+# Both input streams enter over the centre gap.
+set_io_pin_constraint -region top:[span $gap_left $gap_right] \
+    -pin_names [concat [ports win_*] [ports cur_*]]
+
+set_io_pin_constraint -region bottom:[span [expr {$centre - $result_pin_span / 2}] [expr {$centre + $result_pin_span / 2}]] \
+    -pin_names [ports res_*]
+
+lassign $apb_pin_span from to
+set_io_pin_constraint -region bottom:[span [expr {$from * $die_width}] [expr {$to * $die_width}]] \
+    -pin_names [concat [ports apb_p*] apb_clk]
+
+lassign $west_pin_span from to
+set_io_pin_constraint -region bottom:[span [expr {$from * $die_width}] [expr {$to * $die_width}]] \
+    -pin_names [concat rst_n apb_rst_n scan_en [ports scan_in*] [ports scan_out*]]
+
+# The core clock enters at the south-west corner, beside the encoder's clock divider.
+place_pin -pin_name clk -layer $pin_layer_vertical -force_to_die_boundary \
+    -location [list [expr {$core_left + $clock_pin_offset}] 0]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage floorplan

@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------
+# picture.tcl  Layout picture of a DEF
+# ------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+}
+read_def $::env(DEF)
+
+# Metal and vias are hidden, so that cells, macros and the network band show.
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 1600 {*}$hidden $::env(IMAGE)

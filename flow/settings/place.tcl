@@ -1,0 +1,11 @@
+# ------------------------------------------------------------------
+# place.tcl  Settings of global and detailed placement
+# ------------------------------------------------------------------
+
+# Signals route on M2 to M7; M1 holds the cells' pins and rails.
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set layer_adjustment    0.25
+
+set place_density       0.60
+set place_seed          1
