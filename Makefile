@@ -122,8 +122,10 @@ plant_fault = DEF=$(1) RULES="$(2)" FAULT=$(3) openroad -no_init -no_splash -exi
                     > $(LOGS)/check_floorplan_$(3).log 2>&1; \
                 status=$$?; grep '^self-test' $(LOGS)/check_floorplan_$(3).log; exit $$status
 
-self-test: $(BUILD)/placed.def $(BUILD)/pdn.def
+self-test: $(BUILD)/placed.def $(BUILD)/pdn.def $(BUILD)/global_place.odb
 	tclsh scripts/check_slvt.tcl --self-test
+	$(call run_layout,self_test)
+	@grep -h '^self-test' $(LOGS)/self_test.log
 	@for fault in $(START_RULES); do \
 	    ( $(call plant_fault,$(BUILD)/pdn.def,$(START_RULES),$$fault) ) || exit 1; done
 	@for fault in $(filter-out outline,$(PLACED_RULES)); do \

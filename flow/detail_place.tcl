@@ -4,7 +4,6 @@
 
 source flow/load.tcl
 source flow/settings/place.tcl
-source scripts/floorplan_rules.tcl
 
 open_stage global_place
 
@@ -20,10 +19,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-set faults [rule_macros $block]
-if {[llength $faults]} {
-    error "illegal macro placement:\n[join $faults \n]"
-}
+check_macros $block
 
 # ------------------------------------------------------------------
 # Hand-off

@@ -4,7 +4,6 @@
 
 source flow/load.tcl
 source flow/settings/floorplan.tcl
-source scripts/floorplan_rules.tcl
 
 read_physical_libraries
 read_timing_libraries
@@ -137,10 +136,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-set faults [rule_macros $block]
-if {[llength $faults]} {
-    error "illegal macro placement:\n[join $faults \n]"
-}
+check_macros $block
 
 # ------------------------------------------------------------------
 # Network band

@@ -4,7 +4,6 @@
 
 source flow/load.tcl
 source flow/settings/place.tcl
-source scripts/floorplan_rules.tcl
 
 open_stage pdn
 
@@ -34,23 +33,10 @@ repair_design
 # Checks
 # ------------------------------------------------------------------
 
-set faults [rule_macros $block]
-if {[llength $faults]} {
-    error "illegal macro placement:\n[join $faults \n]"
-}
+check_macros $block
 
-# Buffers from repair and placement get their supply pins here, and none may be left open.
+# Buffers from repair and placement get their supply pins here.
 global_connect
-set open {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend open [$iterm getName]
-        }
-    }
-}
-if {[llength $open]} {
-    error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
-}
+check_supplies $block
 
 save_stage global_place

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
+source scripts/floorplan_rules.tcl
 
 set flow_dir $::env(FLOW_DIR)
 
@@ -39,6 +40,33 @@ proc read_constraints {} {
     }
     source $rc_tcl
     set_dont_use $dont_use
+}
+
+# ------------------------------------------------------------------
+# Stage checks
+# ------------------------------------------------------------------
+
+# Macros off the core, off the grid, overlapping, turned or too near an edge stop the stage.
+proc check_macros {block} {
+    set faults [rule_macros $block]
+    if {[llength $faults]} {
+        error "illegal macro placement:\n[join $faults \n]"
+    }
+}
+
+# So does a supply pin that no supply net reaches.
+proc check_supplies {block} {
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$iterm getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+    }
 }
 
 # ------------------------------------------------------------------

@@ -53,6 +53,7 @@ pdngen
 foreach net [list $power_net $ground_net] {
     check_power_grid -net $net -floorplanning
 }
+check_supplies [ord::get_db_block]
 
 save_stage pdn
 write_def $flow_dir/pdn.def
