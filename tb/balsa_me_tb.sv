@@ -1,0 +1,2115 @@
+// ------------------------------------------------------------------
+// balsa_me_tb.sv  Self-checking top-level testbench of balsa_me
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module balsa_me_tb;
+
+  // ----------------------------------------------------------------
+  // Limits and register map
+  // ----------------------------------------------------------------
+
+  localparam int          MAX_BLOCKS      = 512;
+  localparam int          COST_MAX        = 262143;
+  localparam int          BUDGET_CYCLES   = 18382;
+  localparam int          CASE_GEN        = 32'h4000_0000;
+  localparam int          PERIODIC_GEN    = 32'h2000_0000;
+  localparam int          NO_STOP         = 32'h3FFF_FFFF;
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_SLOT       = 12'h010;
+  localparam logic [11:0] ADDR_LOST_FRAME = 12'h020;
+  localparam logic [11:0] ADDR_STATUS     = 12'h024;
+  localparam logic [11:0] ADDR_WIN_ERRORS = 12'h028;
+  localparam logic [11:0] ADDR_CUR_ERRORS = 12'h02C;
+  localparam logic [31:0] ID_VALUE        = 32'h4D45_0100;
+
+  // block states
+  localparam int NEW      = 0;
+  localparam int QUEUED   = 1;
+  localparam int SENT     = 2;
+  localparam int ACCEPTED = 3;
+  localparam int LOADED   = 4;
+  localparam int DONE     = 5;
+  localparam int DROPPED  = 6;
+
+  // expected searched mask
+  localparam int SEARCHED_AUTO    = -2;
+  localparam int SEARCHED_UNKNOWN = -1;
+
+  // Loop bounds are variables so that the simulator keeps these loops as loops.
+  int block_size   = 16;
+  int window_rows  = 48;
+  int window_width = 80;
+  int dx_first     = -32;
+  int dx_last      = 32;
+  int dy_first     = -16;
+  int dy_last      = 16;
+
+  // ----------------------------------------------------------------
+  // Ports
+  // ----------------------------------------------------------------
+
+  logic         clk         = 1'b0;
+  logic         rst_n       = 1'b0;
+  logic         apb_clk     = 1'b0;
+  logic         apb_rst_n   = 1'b0;
+  logic         win_valid   = 1'b0;
+  logic         win_ready;
+  logic [127:0] win_data    = '0;
+  logic [1:0]   win_slot    = '0;
+  logic [7:0]   win_col     = '0;
+  logic [5:0]   win_row     = '0;
+  logic         cur_valid   = 1'b0;
+  logic         cur_ready;
+  logic [127:0] cur_data    = '0;
+  logic         cur_desc    = 1'b0;
+  logic         res_valid;
+  logic         res_ready   = 1'b0;
+  logic [63:0]  res_data;
+  logic [11:0]  apb_paddr   = '0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en     = 1'b0;
+  logic [11:0]  scan_in     = '0;
+  logic [11:0]  scan_out;
+
+  balsa_me dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .win_valid   (win_valid),
+    .win_ready   (win_ready),
+    .win_data    (win_data),
+    .win_slot    (win_slot),
+    .win_col     (win_col),
+    .win_row     (win_row),
+    .cur_valid   (cur_valid),
+    .cur_ready   (cur_ready),
+    .cur_data    (cur_data),
+    .cur_desc    (cur_desc),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------
+
+  real period_ns = 0.889;
+  real half_high;
+  real half_low;
+  int  cycle     = 0;
+
+  // Both half periods are whole picoseconds, so the period is exact at 1 ps resolution.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    half_high = $floor(period_ns * 500.0) / 1000.0;
+    half_low  = period_ns - half_high;
+    forever begin
+      #(half_low);
+      clk = 1'b1;
+      #(half_high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #2.5;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ----------------------------------------------------------------
+  // Errors and run control
+  // ----------------------------------------------------------------
+
+  string test_name     = "workload";
+  int    error_count   = 0;
+  bit    checks_on     = 1'b0;
+  int    cycle_limit   = 2000000;
+  int    watchdog      = 60000;
+  int    progress      = 0;
+  int    results_seen  = 0;
+  bit    finished      = 1'b0;
+  bit    verbose       = 1'b0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("%s: %0d results checked, %0d cycles, %0d errors", test_name, results_seen, cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------
+  // Random numbers, one stream per process
+  // ----------------------------------------------------------------
+
+  int unsigned random_state [5];
+
+  function automatic int unsigned random_of(int stream);
+    int unsigned x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_range(int stream, int low, int high);
+    return low + int'(random_of(stream) % (high - low + 1));
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Reference pixels
+  // ----------------------------------------------------------------
+
+  logic [127:0] case_windows  [0:4095];
+  logic [127:0] case_blocks   [0:255];
+  logic [63:0]  case_variants [0:63];
+  logic [63:0]  case_expect   [0:319];
+  logic [31:0]  case_counts   [0:2];
+  int           case_base     = -1000;
+  int           case_sets     = 0;
+
+  function automatic logic [7:0] hash_pixel(int gen, int column, int row, int k);
+    logic [31:0] x;
+    x = gen * 32'h9E37_79B1;
+    x = x ^ (column * 32'h85EB_CA77);
+    x = x ^ ((row * 16 + k + 7) * 32'hC2B2_AE3D);
+    x = x ^ (x >> 15);
+    x = x * 32'h2C1B_3C6D;
+    x = x ^ (x >> 12);
+    x = x * 32'h297A_2D39;
+    x = x ^ (x >> 15);
+    return x[7:0];
+  endfunction
+
+  // Slots with equal gen hold equal pixels, and a periodic gen repeats every column.
+  function automatic logic [7:0] window_pixel(int gen, int column, int row, int k);
+    int           set;
+    int           place;
+    logic [127:0] word;
+    if (gen >= CASE_GEN && gen < CASE_GEN + 4 && column >= case_base && column < case_base + 5 * case_sets) begin
+      set   = (column - case_base) / 5;
+      place = (column - case_base) % 5;
+      word  = case_windows[((set * 4 + gen - CASE_GEN) * 5 + place) * 48 + row];
+      return word[8 * k +: 8];
+    end
+    if ((gen & PERIODIC_GEN) != 0)
+      return hash_pixel(gen, 0, row, k);
+    return hash_pixel(gen, column, row, k);
+  endfunction
+
+  function automatic logic [127:0] window_beat(int gen, int column, int row);
+    logic [127:0] word;
+    for (int k = 0; k < block_size; k++)
+      word[8 * k +: 8] = window_pixel(gen, column, row, k);
+    return word;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Slot table as firmware sees it
+  // ----------------------------------------------------------------
+
+  logic [3:0] fw_valid            = '0;
+  logic [3:0] fw_long_term        = '0;
+  logic [3:0] fw_ack              = '0;
+  int         fw_frame            [4];
+  int         slot_gen            [4];
+  logic [3:0] slot_maybe_valid    = '0;
+  logic [3:0] slot_surely_invalid = 4'hF;
+  int         slot_last_valid     [4];
+  int         slot_change_cycle   [4];
+
+  // invalidation in flight: its edge lies between the write's setup phase and its pready
+  bit         inval_busy          = 1'b0;
+  logic [3:0] inval_mask          = '0;
+  int         inval_start         = 0;
+  int         inval_latency_max   = -1;
+  int         inval_latency_min   = 1 << 30;
+  bit         supply_full         = 1'b1;
+
+  always @(posedge clk)
+    for (int s = 0; s < 4; s++)
+      if (slot_maybe_valid[s])
+        slot_last_valid[s] = cycle;
+
+  // ----------------------------------------------------------------
+  // Blocks
+  // ----------------------------------------------------------------
+
+  int           block_count = 0;
+  int           next_tag    = 0;
+  int           blk_tag          [MAX_BLOCKS];
+  int           blk_centre       [MAX_BLOCKS];
+  logic [3:0]   blk_request      [MAX_BLOCKS];
+  int           blk_pred_x       [MAX_BLOCKS];
+  int           blk_pred_y       [MAX_BLOCKS];
+  int           blk_lambda       [MAX_BLOCKS];
+  logic [127:0] blk_row          [MAX_BLOCKS][16];
+  int           blk_rows         [MAX_BLOCKS];
+  int           blk_offer        [MAX_BLOCKS];
+  int           blk_state        [MAX_BLOCKS];
+  logic [3:0]   blk_set          [MAX_BLOCKS];
+  logic [1:0]   blk_requeue_ok   [MAX_BLOCKS];
+  int           blk_set_cycle    [MAX_BLOCKS];
+  bit           blk_ambiguous    [MAX_BLOCKS];
+  int           blk_expect       [MAX_BLOCKS];
+  bit           blk_has_model    [MAX_BLOCKS];
+  logic [63:0]  blk_model        [MAX_BLOCKS];
+  int           blk_desc_cycle   [MAX_BLOCKS];
+  int           blk_accept_cycle [MAX_BLOCKS];
+  int           blk_loaded_cycle [MAX_BLOCKS];
+  int           blk_present_cycle[MAX_BLOCKS];
+  int           blk_done_cycle   [MAX_BLOCKS];
+  int           blk_gen          [MAX_BLOCKS][4];
+  int           blk_withdrawn    [MAX_BLOCKS];
+  logic [63:0]  blk_result       [MAX_BLOCKS];
+
+  // blocks whose descriptor crossed the port and whose result has not, in queue order
+  int           board [$];
+  int           loaded_pending = 0;
+  int           busy_cycles    = 0;
+
+  function automatic int new_block(int centre, logic [3:0] request, int pred_x, int pred_y, int lambda);
+    int id;
+    id = block_count;
+    if (block_count >= MAX_BLOCKS - 1) begin
+      fail("block table full");
+      return 0;
+    end
+    block_count++;
+    blk_tag[id]           = next_tag;
+    next_tag              = (next_tag + 1) & 255;
+    blk_centre[id]        = centre;
+    blk_request[id]       = request;
+    blk_pred_x[id]        = pred_x;
+    blk_pred_y[id]        = pred_y;
+    blk_lambda[id]        = lambda;
+    blk_rows[id]          = 16;
+    blk_offer[id]         = 0;
+    blk_state[id]         = NEW;
+    blk_set[id]           = request;
+    blk_requeue_ok[id]    = 2'b01;
+    blk_set_cycle[id]     = 0;
+    blk_ambiguous[id]     = 1'b0;
+    blk_expect[id]        = SEARCHED_AUTO;
+    blk_has_model[id]     = 1'b0;
+    blk_model[id]         = '0;
+    blk_desc_cycle[id]    = -1;
+    blk_accept_cycle[id]  = -1;
+    blk_loaded_cycle[id]  = -1;
+    blk_present_cycle[id] = -1;
+    blk_done_cycle[id]    = -1;
+    blk_withdrawn[id]     = 0;
+    blk_result[id]        = '0;
+    for (int s = 0; s < 4; s++)
+      blk_gen[id][s] = 0;
+    for (int r = 0; r < block_size; r++)
+      for (int q = 0; q < 4; q++)
+        blk_row[id][r][32 * q +: 32] = random_of(0);
+    return id;
+  endfunction
+
+  // Copies the block from a window of one slot content, with optional noise.
+  function automatic void plant(int id, int gen, int dx, int dy, int noise);
+    int x;
+    int p;
+    for (int r = 0; r < block_size; r++)
+      for (int i = 0; i < block_size; i++) begin
+        x = dx + 32 + i;
+        p = window_pixel(gen, blk_centre[id] - 2 + x / 16, r + dy + 16, x % 16);
+        if (noise > 0)
+          p = p + random_range(0, -noise, noise);
+        if (p < 0)
+          p = 0;
+        if (p > 255)
+          p = 255;
+        blk_row[id][r][8 * i +: 8] = p[7:0];
+      end
+  endfunction
+
+  function automatic logic [127:0] descriptor_word(int id);
+    logic [127:0] word;
+    logic [31:0]  pred_x;
+    logic [31:0]  pred_y;
+    logic [31:0]  centre;
+    word          = {random_of(0), random_of(0), random_of(0), random_of(0)};
+    pred_x        = blk_pred_x[id];
+    pred_y        = blk_pred_y[id];
+    centre        = blk_centre[id];
+    word[7:0]     = blk_tag[id][7:0];
+    word[15:8]    = centre[7:0];
+    word[19:16]   = blk_request[id];
+    word[29:20]   = pred_x[9:0];
+    word[39:30]   = pred_y[9:0];
+    word[47:40]   = blk_lambda[id][7:0];
+    return word;
+  endfunction
+
+  function automatic void send(int id);
+    blk_state[id] = QUEUED;
+    send_queue.push_back(id);
+  endfunction
+
+  function automatic void board_remove(int id);
+    for (int i = 0; i < board.size(); i++)
+      if (board[i] == id) begin
+        board.delete(i);
+        return;
+      end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Reference scoring
+  // ----------------------------------------------------------------
+
+  int score_window [48][80];
+  int score_block  [16][16];
+
+  function automatic void load_score_window(int gen, int centre);
+    for (int w = 0; w < window_rows; w++)
+      for (int x = 0; x < window_width; x++)
+        score_window[w][x] = window_pixel(gen, centre - 2 + x / 16, w, x % 16);
+  endfunction
+
+  function automatic void load_score_block(int id);
+    for (int r = 0; r < block_size; r++)
+      for (int i = 0; i < block_size; i++)
+        score_block[r][i] = blk_row[id][r][8 * i +: 8];
+  endfunction
+
+  function automatic void score_slot(int pred_x, int pred_y, int lambda,
+                                     output int best_cost, output int best_raster, output int best_sad,
+                                     output int best_dx, output int best_dy);
+    int sad;
+    int diff;
+    int l1;
+    int total;
+    int cost;
+    best_cost   = COST_MAX + 1;
+    best_raster = 0;
+    best_sad    = 0;
+    best_dx     = 0;
+    best_dy     = 0;
+    for (int dy = dy_first; dy <= dy_last; dy++)
+      for (int dx = dx_first; dx <= dx_last; dx++) begin
+        sad = 0;
+        for (int r = 0; r < block_size; r++)
+          for (int i = 0; i < block_size; i++) begin
+            diff = score_block[r][i] - score_window[r + dy + 16][dx + 32 + i];
+            sad  = sad + ((diff < 0) ? -diff : diff);
+          end
+        l1    = ((dx > pred_x) ? dx - pred_x : pred_x - dx) + ((dy > pred_y) ? dy - pred_y : pred_y - dy);
+        total = sad + lambda * l1;
+        cost  = (total > COST_MAX) ? COST_MAX : total;
+        // candidates come in raster order, so the first of equal costs is kept
+        if (cost < best_cost) begin
+          best_cost   = cost;
+          best_raster = (dy + 16) * 65 + dx + 32;
+          best_sad    = sad;
+          best_dx     = dx;
+          best_dy     = dy;
+        end
+      end
+  endfunction
+
+  function automatic logic [63:0] pack_result(int tag, int slot, int dx, int dy, int cost, int sad,
+                                              logic [3:0] searched, bit requeued, bit no_reference);
+    logic [63:0] word;
+    logic [31:0] v_dx;
+    logic [31:0] v_dy;
+    logic [31:0] v_cost;
+    logic [31:0] v_sad;
+    logic [31:0] v_tag;
+    logic [31:0] v_slot;
+    v_dx         = dx;
+    v_dy         = dy;
+    v_cost       = cost;
+    v_sad        = sad;
+    v_tag        = tag;
+    v_slot       = slot;
+    word         = '0;
+    word[7:0]    = v_tag[7:0];
+    word[9:8]    = v_slot[1:0];
+    word[16:10]  = v_dx[6:0];
+    word[22:17]  = v_dy[5:0];
+    word[40:23]  = v_cost[17:0];
+    word[56:41]  = v_sad[15:0];
+    word[60:57]  = searched;
+    word[61]     = requeued;
+    word[62]     = no_reference;
+    return word;
+  endfunction
+
+  // Best result over the searched slots with the pixel content each slot held.
+  function automatic logic [63:0] expected_result(int id, logic [3:0] searched, bit requeued);
+    int cost;
+    int raster;
+    int sad;
+    int dx;
+    int dy;
+    int win_cost;
+    int win_raster;
+    int win_sad;
+    int win_dx;
+    int win_dy;
+    int win_slot;
+    if (searched == 0)
+      return pack_result(blk_tag[id], 0, 0, 0, 0, 0, 4'h0, requeued, 1'b1);
+    load_score_block(id);
+    win_slot   = -1;
+    win_cost   = 0;
+    win_raster = 0;
+    win_sad    = 0;
+    win_dx     = 0;
+    win_dy     = 0;
+    for (int s = 0; s < 4; s++)
+      if (searched[s]) begin
+        load_score_window(blk_gen[id][s], blk_centre[id]);
+        score_slot(blk_pred_x[id], blk_pred_y[id], blk_lambda[id], cost, raster, sad, dx, dy);
+        if (win_slot < 0 || cost < win_cost || (cost == win_cost && raster < win_raster)) begin
+          win_slot   = s;
+          win_cost   = cost;
+          win_raster = raster;
+          win_sad    = sad;
+          win_dx     = dx;
+          win_dy     = dy;
+        end
+      end
+    return pack_result(blk_tag[id], win_slot, win_dx, win_dy, win_cost, win_sad, searched, requeued, 1'b0);
+  endfunction
+
+  function automatic string describe(logic [63:0] word);
+    logic [31:0] dx;
+    logic [31:0] dy;
+    dx = {{25{word[16]}}, word[16:10]};
+    dy = {{26{word[22]}}, word[22:17]};
+    return $sformatf("tag %0d slot %0d dx %0d dy %0d cost %0d sad %0d searched %b requeued %0d no_reference %0d",
+                     word[7:0], word[9:8], $signed(dx), $signed(dy), word[40:23], word[56:41], word[60:57],
+                     word[61], word[62]);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Result checks
+  // ----------------------------------------------------------------
+
+  function automatic bit slot_invalid_now(int s);
+    if (slot_surely_invalid[s])
+      return 1'b1;
+    if (inval_busy && inval_mask[s] && inval_latency_max >= 0 && cycle > inval_start + inval_latency_max + 3)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int expected_searched(int id);
+    if (blk_expect[id] != SEARCHED_AUTO)
+      return blk_expect[id];
+    if (!supply_full || blk_ambiguous[id])
+      return SEARCHED_UNKNOWN;
+    for (int s = 0; s < 4; s++)
+      if (blk_set[id][s] && slot_change_cycle[s] > blk_set_cycle[id])
+        return SEARCHED_UNKNOWN;
+    return int'(blk_set[id] & fw_valid);
+  endfunction
+
+  task automatic check_result(logic [63:0] word);
+    int          id;
+    int          found;
+    int          want;
+    logic [3:0]  searched;
+    logic [63:0] expected;
+    results_seen++;
+    progress = cycle;
+    if (board.size() == 0) begin
+      fail($sformatf("result with no block outstanding: %s", describe(word)));
+      return;
+    end
+    id = board[0];
+    if (word[7:0] != blk_tag[id][7:0]) begin
+      found = -1;
+      for (int i = 0; i < board.size(); i++)
+        if (blk_tag[board[i]][7:0] == word[7:0])
+          found = i;
+      fail($sformatf("result out of queue order: expected tag %0d, got %s", blk_tag[id], describe(word)));
+      if (found < 0)
+        return;
+      id = board[found];
+      board.delete(found);
+    end else begin
+      void'(board.pop_front());
+    end
+    if (blk_state[id] == LOADED)
+      loaded_pending--;
+    blk_state[id]      = DONE;
+    blk_done_cycle[id] = cycle;
+    blk_result[id]     = word;
+    searched           = word[60:57];
+    if (verbose)
+      $display("result at cycle %0d: %s", cycle, describe(word));
+
+    // fields
+    if (word[63])
+      fail($sformatf("bit 63 set: %s", describe(word)));
+    if (word[62] != (searched == 0))
+      fail($sformatf("no_reference disagrees with the searched mask: %s", describe(word)));
+    if (word[62] && word[56:8] != '0)
+      fail($sformatf("no_reference result with nonzero fields: %s", describe(word)));
+    if (!blk_requeue_ok[id][word[61]])
+      fail($sformatf("requeued should be %0d: %s", !word[61], describe(word)));
+
+    // slot sets
+    if ((searched & ~blk_set[id]) != 0)
+      fail($sformatf("searched %b outside the current slot set %b: %s", searched, blk_set[id], describe(word)));
+    for (int s = 0; s < 4; s++)
+      if (searched[s] && slot_last_valid[s] < blk_desc_cycle[id])
+        fail($sformatf("slot %0d searched though invalid for the whole life of the block: %s", s, describe(word)));
+    want = expected_searched(id);
+    if (want >= 0 && int'(searched) != want)
+      fail($sformatf("searched should be %b: %s", want[3:0], describe(word)));
+
+    // named slot and bit-exact search
+    if (!word[62]) begin
+      if (!searched[word[9:8]])
+        fail($sformatf("named slot not in the searched mask: %s", describe(word)));
+      if (slot_invalid_now(word[9:8]))
+        fail($sformatf("result names slot %0d, invalid at its transfer edge: %s", word[9:8], describe(word)));
+      expected = expected_result(id, searched, word[61]);
+      if (expected != word)
+        fail($sformatf("search mismatch for searched %b: got %s, expected %s", searched, describe(word),
+                       describe(expected)));
+    end
+    if (blk_has_model[id] && word != blk_model[id])
+      fail($sformatf("differs from the model vector: got %s, model %s", describe(word), describe(blk_model[id])));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Result port monitor
+  // ----------------------------------------------------------------
+
+  int          res_mode       = 0;
+  int          res_percent    = 100;
+  bit          last_valid     = 1'b0;
+  bit          last_taken     = 1'b0;
+  logic [63:0] last_data      = '0;
+  int          withdrawals    = 0;
+  int          res_transfers  = 0;
+
+  always @(posedge clk) begin
+    case (res_mode)
+      0:       res_ready <= 1'b1;
+      1:       res_ready <= (random_of(3) % 100) < res_percent;
+      2:       res_ready <= 1'b0;
+      default: res_ready <= ~res_ready;
+    endcase
+  end
+
+  task automatic presentation_start();
+    int id;
+    if (board.size() == 0)
+      return;
+    id = board[0];
+    if (res_data[7:0] != blk_tag[id][7:0])
+      return;
+    blk_present_cycle[id] = cycle;
+    for (int s = 0; s < 4; s++)
+      blk_gen[id][s] = slot_gen[s];
+  endtask
+
+  task automatic withdrawal(logic [63:0] word);
+    int latency;
+    if (!inval_busy || word[62] || !inval_mask[word[9:8]]) begin
+      fail($sformatf("res_valid fell without a transfer: %s", describe(word)));
+      return;
+    end
+    withdrawals++;
+    if (board.size() > 0)
+      blk_withdrawn[board[0]]++;
+    latency = cycle - 1 - inval_start;
+    if (latency > inval_latency_max)
+      inval_latency_max = latency;
+    if (latency < inval_latency_min)
+      inval_latency_min = latency;
+  endtask
+
+  always @(posedge clk) begin
+    if (checks_on && !finished) begin
+      if (res_valid && (!last_valid || last_taken))
+        presentation_start();
+      if (last_valid && !last_taken) begin
+        if (!res_valid && core_reset_rise < 0)
+          ;
+        else if (!res_valid)
+          withdrawal(last_data);
+        else if (res_data != last_data)
+          fail($sformatf("res_data changed while waiting: %s became %s", describe(last_data), describe(res_data)));
+      end
+      if (res_valid && res_ready) begin
+        res_transfers++;
+        check_result(res_data);
+      end
+      if (loaded_pending > 0)
+        busy_cycles++;
+      last_valid = res_valid;
+      last_taken = res_valid && res_ready;
+      last_data  = res_data;
+    end else begin
+      last_valid = 1'b0;
+      last_taken = 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Window source
+  // ----------------------------------------------------------------
+
+  bit           win_run          = 1'b0;
+  logic [3:0]   win_on           = '0;
+  int           win_col_next     [4];
+  int           win_row_next     [4];
+  int           win_stop_col     [4];
+  int           win_stop_row     [4];
+  int           win_jump_from    [4];
+  int           win_jump_to      [4];
+  int           jump_from        [$];
+  int           jump_to          [$];
+  int           win_gap_percent  = 0;
+  int           win_rr           = 0;
+  logic [143:0] win_manual       [$];
+  int           win_taken        = 0;
+  int           win_last_taken   = -1;
+  bit           win_limit_on     = 1'b1;
+  bit           centre_known     = 1'b0;
+  int           newest_centre    = 0;
+  int           win_first_col    [4];
+
+  function automatic int next_column(int s, int column);
+    if (column == win_jump_from[s])
+      return win_jump_to[s];
+    for (int i = 0; i < jump_from.size(); i++)
+      if (column == jump_from[i])
+        return jump_to[i];
+    return column + 1;
+  endfunction
+
+  // Highest column that can start without replacing one a held block needs. A
+  // beat the design must hold back would stop every slot behind it, because the
+  // stream is taken in order.
+  function automatic int column_limit(int s);
+    int oldest;
+    if (!win_limit_on)
+      return NO_STOP;
+    if (!centre_known)
+      return win_first_col[s] + 9;
+    oldest = newest_centre;
+    for (int i = 0; i < board.size(); i++)
+      if (blk_centre[board[i]] < oldest)
+        oldest = blk_centre[board[i]];
+    return (newest_centre + 8 < oldest + 7) ? newest_centre + 8 : oldest + 7;
+  endfunction
+
+  function automatic bit win_may_send(int s);
+    if (!win_on[s])
+      return 1'b0;
+    if (win_row_next[s] == 0 && win_col_next[s] > column_limit(s))
+      return 1'b0;
+    if (win_col_next[s] < win_stop_col[s])
+      return 1'b1;
+    return win_col_next[s] == win_stop_col[s] && win_row_next[s] < win_stop_row[s];
+  endfunction
+
+  // The lowest column goes first, as a DMA fetching in column order would, so a
+  // slot restarted at an older column is not held behind a slot whose ring is full.
+  always @(posedge clk) begin
+    int pick;
+    int best;
+    int position;
+    int s;
+    logic [31:0] column;
+    logic [31:0] row;
+    if (win_valid && win_ready) begin
+      win_taken++;
+      win_last_taken = cycle;
+    end
+    if (!win_valid || win_ready) begin
+      win_valid <= 1'b0;
+      if (win_manual.size() > 0) begin
+        {win_row, win_col, win_slot, win_data} <= win_manual.pop_front();
+        win_valid <= 1'b1;
+      end else if (win_run && (random_of(1) % 100) >= win_gap_percent) begin
+        pick = -1;
+        best = NO_STOP;
+        for (int i = 0; i < 4; i++) begin
+          s = (win_rr + i) % 4;
+          if (win_may_send(s)) begin
+            position = win_col_next[s] * 64 + win_row_next[s];
+            if (position < best) begin
+              best = position;
+              pick = s;
+            end
+          end
+        end
+        if (pick >= 0) begin
+          column    = win_col_next[pick];
+          row       = win_row_next[pick];
+          win_valid <= 1'b1;
+          win_slot  <= pick[1:0];
+          win_col   <= column[7:0];
+          win_row   <= row[5:0];
+          win_data  <= window_beat(slot_gen[pick], win_col_next[pick], win_row_next[pick]);
+          win_row_next[pick]++;
+          if (win_row_next[pick] == 48) begin
+            win_row_next[pick] = 0;
+            win_col_next[pick] = next_column(pick, win_col_next[pick]);
+          end
+          win_rr = (pick + 1) % 4;
+        end
+      end
+    end
+  end
+
+  function automatic void manual_beat(int s, int column, int row, logic [127:0] data);
+    logic [31:0] c;
+    logic [31:0] r;
+    logic [31:0] sl;
+    c  = column;
+    r  = row;
+    sl = s;
+    win_manual.push_back({r[5:0], c[7:0], sl[1:0], data});
+  endfunction
+
+  function automatic void start_source(logic [3:0] slots, int first_column);
+    for (int s = 0; s < 4; s++)
+      if (slots[s]) begin
+        win_col_next[s]  = first_column;
+        win_row_next[s]  = 0;
+        win_first_col[s] = first_column;
+        win_stop_col[s] = NO_STOP;
+        win_stop_row[s] = 0;
+      end
+    win_on  = win_on | slots;
+    win_run = 1'b1;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Current-block source
+  // ----------------------------------------------------------------
+
+  bit   cur_run         = 1'b0;
+  int   cur_gap_percent = 0;
+  int   send_queue      [$];
+  bit   cur_busy        = 1'b0;
+  int   cur_item        = 0;
+  int   cur_next        = 0;
+  int   cur_last        = 0;
+  int   cur_beat_id     = -1;
+  int   cur_beat_index  = 0;
+  int   cur_loading     = -1;
+  int   cur_pause_id    = -1;
+  int   cur_pause_beat  = 99;
+  int   cur_errors_due  = 0;
+  int   cur_taken_count = 0;
+  int   cur_last_taken  = -1;
+
+  function automatic int accepted_entries();
+    int n;
+    n = 0;
+    for (int i = 0; i < board.size(); i++)
+      if (blk_state[board[i]] == ACCEPTED || blk_state[board[i]] == LOADED)
+        n++;
+    return n;
+  endfunction
+
+  task automatic cur_taken();
+    int id;
+    id = cur_beat_id;
+    cur_taken_count++;
+    cur_last_taken = cycle;
+    if (cur_beat_index == 0) begin
+      if (cur_loading >= 0) begin
+        board_remove(cur_loading);
+        blk_state[cur_loading] = DROPPED;
+        cur_errors_due++;
+      end
+      board.push_back(id);
+      blk_state[id]      = SENT;
+      blk_desc_cycle[id] = cycle;
+      blk_set_cycle[id]  = cycle - 1;
+      cur_loading        = id;
+    end else if (id >= 0 && cur_loading == id) begin
+      // Two beats fit in the skid buffer, so row 2 crossing the port proves the descriptor left it.
+      if (cur_beat_index == 2) begin
+        blk_state[id]        = ACCEPTED;
+        blk_accept_cycle[id] = cycle;
+        newest_centre        = blk_centre[id];
+        centre_known         = 1'b1;
+        if (accepted_entries() > 4)
+          fail($sformatf("block tag %0d took a fifth queue entry", blk_tag[id]));
+      end
+      if (cur_beat_index == 16) begin
+        blk_state[id]        = LOADED;
+        blk_loaded_cycle[id] = cycle;
+        loaded_pending++;
+        cur_loading          = -1;
+      end
+    end else begin
+      cur_errors_due++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    int item;
+    if (cur_valid && cur_ready)
+      cur_taken();
+    if (!cur_valid || cur_ready) begin
+      cur_valid <= 1'b0;
+      cur_desc  <= 1'b0;
+      if (cur_run) begin
+        if (!cur_busy && send_queue.size() > 0) begin
+          item = send_queue[0];
+          if (item < 0 || cycle >= blk_offer[item]) begin
+            void'(send_queue.pop_front());
+            cur_busy = 1'b1;
+            cur_item = item;
+            cur_next = (item < 0) ? 1 : 0;
+            cur_last = (item < 0) ? -item : blk_rows[item];
+          end
+        end
+        if (cur_busy && !(cur_item == cur_pause_id && cur_next >= cur_pause_beat)
+            && (random_of(2) % 100) >= cur_gap_percent) begin
+          cur_valid <= 1'b1;
+          if (cur_next == 0) begin
+            cur_desc <= 1'b1;
+            cur_data <= descriptor_word(cur_item);
+          end else if (cur_item >= 0) begin
+            cur_data <= blk_row[cur_item][cur_next - 1];
+          end else begin
+            cur_data <= {random_of(2), random_of(2), random_of(2), random_of(2)};
+          end
+          cur_beat_id    = (cur_item >= 0) ? cur_item : -1;
+          cur_beat_index = cur_next;
+          if (cur_item >= 0 && cur_next == 0)
+            blk_state[cur_item] = QUEUED;
+          cur_next++;
+          if (cur_next > cur_last)
+            cur_busy = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Reset monitors and watchdog
+  // ----------------------------------------------------------------
+
+  int core_reset_fall  = 0;
+  int core_reset_rise  = -1;
+  int ready_after_reset = -1;
+  int win_ready_first  = -1;
+  int cur_ready_first  = -1;
+  int win_first_taken  = -1;
+  int cur_first_taken  = -1;
+  int apb_reset_edges  = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && !finished) begin
+      if (core_reset_fall >= 0 && cycle >= core_reset_fall + 6 && (core_reset_rise < 0 || cycle <= core_reset_rise + 30))
+        if (win_ready || cur_ready || res_valid)
+          fail($sformatf("port active during core reset: win_ready %b cur_ready %b res_valid %b",
+                         win_ready, cur_ready, res_valid));
+      if (core_reset_rise >= 0 && ready_after_reset < 0 && (win_ready || cur_ready))
+        ready_after_reset = cycle;
+      if (core_reset_rise >= 0 && win_ready_first < 0 && win_ready)
+        win_ready_first = cycle;
+      if (core_reset_rise >= 0 && cur_ready_first < 0 && cur_ready)
+        cur_ready_first = cycle;
+      if (core_reset_rise >= 0 && win_first_taken < 0 && win_ready && win_valid)
+        win_first_taken = cycle;
+      if (core_reset_rise >= 0 && cur_first_taken < 0 && cur_ready && cur_valid)
+        cur_first_taken = cycle;
+      if (board.size() == 0 && send_queue.size() == 0 && !cur_busy)
+        progress = cycle;
+      if (cycle - progress > watchdog) begin
+        fail($sformatf("watchdog: no result for %0d cycles with %0d blocks outstanding", watchdog, board.size()));
+        finish_run();
+      end
+      if (cycle > cycle_limit) begin
+        fail("run passed its cycle limit");
+        finish_run();
+      end
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n)
+      apb_reset_edges++;
+    else
+      apb_reset_edges = 0;
+    if (checks_on && !finished && apb_reset_edges > 3 && (apb_pready || apb_pslverr))
+      fail($sformatf("APB response during APB reset, %0d edges after apb_rst_n fell: pready %b pslverr %b",
+                     apb_reset_edges, apb_pready, apb_pslverr));
+  end
+
+  // ----------------------------------------------------------------
+  // APB master
+  // ----------------------------------------------------------------
+
+  bit         apb_opens_inval = 1'b0;
+  logic [3:0] apb_inval_mask  = '0;
+  int         apb_setup_cycle = 0;
+
+  // status: 0 done, 1 pslverr, 2 cut by APB reset, 3 no pready
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
+                            output logic [31:0] rdata, output int status);
+    int waits;
+    waits  = 0;
+    status = 3;
+    rdata  = '0;
+    @(posedge apb_clk);
+    apb_psel        <= 1'b1;
+    apb_penable     <= 1'b0;
+    apb_pwrite      <= write;
+    apb_paddr       <= address;
+    apb_pwdata      <= wdata;
+    apb_setup_cycle = cycle;
+    if (apb_opens_inval) begin
+      inval_busy  = 1'b1;
+      inval_mask  = apb_inval_mask;
+      inval_start = cycle;
+    end
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        status = 2;
+        break;
+      end
+      if (apb_pready) begin
+        rdata  = apb_prdata;
+        status = apb_pslverr ? 1 : 0;
+        break;
+      end
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB access to 0x%03h got no pready", address));
+        break;
+      end
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    int          status;
+    apb_access(1'b1, address, data, rdata, status);
+    if (status != 0)
+      fail($sformatf("APB write to 0x%03h ended with status %0d", address, status));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    int status;
+    apb_access(1'b0, address, '0, data, status);
+    if (status != 0)
+      fail($sformatf("APB read of 0x%03h ended with status %0d", address, status));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, data, value, mask));
+  endtask
+
+  task automatic check_errors(int dropped, int lost, int framing, string what);
+    apb_expect(ADDR_WIN_ERRORS, {lost[15:0], dropped[15:0]}, 32'hFFFF_FFFF, {what, " WIN_ERRORS"});
+    apb_expect(ADDR_CUR_ERRORS, {16'h0, framing[15:0]}, 32'hFFFF_FFFF, {what, " CUR_ERRORS"});
+  endtask
+
+  // ----------------------------------------------------------------
+  // Firmware: slot writes and lost frames
+  // ----------------------------------------------------------------
+
+  // Applies the re-queue rule to every held block once the invalidation has surely happened.
+  task automatic invalidation_done(logic [3:0] mask);
+    logic [3:0] new_set;
+    int         id;
+    bit         at_port;
+    new_set = fw_valid & fw_ack & fw_long_term;
+    for (int i = 0; i < board.size(); i++) begin
+      id = board[i];
+      if ((blk_set[id] & mask) == 0)
+        continue;
+      at_port = (i == 0) && last_valid && !last_taken && last_data[7:0] == blk_tag[id][7:0];
+      if (at_port && (last_data[62] || !mask[last_data[9:8]])) begin
+        if (blk_present_cycle[id] >= 0 && blk_present_cycle[id] < inval_start)
+          continue;
+        blk_ambiguous[id]  = 1'b1;
+        blk_set[id]        = blk_set[id] | new_set;
+        blk_requeue_ok[id] = blk_requeue_ok[id] | 2'b10;
+        continue;
+      end
+      if (blk_accept_cycle[id] < 0 || blk_accept_cycle[id] >= inval_start || blk_ambiguous[id]) begin
+        blk_ambiguous[id]  = 1'b1;
+        blk_set[id]        = blk_set[id] | new_set;
+        blk_requeue_ok[id] = blk_requeue_ok[id] | 2'b10;
+        continue;
+      end
+      blk_set[id]        = new_set;
+      blk_requeue_ok[id] = 2'b10;
+      blk_set_cycle[id]  = cycle;
+    end
+    for (int s = 0; s < 4; s++)
+      if (mask[s]) begin
+        slot_maybe_valid[s]    = 1'b0;
+        slot_surely_invalid[s] = 1'b1;
+        slot_change_cycle[s]   = cycle;
+      end
+    inval_busy = 1'b0;
+  endtask
+
+  task automatic fw_slot(int s, int frame, bit valid, bit long_term, bit ack, int gen);
+    logic [31:0] data;
+    logic [31:0] f;
+    logic [11:0] address;
+    f       = frame;
+    data    = {13'h0, ack, long_term, valid, f[15:0]};
+    address = ADDR_SLOT + 12'(4 * s);
+    fw_frame[s]     = frame & 16'hFFFF;
+    fw_long_term[s] = long_term;
+    fw_ack[s]       = ack;
+    if (fw_valid[s] && !valid) begin
+      apb_opens_inval = 1'b1;
+      apb_inval_mask  = 4'b1 << s;
+      apb_write(address, data);
+      apb_opens_inval = 1'b0;
+      fw_valid[s]     = 1'b0;
+      invalidation_done(4'b1 << s);
+    end else if (!fw_valid[s] && valid) begin
+      slot_gen[s]            = gen;
+      slot_maybe_valid[s]    = 1'b1;
+      slot_surely_invalid[s] = 1'b0;
+      slot_change_cycle[s]   = cycle;
+      apb_write(address, data);
+      fw_valid[s]            = 1'b1;
+      slot_change_cycle[s]   = cycle;
+    end else begin
+      apb_write(address, data);
+    end
+  endtask
+
+  function automatic logic [3:0] lost_mask(int frame);
+    logic [3:0] mask;
+    mask = '0;
+    for (int s = 0; s < 4; s++)
+      if (fw_valid[s] && !fw_ack[s] && ((fw_frame[s] - frame) & 16'hFFFF) < 16'h8000)
+        mask[s] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic fw_lost_frame(int frame);
+    logic [3:0]  mask;
+    logic [31:0] f;
+    f    = frame;
+    mask = lost_mask(frame);
+    apb_opens_inval = mask != 0;
+    apb_inval_mask  = mask;
+    apb_write(ADDR_LOST_FRAME, {16'h0, f[15:0]});
+    apb_opens_inval = 1'b0;
+    fw_valid = fw_valid & ~mask;
+    if (mask != 0)
+      invalidation_done(mask);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Scenario helpers
+  // ----------------------------------------------------------------
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit, string what);
+    int start;
+    start = cycle;
+    while (board.size() != 0 || send_queue.size() != 0 || cur_busy) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: still %0d blocks outstanding after %0d cycles", what, board.size(), limit));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_state(int id, int state, int limit, string what);
+    int start;
+    start = cycle;
+    while (blk_state[id] < state) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: block tag %0d did not reach state %0d in %0d cycles", what, blk_tag[id], state, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_presented(int id, int limit, string what);
+    int start;
+    start = cycle;
+    while (blk_present_cycle[id] < 0 || !last_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: result of tag %0d not presented in %0d cycles", what, blk_tag[id], limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_source(int limit, string what);
+    int start;
+    start = cycle;
+    while (1) begin
+      @(posedge clk);
+      if (!win_valid && win_manual.size() == 0) begin
+        int moving;
+        moving = 0;
+        for (int s = 0; s < 4; s++)
+          if (win_may_send(s))
+            moving++;
+        if (moving == 0)
+          break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: window source did not reach its stops in %0d cycles", what, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic int planted_block(int centre, logic [3:0] request, int slot, int noise, int lambda_max);
+    int id;
+    int dx;
+    int dy;
+    dx = random_range(0, -32, 32);
+    dy = random_range(0, -16, 16);
+    id = new_block(centre, request, dx + random_range(0, -6, 6), dy + random_range(0, -6, 6),
+                   random_range(0, 0, lambda_max));
+    plant(id, slot_gen[slot], dx, dy, noise);
+    return id;
+  endfunction
+
+  task automatic reset_both();
+    rst_n           = 1'b0;
+    apb_rst_n       = 1'b0;
+    core_reset_fall = 0;
+    core_reset_rise = -1;
+    wait_cycles(8);
+    checks_on = 1'b1;
+    wait_cycles(40);
+    apb_rst_n = 1'b1;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n           = 1'b1;
+    core_reset_rise = cycle;
+    while (!cur_ready) begin
+      @(posedge clk);
+      if (cycle - core_reset_rise > 400) begin
+        fail("cur_ready did not rise after reset");
+        finish_run();
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot_change_cycle[s] = cycle;
+      slot_last_valid[s]   = -1;
+    end
+  endtask
+
+  // Firmware view after a core reset: every slot invalid, every block gone.
+  task automatic core_reset(int low_cycles, bit arm);
+    @(negedge clk);
+    rst_n             = 1'b0;
+    core_reset_fall   = cycle;
+    core_reset_rise   = -1;
+    ready_after_reset = -1;
+    win_ready_first   = -1;
+    cur_ready_first   = -1;
+    win_first_taken   = -1;
+    cur_first_taken   = -1;
+    wait_cycles(6);
+    for (int i = 0; i < board.size(); i++)
+      blk_state[board[i]] = DROPPED;
+    board.delete();
+    loaded_pending      = 0;
+    cur_loading         = -1;
+    centre_known        = 1'b0;
+    for (int s = 0; s < 4; s++)
+      win_first_col[s] = win_col_next[s];
+    if (arm) begin
+      manual_beat(0, win_col_next[0], 0, window_beat(slot_gen[0], win_col_next[0], 0));
+      cur_pause_beat = 99;
+    end
+    fw_valid            = '0;
+    fw_ack              = '0;
+    fw_long_term        = '0;
+    slot_maybe_valid    = '0;
+    slot_surely_invalid = 4'hF;
+    for (int s = 0; s < 4; s++) begin
+      fw_frame[s]          = 0;
+      slot_change_cycle[s] = cycle;
+    end
+    wait_cycles(low_cycles - 6);
+    @(negedge clk);
+    rst_n           = 1'b1;
+    core_reset_rise = cycle;
+  endtask
+
+  task automatic program_slots(logic [3:0] valid, logic [3:0] long_term, logic [3:0] ack, int gen_base);
+    for (int s = 0; s < 4; s++)
+      fw_slot(s, 100 * (s + 1), valid[s], long_term[s], ack[s], gen_base + s);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Scoring cross-check against the model vectors
+  // ----------------------------------------------------------------
+
+  int case_variant_count = 0;
+
+  task automatic load_cases();
+    $readmemh("tests/cases/counts.hex", case_counts);
+    $readmemh("tests/cases/windows.hex", case_windows);
+    $readmemh("tests/cases/blocks.hex", case_blocks);
+    $readmemh("tests/cases/variants.hex", case_variants);
+    $readmemh("tests/cases/expect.hex", case_expect);
+    case_sets          = case_counts[0];
+    case_variant_count = case_counts[2];
+    if (case_sets < 1 || case_sets > 16 || case_variant_count < 1 || case_variant_count > 64) begin
+      fail("tests/cases could not be read");
+      finish_run();
+    end
+  endtask
+
+  function automatic int case_block(int variant, int centre);
+    logic [63:0] v;
+    int          id;
+    v  = case_variants[variant];
+    id = new_block(centre, v[19:16], $signed(v[29:20]), $signed(v[39:30]), v[47:40]);
+    blk_tag[id] = v[7:0];
+    for (int r = 0; r < block_size; r++)
+      blk_row[id][r] = case_blocks[v[63:56] * 16 + r];
+    blk_has_model[id] = 1'b1;
+    blk_model[id]     = case_expect[5 * variant];
+    return id;
+  endfunction
+
+  task automatic cross_check_scoring();
+    logic [63:0] v;
+    logic [63:0] slot_best;
+    logic [63:0] word;
+    int          id;
+    int          cost;
+    int          raster;
+    int          sad;
+    int          dx;
+    int          dy;
+    case_base = 40;
+    for (int variant = 0; variant < case_variant_count; variant++) begin
+      v  = case_variants[variant];
+      id = case_block(variant, case_base + 5 * v[55:48] + 2);
+      for (int s = 0; s < 4; s++)
+        blk_gen[id][s] = CASE_GEN + s;
+      load_score_block(id);
+      for (int s = 0; s < 4; s++) begin
+        slot_best = case_expect[5 * variant + 1 + s];
+        if (!v[16 + s])
+          continue;
+        load_score_window(CASE_GEN + s, blk_centre[id]);
+        score_slot(blk_pred_x[id], blk_pred_y[id], blk_lambda[id], cost, raster, sad, dx, dy);
+        if (!slot_best[63] || cost != slot_best[45:28] || raster != slot_best[27:16] || sad != slot_best[15:0])
+          fail($sformatf("scoring differs from the model: variant %0d slot %0d cost %0d raster %0d sad %0d, model %0d %0d %0d",
+                         variant, s, cost, raster, sad, slot_best[45:28], slot_best[27:16], slot_best[15:0]));
+      end
+      word = expected_result(id, v[19:16], 1'b0);
+      if (word != case_expect[5 * variant])
+        fail($sformatf("result differs from the model: variant %0d %s, model %s", variant, describe(word),
+                       describe(case_expect[5 * variant])));
+    end
+    block_count = 0;
+    $display("scoring cross-check: %0d model variants compared", case_variant_count);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: workload
+  // ----------------------------------------------------------------
+
+  // Sustained 4K30 traffic over four short CTU rows. Column numbers jump by 85 at
+  // each row change, which keeps every held column within 127 of the newest, and
+  // cross 255 to 0 inside the first row and again at the third row change.
+  task automatic run_workload();
+    int row_base [4];
+    int per_row;
+    int k;
+    int id;
+    int start;
+    int slot;
+    int blocks;
+    per_row     = 4;
+    row_base[0] = 250;
+    row_base[1] = row_base[0] + per_row + 3 + 85;
+    row_base[2] = row_base[1] + per_row + 3 + 85;
+    row_base[3] = row_base[2] + per_row + 3 + 85;
+    for (int r = 0; r < 3; r++) begin
+      jump_from.push_back(row_base[r] + per_row + 3);
+      jump_to.push_back(row_base[r + 1]);
+    end
+    fw_slot(0, 1000, 1'b1, 1'b0, 1'b1, 11);
+    fw_slot(1, 100, 1'b1, 1'b1, 1'b1, 12);
+    fw_slot(2, 200, 1'b1, 1'b1, 1'b1, 13);
+    fw_slot(3, 300, 1'b1, 1'b1, 1'b1, 14);
+    win_gap_percent = 5;
+    win_limit_on    = 1'b0;
+    cur_gap_percent = 5;
+    res_mode        = 1;
+    res_percent     = 85;
+    start_source(4'hF, row_base[0]);
+    cur_run = 1'b1;
+    start   = cycle + 2000;
+    k       = 0;
+    for (int r = 0; r < 4; r++)
+      for (int b = 0; b < per_row; b++) begin
+        slot = random_range(0, 0, 3);
+        id   = planted_block(row_base[r] + 2 + b, 4'hF, slot, random_range(0, 0, 4), 24);
+        if (k == 3) begin
+          blk_pred_x[id] = -512;
+          blk_pred_y[id] = 511;
+          blk_lambda[id] = 255;
+        end
+        blk_offer[id] = start + k * BUDGET_CYCLES;
+        send(id);
+        k++;
+      end
+    blocks      = k;
+    busy_cycles = 0;
+    wait_idle(60000 + blocks * BUDGET_CYCLES, "workload");
+    check_errors(0, 0, 0, "workload");
+    apb_expect(ADDR_STATUS, 32'h0000_000F, 32'h0000_01FF, "workload idle STATUS");
+    $display("FIGURE block_cycles %0d", busy_cycles / blocks);
+    if (busy_cycles / blocks > BUDGET_CYCLES)
+      fail($sformatf("mean cycles per block %0d above the 4K30 budget of %0d", busy_cycles / blocks, BUDGET_CYCLES));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: model vectors, saturation, ties and the last pass
+  // ----------------------------------------------------------------
+
+  task automatic run_cases();
+    int id;
+    int centre;
+    logic [63:0] v;
+    cross_check_scoring();
+    for (int s = 0; s < 4; s++)
+      fw_slot(s, 10 + s, 1'b1, 1'b1, 1'b1, CASE_GEN + s);
+    start_source(4'hF, case_base);
+    cur_run  = 1'b1;
+    res_mode = 0;
+    for (int variant = 0; variant < case_variant_count; variant++) begin
+      v  = case_variants[variant];
+      id = case_block(variant, case_base + 5 * v[55:48] + 2);
+      send(id);
+    end
+
+    // a match at dx 40 lies outside the search and must not be found
+    centre = case_base + 5 * case_sets + 2;
+    id = new_block(centre, 4'h2, 0, 0, 0);
+    plant(id, slot_gen[1], 40, 3, 0);
+    send(id);
+    id = new_block(centre, 4'h4, 32, -7, 1);
+    plant(id, slot_gen[2], 32, -7, 0);
+    send(id);
+    id = new_block(centre + 1, 4'hF, 0, 0, 0);
+    plant(id, slot_gen[3], -32, 16, 0);
+    send(id);
+    wait_idle(400000, "cases");
+    check_errors(0, 0, 0, "cases");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: DR-1, current-block stream idle while windows stream at full rate
+  // ----------------------------------------------------------------
+
+  task automatic run_idle_gap();
+    int id;
+    int centre;
+    program_slots(4'hF, 4'hE, 4'hF, 21);
+    win_limit_on = 1'b0;
+    start_source(4'hF, 60);
+    cur_run = 1'b1;
+    centre  = 62;
+    for (int b = 0; b < 4; b++) begin
+      id = planted_block(centre + b, 4'h3, b % 2, 1, 8);
+      send(id);
+      wait_idle(40000, "idle gap");
+      wait_cycles(8000);
+    end
+    check_errors(0, 0, 0, "idle gap");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: back-pressure on every port (DR-2, DR-6)
+  // ----------------------------------------------------------------
+
+  task automatic run_backpressure();
+    int          id;
+    int          centre;
+    int          first [5];
+    logic [31:0] status;
+    program_slots(4'h3, 4'h3, 4'h3, 31);
+    start_source(4'h3, 30);
+    win_limit_on    = 1'b0;
+    win_gap_percent = 0;
+    cur_gap_percent = 0;
+    cur_run         = 1'b1;
+    centre          = 32;
+
+    // result port held low for three block times with four blocks queued and a fifth offered
+    res_mode = 2;
+    for (int b = 0; b < 5; b++) begin
+      first[b] = planted_block(centre, 4'h1, 0, 2, 8);
+      send(first[b]);
+    end
+    wait_state(first[3], LOADED, 20000, "four blocks queued");
+    wait_cycles(3 * 2800);
+    if (accepted_entries() != 4)
+      fail($sformatf("%0d blocks hold entries after the stall, expected 4", accepted_entries()));
+    if (blk_state[first[4]] >= ACCEPTED)
+      fail("fifth block accepted while four entries were held");
+    apb_read(ADDR_STATUS, status);
+    if (status[6:4] != 3'd4 || status[3:0] != 4'h3)
+      fail($sformatf("STATUS 0x%08h during the stall, expected four entries and slots 0 and 1 valid", status));
+    res_mode = 0;
+    wait_idle(40000, "stall release");
+
+    // result ready held high
+    for (int b = 0; b < 3; b++)
+      send(planted_block(centre + 1 + b, 4'h1, 0, 0, 8));
+    wait_idle(40000, "ready high");
+
+    // result ready toggling every cycle, then random
+    res_mode = 3;
+    for (int b = 0; b < 3; b++)
+      send(planted_block(centre + 4 + b, 4'h2, 1, 1, 8));
+    wait_idle(40000, "ready toggling");
+    res_mode    = 1;
+    res_percent = 50;
+    for (int b = 0; b < 3; b++)
+      send(planted_block(centre + 7 + b, 4'h1, 0, 3, 8));
+    wait_idle(40000, "ready random");
+    res_mode = 0;
+    check_errors(0, 0, 0, "back-pressure");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: lost frame, re-queue, all slots invalid, reused slot
+  // ----------------------------------------------------------------
+
+  task automatic run_lost_frame();
+    int id;
+    int ids [3];
+    int centre;
+    // slot 0 previous frame, slot 1 long-term unacknowledged, slots 2 and 3 acknowledged long-term
+    fw_slot(0, 100, 1'b1, 1'b0, 1'b0, 41);
+    fw_slot(1, 98, 1'b1, 1'b1, 1'b0, 42);
+    fw_slot(2, 50, 1'b1, 1'b1, 1'b1, 43);
+    fw_slot(3, 60, 1'b1, 1'b1, 1'b1, 44);
+    start_source(4'hF, 70);
+    cur_run = 1'b1;
+    centre  = 72;
+
+    // lost frame in the middle of a search; nothing requested slots 2 and 3 (review case 3)
+    for (int b = 0; b < 3; b++) begin
+      ids[b] = planted_block(centre + b, 4'h3, b % 2, 1, 8);
+      send(ids[b]);
+    end
+    wait_state(ids[0], LOADED, 20000, "lost frame setup");
+    wait_cycles(1500);
+    fw_lost_frame(98);
+    if (fw_valid != 4'hC)
+      fail("lost frame 98 should leave slots 2 and 3");
+    for (int b = 0; b < 3; b++)
+      if (blk_requeue_ok[ids[b]] != 2'b10 || blk_set[ids[b]] != 4'hC)
+        fail($sformatf("bench lost track of the re-queue of tag %0d", blk_tag[ids[b]]));
+    win_on = 4'hC;
+    wait_idle(60000, "re-queue to slots 2 and 3");
+    centre = centre + 3;
+
+    // second invalidation of a re-queued block (review case 4)
+    fw_slot(0, 110, 1'b1, 1'b0, 1'b0, 45);
+    start_source(4'h1, centre - 2);
+    id = planted_block(centre, 4'h1, 0, 0, 8);
+    send(id);
+    wait_state(id, LOADED, 20000, "second invalidation setup");
+    wait_cycles(500);
+    fw_lost_frame(110);
+    win_on[0] = 1'b0;
+    wait_cycles(1200);
+    fw_slot(2, 50, 1'b0, 1'b1, 1'b1, 0);
+    win_on[2] = 1'b0;
+    if (blk_set[id] != 4'h8 || blk_requeue_ok[id] != 2'b10)
+      fail("bench lost track of the second re-queue");
+    wait_idle(30000, "second invalidation");
+    centre = centre + 1;
+
+    // last valid slot invalidated under a queued block, then blocks with no slot valid
+    id = planted_block(centre, 4'h8, 3, 0, 8);
+    send(id);
+    wait_state(id, LOADED, 20000, "last slot setup");
+    wait_cycles(300);
+    fw_slot(3, 60, 1'b0, 1'b1, 1'b1, 0);
+    win_on[3] = 1'b0;
+    blk_expect[id] = 0;
+    for (int b = 0; b < 2; b++) begin
+      id = new_block(centre + 1 + b, 4'hF, 0, 0, 5);
+      blk_expect[id] = 0;
+      send(id);
+    end
+    wait_idle(20000, "all slots invalid");
+    apb_expect(ADDR_STATUS, 32'h0, 32'h0000_000F, "all slots invalid STATUS");
+    centre = centre + 3;
+
+    // reused slot: lost frame F, then frame G in slot 1 from older columns (review case 2)
+    fw_slot(1, 200, 1'b1, 1'b0, 1'b0, 46);
+    start_source(4'h2, centre - 2);
+    id = planted_block(centre, 4'h2, 1, 0, 8);
+    send(id);
+    wait_idle(20000, "reused slot, frame F");
+    wait_cycles(2500);
+    fw_lost_frame(200);
+    win_on[1] = 1'b0;
+    wait_cycles(50);
+    fw_slot(1, 201, 1'b1, 1'b0, 1'b0, 47);
+    start_source(4'h2, centre - 1);
+    id = planted_block(centre + 1, 4'h2, 1, 0, 8);
+    blk_expect[id] = 2;
+    send(id);
+    wait_idle(20000, "reused slot, frame G");
+    centre = centre + 2;
+
+    // DR-4: long-term slot validated mid-stream, then a lost frame moves older blocks to it
+    fw_slot(0, 300, 1'b1, 1'b0, 1'b0, 48);
+    start_source(4'h1, centre - 2);
+    res_mode = 2;
+    for (int b = 0; b < 2; b++) begin
+      ids[b] = planted_block(centre + b, 4'h1, 0, 0, 8);
+      send(ids[b]);
+    end
+    wait_state(ids[1], LOADED, 20000, "late slot setup");
+    fw_slot(3, 5, 1'b1, 1'b1, 1'b1, 49);
+    start_source(4'h8, centre + 6);
+    wait_cycles(200);
+    fw_lost_frame(300);
+    win_on[0] = 1'b0;
+    blk_expect[ids[0]] = 0;
+    blk_expect[ids[1]] = 0;
+    res_mode = 0;
+    wait_idle(30000, "late long-term slot");
+    check_errors(0, 0, 0, "lost frame");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: withdrawal sweep (DR-5) and review cases 1 and 6
+  // ----------------------------------------------------------------
+
+  int load_latency = -1;
+
+  // One trial: a block on slot 0 alone, whose slot is invalidated near its result
+  // load (anchor 0) or near the end of its load (anchor 1), offset cycles away.
+  task automatic withdraw_trial(int centre, int anchor, int offset, bit ready_high, int gen);
+    int id;
+    int target;
+    int latency;
+    fw_slot(0, 500, 1'b1, 1'b0, 1'b0, gen);
+    start_source(4'h1, centre - 2);
+    wait_cycles(400);
+    res_mode = ready_high ? 0 : 2;
+    id = planted_block(centre, 4'h1, 0, 0, 8);
+    blk_offer[id] = cycle + 60;
+    send(id);
+    latency = (inval_latency_max >= 0) ? inval_latency_max : 20;
+    if (load_latency < 0) begin
+      wait_presented(id, 20000, "calibration");
+      load_latency = blk_present_cycle[id] - 1 - blk_loaded_cycle[id];
+      wait_cycles(20);
+    end else if (anchor == 0) begin
+      wait_state(id, LOADED, 20000, "withdraw trial");
+      target = blk_loaded_cycle[id] + load_latency + offset - latency;
+      while (cycle < target - 3)
+        @(posedge clk);
+    end else begin
+      target = blk_offer[id] + 17 + offset - latency;
+      while (cycle < target - 3)
+        @(posedge clk);
+    end
+    fw_lost_frame(500);
+    win_on[0] = 1'b0;
+    res_mode  = 0;
+    wait_idle(20000, "withdraw trial");
+  endtask
+
+  task automatic run_withdraw();
+    int centre;
+    int gen;
+    int id;
+    int a;
+    int b;
+    int trials;
+    fw_slot(1, 400, 1'b1, 1'b0, 1'b0, 61);
+    start_source(4'h2, 110);
+    cur_run = 1'b1;
+    centre  = 112;
+    gen     = 70;
+
+    // calibration: result load latency, and invalidation latency from one withdrawal
+    withdraw_trial(centre, 0, 0, 1'b0, gen);
+    if (withdrawals != 1 || inval_latency_max < 0)
+      fail("calibration trial saw no withdrawal");
+    $display("withdraw calibration: load latency %0d, invalidation latency %0d", load_latency, inval_latency_max);
+
+    // sweep around the result load and the end of the load, ready low and high
+    trials = 0;
+    for (int anchor = 0; anchor < 2; anchor++)
+      for (int offset = -30; offset <= 3; offset += 3)
+        for (int high = 0; high < 2; high++) begin
+          centre++;
+          gen++;
+          trials++;
+          withdraw_trial(centre, anchor, offset, high[0], gen);
+        end
+    $display("withdraw sweep: %0d trials, %0d withdrawals, invalidation latency %0d to %0d cycles", trials,
+             withdrawals, inval_latency_min, inval_latency_max);
+
+    // review case 1: withdrawal while the next block has finished
+    fw_slot(2, 10, 1'b1, 1'b1, 1'b1, 81);
+    fw_slot(3, 20, 1'b1, 1'b1, 1'b1, 82);
+    centre = centre + 1;
+    start_source(4'hC, centre - 2);
+    wait_cycles(800);
+    res_mode = 2;
+    a = planted_block(centre, 4'h2, 1, 0, 8);
+    b = planted_block(centre, 4'h4, 2, 0, 8);
+    send(a);
+    send(b);
+    wait_presented(a, 20000, "case 1");
+    wait_state(b, LOADED, 20000, "case 1");
+    wait_cycles(3200);
+    fw_lost_frame(400);
+    win_on[1] = 1'b0;
+    if (blk_set[a] != 4'hC || blk_requeue_ok[a] != 2'b10 || blk_set[b] != 4'h4 || blk_requeue_ok[b] != 2'b01)
+      fail("bench lost track of review case 1");
+    res_mode = 0;
+    wait_idle(40000, "case 1");
+    if (blk_withdrawn[a] != 1)
+      fail("case 1: the waiting result was not withdrawn");
+
+    // review case 6: a waiting result that names a slot still valid stands
+    fw_slot(0, 600, 1'b1, 1'b0, 1'b0, 83);
+    centre = centre + 1;
+    start_source(4'h1, centre - 2);
+    wait_cycles(400);
+    res_mode = 2;
+    id = planted_block(centre, 4'h5, 2, 0, 0);
+    blk_lambda[id] = 0;
+    send(id);
+    wait_presented(id, 30000, "case 6");
+    if (res_data[9:8] != 2'd2)
+      fail("case 6: the result does not name slot 2");
+    fw_lost_frame(600);
+    win_on[0] = 1'b0;
+    if (blk_requeue_ok[id] != 2'b01)
+      fail("bench lost track of review case 6");
+    wait_cycles(50);
+    res_mode = 0;
+    wait_idle(20000, "case 6");
+    if (blk_withdrawn[id] != 0)
+      fail("case 6: the result was withdrawn");
+    check_errors(0, 0, 0, "withdraw");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: core reset alone in mid-traffic (DR-4)
+  // ----------------------------------------------------------------
+
+  task automatic run_core_reset();
+    int          id;
+    int          held;
+    int          column;
+    int          centre;
+    logic [31:0] data;
+    int          status;
+    int          writes_status;
+    bit          write_in_reset;
+    program_slots(4'hF, 4'hE, 4'hF, 91);
+    start_source(4'hF, 20);
+    cur_run = 1'b1;
+    centre  = 22;
+    for (int b = 0; b < 2; b++)
+      send(planted_block(centre + b, 4'hF, b, 1, 8));
+
+    // slot 2 stops at row 20 of column 27, the others after column 27
+    column = 27;
+    for (int s = 0; s < 4; s++) begin
+      win_stop_col[s] = column + 1;
+      win_stop_row[s] = 0;
+    end
+    win_stop_col[2] = column;
+    win_stop_row[2] = 20;
+    held = planted_block(centre + 2, 4'hF, 3, 1, 8);
+    cur_pause_id   = held;
+    cur_pause_beat = 9;
+    send(held);
+    wait_state(held, ACCEPTED, 20000, "core reset setup");
+    wait_source(60000, "core reset setup");
+    wait_cycles(200);
+
+    // a read waits at the reset, a write comes during it; a window beat and a
+    // block row are offered through the reset
+    write_in_reset = 1'b0;
+    writes_status  = -1;
+    fork
+      begin
+        apb_access(1'b0, ADDR_STATUS, '0, data, status);
+        if (status != 1 || data != 0)
+          fail($sformatf("APB read waiting at core reset ended with status %0d data 0x%08h", status, data));
+        write_in_reset = !rst_n;
+        apb_access(1'b1, ADDR_SLOT, 32'h0001_0001, data, writes_status);
+        write_in_reset = write_in_reset && !rst_n;
+      end
+      begin
+        @(posedge apb_clk);
+        core_reset(120, 1'b1);
+      end
+    join
+    if (!write_in_reset)
+      fail("APB write did not fall inside the core reset");
+    else if (writes_status != 1)
+      fail($sformatf("APB write during core reset ended with status %0d", writes_status));
+
+    // first cycle after the reset: both input beats transfer, then an APB access
+    while (ready_after_reset < 0) begin
+      @(posedge clk);
+      if (cycle - core_reset_rise > 400) begin
+        fail("readys did not rise after the core reset");
+        finish_run();
+      end
+    end
+    wait_cycles(2);
+    if (win_ready_first != cur_ready_first)
+      fail($sformatf("win_ready rose at cycle %0d and cur_ready at %0d after the core reset", win_ready_first,
+                     cur_ready_first));
+    if (cur_first_taken != ready_after_reset || win_first_taken != ready_after_reset)
+      fail($sformatf("held beats did not transfer in the first ready cycle %0d (row %0d, window beat %0d)",
+                     ready_after_reset, cur_first_taken, win_first_taken));
+    if (ready_after_reset - core_reset_rise < 32)
+      fail($sformatf("readys rose %0d cycles after rst_n rose, fewer than 32", ready_after_reset - core_reset_rise));
+    // an access overlapping the end of the reset completes or errs, never partly
+    apb_access(1'b1, ADDR_SLOT + 12'h004, 32'h0000_0055, data, status);
+    for (int i = 0; i < 20; i++) begin
+      apb_access(1'b0, ADDR_ID, '0, data, writes_status);
+      if (writes_status == 0)
+        break;
+    end
+    if (writes_status != 0 || data != ID_VALUE)
+      fail($sformatf("ID read after the core reset: status %0d data 0x%08h", writes_status, data));
+    if (status == 0)
+      apb_expect(ADDR_SLOT + 12'h004, 32'h0000_0055, 32'hFFFF_FFFF, "SLOT1 written after core reset");
+    else if (status == 1)
+      apb_expect(ADDR_SLOT + 12'h004, 32'h0, 32'hFFFF_FFFF, "SLOT1 after a refused write");
+    else
+      fail($sformatf("first APB write after the core reset ended with status %0d", status));
+    $display("first APB write after the core reset ended with status %0d", status);
+    apb_expect(ADDR_SLOT, 32'h0, 32'hFFFF_FFFF, "SLOT0 after core reset");
+    wait_idle(2000, "stray rows after the core reset");
+
+    // sources resume where they stopped; slot 2 drops rows 20 to 47 of column 27
+    program_slots(4'hF, 4'hE, 4'hF, 91);
+    for (int s = 0; s < 4; s++)
+      win_stop_col[s] = NO_STOP;
+    id = new_block(column, 4'hF, 0, 0, 4);
+    blk_expect[id] = 0;
+    send(id);
+    id = planted_block(column + 3, 4'hF, 2, 1, 8);
+    blk_expect[id] = 4'hF;
+    send(id);
+    wait_idle(60000, "after core reset");
+    check_errors(28, 0, 8, "core reset");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: APB reset alone in mid-traffic
+  // ----------------------------------------------------------------
+
+  task automatic run_apb_reset();
+    int          id;
+    int          transfers_before;
+    logic [31:0] data;
+    int          status;
+    program_slots(4'h3, 4'h3, 4'h3, 101);
+    start_source(4'h3, 130);
+    cur_run     = 1'b1;
+    res_mode    = 1;
+    res_percent = 70;
+    for (int b = 0; b < 6; b++) begin
+      id = planted_block(132 + b, 4'h3, b % 2, 1, 8);
+      send(id);
+    end
+    wait_cycles(3000);
+
+    // reset lands in the access phase of a slot write; the write may land or not
+    transfers_before = res_transfers;
+    fork
+      begin
+        apb_access(1'b1, ADDR_SLOT + 12'h00C, 32'h0000_1234, data, status);
+        if (status != 2)
+          fail($sformatf("APB write cut by the APB reset ended with status %0d", status));
+      end
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #1.0;
+        apb_rst_n = 1'b0;
+        repeat (8) @(posedge apb_clk);
+        #1.0;
+        apb_rst_n = 1'b1;
+      end
+    join
+
+    // first APB access after the reset
+    apb_access(1'b0, ADDR_ID, '0, data, status);
+    if (status != 0 || data != ID_VALUE)
+      fail($sformatf("first APB access after the APB reset: status %0d data 0x%08h", status, data));
+    apb_read(ADDR_SLOT + 12'h00C, data);
+    if (data != 32'd400 && data != 32'h0000_1234)
+      fail($sformatf("SLOT3 reads 0x%08h after the cut write", data));
+    fw_frame[3] = data[15:0];
+
+    // reset while idle, then the bridge still carries an invalidation
+    wait_cycles(2000);
+    apb_rst_n = 1'b0;
+    repeat (5) @(posedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after idle APB reset");
+    fw_slot(1, 100, 1'b1, 1'b0, 1'b0, 102);
+    fw_lost_frame(50);
+    if (fw_valid != 4'h1)
+      fail("lost frame 50 should invalidate slot 1 only");
+    win_on[1] = 1'b0;
+    apb_expect(ADDR_LOST_FRAME, 32'd50, 32'hFFFF_FFFF, "LOST_FRAME readback");
+    wait_idle(80000, "APB reset");
+    if (res_transfers == transfers_before)
+      fail("no result transferred across the APB resets");
+    check_errors(0, 0, 0, "APB reset");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: malformed streams and registers
+  // ----------------------------------------------------------------
+
+  task automatic run_malformed();
+    int          id;
+    int          c0;
+    int          n;
+    int          j;
+    int          k;
+    logic [31:0] data;
+    int          status;
+    program_slots(4'h3, 4'h3, 4'h3, 111);
+    c0 = 150;
+    n  = c0 + 8;
+    start_source(4'h3, c0 - 2);
+    win_stop_col[1] = n;
+    win_stop_row[1] = 0;
+    cur_run         = 1'b1;
+    while (win_col_next[1] != n || (win_valid && win_slot == 1)) begin
+      @(posedge clk);
+      if (cycle > 40000) begin
+        fail("malformed setup: slot 1 did not reach its stop");
+        finish_run();
+      end
+    end
+
+    // out-of-order window beats on slot 1 around column n
+    j = planted_block(n + 1, 4'h3, 0, 0, 8);
+    blk_expect[j] = 1;
+    send(j);
+    wait_state(j, LOADED, 20000, "malformed setup");
+    win_on[1] = 1'b0;
+    manual_beat(1, n - 6, 0, window_beat(slot_gen[1], n - 6, 0));
+    for (int r = 0; r < 10; r++)
+      manual_beat(1, n, r, window_beat(slot_gen[1], n, r));
+    manual_beat(1, n, 12, window_beat(slot_gen[1], n, 12));
+    for (int r = 10; r < 48; r++)
+      manual_beat(1, n, r, window_beat(slot_gen[1], n, r));
+    manual_beat(1, n, 50, window_beat(slot_gen[1], n, 47));
+    manual_beat(1, n + 1, 5, window_beat(slot_gen[1], n + 1, 5));
+    for (int r = 0; r < 24; r++)
+      manual_beat(1, n + 1, r, window_beat(slot_gen[1], n + 1, r));
+    for (int r = 0; r < 48; r++)
+      manual_beat(1, n + 2, r, window_beat(slot_gen[1], n + 2, r));
+    win_col_next[1] = n + 3;
+    win_row_next[1] = 0;
+    win_stop_col[1] = NO_STOP;
+    win_on[1]       = 1'b1;
+    id = planted_block(n + 5, 4'h3, 1, 0, 8);
+    blk_expect[id] = 3;
+    send(id);
+    wait_idle(40000, "out-of-order beats");
+    check_errors(4, 1, 0, "out-of-order beats");
+
+    // column gaps on slot 1: 5, then 12 (review case 5)
+    win_jump_from[1] = n + 11;
+    win_jump_to[1]   = n + 16;
+    id = planted_block(n + 11, 4'h3, 0, 0, 8);
+    blk_expect[id] = 1;
+    send(id);
+    id = planted_block(n + 18, 4'h3, 1, 0, 8);
+    blk_expect[id] = 3;
+    send(id);
+    wait_idle(40000, "gap of 5");
+    win_jump_from[1] = n + 22;
+    win_jump_to[1]   = n + 34;
+    id = planted_block(n + 36, 4'h3, 1, 0, 8);
+    blk_expect[id] = 3;
+    send(id);
+    wait_idle(60000, "gap of 12");
+    check_errors(4, 1, 0, "column gaps");
+    apb_write(ADDR_WIN_ERRORS, 32'h0);
+    check_errors(0, 0, 0, "after clearing");
+
+    // framing: a descriptor after 7 rows, then three rows without a descriptor
+    k  = n + 37;
+    id = planted_block(k, 4'h3, 0, 0, 8);
+    blk_rows[id] = 7;
+    send(id);
+    send(planted_block(k, 4'h3, 1, 0, 8));
+    send_queue.push_back(-3);
+    send(planted_block(k + 1, 4'h1, 0, 0, 8));
+    wait_idle(40000, "framing");
+    check_errors(0, 0, 4, "framing");
+    apb_write(ADDR_CUR_ERRORS, 32'hFFFF_FFFF);
+    check_errors(0, 0, 0, "framing cleared");
+
+    // registers
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_write(ADDR_ID, 32'h1234_5678);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0000_0003, 32'hFFFF_FFFF, "STATUS idle");
+    fw_slot(3, 16'hBEEF, 1'b0, 1'b1, 1'b1, 0);
+    apb_write(ADDR_SLOT + 12'h00C, 32'hFFF6_BEEF);
+    apb_expect(ADDR_SLOT + 12'h00C, 32'h0006_BEEF, 32'hFFFF_FFFF, "SLOT3 unused bits");
+    apb_expect(ADDR_SLOT, 32'h0007_0000 | 32'd100, 32'hFFFF_FFFF, "SLOT0");
+    fw_lost_frame(16'hFFF0);
+    apb_expect(ADDR_LOST_FRAME, 32'h0000_FFF0, 32'hFFFF_FFFF, "LOST_FRAME");
+    apb_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_000F, "no slot lost");
+    apb_access(1'b0, 12'h030, '0, data, status);
+    if (status != 1 || data != 0)
+      fail($sformatf("read of 0x030 ended with status %0d data 0x%08h", status, data));
+    apb_access(1'b1, 12'h011, 32'h0, data, status);
+    if (status != 1)
+      fail("write to 0x011 did not end with pslverr");
+    apb_access(1'b1, 12'hFFC, 32'h0, data, status);
+    if (status != 1)
+      fail("write to 0xFFC did not end with pslverr");
+    apb_expect(ADDR_SLOT, 32'h0007_0000 | 32'd100, 32'hFFFF_FFFF, "SLOT0 after bad writes");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------
+
+  initial begin
+    int unsigned seed;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    for (int i = 0; i < 5; i++)
+      random_state[i] = 32'h1234_5678 ^ (seed * 32'h9E37_79B9) ^ (i * 32'h0101_0101);
+    for (int s = 0; s < 4; s++) begin
+      fw_frame[s]          = 0;
+      slot_gen[s]          = 0;
+      win_first_col[s]     = 0;
+      slot_last_valid[s]   = -1;
+      slot_change_cycle[s] = 0;
+      win_col_next[s]      = 0;
+      win_row_next[s]      = 0;
+      win_stop_col[s]      = NO_STOP;
+      win_stop_row[s]      = 0;
+      win_jump_from[s]     = -1;
+      win_jump_to[s]       = -1;
+    end
+    case (test_name)
+      "workload":     cycle_limit = 600000;
+      "cases":        cycle_limit = 400000;
+      default:        cycle_limit = 300000;
+    endcase
+    load_cases();
+    reset_both();
+    case (test_name)
+      "workload":     run_workload();
+      "cases":        run_cases();
+      "idle_gap":     run_idle_gap();
+      "backpressure": run_backpressure();
+      "lost_frame":   run_lost_frame();
+      "withdraw":     run_withdraw();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "malformed":    run_malformed();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (board.size() != 0)
+      fail($sformatf("%0d blocks without a result at the end", board.size()));
+    finish_run();
+  end
+
+endmodule
