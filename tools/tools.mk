@@ -28,7 +28,7 @@ endef
 define run_layout
 	@mkdir -p $(LOGS)
 	@echo "layout     -> $(1)"
-	@FLOW_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) \
+	@FLOW_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl \
 	    $(LAYOUT) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
 	    || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 endef
