@@ -30,7 +30,8 @@ all: timing picture
 # ------------------------------------------------------------------
 
 # A stage is redone when the checksum of its inputs changes, not their dates.
-SETTINGS            := flow/settings.tcl flow/settings/platform.tcl flow/load.tcl constraints/func.sdc tools/tools.mk
+SETTINGS            := flow/settings.tcl flow/settings/platform.tcl flow/load.tcl constraints/func.sdc tools/tools.mk \
+                       tools/layout_settings.tcl
 INPUTS_synth        := $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/settings/platform.tcl constraints/func.sdc tools/tools.mk
 INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl scripts/floorplan_rules.tcl $(SETTINGS)
 INPUTS_scan         := $(BUILD)/floorplan.odb flow/scan.tcl flow/settings/scan.tcl $(SETTINGS)

@@ -26,7 +26,8 @@ proc read_physical_libraries {} {
     }
 }
 
-# A constraint that names nothing and an endpoint that no constraint reaches both stop the stage.
+# A constraint that names nothing and an endpoint that no constraint reaches both stop the stage. Wire values
+# come from the kit, and settings of the layout tool's own from the file that the environment names.
 proc read_constraints {} {
     global sdc_file rc_tcl dont_use
     with_output_to_variable text { read_sdc $sdc_file }
@@ -40,6 +41,9 @@ proc read_constraints {} {
     }
     source $rc_tcl
     set_dont_use $dont_use
+    if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+        uplevel #0 [list source $::env(LAYOUT_TOOL_SETTINGS)]
+    }
 }
 
 # ------------------------------------------------------------------
