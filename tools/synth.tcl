@@ -21,7 +21,9 @@ read_liberty {*}$slow_libs
 read_liberty {*}$macro_libs
 read_lef $tech_lef
 read_lef {*}$cell_lefs {*}$macro_lefs
-set_dont_use $dont_use
+# Synthesis infers no clock gate, so the bar on them, which keeps them out of repair in layout, is left off
+# here and the instantiated ones raise no warning.
+set_dont_use [lsearch -all -inline -not $dont_use ICG*]
 set_tie_cells -high $tie_high -low $tie_low
 
 # ------------------------------------------------------------------
@@ -42,8 +44,9 @@ read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# An instantiated clock gate whose enable is always on would otherwise become a wire.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+# Each clock gate wrapper holds its ICG as u_icg. A gate whose enable is always on would otherwise become a
+# wire.
+set_dont_touch [get_cells -hierarchical *.u_icg]
 
 # ------------------------------------------------------------------
 # Build
