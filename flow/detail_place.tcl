@@ -17,6 +17,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_placement
 optimize_mirroring
+
+# Legalizing moves cells, so slew and load limits are repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 
 check_macros $block
