@@ -180,7 +180,7 @@ module balsa_me_tb;
   // Random numbers, one stream per process
   // ----------------------------------------------------------------
 
-  int unsigned random_state [5];
+  int unsigned random_state [6];
 
   function automatic int unsigned random_of(int stream);
     int unsigned x;
@@ -1487,6 +1487,11 @@ module balsa_me_tb;
     for (int b = 0; b < 4; b++) begin
       id = planted_block(centre + b, 4'h3, b % 2, 1, 8);
       send(id);
+      if (b == 0) begin
+        wait_state(id, LOADED, 20000, "idle gap");
+        wait_cycles(1500);
+        apb_expect(ADDR_STATUS, 32'h0000_011F, 32'hFFFF_FFFF, "STATUS during a search");
+      end
       wait_idle(40000, "idle gap");
       wait_cycles(8000);
     end
@@ -1523,8 +1528,9 @@ module balsa_me_tb;
     if (blk_state[first[4]] >= ACCEPTED)
       fail("fifth block accepted while four entries were held");
     apb_read(ADDR_STATUS, status);
-    if (status[6:4] != 3'd4 || status[3:0] != 4'h3)
-      fail($sformatf("STATUS 0x%08h during the stall, expected four entries and slots 0 and 1 valid", status));
+    if (status != 32'h0000_0043)
+      fail($sformatf("STATUS 0x%08h during the stall, expected four entries, no search and slots 0 and 1 valid",
+                     status));
     res_mode = 0;
     wait_idle(40000, "stall release");
 
@@ -2062,6 +2068,91 @@ module balsa_me_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Run: random invalidations, re-validations and port stalls
+  // ----------------------------------------------------------------
+
+  function automatic int oldest_needed();
+    int oldest;
+    oldest = NO_STOP;
+    for (int i = 0; i < board.size(); i++)
+      if (blk_centre[board[i]] < oldest)
+        oldest = blk_centre[board[i]];
+    for (int i = 0; i < send_queue.size(); i++)
+      if (send_queue[i] >= 0 && blk_centre[send_queue[i]] < oldest)
+        oldest = blk_centre[send_queue[i]];
+    return oldest - 2;
+  endfunction
+
+  task automatic run_random();
+    int          id;
+    int          centre;
+    int          s;
+    int          action;
+    int          gen;
+    int          frame;
+    int          count;
+    int          hold_start;
+    logic [3:0]  request;
+    fw_slot(0, 1000, 1'b1, 1'b0, 1'b0, 121);
+    fw_slot(1, 990, 1'b1, 1'b1, 1'b0, 122);
+    fw_slot(2, 500, 1'b1, 1'b1, 1'b1, 123);
+    fw_slot(3, 600, 1'b1, 1'b1, 1'b1, 124);
+    gen   = 130;
+    frame = 1001;
+    start_source(4'hF, 200);
+    cur_run     = 1'b1;
+    res_mode    = 1;
+    res_percent = 60;
+    centre      = 202;
+    count       = 30;
+    for (int b = 0; b < count; b++) begin
+      request = random_range(4, 1, 15);
+      s       = random_range(4, 0, 3);
+      id      = planted_block(centre, request, s, random_range(4, 0, 3), 30);
+      blk_offer[id] = cycle + 500 + b * 2600;
+      send(id);
+      if (random_range(4, 0, 2) != 0)
+        centre++;
+    end
+
+    hold_start = 0;
+    while (board.size() != 0 || send_queue.size() != 0 || cur_busy) begin
+      wait_cycles(random_range(4, 300, 5000));
+      if (res_mode == 2 && cycle - hold_start > 12000)
+        res_mode = 1;
+      action = random_range(4, 0, 9);
+      s      = random_range(4, 0, 3);
+      if (action < 2) begin
+        fw_lost_frame(random_range(4, 985, 1010));
+        win_on = win_on & fw_valid;
+      end else if (action < 4) begin
+        if (fw_valid[s]) begin
+          fw_slot(s, fw_frame[s], 1'b0, fw_long_term[s], fw_ack[s], 0);
+          win_on[s] = 1'b0;
+        end
+      end else if (action < 8) begin
+        if (!fw_valid[s]) begin
+          while (win_valid && win_slot == 2'(s))
+            @(posedge clk);
+          gen++;
+          frame++;
+          fw_slot(s, frame, 1'b1, random_range(4, 0, 1) == 1, random_range(4, 0, 1) == 1, gen);
+          if (oldest_needed() < NO_STOP - 2)
+            start_source(4'b1 << s, oldest_needed());
+        end
+      end else if (action == 8) begin
+        // the result port stays low across the next actions
+        res_mode   = (res_mode == 2) ? 1 : 2;
+        hold_start = cycle;
+      end else begin
+        res_percent = random_range(4, 10, 100);
+      end
+    end
+    res_mode = 0;
+    $display("random: %0d withdrawals", withdrawals);
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
 
@@ -2072,7 +2163,7 @@ module balsa_me_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < 6; i++)
       random_state[i] = 32'h1234_5678 ^ (seed * 32'h9E37_79B9) ^ (i * 32'h0101_0101);
     for (int s = 0; s < 4; s++) begin
       fw_frame[s]          = 0;
@@ -2104,6 +2195,7 @@ module balsa_me_tb;
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
       "malformed":    run_malformed();
+      "random":       run_random();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
