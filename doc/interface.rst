@@ -426,6 +426,10 @@ that arrives while no block is loading is dropped and counted. Neither stream ca
 11. Resets
 ----------
 
+Each reset pin enters a two-stage synchronizer of its own clock, and every flip-flop has a synchronous reset or none.
+A domain therefore takes its reset at the second rising edge of its own clock after the pin falls, and the ports show
+the reset values below from the third edge on. Until then the domain runs on.
+
 11.1 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -446,7 +450,7 @@ on either stream at the end of that cycle.
 11.2 APB reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-While ``apb_rst_n`` is low, the APB side returns to idle and ``apb_pready`` and ``apb_pslverr`` are 0. The core domain
+While the APB domain is in reset, the APB side returns to idle and ``apb_pready`` and ``apb_pslverr`` are 0. The core domain
 keeps searching with its slot table, and its registers keep their values. An access in flight when the APB reset
 begins gets no response. It takes effect in the core domain if the core side had already taken it, and is dropped
 otherwise. An access may begin in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it completes normally.

@@ -25,13 +25,12 @@ module reset_sync #(
   always_ff @(posedge clk) begin
     if (!released) begin
       hold_count <= '0;
-      reset      <= 1'b1;
-    end else begin
-      if (hold_count != COUNT_BITS'(HOLD_CYCLES)) begin
-        hold_count <= hold_count + 1'b1;
-      end
-      reset <= hold_count != COUNT_BITS'(HOLD_CYCLES);
+    end else if (hold_count != COUNT_BITS'(HOLD_CYCLES)) begin
+      hold_count <= hold_count + 1'b1;
     end
   end
+
+  // The reset leaves from the second stage so that the domain takes it at the third edge after the pin falls.
+  assign reset = !released || (hold_count != COUNT_BITS'(HOLD_CYCLES));
 
 endmodule
