@@ -8,8 +8,8 @@ was a requirement missing on the window source. No flow or simulation was run fo
 
 The second review gave no severities, so SR-1 to SR-6 are graded here on the scale of the first. A case is high where
 the engine hangs or returns a wrong result without an error, and medium otherwise. Every fix is now part of the
-Balsa-ME specification or the Balsa-ME interface specification, cited by section. Bench runs that have no name yet
-are shown as ``test=TBD``.
+Balsa-ME specification or the Balsa-ME interface specification, cited by section.
+Bench runs are named as the testbench names them.
 
 
 1. Findings
@@ -20,34 +20,35 @@ The table gives each finding with its failing case, its severity, the fix and th
 =====  ========================================  ========  ========================================  ======================================
 Item   Failing case                              Severity  Fix                                       Covered by
 =====  ========================================  ========  ========================================  ======================================
-DR-1   At 4K30 pacing the queue is empty for     High      A column is replaced only when it is      ``test=TBD``, current-block stream
+DR-1   At 4K30 pacing the queue is empty for     High      A column is replaced only when it is      ``test=idle_gap``, current-block stream
        about 7,700 cycles after each result.               below L - 1 and no block holding a queue  idle for 8,000 cycles between blocks
        The window source meanwhile replaces                entry needs it in any slot. Before the    with the window source at full rate.
-       columns that the next block still needs,            first descriptor, only empty places       ``test=TBD``, workload at 4K30 pacing.
+       columns that the next block still needs,            first descriptor, only empty places       ``test=workload``, workload at 4K30 pacing.
        and the in-order stream never sends them            fill. Specification, section 7, rule 4.   Both with a result watchdog and the
        again, so the engine hangs. The 8-bit                                                         reference model.
        column numbers also wrap after 49,152
        beats, and an old ring can then match a
        new block.
-DR-2   Four blocks are queued and ``res_ready``  Medium    At most one result waits at the port and  ``test=TBD``, ``res_ready`` low for
+DR-2   Four blocks are queued and ``res_ready``  Medium    At most one result waits at the port and  ``test=backpressure``, ``res_ready`` low for
        is low for 25,000 cycles. The third                 one finished block in ``cost_select``,    three block times with four blocks
        block's search overwrites the minima of             and a search starts only when the minima  queued, then released, expecting four
        the finished second block, or the second            are free. Specification, section 6.       results in order. Random ``res_ready``
        block's result overwrites the first one                                                       gaps in the workload run.
        at the port.
-DR-3   Placing column n at ring place n mod 10   Medium    Each slot keeps a place counter that      ``test=TBD``, workload crossing the
+DR-3   Placing column n at ring place n mod 10   Medium    Each slot keeps a place counter that      ``test=workload``, workload crossing the
        fails at the wrap, because 256 is not a             advances modulo 10 with the column        wrap from 255 to 0 twice, once at a
-       multiple of ten. Across each wrap a                 number. Specification, section 4.         CTU row change, with an assertion of
-       column evicts the one six back, and the                                                       ten distinct column tags in the ring.
+       multiple of ten. Across each wrap a                 number. Specification, section 4.         CTU row change, judged by bit-exact
+       column evicts the one six back, and the                                                       results. The ring's tags are not seen
+                                                                                                     at the ports and are not asserted.
        look-ahead shrinks to one column.
-DR-4   A core reset alone clears the ring while  High      Older and out-of-order beats are dropped  ``test=TBD``, core reset in mid-column
+DR-4   A core reset alone clears the ring while  High      Older and out-of-order beats are dropped  ``test=core_reset``, core reset in mid-column
        a column is half written, and the source            and counted, a column left incomplete is  with both sources resuming.
-       resumes in mid-column. The next block               marked lost, and a slot that can no       ``test=TBD``, long-term slot validated
+       resumes in mid-column. The next block               marked lost, and a slot that can no       ``test=lost_frame``, long-term slot validated
        waits forever for that column. A                    longer supply a block's columns is left   in mid-stream and then a lost frame.
-       long-term slot validated late, followed             out for that block and shown in the       ``test=TBD``, an out-of-order beat.
+       long-term slot validated late, followed             out for that block and shown in the       ``test=malformed``, an out-of-order beat.
        by a lost frame that re-queues an older             result's searched mask. Specification,    Each with a watchdog and a check of
        block to it, ends the same way.                     section 7, rules 2 and 3.                 WIN_ERRORS.
-DR-5   The lost-frame write clears the valid     High      One registered invalidation event         ``test=TBD``, invalidation edge swept
+DR-5   The lost-frame write clears the valid     High      One registered invalidation event         ``test=withdraw``, invalidation edge swept
        flag one edge before ``res_valid``                  updates the valid flags, the search       from 30 cycles before to 3 cycles
        falls, so a result naming the slot                  start, the minima and the result          after the result load and the search
        transfers after the slot is invalid, and            register at one edge, and a transfer at   start, with ``res_ready`` high and
@@ -55,13 +56,13 @@ DR-5   The lost-frame write clears the valid     High      One registered invali
        with the same tag. The same gap opens at            Specification, section 7, rules 5 to 7,   names a slot invalid at its transfer
        a search start and between the last pass            and interface specification, section 9.   edge.
        and the result load.
-DR-6   With ``res_ready`` registered and held    Medium    ``res_ready`` drives the result           ``test=TBD``, ``res_ready`` held high
+DR-6   With ``res_ready`` registered and held    Medium    ``res_ready`` drives the result           ``test=backpressure``, ``res_ready`` held high
        high, a result transfers and is still               register's load enable and the entry      and then toggled at random every
        presented in the next cycle, so it                  release through a few gates beside the    cycle, and input valid held high
        transfers twice. On the inputs a                    pin, with 462 ps available, and each      across a fall of ready. Every beat and
        registered ready falls a cycle late, and            stream input has a two-entry skid         tag is seen exactly once.
        one more beat has nowhere to go.                    buffer. Specification, section 3.
-DR-7   Lambda 255, predictor (-512, -512) and    Medium    An 11-bit L1, a 19-bit product and a      ``test=TBD``, the four predictor
+DR-7   Lambda 255, predictor (-512, -512) and    Medium    An 11-bit L1, a 19-bit product and a      ``test=cases``, the four predictor
        candidate (32, 16) give an L1 of 1,072              19-bit sum, then a clamp at 262,143.      extremes with lambda 255 and with
        and a product of 273,360, which wraps to            With every cost saturated, the tie rule   lambda 0, against the reference model.
        11,216 in 18 bits and wins against far              picks raster index 0 in the lowest slot,
@@ -79,14 +80,14 @@ DR-9   At 1.345 pJ per clock edge an ungated     Medium    Bank pair clocks run 
        clock pins 6.2 mW against 1.0 mW.                   reads. The specification states that the  figures in the run record.
        Sign-off adds the assumed figures to                checked power exceeds the assumption.
        these.                                              Specification, sections 4 and 10.
-DR-10  The kit's queue macro model is            High      The project's own model of each macro,    ``test=TBD``, one queue entry and one
+DR-10  The kit's queue macro model is            High      The project's own model of each macro,    ``test=cases``, one queue entry and one
        single-port with pins that differ from              with the LEF's pins, a replacing write    ring place rewritten and checked
        its LEF, so the wrapper cannot bind and             and a stated read-during-write result,    against the reference model. The
        the macros check fails. Both kit models             named in the sign-off configuration.      sign-off macros check.
        OR a write into the old word, so a                  Specification, section 4.
        reused queue entry or ring place reads
        as old OR new data.
-SR-1   Block A's result waits at the port        High      A withdrawal discards every begun or      ``test=TBD``, port stalled for a whole
+SR-1   Block A's result waits at the port        High      A withdrawal discards every begun or      ``test=withdraw``, port stalled for a whole
        naming slot 1, and block B, which                   finished search of a younger block,       block search with a younger block
        requested only slot 2, has finished and             including one waiting in                  finished, then the named slot
        holds the minima. Slot 1 is invalidated.            ``cost_select``. Searching resumes with   invalidated. Results in order and
@@ -94,7 +95,7 @@ SR-1   Block A's result waits at the port        High      A withdrawal discards
        no search starts while B holds the                  blocks in queue order. Interface
        minima, and moving B to the port breaks             specification, section 9.4.
        the queue order.
-SR-2   Slot 1 holds complete columns 10 to 19    High      An invalidation empties the slot's ring,  ``test=TBD``, a slot invalidated and
+SR-2   Slot 1 holds complete columns 10 to 19    High      An invalidation empties the slot's ring,  ``test=lost_frame``, a slot invalidated and
        of a lost frame and is invalidated, then            and beats of an invalid slot are taken    given a new frame whose column numbers
        set valid for a new frame. The new                  and discarded. Firmware sets a slot       restart lower. The result uses the new
        frame's columns from 14 on are older                valid only after the old frame's beats    frame's pixels.
@@ -102,19 +103,19 @@ SR-2   Slot 1 holds complete columns 10 to 19    High      An invalidation empti
        the old columns still count as complete,            begin. Interface specification, sections
        so the next block is searched on the                4.3, 9.1 and 9.2.
        lost frame's pixels.
-SR-3   Blocks request only slot 0, so the        High      No change to the design, which cannot     ``test=TBD``, a re-queue to a slot
+SR-3   Blocks request only slot 0, so the        High      No change to the design, which cannot     ``test=lost_frame``, a re-queue to a slot
        source streams only slot 0. Slot 0's                fetch windows itself. The interface       that no block requested, with the
        frame is lost and the blocks move to                specification, section 4.2, requires the  source streaming every valid slot.
        long-term slot 2, whose ring never                  window source to stream every window
        fills. Results leave in order, so the               column of every valid slot, whatever the
        queue fills and the engine stops.                   request masks say.
-SR-4   A block requests slot 0, is re-queued to  High      Each block keeps a current slot set, its  ``test=TBD``, a second invalidation
+SR-4   A block requests slot 0, is re-queued to  High      Each block keeps a current slot set, its  ``test=lost_frame``, a second invalidation
        long-term slots 2 and 3, and slot 2 is              request mask at first, replaced at each   during the search of a re-queued
        invalidated during its search. Its                  re-queue, and every invalidation is       block. The block is re-queued again,
        request mask does not hold slot 2, so               tested against it. Interface              and its result never names slot 2.
        the search goes on, and the result can              specification, section 9.3.
        name slot 2 after it is invalid.
-SR-5   A slot holds columns 11 to 20, and        High      The place counter advances by the gap     ``test=TBD``, gaps of 5 and of 12 in
+SR-5   A slot holds columns 11 to 20, and        High      The place counter advances by the gap     ``test=malformed``, gaps of 5 and of 12 in
        column 25 arrives next. A place counter             modulo 10, the places passed over are     the column numbers, with queued blocks
        that advances by one puts 25 in place 1,            emptied, a gap of ten or more empties     that need skipped and held columns.
        and the places derived from it for a                the ring, and each place keeps its
@@ -122,7 +123,7 @@ SR-5   A slot holds columns 11 to 20, and        High      The place counter adv
        16. All are complete, so the search                 section 10.1, and specification, section
        reads the wrong columns without any                 4.
        error.
-SR-6   A block requested slots 0 and 2, and its  Medium    A waiting result that names a slot        ``test=TBD``, a waiting result naming
+SR-6   A block requested slots 0 and 2, and its  Medium    A waiting result that names a slot        ``test=withdraw``, a waiting result naming
        result waits at the port naming slot 2              outside the invalidation stands, and its  a valid slot while another requested
        when slot 0 is invalidated. One rule of             block is not searched again. Interface    slot is invalidated. One result, with
        the plan re-queues the block, another               specification, section 9.3.               requeued clear.
