@@ -19,7 +19,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn global_place place timing picture equivalence early \
+.PHONY: all synth floorplan scan pdn global_place stitch place timing picture equivalence early \
         check-floorplan check-slvt self-test bench ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -37,7 +37,9 @@ INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorpl
 INPUTS_scan         := $(BUILD)/floorplan.odb flow/scan.tcl flow/settings/scan.tcl $(SETTINGS)
 INPUTS_pdn          := $(BUILD)/scan.odb flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS)
 INPUTS_global_place := $(BUILD)/pdn.odb flow/global_place.tcl flow/settings/place.tcl scripts/floorplan_rules.tcl $(SETTINGS)
-INPUTS_detail_place := $(BUILD)/global_place.odb flow/detail_place.tcl flow/settings/place.tcl scripts/floorplan_rules.tcl $(SETTINGS)
+INPUTS_stitch       := $(BUILD)/global_place.odb flow/stitch.tcl flow/scan_chains.tcl flow/settings/scan.tcl \
+                       flow/settings/place.tcl $(SETTINGS)
+INPUTS_detail_place := $(BUILD)/stitch.odb flow/detail_place.tcl flow/settings/place.tcl scripts/floorplan_rules.tcl $(SETTINGS)
 INPUTS_timing       := $(BUILD)/placed.odb flow/report_timing.tcl flow/settings/timing.tcl flow/settings/place.tcl $(SETTINGS)
 INPUTS_equiv        := $(BUILD)/placed.v $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_prepare.tcl tools/equiv_libraries.tcl tools/tools.mk
 
@@ -46,7 +48,8 @@ $(STAMPS)/floorplan.sum:    $(SYNTH_NETLIST)
 $(STAMPS)/scan.sum:         $(BUILD)/floorplan.odb
 $(STAMPS)/pdn.sum:          $(BUILD)/scan.odb
 $(STAMPS)/global_place.sum: $(BUILD)/pdn.odb
-$(STAMPS)/detail_place.sum: $(BUILD)/global_place.odb
+$(STAMPS)/stitch.sum:       $(BUILD)/global_place.odb
+$(STAMPS)/detail_place.sum: $(BUILD)/stitch.odb
 $(STAMPS)/timing.sum:       $(BUILD)/placed.odb
 $(STAMPS)/equiv.sum:        $(BUILD)/placed.v $(SYNTH_NETLIST)
 
@@ -76,6 +79,10 @@ $(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(STAMPS)/pdn.sum
 global_place: $(BUILD)/global_place.odb
 $(BUILD)/global_place.odb: $(STAMPS)/global_place.sum
 	$(call run_layout,global_place)
+
+stitch: $(BUILD)/stitch.odb
+$(BUILD)/stitch.odb $(BUILD)/scan_chains.txt &: $(STAMPS)/stitch.sum
+	$(call run_layout,stitch)
 
 place: $(BUILD)/placed.odb
 $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(STAMPS)/detail_place.sum
@@ -141,3 +148,26 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ------------------------------------------------------------------
+# Own checks: four-state reset, scan shift, clock tree
+# ------------------------------------------------------------------
+
+CHECKS      := build/checks
+MODEL_FILES := $(wildcard models/*.v)
+TOP_FILE    := $(filter %/$(TOP).sv,$(RTL_FILES))
+
+include tools/checks.mk
+
+.PHONY: four-state four-state-self-test
+
+four-state:
+	$(call simulate_four_state,$(CHECKS)/four_state,)
+	@tclsh scripts/four_state.tcl $(CHECKS)/four_state/report.txt $(TOP_FILE)
+
+# The planted fault leaves the core reset off, which must fail, and damaged reports must be refused.
+four-state-self-test: four-state
+	$(call simulate_four_state,$(CHECKS)/four_state_planted,+plant=core_reset)
+	@if tclsh scripts/four_state.tcl $(CHECKS)/four_state_planted/report.txt $(TOP_FILE); then \
+	    echo "four-state self-test: the planted fault passed"; exit 1; fi
+	@tclsh scripts/four_state.tcl --self-test $(CHECKS)/four_state/report.txt $(TOP_FILE) $(CHECKS)/four_state

@@ -5,7 +5,7 @@
 source flow/load.tcl
 source flow/settings/place.tcl
 
-open_stage global_place
+open_stage stitch
 
 set block [ord::get_db_block]
 
