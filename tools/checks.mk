@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# checks.mk  Simulator and layout commands of the own checks
+# ------------------------------------------------------------------
+
+SIMULATOR   := poppy sim --threads 1
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# The kit's sequential models hold the clock gate, and its buffer models the primitives that they use.
+KIT_SEQUENTIAL_MODELS := -v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                         -v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+# ------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------
+
+# $(call simulate_four_state,FOLDER,PLUSARGS)
+define simulate_four_state
+	@mkdir -p $(1)
+	@rm -f $(1)/report.txt
+	@$(SIMULATOR) --top four_state_tb -nospecify $(KIT_SEQUENTIAL_MODELS) \
+	    $(RTL_FILES) $(MODEL_FILES) tests/four_state_tb.sv $(2) > $(1)/simulation.log 2>&1 \
+	    || { tail -n 30 $(1)/simulation.log; exit 1; }
+	@grep '^four-state ' $(1)/simulation.log > $(1)/report.txt || true
+endef
