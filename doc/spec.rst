@@ -5,7 +5,8 @@ Balsa-ME is the long-term-reference motion search engine of the video-conferenci
 search on 4:1 downsampled 8-bit luma, in which each 16x16 block (one 64x64 CTU) is matched against up to four
 reference slots, the previous frame and up to three long-term frames. The best candidate by SAD plus a motion-vector
 cost is returned. Each of the chip's two encoder cores carries one instance of the hard macro ``balsa_me``, built in
-ASAP7 at 1.125 GHz with ten SRAM macros and about 45,000 standard cells (planning estimate).
+ASAP7 at 1.125 GHz with ten SRAM macros and about 33,000 standard cells (33,208 at synthesis, run R3 of the run
+records; the plan's estimate was 45,000).
 
 The macro is implemented as one flat level. Any partition boundary would cut the alignment network, which carries the
 widest and most timing-critical wiring of the block. What is seen at the ports and registers is specified in the
@@ -298,25 +299,25 @@ conditions are given in the interface specification, sections 4, 9, 10 and 12.
 ------------
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized for 46% starting utilization, counted as standard
-cells and macros over the core area. The standard-cell area is a planning estimate until synthesis gives the measured
-figure, which replaces it together with the run that produced it. The table derives the sizes from these inputs.
+cells and macros over the core area. The floorplan script computes the outline from the synthesized netlist, counting
+each flip-flop at the area of its scan version. The table derives the sizes from the figures of run R3 of the run
+records. The plan's first estimate was 6,000 um2 of standard cells in about 45,000 cells.
 
 ===================================================  ===============================================
 Item                                                 Value
 ===================================================  ===============================================
-Standard cells                                       6,000 um2, about 45,000 cells with 7,000 scan
-                                                     flip-flops (planning estimate)
+Standard cells, with scan flip-flops                 5,636.3 um2, 33,208 cells with 8,019 flip-flops
 Window banks, 8 x 16.72 x 84.0 um                    11,235.8 um2
 Queue macros, 2 x 8.36 x 28.0 um                     468.2 um2
 Macros                                               11,704.0 um2
-Core area, (6,000 + 11,704) / 0.46                   38,487 um2
-Core width and height at 1.5:1                       240.3 x 160.2 um
+Core area, (5,636.3 + 11,704) / 0.46                 37,696 um2 (37,682.9 um2 on the placement grid)
+Core width and height at 1.5:1                       237.76 x 158.49 um, die 241.00 x 160.65 um
 Bank pair width, 2 x 16.72 + 15 um channel           48.44 um
 Bank row width, 4 x 48.44                            193.76 um
-Centre gap, 240.27 - 193.76                          46.5 um
-Bank row height                                      84.0 um, 52% of the core height
-Height below the bank row, 160.18 - 84.0             76.2 um, for the network, array and south bands
-Area outside the macros, 38,487 - 11,704             26,783 um2, of which the cells fill 22%
+Centre gap, 237.76 - 193.76                          44.0 um
+Bank row height                                      84.0 um, 53% of the core height
+Height below the bank row, 158.49 - 84.0             74.5 um, for the network, array and south bands
+Area outside the macros, 37,683 - 11,704             25,979 um2, of which the cells fill 22%
 ===================================================  ===============================================
 
 The floor is arranged from north to south in the order of the data flow. The regions are listed below.
@@ -427,8 +428,8 @@ workload's activity, and it exceeds the assumed figure.
 --------
 
 Every flip-flop is a scan flip-flop, and the SRAMs are not scanned. The block has 12 scan chains, 11 in the core domain
-and 1 in the APB domain, each with at most 1,000 flip-flops. With the planning estimate of 7,000 scan flip-flops, the
-core chains hold about 640 each. A chain of 1,000 loads in 10 us at the 100 MHz shift clock.
+and 1 in the APB domain, each with at most 1,000 flip-flops. With the 8,019 flip-flops of run R3, the core chains
+hold about 720 each. A chain of 1,000 loads in 10 us at the 100 MHz shift clock.
 
 Chains are stitched by location after global placement, each within one clock domain, and no chain ends on the first
 stage of a synchronizer. The scan ports stand in the RTL with ``scan_in`` unread and ``scan_out`` tied low, and the

@@ -1,0 +1,18 @@
+Balsa-ME run records
+====================
+
+Each row below is a run that decided something. Placement figures are at the SS corner with 5% derates, 10% on the
+typical-only SRAM views, ideal clocks and wire estimates, so hold before the clock tree says little. Figures that rest on
+the SRAM models are estimates. A dash marks a figure that the stage does not give.
+
+=====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
+Run    Commit           Stage reached                WNS (ps)   TNS     Hold     Overflow  DRC count   Cells  Area (um2)
+=====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
+R1     97f2e23          Synthesis                    -          -       -        -         -           33343  16,525 with
+                                                                                                              macros
+R2     97f2e23          Detailed placement           +34.7      0       +36.3    -         -           35538  5,807 cells
+R3     3149197          Detailed placement (CI)      +33.1      0       +30.4    -         -           35292  5,798 cells
+R4     a67db4e          Bench, 11 runs               -          -       -        -         -           -      -
+=====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
+
+The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst and r4_bench_apb_reset.rst.
