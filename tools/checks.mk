@@ -2,7 +2,7 @@
 # checks.mk  Simulator and layout commands of the own checks
 # ------------------------------------------------------------------
 
-SIMULATOR   := poppy sim --threads 1
+SIMULATOR   := poppy sim --threads 1 --build-threads 3
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # The kit's sequential models hold the clock gate, and its buffer models the primitives that they use.
@@ -21,4 +21,20 @@ define simulate_four_state
 	    $(RTL_FILES) $(MODEL_FILES) tests/four_state_tb.sv $(2) > $(1)/simulation.log 2>&1 \
 	    || { tail -n 30 $(1)/simulation.log; exit 1; }
 	@grep '^four-state ' $(1)/simulation.log > $(1)/report.txt || true
+endef
+
+# ------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------
+
+# The cells read from Liberty come first, so they stand for every flavour, and the kit's files give only
+# the clock gate, which Liberty leaves without a function.
+# $(call simulate_scan_shift,FOLDER,NETLIST)
+define simulate_scan_shift
+	@mkdir -p $(1)
+	@rm -f $(1)/report.txt
+	@$(SIMULATOR) --top scan_shift_tb -nospecify -v $(CELL_MODELS) $(KIT_SEQUENTIAL_MODELS) \
+	    $(MODEL_FILES) $(2) tests/scan_shift_tb.sv > $(1)/simulation.log 2>&1 \
+	    || { tail -n 30 $(1)/simulation.log; exit 1; }
+	@grep '^scan-shift ' $(1)/simulation.log > $(1)/report.txt || true
 endef
