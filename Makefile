@@ -171,3 +171,35 @@ four-state-self-test: four-state
 	@if tclsh scripts/four_state.tcl $(CHECKS)/four_state_planted/report.txt $(TOP_FILE); then \
 	    echo "four-state self-test: the planted fault passed"; exit 1; fi
 	@tclsh scripts/four_state.tcl --self-test $(CHECKS)/four_state/report.txt $(TOP_FILE) $(CHECKS)/four_state
+
+# Scan shift runs on the final netlist once the layout writes it, and on the stitched placed netlist until then.
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+SCAN_NETLIST  := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/placed.v)
+SCAN_CHAINS   := $(BUILD)/scan_chains.txt
+CELL_MODELS   := $(CHECKS)/cells/cells.v
+KIT_LIBS       = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source flow/settings/platform.tcl; puts $$slow_libs')
+
+.PHONY: scan-shift scan-shift-self-test
+
+# Simulation models of every cell function, read from the kit's Liberty at run time
+$(CELL_MODELS): flow/settings/platform.tcl
+	@mkdir -p $(dir $@)
+	@TMPDIR=/tmp yosys -q -l $(dir $@)/yosys.log \
+	    -p "$(foreach lib,$(KIT_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@" > /dev/null \
+	    || { tail -n 20 $(dir $@)/yosys.log; exit 1; }
+
+scan-shift: $(CELL_MODELS)
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift: FAIL netlist $(SCAN_NETLIST) is missing"; exit 1; }
+	@echo "scan-shift: netlist $(SCAN_NETLIST)$(if $(wildcard $(FINAL_NETLIST)),, (the final netlist is not built yet))"
+	$(call simulate_scan_shift,$(CHECKS)/scan_shift,$(SCAN_NETLIST))
+	@tclsh scripts/scan_shift.tcl $(SCAN_CHAINS) $(CHECKS)/scan_shift/report.txt $(SCAN_NETLIST)
+
+# A netlist with one flip-flop left out of chain 0 must fail, and damaged reports and chain lists must be refused.
+scan-shift-self-test: scan-shift
+	@tclsh scripts/scan_shift.tcl --plant $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECKS)/scan_shift_planted/planted.v
+	$(call simulate_scan_shift,$(CHECKS)/scan_shift_planted,$(CHECKS)/scan_shift_planted/planted.v)
+	@if tclsh scripts/scan_shift.tcl $(SCAN_CHAINS) $(CHECKS)/scan_shift_planted/report.txt \
+	        $(CHECKS)/scan_shift_planted/planted.v; then \
+	    echo "scan-shift self-test: the planted fault passed"; exit 1; fi
+	@tclsh scripts/scan_shift.tcl --self-test $(SCAN_CHAINS) $(CHECKS)/scan_shift/report.txt $(SCAN_NETLIST) \
+	    $(CHECKS)/scan_shift
