@@ -38,3 +38,21 @@ define simulate_scan_shift
 	    || { tail -n 30 $(1)/simulation.log; exit 1; }
 	@grep '^scan-shift ' $(1)/simulation.log > $(1)/report.txt || true
 endef
+
+# ------------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------------
+
+CHECK_LAYOUT := laypnr -threads 3 -no_splash -exit
+
+# Each corner runs in a session of its own. The call is one shell command, which passes only on the report's
+# own PASS line.
+# $(call report_clock,DATABASE,CORNER,FOLDER,SPEF,PLANT)
+report_clock = mkdir -p $(3) && rm -f $(3)/$(2).txt; \
+    CLOCK_DATABASE=$(1) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3)/$(2).txt CLOCK_SPEF=$(4) CLOCK_PLANT=$(5) \
+    LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl LAYOUT_COMMANDS=tools/layout_commands.tcl \
+    $(CHECK_LAYOUT) -log $(3)/$(2).log scripts/clock_report.tcl > /dev/null 2>&1; \
+    status=$$?; \
+    cat $(3)/$(2).txt 2> /dev/null; \
+    grep -q "^clock-report $(2): [PF]A" $(3)/$(2).txt 2> /dev/null || tail -n 5 $(3)/$(2).log; \
+    [ $$status -eq 0 ] && grep -q "^clock-report $(2): PASS" $(3)/$(2).txt
