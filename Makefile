@@ -168,8 +168,12 @@ four-state:
 # The planted fault leaves the core reset off, which must fail, and damaged reports must be refused.
 four-state-self-test: four-state
 	$(call simulate_four_state,$(CHECKS)/four_state_planted,+plant=core_reset)
-	@if tclsh scripts/four_state.tcl $(CHECKS)/four_state_planted/report.txt $(TOP_FILE); then \
-	    echo "four-state self-test: the planted fault passed"; exit 1; fi
+	@if tclsh scripts/four_state.tcl $(CHECKS)/four_state_planted/report.txt $(TOP_FILE) \
+	        > $(CHECKS)/four_state_planted/verdict.txt; then \
+	    cat $(CHECKS)/four_state_planted/verdict.txt; echo "four-state self-test: the planted fault passed"; exit 1; fi
+	@cat $(CHECKS)/four_state_planted/verdict.txt
+	@grep -q "^four-state: FAIL.*win_ready unknown" $(CHECKS)/four_state_planted/verdict.txt \
+	    || { echo "four-state self-test: the planted fault failed for another reason"; exit 1; }
 	@tclsh scripts/four_state.tcl --self-test $(CHECKS)/four_state/report.txt $(TOP_FILE) $(CHECKS)/four_state
 
 # Scan shift runs on the final netlist once the layout writes it, and on the stitched placed netlist until then.
@@ -199,7 +203,37 @@ scan-shift-self-test: scan-shift
 	@tclsh scripts/scan_shift.tcl --plant $(SCAN_CHAINS) $(SCAN_NETLIST) $(CHECKS)/scan_shift_planted/planted.v
 	$(call simulate_scan_shift,$(CHECKS)/scan_shift_planted,$(CHECKS)/scan_shift_planted/planted.v)
 	@if tclsh scripts/scan_shift.tcl $(SCAN_CHAINS) $(CHECKS)/scan_shift_planted/report.txt \
-	        $(CHECKS)/scan_shift_planted/planted.v; then \
-	    echo "scan-shift self-test: the planted fault passed"; exit 1; fi
+	        $(CHECKS)/scan_shift_planted/planted.v > $(CHECKS)/scan_shift_planted/verdict.txt; then \
+	    cat $(CHECKS)/scan_shift_planted/verdict.txt; echo "scan-shift self-test: the planted fault passed"; exit 1; fi
+	@cat $(CHECKS)/scan_shift_planted/verdict.txt
+	@grep -q "^scan-shift: FAIL chain 0 shifts by" $(CHECKS)/scan_shift_planted/verdict.txt \
+	    || { echo "scan-shift self-test: the planted fault failed for another reason"; exit 1; }
 	@tclsh scripts/scan_shift.tcl --self-test $(SCAN_CHAINS) $(CHECKS)/scan_shift/report.txt $(SCAN_NETLIST) \
 	    $(CHECKS)/scan_shift
+
+# The clock report reads the routed database once the layout writes it, and the clock tree's until then.
+# CLOCK_SPEF names extracted parasitics for it; without them wires are estimated from the placement.
+CTS_DATABASE    := $(BUILD)/cts.odb
+ROUTED_DATABASE := $(BUILD)/routed.odb
+CLOCK_DATABASE  := $(if $(wildcard $(ROUTED_DATABASE)),$(ROUTED_DATABASE),$(CTS_DATABASE))
+CLOCK_SPEF      ?=
+
+.PHONY: clock-report clock-report-self-test
+
+clock-report:
+	@status=0; \
+	( $(call report_clock,$(CLOCK_DATABASE),slow,$(CHECKS)/clock,$(CLOCK_SPEF),) ) || status=1; \
+	( $(call report_clock,$(CLOCK_DATABASE),fast,$(CHECKS)/clock,$(CLOCK_SPEF),) ) || status=1; \
+	exit $$status
+
+# 200 ps planted before one port register must fail on skew and offset, and a missing database must fail too.
+clock-report-self-test:
+	@if ( $(call report_clock,$(CLOCK_DATABASE),slow,$(CHECKS)/clock_planted,$(CLOCK_SPEF),1) ); then \
+	    echo "clock-report self-test: the planted fault passed"; exit 1; fi
+	@grep -q "^clock-report slow: FAIL.*skew.*port registers" $(CHECKS)/clock_planted/slow.txt \
+	    || { echo "clock-report self-test: the planted fault failed for another reason"; exit 1; }
+	@if ( $(call report_clock,$(CHECKS)/clock_planted/missing.odb,fast,$(CHECKS)/clock_planted,,) ); then \
+	    echo "clock-report self-test: a missing database passed"; exit 1; fi
+	@grep -q "^clock-report fast: FAIL database .* is missing" $(CHECKS)/clock_planted/fast.txt \
+	    || { echo "clock-report self-test: the missing database failed for another reason"; exit 1; }
+	@echo "clock-report self-test: PASS"
