@@ -995,6 +995,20 @@ module balsa_me_tb;
   logic [3:0] apb_inval_mask  = '0;
   int         apb_setup_cycle = 0;
 
+  // Response as the next apb_clk edge sees it
+  // The outputs change only at rising edges, so a copy taken at the falling
+  // edge is what the bus samples. Reading the ports right after the rising
+  // edge would depend on the simulator's order of processes.
+  logic        apb_ready_seen  = 1'b0;
+  logic        apb_error_seen  = 1'b0;
+  logic [31:0] apb_rdata_seen  = '0;
+
+  always @(negedge apb_clk) begin
+    apb_ready_seen = apb_pready;
+    apb_error_seen = apb_pslverr;
+    apb_rdata_seen = apb_prdata;
+  end
+
   // status: 0 done, 1 pslverr, 2 cut by APB reset, 3 no pready
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
                             output logic [31:0] rdata, output int status);
@@ -1022,9 +1036,9 @@ module balsa_me_tb;
         status = 2;
         break;
       end
-      if (apb_pready) begin
-        rdata  = apb_prdata;
-        status = apb_pslverr ? 1 : 0;
+      if (apb_ready_seen) begin
+        rdata  = apb_rdata_seen;
+        status = apb_error_seen ? 1 : 0;
         break;
       end
       waits++;
@@ -1262,6 +1276,21 @@ module balsa_me_tb;
       slot_change_cycle[s] = cycle;
       slot_last_valid[s]   = -1;
     end
+    wait_core_ready("reset");
+  endtask
+
+  // Firmware waits for the core domain by reading ID until the read ends without
+  // error, because an access that overlaps the end of a core reset may be refused.
+  task automatic wait_core_ready(string what);
+    logic [31:0] data;
+    int          status;
+    for (int i = 0; i < 20; i++) begin
+      apb_access(1'b0, ADDR_ID, '0, data, status);
+      if (status == 0)
+        break;
+    end
+    if (status != 0 || data != ID_VALUE)
+      fail($sformatf("ID read after the %s: status %0d data 0x%08h", what, status, data));
   endtask
 
   // Firmware view after a core reset: every slot invalid, every block gone.
