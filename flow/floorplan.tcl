@@ -46,6 +46,35 @@ set site_width [microns [$row_site getWidth]]
 
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set rows        [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+
+# The macros' pins must lie on the tracks of their layer, or the router finds no way into them. The bank row
+# stands flush with the core's top, so the row count is the nearest one that puts the banks' pins on tracks.
+proc pin_centre {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [$mterm getBBox]
+            return [expr {[microns [expr {[$box yMin] + [$box yMax]}]] / 2}]
+        }
+    }
+}
+
+proc on_pin_track {y} {
+    global pin_track_offset pin_track_pitch
+    set steps [expr {($y - $pin_track_offset) / $pin_track_pitch}]
+    expr {abs($steps - round($steps)) < 1e-6}
+}
+
+set bank_master [$db findMaster fakeram_256x128]
+set bank_height [microns [$bank_master getHeight]]
+set bank_pin    [pin_centre $bank_master]
+foreach change {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+    set top [expr {$core_margin_y + ($rows + $change) * $row_height}]
+    if {[on_pin_track [expr {$top - $bank_height + $bank_pin}]]} break
+}
+if {![on_pin_track [expr {$top - $bank_height + $bank_pin}]]} {
+    error "no row count near $rows puts the banks' pins on the $pin_layer_horizontal tracks"
+}
+set rows [expr {$rows + $change}]
 set core_height [expr {$rows * $row_height}]
 set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
@@ -85,9 +114,7 @@ if {[dict size $banks] != 4} {
     error "expected four bank pairs, found slots [dict keys $banks]"
 }
 
-set bank_master [$db findMaster fakeram_256x128]
 set bank_width  [microns [$bank_master getWidth]]
-set bank_height [microns [$bank_master getHeight]]
 set pair_width  [expr {2 * $bank_width + $bank_channel}]
 set bank_bottom [expr {$core_top - $bank_height}]
 
@@ -126,9 +153,16 @@ set queue_width  [microns [$queue_master getWidth]]
 set queue_height [microns [$queue_master getHeight]]
 set queue_left   [expr {$gap_right - $queue_width}]
 
-foreach name [lreverse $queues] index {0 1} {
-    place_macro -macro_name $name -exact -orientation R0 \
-        -location [list $queue_left [expr {$bank_bottom + $index * $queue_height}]]
+# The upper one cannot abut the lower one with its pins on tracks, so it stands at least queue_gap above it, where
+# its pins meet the tracks, and the metal of the two stays apart.
+set queue_pin    [pin_centre $queue_master]
+set queue_bottom $bank_bottom
+foreach name [lreverse $queues] {
+    while {![on_pin_track [expr {$queue_bottom + $queue_pin}]]} {
+        set queue_bottom [expr {round(($queue_bottom + 0.001) * 1000) / 1000.0}]
+    }
+    place_macro -macro_name $name -exact -orientation R0 -location [list $queue_left $queue_bottom]
+    set queue_bottom [expr {$queue_bottom + $queue_height + $queue_gap}]
 }
 
 foreach inst [$block getInsts] {

@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 source flow/settings/place.tcl
+source flow/settings/floorplan.tcl
 
 open_stage pdn
 
@@ -20,6 +21,37 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 buffer_ports
 
 # ------------------------------------------------------------------
+# Bank channels
+# ------------------------------------------------------------------
+
+# Each bank pair's own registers and gates stand in the channel between its two banks. Left free, the placer
+# pulls the outer pairs' registers toward the centre, and their write data then cross the banks on M6, the only
+# horizontal layer over them. The channel's top rows are left out: the top M8 strap's via stacks down to M5
+# leave M6 almost no tracks there, and write data from registers in those rows overflowed them.
+set pairs {}
+foreach inst [block_macros $block] {
+    if {![regexp $bank_pattern [$inst getName] -> prefix slot rest parity]} continue
+    dict set pairs $slot members "$prefix$slot$rest"
+    dict set pairs $slot $parity [$inst getBBox]
+}
+dict for {slot pair} $pairs {
+    set even [dict get $pair even]
+    set odd  [dict get $pair odd]
+    set left  [expr {min([$even xMax], [$odd xMax])}]
+    set right [expr {max([$even xMin], [$odd xMin])}]
+    set region [odb::dbRegion_create $block bank_channel_$slot]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $left [$even yMin] $right [expr {[$even yMax] - [ord::microns_to_dbu $channel_top_gap]}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [string first [dict get $pair members] [$inst getName]] != 0} continue
+        $region addInst $inst
+        incr count
+    }
+    puts "Bank channel $slot: $count cells"
+}
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 
@@ -28,6 +60,12 @@ global_placement -timing_driven -routability_driven \
 
 estimate_parasitics -placement
 repair_design
+
+# The channels guide global placement alone. Later clock and repair buffers join no region and could not
+# stand in one, so the regions go once the registers are placed.
+foreach slot [dict keys $pairs] {
+    odb::dbRegion_destroy [$block findRegion bank_channel_$slot]
+}
 
 # ------------------------------------------------------------------
 # Checks

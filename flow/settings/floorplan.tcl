@@ -11,6 +11,7 @@ set core_margin_x       [expr {$aspect_ratio * $core_margin_y}]
 # Bank row and centre gap
 set bank_channel        15.0
 set macro_halo          2.0
+set queue_gap           0.1
 set bank_pattern        {^(.*?)(\d+)(.*)u_(even|odd)\.}
 
 # Network band below the bank row
@@ -23,6 +24,10 @@ set tap_distance        25.0
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical   M5
+
+# The platform's M4 tracks, on which the macros' pins lie (um)
+set pin_track_offset     0.012
+set pin_track_pitch      0.048
 set result_pin_span      40.0
 set clock_pin_offset     3.0
 set apb_pin_span         {0.60 0.95}

@@ -9,3 +9,6 @@ set layer_adjustment    0.25
 
 set place_density       0.60
 set place_seed          1
+
+# Rows at the top of each bank channel kept free of the pair's registers (um)
+set channel_top_gap     3.0
