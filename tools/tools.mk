@@ -24,13 +24,13 @@ endef
 # Layout
 # ------------------------------------------------------------------
 
-# $(call run_layout,STAGE)
+# $(call run_layout,STAGE[,VIEW]); VIEW reaches the script as the environment's VIEW, such as a corner or a mode.
 define run_layout
 	@mkdir -p $(LOGS)
-	@echo "layout     -> $(1)"
-	@FLOW_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl \
-	    $(LAYOUT) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
-	    || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	@echo "layout     -> $(1)$(if $(2), $(2))"
+	@FLOW_DIR=$(BUILD) NETLIST=$(SYNTH_NETLIST) LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl VIEW=$(2) \
+	    $(LAYOUT) -log $(LOGS)/$(1)$(if $(2),_$(2)).log flow/$(1).tcl > /dev/null 2>&1 \
+	    || { tail -n 30 $(LOGS)/$(1)$(if $(2),_$(2)).log; exit 1; }
 endef
 
 # ------------------------------------------------------------------
