@@ -8,7 +8,7 @@ proc is_repeater {master} {
 }
 
 proc is_inverter {master} {
-    string match INV* [$master getName]
+    regexp {^(INV|CKINV)} [$master getName]
 }
 
 proc is_scan_flop {master} {

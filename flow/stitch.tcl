@@ -160,6 +160,20 @@ dict for {index order} $orders {
     drive_scan_out $block "scan_out\[$index\]" $net
 }
 
+# Each scan input gets a buffer of its own at its pin, as the other inputs got before placement, so that no
+# chain's first flip-flop is reached by the bare port wire.
+set core [$block getCoreArea]
+dict for {index order} $orders {
+    set name "scan_in\[$index\]"
+    set pin [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    insert_buffer -buffer_cell $port_driver -net $name -location [list $x $y] \
+        -buffer_name scan_in_buffer_$index -net_name scan_in_$index
+}
+
 set removed 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
