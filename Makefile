@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 THREADS       := 8
+PYTHON        ?= $(or $(PYTHON_EXE),python3)
 BUILD         := build/flow
 LOGS          := $(BUILD)/logs
 STAMPS        := $(BUILD)/stamps
@@ -20,7 +21,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place timing picture equivalence early \
-        check-floorplan check-slvt self-test bench ci clean FORCE
+        check-floorplan check-slvt self-test bench ci cts global_route route final gds lef liberty netlist \
+        spef sdc handoff pictures signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture
@@ -36,11 +38,21 @@ INPUTS_synth        := $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/setti
 INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl scripts/floorplan_rules.tcl $(SETTINGS)
 INPUTS_scan         := $(BUILD)/floorplan.odb flow/scan.tcl flow/settings/scan.tcl $(SETTINGS)
 INPUTS_pdn          := $(BUILD)/scan.odb flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS)
-INPUTS_global_place := $(BUILD)/pdn.odb flow/global_place.tcl flow/settings/place.tcl scripts/floorplan_rules.tcl $(SETTINGS)
+INPUTS_global_place := $(BUILD)/pdn.odb flow/global_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl \
+                       scripts/floorplan_rules.tcl $(SETTINGS)
 INPUTS_stitch       := $(BUILD)/global_place.odb flow/stitch.tcl flow/scan_chains.tcl flow/settings/scan.tcl \
                        flow/settings/place.tcl $(SETTINGS)
 INPUTS_detail_place := $(BUILD)/stitch.odb flow/detail_place.tcl flow/settings/place.tcl scripts/floorplan_rules.tcl $(SETTINGS)
 INPUTS_timing       := $(BUILD)/placed.odb flow/report_timing.tcl flow/settings/timing.tcl flow/settings/place.tcl $(SETTINGS)
+INPUTS_cts          := $(BUILD)/placed.odb flow/cts.tcl flow/settings/cts.tcl flow/settings/place.tcl \
+                       flow/scan_chains.tcl flow/stage_report.tcl constraints/layout.sdc $(SETTINGS)
+INPUTS_global_route := $(BUILD)/cts.odb flow/global_route.tcl flow/settings/route.tcl flow/settings/cts.tcl \
+                       flow/settings/place.tcl flow/settings/floorplan.tcl flow/stage_report.tcl constraints/layout.sdc \
+                       $(SETTINGS)
+INPUTS_detail_route := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl flow/settings/cts.tcl \
+                       constraints/layout.sdc $(SETTINGS)
+INPUTS_finish       := $(BUILD)/routed.odb flow/finish.tcl flow/settings/route.tcl flow/settings/scan.tcl \
+                       flow/scan_chains.tcl flow/stage_report.tcl constraints/layout.sdc $(SETTINGS)
 INPUTS_equiv        := $(BUILD)/placed.v $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_prepare.tcl tools/equiv_libraries.tcl tools/tools.mk
 
 $(STAMPS)/synth.sum:
@@ -51,6 +63,10 @@ $(STAMPS)/global_place.sum: $(BUILD)/pdn.odb
 $(STAMPS)/stitch.sum:       $(BUILD)/global_place.odb
 $(STAMPS)/detail_place.sum: $(BUILD)/stitch.odb
 $(STAMPS)/timing.sum:       $(BUILD)/placed.odb
+$(STAMPS)/cts.sum:          $(BUILD)/placed.odb
+$(STAMPS)/global_route.sum: $(BUILD)/cts.odb
+$(STAMPS)/detail_route.sum: $(BUILD)/global_route.odb
+$(STAMPS)/finish.sum:       $(BUILD)/routed.odb
 $(STAMPS)/equiv.sum:        $(BUILD)/placed.v $(SYNTH_NETLIST)
 
 $(STAMPS)/%.sum: FORCE
@@ -94,6 +110,85 @@ $(BUILD)/reports/summary.txt: $(STAMPS)/timing.sum
 	@cat $@
 
 equivalence: $(BUILD)/equiv.pass
+
+# ------------------------------------------------------------------
+# Clock tree, routing and the final layout
+# ------------------------------------------------------------------
+
+# CI stops at placement; these stages run for the layout and sign-off only.
+FINAL := $(BUILD)/final
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts.sum
+	$(call run_layout,cts)
+	@cat $(BUILD)/reports/cts.txt
+
+global_route: $(BUILD)/global_route.odb
+$(BUILD)/global_route.odb: $(STAMPS)/global_route.sum
+	$(call run_layout,global_route)
+	@cat $(BUILD)/reports/network_band_congestion.rpt $(BUILD)/reports/global_route.txt
+
+route: $(BUILD)/routed.odb
+$(BUILD)/routed.odb: $(STAMPS)/detail_route.sum
+	$(call run_layout,detail_route)
+	@cat $(BUILD)/reports/route.txt
+
+final: $(FINAL)/$(TOP).def
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(FINAL)/scan_chains.txt $(BUILD)/final.odb &: \
+        $(STAMPS)/finish.sum
+	$(call run_layout,finish)
+	@cat $(BUILD)/reports/final.txt
+
+# The fakeram and fakeregfile macros have no layout in the kit, so their cells stay empty in the GDS.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_ALLOW_EMPTY := fake.*
+gds: $(FINAL)/$(TOP).gds
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py
+	@echo "gds        -> $@"
+	@$(PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< \
+	    $(addprefix --lef ,$(shell tclsh scripts/platform_files.tcl lef)) \
+	    $(addprefix --gds ,$(shell tclsh scripts/platform_files.tcl gds)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOGS)/gds.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/gds.log; exit 1; }
+	@tail -n 1 $(LOGS)/gds.log
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+lef: $(FINAL)/$(TOP).lef
+$(FINAL)/$(TOP).lef: $(BUILD)/final.odb flow/write_lef.tcl
+	$(call run_layout,write_lef)
+
+# One corner a session: with both loaded, the fast view would take the slow clock-to-output.
+liberty: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
+$(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).spef flow/write_liberty.tcl constraints/func.sdc
+	$(call run_layout,write_liberty,$*)
+
+sdc: $(FINAL)/$(TOP).func.sdc $(FINAL)/$(TOP).shift.sdc
+$(FINAL)/$(TOP).%.sdc: $(BUILD)/final.odb flow/write_sdc.tcl constraints/%.sdc
+	$(call run_layout,write_sdc,$*)
+
+netlist: $(FINAL)/$(TOP).v
+spef: $(FINAL)/$(TOP).spef
+
+handoff: gds lef liberty netlist spef sdc
+
+# ------------------------------------------------------------------
+# Pictures of the clock tree and the routed layout
+# ------------------------------------------------------------------
+
+pictures: $(BUILD)/cts.png $(BUILD)/routed.png
+$(BUILD)/cts.png: $(BUILD)/cts.def flow/picture.tcl
+	@echo "picture    -> $@"
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_cts.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/picture_cts.log; exit 1; }
+$(BUILD)/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
+	@echo "picture    -> $@"
+	@DEF=$< IMAGE=$@ WIRES=1 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_routed.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/picture_routed.log; exit 1; }
 
 # ------------------------------------------------------------------
 # Picture
@@ -143,6 +238,28 @@ bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture
+
+# ------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ------------------------------------------------------------------
+
+# The project's own checks of what sign-off does not measure. Each check's make include adds its target to
+# OWN_CHECKS; an empty list fails, since a check that can't run is no pass.
+own-checks:
+	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
+
+# A clone of the last commit is built from synthesis to the hand-off views, then the sign-off command and the
+# project's own checks run on it; the checks run even when sign-off fails.
+CHECKOUT := $(BUILD)/checkout
+
+signoff:
+	rm -rf $(CHECKOUT)
+	git clone -q . $(CHECKOUT)
+	$(MAKE) -C $(CHECKOUT) handoff pictures
+	status=0; \
+	( cd $(CHECKOUT) && signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/full ) || status=1; \
+	$(MAKE) -C $(CHECKOUT) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

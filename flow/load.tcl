@@ -11,10 +11,23 @@ set flow_dir $::env(FLOW_DIR)
 # Libraries and constraints
 # ------------------------------------------------------------------
 
-proc read_timing_libraries {} {
-    global slow_libs macro_libs
-    foreach file [concat $slow_libs $macro_libs] {
-        read_liberty $file
+# The slow corner alone, or several corners by name (slow, fast). The SRAMs have a typical view only, which
+# serves every corner.
+proc read_timing_libraries {{corners slow}} {
+    global macro_libs
+    if {[llength $corners] == 1} {
+        upvar #0 [lindex $corners 0]_libs libs
+        foreach file [concat $libs $macro_libs] {
+            read_liberty $file
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        upvar #0 ${corner}_libs libs
+        foreach file [concat $libs $macro_libs] {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
@@ -26,6 +39,17 @@ proc read_physical_libraries {} {
     }
 }
 
+# An input port that drives nothing is listed as unconstrained once its delay counts from a register's clock
+# pin, but no path starts there.
+proc unread_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    expr {$net eq "NULL" || ![llength [$net getITerms]]}
+}
+
 # A constraint that names nothing and an endpoint that no constraint reaches both stop the stage. Wire values
 # come from the kit, and settings of the layout tool's own from the file that the environment names.
 proc read_constraints {} {
@@ -35,9 +59,19 @@ proc read_constraints {} {
     if {[regexp -line {^.*not found.*$} $text line]} {
         error "constraints name an object that the design lacks: $line"
     }
-    with_output_to_variable text { set clean [check_setup -unconstrained_endpoints] }
-    if {!$clean} {
-        error "unconstrained endpoints: $text"
+    with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+    set names [lmap name [regexp -all -inline -line {^\s+\S+$} $text] { string trim $name }]
+    if {[regexp {There are (\d+) unconstrained} $text -> count] && $count != [llength $names]} {
+        error "unconstrained endpoints: $count reported, [llength $names] listed: $text"
+    }
+    set open {}
+    foreach name $names {
+        if {![unread_input $name]} {
+            lappend open $name
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] unconstrained endpoints, such as [lrange $open 0 9]"
     }
     source $rc_tcl
     set_dont_use $dont_use
@@ -77,9 +111,9 @@ proc check_supplies {block} {
 # Stage databases
 # ------------------------------------------------------------------
 
-proc open_stage {name} {
+proc open_stage {name {corners slow}} {
     global flow_dir
-    read_timing_libraries
+    read_timing_libraries $corners
     read_db $flow_dir/$name.odb
     read_constraints
 }

@@ -49,6 +49,9 @@ set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [lmap {vt tag} $flavours { string cat $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
 set macro_lefs [lmap name $macro_names { string cat $lef_dir/$name.lef }]
 
+# The SRAM macros have no layout in the kit.
+set cell_gds [lmap {vt tag} $flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]
+
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl     $platform_dir/setRC.tcl
 set rcx_rules  $platform_dir/rcx_patterns.rules
