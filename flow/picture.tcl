@@ -23,4 +23,5 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     }
 }
 
-save_image -width 1600 {*}$hidden $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width {*}$hidden $::env(IMAGE)

@@ -13,6 +13,11 @@ R1     97f2e23          Synthesis                    -          -       -       
 R2     97f2e23          Detailed placement           +34.7      0       +36.3    -         -           35538  5,807 cells
 R3     3149197          Detailed placement (CI)      +33.1      0       +30.4    -         -           35292  5,798 cells
 R4     a67db4e          Bench, 11 runs               -          -       -        -         -           -      -
+R5     5f43aef          Routed, fill, GDS            +38.6      0       +8.0     0         0           38324  6,081 cells
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
-The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst and r4_bench_apb_reset.rst.
+From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
+is the global route's over the die and the network band, and the DRC count is the router's.
+
+The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst and
+r5_first_routed.rst.
