@@ -74,7 +74,7 @@ for {set k 0} {$k < $stages} {incr k} {
     }
     set x [expr {max($x, [microns [[$block getCoreArea] xMin]] + $half_width)}]
     set y [expr {max($y, [microns [[$block getCoreArea] yMin]] + $half_height)}]
-    set inst [odb::dbInst_create $block $master clk_trunk_$k]
+    set inst [odb::dbInst_create $block $master clk_trunk_buffer_$k]
     $inst setLocation [ord::microns_to_dbu [expr {$x - $half_width}]] [ord::microns_to_dbu [expr {$y - $half_height}]]
     $inst setPlacementStatus PLACED
     set output_net [odb::dbNet_create $block clk_trunk_$k]
