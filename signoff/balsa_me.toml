@@ -62,3 +62,11 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The scan ports carry no data in functional mode, so the outside keeps no part of the period there, as
+# constraints/func.sdc sets.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
