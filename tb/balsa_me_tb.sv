@@ -15,6 +15,7 @@ module balsa_me_tb;
   localparam int          BUDGET_CYCLES   = 18382;
   localparam int          CASE_GEN        = 32'h4000_0000;
   localparam int          PERIODIC_GEN    = 32'h2000_0000;
+  localparam int          CONSTANT_GEN    = 32'h1000_0000;
   localparam int          NO_STOP         = 32'h3FFF_FFFF;
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_SLOT       = 12'h010;
@@ -221,7 +222,8 @@ module balsa_me_tb;
     return x[7:0];
   endfunction
 
-  // Slots with equal gen hold equal pixels, and a periodic gen repeats every column.
+  // Slots with equal gen hold equal pixels, a periodic gen repeats every column,
+  // and a constant gen holds one value.
   function automatic logic [7:0] window_pixel(int gen, int column, int row, int k);
     int           set;
     int           place;
@@ -234,6 +236,8 @@ module balsa_me_tb;
     end
     if ((gen & PERIODIC_GEN) != 0)
       return hash_pixel(gen, 0, row, k);
+    if ((gen & CONSTANT_GEN) != 0)
+      return gen[7:0];
     return hash_pixel(gen, column, row, k);
   endfunction
 
@@ -720,6 +724,16 @@ module balsa_me_tb;
   int           newest_centre    = 0;
   int           win_first_col    [4];
 
+  // flood of generated beats: beat i goes to slot flood_slot + i mod flood_slots,
+  // at column flood_column + (i div flood_slots) * flood_step
+  int           flood_count      = 0;
+  int           flood_index      = 0;
+  int           flood_slot       = 0;
+  int           flood_slots      = 1;
+  int           flood_column     = 0;
+  int           flood_step       = 0;
+  int           flood_row        = 0;
+
   function automatic int next_column(int s, int column);
     if (column == win_jump_from[s])
       return win_jump_to[s];
@@ -773,6 +787,16 @@ module balsa_me_tb;
       if (win_manual.size() > 0) begin
         {win_row, win_col, win_slot, win_data} <= win_manual.pop_front();
         win_valid <= 1'b1;
+      end else if (flood_index < flood_count) begin
+        column    = flood_column + (flood_index / flood_slots) * flood_step;
+        row       = flood_row;
+        position  = flood_slot + flood_index % flood_slots;
+        win_valid <= 1'b1;
+        win_slot  <= position[1:0];
+        win_col   <= column[7:0];
+        win_row   <= row[5:0];
+        win_data  <= {4{flood_index}};
+        flood_index++;
       end else if (win_run && (random_of(1) % 100) >= win_gap_percent) begin
         pick = -1;
         best = NO_STOP;
@@ -1686,6 +1710,15 @@ module balsa_me_tb;
     blk_expect[ids[1]] = 0;
     res_mode = 0;
     wait_idle(30000, "late long-term slot");
+
+    // stale tags of an emptied ring name no column: every pairing of a block
+    // column with a stale place, places 5 to 9 first, then 1 to 4 behind a gap
+    win_on = '0;
+    wait_source(20000, "stale tags setup");
+    for (int i = 1; i <= 9; i++)
+      stale_trial(2, centre + 8 * i, -i, 0, 50 + i);
+    for (int i = 1; i <= 8; i++)
+      stale_trial(2, centre + 72 + 8 * i, i, 5, 60 + i);
     check_errors(0, 0, 0, "lost frame");
   endtask
 
@@ -2014,7 +2047,11 @@ module balsa_me_tb;
     j = planted_block(n + 1, 4'h3, 0, 0, 8);
     blk_expect[j] = 1;
     send(j);
-    wait_state(j, LOADED, 20000, "malformed setup");
+    // a late row for column n leaves it complete for this older block
+    id = planted_block(n - 2, 4'h2, 1, 0, 8);
+    blk_expect[id] = 2;
+    send(id);
+    wait_state(id, LOADED, 20000, "malformed setup");
     win_on[1] = 1'b0;
     manual_beat(1, n - 6, 0, window_beat(slot_gen[1], n - 6, 0));
     for (int r = 0; r < 10; r++)
@@ -2071,6 +2108,16 @@ module balsa_me_tb;
     apb_write(ADDR_CUR_ERRORS, 32'hFFFF_FFFF);
     check_errors(0, 0, 0, "framing cleared");
 
+    // gaps and emptied places on every place of every slot
+    win_on = '0;
+    wait_source(40000, "ring trials setup");
+    for (int s = 0; s < 4; s++)
+      for (int lead = 0; lead <= 5; lead += 5)
+        ring_trial(s, 20 * s + 4 * lead, lead, 130 + 2 * s + lead);
+    for (int s = 0; s < 2; s++)
+      fw_slot(s, 100 * (s + 1), 1'b1, 1'b1, 1'b1, 111 + s);
+    check_errors(0, 0, 0, "ring trials");
+
     // registers
     apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     apb_write(ADDR_ID, 32'h1234_5678);
@@ -2094,6 +2141,127 @@ module balsa_me_tb;
     if (status != 1)
       fail("write to 0xFFC did not end with pslverr");
     apb_expect(ADDR_SLOT, 32'h0007_0000 | 32'd100, 32'hFFFF_FFFF, "SLOT0 after bad writes");
+
+    // saturating error counters, each driven past 65,535
+    for (int s = 0; s < 3; s++)
+      fw_slot(s, 900 + s, 1'b0, 1'b1, 1'b1, 0);
+    for (int s = 0; s < 3; s++)
+      fw_slot(s, 900 + s, 1'b1, 1'b1, 1'b1, 120 + s);
+    send_queue.push_back(-65540);
+    flood(0, 1, 0, 0, 60, 65540, "dropped beats and stray rows");
+    // every start leaves the slot's newest column after its first row
+    flood(0, 3, 10, 1, 0, 3 * 21847, "lost columns");
+    check_errors(65535, 65535, 65535, "saturated");
+    apb_write(ADDR_WIN_ERRORS, 32'h0);
+    apb_write(ADDR_CUR_ERRORS, 32'h0);
+    check_errors(0, 0, 0, "saturated and cleared");
+  endtask
+
+  task automatic flood(int slot, int slots, int column, int step, int row, int count, string what);
+    int start;
+    flood_slot   = slot;
+    flood_slots  = slots;
+    flood_column = column;
+    flood_step   = step;
+    flood_row    = row;
+    flood_index  = 0;
+    flood_count  = count;
+    start        = cycle;
+    while (flood_index < flood_count || win_valid || cur_busy || cur_valid || send_queue.size() != 0) begin
+      @(posedge clk);
+      progress = cycle;
+      if (cycle - start > count + 20000) begin
+        fail($sformatf("%s: streams not taken after %0d cycles", what, cycle - start));
+        finish_run();
+      end
+    end
+    flood_count = 0;
+    flood_index = 0;
+  endtask
+
+  // The ring of slot s holds ten complete columns N - 9 to N, the newest in
+  // place 9 (lead 0) or place 4 (lead 5). A gap of six then passes over the five
+  // places of N - 9 to N - 5, which a later block finds gone. Ten columns later
+  // the stream comes back to those emptied places while a held block needs the
+  // skipped columns that they stand for, and no start may wait for that block.
+  task automatic ring_trial(int s, int first, int lead, int gen);
+    int id;
+    int newest;
+    int start;
+    if (fw_valid[s])
+      fw_slot(s, 800 + s, 1'b0, 1'b1, 1'b1, 0);
+    fw_slot(s, 800 + s, 1'b1, 1'b1, 1'b1, gen);
+    newest = first + 9 + lead;
+    id = new_block(newest + 1, 4'h0, 0, 0, 4);
+    blk_expect[id] = 0;
+    send(id);
+    wait_state(id, ACCEPTED, 20000, "ring trial setup");
+    for (int c = first; c <= newest; c++)
+      for (int r = 0; r < 48; r++)
+        manual_beat(s, c, r, window_beat(gen, c, r));
+    for (int r = 0; r < 48; r++)
+      manual_beat(s, newest + 6, r, window_beat(gen, newest + 6, r));
+    wait_manual(4000, $sformatf("slot %0d: columns up to the gap of six", s));
+    res_mode = 2;
+    id = new_block(newest - 7, 4'b1 << s, 0, 0, 4);
+    blk_expect[id] = 0;
+    send(id);
+    id = new_block(newest + 3, 4'b1 << s, 0, 0, 4);
+    blk_expect[id] = 0;
+    send(id);
+    wait_state(id, ACCEPTED, 20000, "ring trial");
+    for (int c = newest + 7; c <= newest + 15; c++)
+      for (int r = 0; r < 48; r++)
+        manual_beat(s, c, r, window_beat(gen, c, r));
+    wait_manual(6000, $sformatf("slot %0d: starts into emptied places", s));
+    res_mode = 0;
+    wait_idle(20000, "ring trial");
+    fw_slot(s, 800 + s, 1'b0, 1'b1, 1'b1, 0);
+  endtask
+
+  task automatic wait_manual(int limit, string what);
+    int start;
+    start = cycle;
+    while (win_manual.size() != 0 || win_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: window beats waited for %0d cycles", what, limit));
+        break;
+      end
+    end
+  endtask
+
+  // Frame F, every pixel 100, fills places 0 to 9 of slot s with columns x + f
+  // to x + f + 9. After the slot is emptied and set valid again, frame G sends
+  // column x and then the five columns of one block from x + g, so stale tags
+  // of F name some of those columns in other places. The block is all 100, and a
+  // read of any stale place gives a candidate of SAD 0 that G does not hold.
+  task automatic stale_trial(int s, int x, int f, int g, int gen_g);
+    int id;
+    int first;
+    first = x + g;
+    if (fw_valid[s])
+      fw_slot(s, 60, 1'b0, 1'b1, 1'b1, 0);
+    fw_slot(s, 60, 1'b1, 1'b1, 1'b1, CONSTANT_GEN | 100);
+    for (int c = x + f; c < x + f + 10; c++)
+      for (int r = 0; r < 48; r++)
+        manual_beat(s, c, r, window_beat(CONSTANT_GEN | 100, c, r));
+    wait_manual(4000, "stale tags, frame F");
+    fw_slot(s, 60, 1'b0, 1'b1, 1'b1, 0);
+    fw_slot(s, 61, 1'b1, 1'b1, 1'b1, gen_g);
+    for (int r = 0; r < 48; r++)
+      manual_beat(s, x, r, window_beat(gen_g, x, r));
+    for (int c = (g > 0) ? first : x + 1; c < first + 5; c++)
+      for (int r = 0; r < 48; r++)
+        manual_beat(s, c, r, window_beat(gen_g, c, r));
+    wait_manual(4000, "stale tags, frame G");
+    id = new_block(first + 2, 4'b1 << s, 0, 0, 0);
+    for (int r = 0; r < block_size; r++)
+      blk_row[id][r] = {16{8'd100}};
+    blk_expect[id] = 4'b1 << s;
+    send(id);
+    wait_idle(20000, "stale tags");
+    fw_slot(s, 61, 1'b0, 1'b1, 1'b1, 0);
   endtask
 
   // ----------------------------------------------------------------
