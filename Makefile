@@ -234,17 +234,20 @@ self-test: $(BUILD)/placed.def $(BUILD)/pdn.def $(BUILD)/global_place.odb
 	@for fault in $(filter-out outline,$(PLACED_RULES)); do \
 	    ( $(call plant_fault,$(BUILD)/placed.def,$(PLACED_RULES),$$fault) ) || exit 1; done
 
+# The bench, its line and branch coverage, and the mutants that it must kill.
 bench:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench,coverage,mutants
 
-ci: bench timing equivalence early check-floorplan check-slvt self-test picture
+ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test
 
 # ------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ------------------------------------------------------------------
 
-# The project's own checks of what sign-off does not measure. Each check's make include adds its target to
-# OWN_CHECKS; an empty list fails, since a check that can't run is no pass.
+# The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
+# is no pass.
+OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report
+
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
 
