@@ -33,6 +33,7 @@ module apb_bridge (
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
   logic        hold_write;
+  logic        core_reset;
   logic        core_reset_seen;
   logic        acknowledge_seen;
 
@@ -45,12 +46,18 @@ module apb_bridge (
   // ------------------------------------------------------------------
   // Synchronizers
   // ------------------------------------------------------------------
+  // The core reset is decoded from two registers, so a registered copy feeds
+  // the synchronizer, which must see one flip-flop and no glitch.
+  always_ff @(posedge clk) begin
+    core_reset <= rst;
+  end
+
   // These run through either reset, so each side sees the other's true level
   // on the first cycle after its own reset ends.
   sync_bit u_core_reset_sync (
     .clk (apb_clk),
     .rst (1'b0),
-    .d   (rst),
+    .d   (core_reset),
     .q   (core_reset_seen)
   );
 
