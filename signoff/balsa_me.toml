@@ -70,3 +70,44 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.0]
 output_ns = [0.0, 0.0]
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[63]"]
+reason = "bit 63 of the result word is 0 by the interface specification, section 6"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]",
+          "apb_pwdata[26]", "apb_pwdata[25]", "apb_pwdata[24]", "apb_pwdata[23]", "apb_pwdata[22]",
+          "apb_pwdata[21]", "apb_pwdata[20]", "apb_pwdata[19]"]
+reason = "no register field lies above bit 18, and bits not listed ignore writes (interface specification, section 7)"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.core_reset"]
+reason = "request and acknowledge of the APB handshake, and the registered core reset, each a level held for many cycles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata", "u_apb_bridge.hold_write"]
+reason = "the APB access is held while the request is high, and the core domain takes it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "the response is held while the acknowledge is high, and the APB domain takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["func"]
+reason = "each raw reset enters only the reset synchronizer of its own domain"
