@@ -14,10 +14,13 @@ R2     97f2e23          Detailed placement           +34.7      0       +36.3   
 R3     3149197          Detailed placement (CI)      +33.1      0       +30.4    -         -           35292  5,798 cells
 R4     a67db4e          Bench, 11 runs               -          -       -        -         -           -      -
 R5     5f43aef          Routed, fill, GDS            +38.6      0       +8.0     0         0           38324  6,081 cells
+R6     adb4650          Whole sign-off (R5 layout)   +43.3      0       +6.5     0         79          38324  6,081 cells
+R7     9cc84b5          Whole sign-off               +42.6      0       -6.4     0         0           38205  6,042 cells
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
-is the global route's over the die and the network band, and the DRC count is the router's.
+is the global route's over the die and the network band, and the DRC count is the router's. For R6 and R7 every
+figure is the sign-off command's, from its own extraction, and the DRC count is the deck's on its sampled windows.
 
-The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst and
-r5_first_routed.rst.
+The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
+r5_first_routed.rst, r6_first_signoff.rst and r7_second_signoff.rst.
