@@ -82,14 +82,20 @@ set_output_delay {*}$bus -min 0    $apb_out
 # Scan ports
 # ------------------------------------------------------------------
 
-# Chains 0 to 10 shift on clk and chain 11 on apb_clk. In this mode they carry no data, and their full period
-# is left to the paths inside.
+# Chains 0 to 10 shift on clk and chain 11 on apb_clk. In this mode they carry no data, and the outside keeps a
+# fifth of the core period on each of them.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay  {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay  {*}$bus  0 [get_ports {scan_in[11]}]
-set_output_delay {*}$bus  0 [get_ports {scan_out[11]}]
+set bus_scan_in   [get_ports {scan_in[11]}]
+set bus_scan_out  [get_ports {scan_out[11]}]
+set_input_delay  {*}$core -max 178 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 178 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
+set_input_delay  {*}$bus  -max 178 $bus_scan_in
+set_input_delay  {*}$bus  -min 0   $bus_scan_in
+set_output_delay {*}$bus  -max 178 $bus_scan_out
+set_output_delay {*}$bus  -min 0   $bus_scan_out
 
 # ------------------------------------------------------------------
 # Resets and clock crossings

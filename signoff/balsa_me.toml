@@ -63,13 +63,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# The scan ports carry no data in functional mode, so the outside keeps no part of the period there, as
+# The scan ports carry no data in functional mode, and the outside keeps a fifth of the core period on each, as
 # constraints/func.sdc sets.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.178]
+output_ns = [0.0, 0.178]
 
 # ------------------------------------------------------------------
 # Structure
