@@ -23,7 +23,8 @@ twice (runs R6 and R7). In R7, 24 checks passed, among them DRC, LVS, equivalenc
 coverage and mutants. Open, each with a row in [signoff/pending](signoff/pending) where the run failed it:
 
 - slack: `scan_in[1]` misses hold at FF by 6.4 ps (R7).
-- sdc: the scan ports' zero budget in functional mode is refused (R7).
+- sdc: R7 refused the scan ports' zero budget in functional mode. From commit d5430a7 they have a fifth of the period
+  outside, and the early run on the placed DEF passes sdc; no whole run has judged it yet.
 - structure and crossings: the constant result bit, the unread write-data bits and the crossings are listed, and the
   core reset reaches the APB side's synchronizer through a register, but no whole run has judged these yet.
 - record: no recorded sign-off figures yet.
