@@ -6,6 +6,8 @@ source flow/settings.tcl
 source scripts/floorplan_rules.tcl
 
 set flow_dir $::env(FLOW_DIR)
+# Stage reports go here; a clean build has no such folder until a stage makes it.
+file mkdir $flow_dir/reports
 
 # ------------------------------------------------------------------
 # Libraries and constraints
