@@ -1,0 +1,15 @@
+name,figure,value
+balsa_me,bench_block_cycles,10836
+balsa_me,cell_area_um2,6086.74
+balsa_me,core_area_um2,37807.1
+balsa_me,die_area_um2,38842.9
+balsa_me,excepted_endpoints,280
+balsa_me,exceptions,14
+balsa_me,hold_slack_ns,0.009137
+balsa_me,max_delays_ns,10.889
+balsa_me,period_ns,0.889
+balsa_me,power_mw,46.8481
+balsa_me,setup_slack_ns,0.035428
+balsa_me,synth_cells,33161
+balsa_me,timed_endpoints,34868
+balsa_me,wire_length_um,342634
