@@ -320,6 +320,9 @@ Height below the bank row, 158.49 - 84.0             74.5 um, for the network, a
 Area outside the macros, 37,683 - 11,704             25,979 um2, of which the cells fill 22%
 ===================================================  ===============================================
 
+The same rule on the frozen netlist (floorplan stage of run R8) gives a core of 238.14 x 158.76 um and a die of
+241.38 x 160.92 um, at 45.87% after rounding to rows and sites; the README's RTL freeze section states it.
+
 The floor is arranged from north to south in the order of the data flow. The regions are listed below.
 
 ============  ===================  ===============================================================================

@@ -12,25 +12,50 @@ one hard macro, `balsa_me`, in ASAP7 at 1.125 GHz, with 16 candidate columns, ei
 
 ![Placed layout, run R3](runs/placed.png)
 
-The first picture shows the routed layout that run R7 signed off against; the second the placed design of run R3: the eight window banks in pairs along the north edge, the two queue
-macros in the centre gap, and the network band below the bank row.
+The first picture shows the routed layout of run R8 (commit a66fcae), which runs R8 and R9 signed off against; the
+second the placed design of run R3: the eight window banks in pairs along the north edge, the two queue macros in the
+centre gap, and the network band below the bank row.
 
 ## Status
 
-The design is not signed off. It has been taken from RTL to a routed, filled layout with a merged GDS and hand-off
-views (abstract LEF, SS and FF Liberty, SPEF, netlist, the SDC of each mode), and the whole sign-off run has been made
-twice (runs R6 and R7). In R7, 24 checks passed, among them DRC, LVS, equivalence, gate simulation, IR drop, clocks,
-coverage and mutants. Open, each with a row in [signoff/pending](signoff/pending) where the run failed it:
+The layout built from a clean build folder at commit a66fcae is signed off: the whole sign-off run R9, on that
+layout with an empty pending list, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels,
+faults and record not applicable), and its figures are recorded in [runs/signoff.csv](runs/signoff.csv). The run
+before it (R8) on the same layout passed every check except the four hold rows left in the pending list from R7,
+whose miss did not recur. [signoff/pending](signoff/pending) is empty.
 
-- slack: `scan_in[1]` misses hold at FF by 6.4 ps (R7).
-- sdc: R7 refused the scan ports' zero budget in functional mode. From commit d5430a7 they have a fifth of the period
-  outside, and the early run on the placed DEF passes sdc; no whole run has judged it yet.
-- structure and crossings: the constant result bit, the unread write-data bits and the crossings are listed, and the
-  core reset reaches the APB side's synchronizer through a register, but no whole run has judged these yet.
-- record: no recorded sign-off figures yet.
-- Four mutants survive (R7, numbers 16, 27, 92 and 93) without a killing test.
+Open and known weaknesses:
 
-The RTL is not frozen.
+- Four mutants survive (numbers 16, 27, 92 and 93 of the sign-off command's draw) with no killing test.
+  [runs/mutants.rst](runs/mutants.rst) gives for each why a check of the specified port behaviour cannot fail it;
+  they stay listed as open.
+- R7's hold miss on `scan_in[1]` at FF (-6.4 ps, where the flow read +5.7 ps) did not recur in R8 (+13.3 ps on that
+  port), because the placement and chain order changed with the netlist, not because the flow changed. The cause of
+  the 12 ps gap between the flow's and the sign-off command's figure on that path was not found, so the miss can come
+  back; the remedy planned is a scripted hold ECO on the routed database.
+- Paths, power and IR drop that touch the SRAM macros rest on their typical-only views and are estimates. DRC runs on
+  85 of the 425 windows that the sign-off command draws. The kit has no LVS deck, so LVS traces metal and vias to the
+  cells' pins.
+- The placer packs the logic into the centre of the core below the bank row (see the routed picture); the bank
+  registers stand 3 um below the channel top; the clock trunk ends at 121 ps at SS (the flow's extraction of the R8 layout) against the plan's 100 ps budget; the
+  window writer's write path has no clock gate.
+- Found by reading the RTL, with no failing test: whether an invalidation hits a block's search is decided at
+  internal edges (the search's start and the result's load) that the ports do not show, so the bench cannot aim an
+  invalidation exactly at them; a discard leaves `res_ready` out, so a result that names an invalidated slot and
+  transfers at the invalidation's edge still restarts the younger block's search, which repeats the same result and
+  costs its cycles; and the 3-bit generation count that drops stale candidates wraps after eight discards, which the
+  spacing of APB writes keeps far longer than the candidate pipeline.
+
+## RTL freeze
+
+The RTL is frozen from commit a66fcae on; it last changed in commit 640322c (the core reset is registered before the
+APB side's synchronizer, for the structure and crossings checks of run R7, as runs/r7_second_signoff.rst records).
+A later RTL change needs a reason from a report, a review or a failing test, written in the record of the run that
+shows it.
+
+Outline at 46% starting utilization on the frozen netlist (floorplan stage of run R8, 5,638.6 um2 of standard cells
+with every flip-flop counted at its scan version, and 11,704.0 um2 of macros): core 238.14 x 158.76 um, die
+241.38 x 160.92 um, 45.87% after rounding to rows and sites.
 
 ## Targets and measured results
 
@@ -38,22 +63,24 @@ Each figure names the run that made it. The runs are recorded in [runs/runs.rst]
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 889 ps, setup uncertainty 27 ps | setup slack +42.6 ps routed and extracted (+33.1 ps placed, R3) | R7 |
-| APB clock | 5.0 ns, asynchronous | met after placement, ideal clocks | R3 |
-| Hold at SS and FF | uncertainty 8 ps | +6.8 ps at SS; -6.4 ps at FF on one scan input (open) | R7 |
-| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | constrained, met after placement with ideal clocks | R3 |
-| Clock insertion delay, skew | 350 ps, 80 ps | 263 ps latency, 20.5 ps skew, port registers 12.4 ps | R7 |
-| Starting utilization, outline | 46%, rectangle 1.5:1 | 46.02%, core 237.76 x 158.49 um | R3 |
-| SLVT share | at most 28% of cells | 2.4% after placement | R3 |
-| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean | R7 |
-| Static IR drop | 3% per rail | 2.59% VDD, 2.03% VSS | R7 |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 | R5, runs/network_band_congestion.rpt |
-| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 cycles per block (`FIGURE block_cycles`) | R3 bench |
-| Size | about 50,000 cells | 33,208 cells at synthesis, 35,292 placed | R3 |
-| Testbench | every run passes on the RTL | 11 of 11 runs pass; coverage 98.8% lines, 98.4% branches; mutants 93.3% | R7 |
-| Equivalence | placed netlist equal to the RTL | equivalent, scan held off | R3 |
+| Core clock at SS, 5% OCV | 889 ps, setup uncertainty 27 ps | setup slack +35.4 ps routed and extracted (+33.1 ps placed, R3) | R9 |
+| APB clock | 5.0 ns, asynchronous | met, routed and extracted, at SS, TT and FF | R9 |
+| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +26.7 ps at SS, +15.5 ps at TT, +9.1 ps at FF | R9 |
+| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met, routed and extracted | R9 |
+| Clock insertion delay, skew | 350 ps, 80 ps | 256 ps latency, 22.9 ps skew, port registers 9.8 ps off the mean | R9 |
+| Clock over every sink, SRAM clock pins included (own report, placement wires) | 350 ps, 80 ps | 287.7 ps and 22.2 ps at SS, 190.7 ps and 20.7 ps at FF | R8 |
+| Starting utilization, outline | 46%, rectangle 1.5:1 | 45.87%, core 238.14 x 158.76 um | R8 |
+| SLVT share | at most 28% of cells | 2.0% at synthesis, 2.5% placed | R8 |
+| Routing layers | signals M1 to M7, M8 and M9 power | routed so (no wire on M8 or M9), DRC 0 on the sampled windows, LVS clean | R9 |
+| Static IR drop | 3% per rail | 2.63% VDD, 1.80% VSS | R9 |
+| Power | none set | 46.85 mW on the workload run at TT | R9 |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 | R8, runs/network_band_congestion.rpt |
+| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 cycles per block (`FIGURE block_cycles`) | R9 bench |
+| Size | about 50,000 cells | 33,161 cells at synthesis, 38,553 routed | R9 |
+| Testbench | every run passes on the RTL | 11 of 11 runs pass; coverage 98.8% lines, 98.4% branches; mutants 93.3%, control 90% | R9 |
+| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes all 11 runs | R9 |
 
-Timing after placement rests on the typical-only SRAM views and is an estimate. Flat timing across a hierarchy does not
+Timing of paths through the SRAM macros rests on their typical-only views and is an estimate. Flat timing across a hierarchy does not
 arise, because the block is one level.
 
 ## Building and testing
