@@ -18,13 +18,14 @@ R6     adb4650          Whole sign-off (R5 layout)   +43.3      0       +6.5    
 R7     9cc84b5          Whole sign-off               +42.6      0       -6.4     0         0           38205  6,042 cells
 R8     a66fcae          Clean rebuild, sign-off      +35.4      0       +9.1     0         0           38553  6,087 cells
 R9     ad71e12          Recorded sign-off (R8 lay.)  +35.4      0       +9.1     0         0           38553  6,087 cells
+R10    9a66be6          make signoff, clean clone    +35.4      0       +9.1     0         0           38553  6,087 cells
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
-is the global route's over the die and the network band, and the DRC count is the router's. For R6 to R9 every
+is the global route's over the die and the network band, and the DRC count is the router's. For R6 to R10 every
 figure is the sign-off command's, from its own extraction, and the DRC count is the deck's on its sampled windows.
 
 The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
-r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst and
-r9_recorded_signoff.rst. runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not by
-hand.
+r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst
+and r10_make_signoff.rst. runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not
+by hand.

@@ -91,7 +91,7 @@ synthesis and the layout flow through detailed placement (stopping on an unconst
 matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the
 RTL, the sign-off command's early check on the placed DEF, and the project's floorplan, scan-target, SLVT and four-state
 checks with their self-tests. `make signoff` builds a clean clone to the hand-off views and runs the whole sign-off
-and the own checks on it.
+and the own checks on it; at commit 9a66be6 it gave SIGNOFF PASS and passed every own check in 17 minutes (run R10).
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
 synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout
