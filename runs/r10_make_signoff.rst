@@ -24,3 +24,11 @@ synthesis, 46.85 mW). The floorplan, SLVT and four-state own checks ran too and 
 
 The lock check was not applicable in the clone, because the locked limits are compared from where the repository
 normally stands; runs R8 and R9, made in the working repository, passed it (2 of 2 items).
+
+A second draw of DRC windows
+----------------------------
+
+The DRC check alone was run once more on the same layout (``--only drc --seed 2``, 4 cores, 12 minutes), which makes
+the command draw another 85 of the 425 windows. It passed with 0 judged markers; 22,463 markers lay in 14 rules that
+stock blocks break too, which the command does not judge. Which windows the two draws share was not looked at, so
+the two draws together cover at most 170 of the 425 windows.

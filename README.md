@@ -34,7 +34,7 @@ Open and known weaknesses:
   the 12 ps gap between the flow's and the sign-off command's figure on that path was not found, so the miss can come
   back; the remedy planned is a scripted hold ECO on the routed database.
 - Paths, power and IR drop that touch the SRAM macros rest on their typical-only views and are estimates. DRC runs on
-  85 of the 425 windows that the sign-off command draws. The kit has no LVS deck, so LVS traces metal and vias to the
+  85 of the 425 windows that the sign-off command draws; a second draw of 85 (run R10) found no marker either. The kit has no LVS deck, so LVS traces metal and vias to the
   cells' pins.
 - The placer packs the logic into the centre of the core below the bank row (see the routed picture); the bank
   registers stand 3 um below the channel top; the clock trunk ends at 121 ps at SS (the flow's extraction of the R8 layout) against the plan's 100 ps budget; the
