@@ -7,7 +7,6 @@ in full on 8 cores, and then the project's own checks. It took 17 minutes 19 sec
 
 Excerpt of the run's output::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  slack        36 of 36 items passed, 178 s
     PASS  drc          3 of 3 items passed, 843 s
     PASS  mutants      2 of 2 items passed, 920 s
@@ -22,8 +21,8 @@ The record check compared the run's figures with runs/signoff.csv of run R9 and 
 bounds; the figures line of the run equals R9's (setup slack +35.4 ps, hold slack +9.1 ps, 33,161 cells at
 synthesis, 46.85 mW). The floorplan, SLVT and four-state own checks ran too and passed, as in R8.
 
-The lock check was not applicable in the clone, because the locked limits are compared from where the repository
-normally stands; runs R8 and R9, made in the working repository, passed it (2 of 2 items).
+The lock check was not applicable in the clone, which stands outside the working tree and so has no locked limits
+beside it to compare; runs R8 and R9, made in the working tree, passed it (2 of 2 items).
 
 A second draw of DRC windows
 ----------------------------
