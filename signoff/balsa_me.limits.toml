@@ -92,3 +92,12 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_block_cycles"
 max    = 18382
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze, 46% starting utilization, 1.5:1
+# ------------------------------------------------------------------
+
+# Die 241.38 x 160.92 um (core 238.14 x 158.76 um) on the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max    = 38843
