@@ -299,9 +299,8 @@ conditions are given in the interface specification, sections 4, 9, 10 and 12.
 ------------
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized for 46% starting utilization, counted as standard
-cells and macros over the core area. The floorplan script computes the outline from the synthesized netlist, counting
-each flip-flop at the area of its scan version. The table derives the sizes from the figures of run R3 of the run
-records. The plan's first estimate was 6,000 um2 of standard cells in about 45,000 cells.
+cells and macros over the core area, with each flip-flop at the area of its scan version. The table derives the sizes
+from the figures of run R3 of the run records. The plan's first estimate was 6,000 um2 of standard cells in about 45,000 cells.
 
 ===================================================  ===============================================
 Item                                                 Value
@@ -321,7 +320,12 @@ Area outside the macros, 37,683 - 11,704             25,979 um2, of which the ce
 ===================================================  ===============================================
 
 The same rule on the frozen netlist (floorplan stage of run R8) gives a core of 238.14 x 158.76 um and a die of
-241.38 x 160.92 um, at 45.87% after rounding to rows and sites; the README's RTL freeze section states it.
+241.38 x 160.92 um, at 45.87% after rounding to rows and sites. Since RTL freeze the outline is fixed at these sizes in
+the floorplan settings, and the die area is a sign-off goal of at most 38,843 um2. The core height must be a whole
+number of rows that puts the banks' pins on the M4 tracks, which recurs every 8 rows (2.16 um), and the width a whole
+number of sites, so the nearest outlines at 1.5:1 are one such step larger or smaller. The floorplan check reports
+the starting utilization on the fixed outline and fails if either neighbouring outline comes nearer 46%. On the frozen
+netlist they give 44.65% and 47.15%.
 
 The floor is arranged from north to south in the order of the data flow. The regions are listed below.
 

@@ -20,6 +20,45 @@ proc microns {dbu} { expr {[ord::dbu_to_microns $dbu]} }
 # Outline
 # ------------------------------------------------------------------
 
+foreach lib [$db getLibs] {
+    set row_site [$lib findSite $site]
+    if {$row_site ne "NULL"} break
+}
+set row_height [microns [$row_site getHeight]]
+set site_width [microns [$row_site getWidth]]
+
+proc whole_steps {length step} {
+    set steps [expr {$length / $step}]
+    expr {abs($steps - round($steps)) < 1e-6}
+}
+
+if {![whole_steps $core_height $row_height] || ![whole_steps $core_width $site_width]} {
+    error "core $core_width x $core_height um is not a whole number of rows and sites"
+}
+
+# The macros' pins must lie on the tracks of their layer, or the router finds no way into them. The bank row
+# stands flush with the core's top, so the core height must put the banks' pins on tracks.
+proc pin_centre {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [$mterm getBBox]
+            return [expr {[microns [expr {[$box yMin] + [$box yMax]}]] / 2}]
+        }
+    }
+}
+
+proc on_pin_track {y} {
+    global pin_track_offset pin_track_pitch
+    whole_steps [expr {$y - $pin_track_offset}] $pin_track_pitch
+}
+
+set bank_master [$db findMaster fakeram_256x128]
+set bank_height [microns [$bank_master getHeight]]
+set bank_pin    [pin_centre $bank_master]
+if {![on_pin_track [expr {$core_margin_y + $core_height - $bank_height + $bank_pin}]]} {
+    error "a core $core_height um high leaves the banks' pins off the $pin_layer_horizontal tracks"
+}
+
 # Flip-flops count at the area of their scan twins, which the scan stage puts in before placement.
 set cell_area  0.0
 set macro_area 0.0
@@ -36,49 +75,6 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
-
-foreach lib [$db getLibs] {
-    set row_site [$lib findSite $site]
-    if {$row_site ne "NULL"} break
-}
-set row_height [microns [$row_site getHeight]]
-set site_width [microns [$row_site getWidth]]
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set rows        [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-
-# The macros' pins must lie on the tracks of their layer, or the router finds no way into them. The bank row
-# stands flush with the core's top, so the row count is the nearest one that puts the banks' pins on tracks.
-proc pin_centre {master} {
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL"} {
-            set box [$mterm getBBox]
-            return [expr {[microns [expr {[$box yMin] + [$box yMax]}]] / 2}]
-        }
-    }
-}
-
-proc on_pin_track {y} {
-    global pin_track_offset pin_track_pitch
-    set steps [expr {($y - $pin_track_offset) / $pin_track_pitch}]
-    expr {abs($steps - round($steps)) < 1e-6}
-}
-
-set bank_master [$db findMaster fakeram_256x128]
-set bank_height [microns [$bank_master getHeight]]
-set bank_pin    [pin_centre $bank_master]
-foreach change {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
-    set top [expr {$core_margin_y + ($rows + $change) * $row_height}]
-    if {[on_pin_track [expr {$top - $bank_height + $bank_pin}]]} break
-}
-if {![on_pin_track [expr {$top - $bank_height + $bank_pin}]]} {
-    error "no row count near $rows puts the banks' pins on the $pin_layer_horizontal tracks"
-}
-set rows [expr {$rows + $change}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
 
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height \

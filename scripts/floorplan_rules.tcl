@@ -4,7 +4,6 @@
 
 # Targets
 set target_utilization     0.46
-set utilization_tolerance  0.005
 set target_aspect_ratio    1.5
 set aspect_tolerance       0.01
 set macro_edge_clearance   14.0
@@ -32,6 +31,14 @@ proc block_macros {block} {
 # Outline and utilization
 # ------------------------------------------------------------------
 
+# The outline that the floorplan settings fix, in microns: core width and height, die width and height.
+proc locked_outline {} {
+    namespace eval ::outline {
+        source flow/settings/floorplan.tcl
+    }
+    list $::outline::core_width $::outline::core_height $::outline::die_width $::outline::die_height
+}
+
 proc rule_outline {block} {
     global target_aspect_ratio aspect_tolerance
     set faults {}
@@ -41,26 +48,74 @@ proc rule_outline {block} {
             lappend faults [format "%s is %.4f times as wide as tall, not %.2f" $what $ratio $target_aspect_ratio]
         }
     }
+    lassign [locked_outline] core_width core_height die_width die_height
+    foreach {what box width height} [list die [$block getDieArea] $die_width $die_height \
+                                          core [$block getCoreArea] $core_width $core_height] {
+        if {[$box dx] != [ord::microns_to_dbu $width] || [$box dy] != [ord::microns_to_dbu $height]} {
+            lappend faults [format "%s is %.3f x %.3f um, not the fixed %.2f x %.2f um" $what \
+                [to_microns [$box dx]] [to_microns [$box dy]] $width $height]
+        }
+    }
     return $faults
 }
 
 # Standard cells and macros over the core area, taps left out.
-proc utilization {block} {
+proc cell_and_macro_area {block} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[is_tap $master]} continue
         set area [expr {$area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
     }
+    return $area
+}
+
+proc utilization {block} {
     set core [$block getCoreArea]
-    expr {$area / ([to_microns [$core dx]] * [to_microns [$core dy]])}
+    expr {[cell_and_macro_area $block] / ([to_microns [$core dx]] * [to_microns [$core dy]])}
+}
+
+# Outlines can only step by whole rows, whole sites and, because the bank row stands flush with the core's top,
+# by the number of rows after which the banks' pins meet the M4 tracks again (8 rows of 0.27 um on 0.048 um
+# tracks). The fixed outline passes if no neighbouring outline on that grid, at the same 1.5:1, comes nearer 46%.
+proc outline_steps {block} {
+    namespace eval ::outline {
+        source flow/settings/floorplan.tcl
+    }
+    set row  [lindex [$block getRows] 0]
+    set site [$row getSite]
+    set row_height [to_microns [$site getHeight]]
+    set site_width [to_microns [$site getWidth]]
+    set period 1
+    while {$period < 100} {
+        set tracks [expr {$period * $row_height / $::outline::pin_track_pitch}]
+        if {abs($tracks - round($tracks)) < 1e-6} break
+        incr period
+    }
+    list [expr {$period * $row_height}] $site_width
 }
 
 proc rule_utilization {block} {
-    global target_utilization utilization_tolerance
-    set value [utilization $block]
-    if {abs($value - $target_utilization) > $utilization_tolerance} {
-        return [list [format "starting utilization %.2f%%, not %.0f%%" [expr {100 * $value}] [expr {100 * $target_utilization}]]]
+    global target_utilization target_aspect_ratio
+    set area  [cell_and_macro_area $block]
+    set core  [$block getCoreArea]
+    set width [to_microns [$core dx]]
+    set height [to_microns [$core dy]]
+    set value [expr {$area / ($width * $height)}]
+    lassign [outline_steps $block] step site_width
+    set neighbours {}
+    foreach sign {-1 1} {
+        set other_height [expr {$height + $sign * $step}]
+        set other_width  [expr {round(($width + $sign * $step * $target_aspect_ratio) / $site_width) * $site_width}]
+        lappend neighbours [expr {$area / ($other_width * $other_height)}]
+    }
+    puts [format "utilization  %.2f%% on the fixed core, %.2f%% and %.2f%% on the outlines one step (%.2f um of height) larger and smaller" \
+        [expr {100 * $value}] [expr {100 * [lindex $neighbours 1]}] [expr {100 * [lindex $neighbours 0]}] $step]
+    foreach other $neighbours {
+        if {abs($other - $target_utilization) < abs($value - $target_utilization)} {
+            return [list [format "starting utilization %.2f%% leaves %.0f%% by more than one outline step, which gives %.2f%%" \
+                [expr {100 * $value}] [expr {100 * $target_utilization}] [expr {100 * $other}]]]
+        }
     }
     return {}
 }

@@ -3,10 +3,14 @@
 # ------------------------------------------------------------------
 
 # Outline
-set utilization         0.46
-set aspect_ratio        1.5
-set core_margin_y       1.08
-set core_margin_x       [expr {$aspect_ratio * $core_margin_y}]
+# Fixed at RTL freeze. The specification's section 8 derives it from 46% starting utilization on the frozen netlist
+# at 1.5:1, rounded to whole rows, whole sites and a row count that puts the banks' pins on the M4 tracks.
+set core_width          238.14
+set core_height         158.76
+set die_width           241.38
+set die_height          160.92
+set core_margin_x       [expr {($die_width - $core_width) / 2}]
+set core_margin_y       [expr {($die_height - $core_height) / 2}]
 
 # Bank row and centre gap
 set bank_channel        15.0
