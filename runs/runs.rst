@@ -19,6 +19,7 @@ R7     9cc84b5          Whole sign-off               +42.6      0       -6.4    
 R8     a66fcae          Clean rebuild, sign-off      +35.4      0       +9.1     0         0           38553  6,087 cells
 R9     ad71e12          Recorded sign-off (R8 lay.)  +35.4      0       +9.1     0         0           38553  6,087 cells
 R10    9a66be6          make signoff, clean clone    +35.4      0       +9.1     0         0           38553  6,087 cells
+R16    6898ac6 + 0.50   Routed; slack, IR sign-off   +84.3      0       +9.7     0         0           39247  6,138 cells
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -26,6 +27,6 @@ is the global route's over the die and the network band, and the DRC count is th
 figure is the sign-off command's, from its own extraction, and the DRC count is the deck's on its sampled windows.
 
 The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
-r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst
-and r10_make_signoff.rst. runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not
+r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst,
+r10_make_signoff.rst and r16_placement_density.rst. runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not
 by hand.
