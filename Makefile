@@ -160,9 +160,17 @@ lef: $(FINAL)/$(TOP).lef
 $(FINAL)/$(TOP).lef: $(BUILD)/final.odb flow/write_lef.tcl
 	$(call run_layout,write_lef)
 
+# One file for each corner that sign-off times, all from the kit's one set of extraction rules.
+RC_CORNERS := slow typical fast
+SPEF_FILES := $(foreach corner,$(RC_CORNERS),$(FINAL)/$(TOP).$(corner).spef)
+spef: $(SPEF_FILES)
+$(SPEF_FILES) &: $(BUILD)/final.odb flow/write_spef.tcl
+	$(call run_layout,write_spef)
+
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output.
 liberty: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
-$(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).spef flow/write_liberty.tcl constraints/func.sdc
+$(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).%.spef flow/write_liberty.tcl flow/settings/cts.tcl \
+        constraints/layout.sdc constraints/func.sdc
 	$(call run_layout,write_liberty,$*)
 
 sdc: $(FINAL)/$(TOP).func.sdc $(FINAL)/$(TOP).shift.sdc
@@ -170,7 +178,6 @@ $(FINAL)/$(TOP).%.sdc: $(BUILD)/final.odb flow/write_sdc.tcl constraints/%.sdc
 	$(call run_layout,write_sdc,$*)
 
 netlist: $(FINAL)/$(TOP).v
-spef: $(FINAL)/$(TOP).spef
 
 handoff: gds lef liberty netlist spef sdc
 
