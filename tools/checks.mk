@@ -56,3 +56,19 @@ report_clock = mkdir -p $(3) && rm -f $(3)/$(2).txt; \
     cat $(3)/$(2).txt 2> /dev/null; \
     grep -q "^clock-report $(2): [PF]A" $(3)/$(2).txt 2> /dev/null || tail -n 5 $(3)/$(2).log; \
     [ $$status -eq 0 ] && grep -q "^clock-report $(2): PASS" $(3)/$(2).txt
+
+# ------------------------------------------------------------------
+# Timing of the hand-off views
+# ------------------------------------------------------------------
+
+# One session for the routed block and one for each corner's Liberty model. The call is one shell command,
+# which passes only when the session has written its whole result.
+# $(call time_view,SIDE,CORNER,RESULT,LIBERTY,WRAPPER,REFERENCE)
+time_view = rm -f $(3); \
+    VIEW_SIDE=$(1) VIEW_CORNER=$(2) VIEW_RESULT=$(3) VIEW_LIBERTY=$(4) VIEW_WRAPPER=$(5) VIEW_REFERENCE=$(6) \
+    FLOW_DIR=$(BUILD) LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl \
+    $(CHECK_LAYOUT) -log $(basename $(3)).log scripts/view_timing.tcl > /dev/null 2>&1; \
+    status=$$?; \
+    grep -h '^fail' $(3) 2> /dev/null | sed 's/^fail/check-views $(1) $(2): FAIL/'; \
+    [ $$status -eq 0 ] && grep -q '^done$$' $(3) 2> /dev/null \
+    || { tail -n 5 $(basename $(3)).log; echo "check-views $(1) $(2): FAIL the timing session did not finish"; exit 1; }
