@@ -253,7 +253,7 @@ ci: bench timing equivalence early check-floorplan check-slvt self-test picture 
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
 # is no pass.
-OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report
+OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
@@ -364,3 +364,40 @@ clock-report-self-test:
 	@grep -q "^clock-report fast: FAIL database .* is missing" $(CHECKS)/clock_planted/fast.txt \
 	    || { echo "clock-report self-test: the missing database failed for another reason"; exit 1; }
 	@echo "clock-report self-test: PASS"
+
+# ------------------------------------------------------------------
+# Hand-off views read back
+# ------------------------------------------------------------------
+
+VIEWS      := $(CHECKS)/views
+VIEW_FILES := $(addprefix $(FINAL)/$(TOP),.lef .def .v _slow.lib _fast.lib)
+
+# Largest gap between a port's slack from the Liberty model and its routed slack less the routed common clock
+# credit (ps). What remains is table interpolation and the load that the model's pins put on the top's ports.
+SLACK_TOLERANCE := 3
+
+.PHONY: check-views check-views-self-test
+
+# The views are not rebuilt here: a missing view fails the check.
+check-views:
+	@mkdir -p $(VIEWS)
+	@tclsh scripts/check_views.tcl views $(VIEW_FILES) $(VIEWS)/wrapper.v
+	@$(call time_view,routed,,$(VIEWS)/routed.txt,,,)
+	@$(call time_view,model,slow,$(VIEWS)/model_slow.txt,$(FINAL)/$(TOP)_slow.lib,$(VIEWS)/wrapper.v,$(VIEWS)/routed.txt)
+	@$(call time_view,model,fast,$(VIEWS)/model_fast.txt,$(FINAL)/$(TOP)_fast.lib,$(VIEWS)/wrapper.v,$(VIEWS)/routed.txt)
+	@tclsh scripts/check_views.tcl slack $(SLACK_TOLERANCE) $(VIEWS)/routed.txt $(VIEWS)/model_slow.txt \
+	    $(VIEWS)/model_fast.txt $(VIEWS)/slack.txt
+
+# A moved pin, a pin on another layer, an opened layer, an unreadable line, a dropped arc and a missing view must
+# each fail, and so must a model whose setup time on cur_valid is 20 ps longer.
+check-views-self-test: check-views
+	@tclsh scripts/check_views.tcl self-test $(VIEW_FILES) $(VIEWS)/planted
+	@tclsh scripts/check_views.tcl plant slower_setup $(FINAL)/$(TOP)_slow.lib cur_valid $(VIEWS)/planted/slower.lib
+	@$(call time_view,model,slow,$(VIEWS)/planted/model_slow.txt,$(VIEWS)/planted/slower.lib,$(VIEWS)/wrapper.v,$(VIEWS)/routed.txt)
+	@if tclsh scripts/check_views.tcl slack $(SLACK_TOLERANCE) $(VIEWS)/routed.txt $(VIEWS)/planted/model_slow.txt \
+	        $(VIEWS)/planted/slack.txt > $(VIEWS)/planted/slack_verdict.txt; then \
+	    cat $(VIEWS)/planted/slack_verdict.txt; echo "check-views self-test: the planted slack gap passed"; exit 1; fi
+	@grep "^check-views: FAIL slow setup: port cur_valid " $(VIEWS)/planted/slack_verdict.txt \
+	    || { cat $(VIEWS)/planted/slack_verdict.txt; \
+	         echo "check-views self-test: the planted slack gap failed for another reason"; exit 1; }
+	@echo "check-views self-test: PASS"
