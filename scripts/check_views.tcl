@@ -55,7 +55,6 @@ proc read_file {file} {
 proc read_lef {file} {
     set state top
     set lef [dict create size {} pins {} obs {}]
-    set number {-?[0-9]+(?:\.[0-9]+)?}
     set count 0
     foreach line [split [read_file $file] \n] {
         incr count
@@ -528,7 +527,7 @@ proc check_abstract {lef def netlist} {
 # Checks of the Liberty models
 # ------------------------------------------------------------------
 
-proc port_clocks {port} {
+proc clocks_of {port} {
     global port_clocks
     foreach {patterns clocks} $port_clocks {
         foreach pattern $patterns {
@@ -578,7 +577,7 @@ proc check_liberty {corner liberty netlist top} {
             continue
         }
         incr arcs [llength $timing]
-        set clocks [port_clocks $port]
+        set clocks [clocks_of $port]
         foreach arc $timing {
             lassign $arc type related
             if {$type in {min_pulse_width minimum_period min_clock_tree_path max_clock_tree_path}} continue
@@ -844,7 +843,6 @@ proc verdict {what} {
 }
 
 set top balsa_me
-if {[info exists ::check_views_library]} return
 
 switch -- [lindex $argv 0] {
     views {
