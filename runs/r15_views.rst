@@ -10,8 +10,9 @@ stage of that layout reported::
     fast   setup_wns_ps    199.1  setup_tns_ps        0.0  hold_wns_ps      9.0  hold_tns_ps        0.0
     cells 38553  cell_area_um2 6086.7  utilization_pct 47.06
 
-``make check-views`` and ``make check-views-self-test`` then ran at commit 1eb27a3, and ``make own-checks``, which
-now includes ``check-views``, ended with exit status 0.
+``make check-views`` and ``make check-views-self-test`` then ran at commit 1eb27a3, and again with the same figures
+at 69f611d after a clean-up of the check script. ``make own-checks``, which now includes ``check-views``, ended
+with exit status 0.
 
 Views
 -----
@@ -61,7 +62,8 @@ The check
 ---------
 
 ``check-views`` reads the views back with its own parsers and fails on a missing file or a line that it cannot
-parse. It holds them to the design as follows:
+parse. It reads every line of the LEF and the Liberty models, every statement of the netlist, and the units, die
+area and pins of the DEF. It holds them to the design as follows:
 
 - The LEF's pins, their shapes, layers and edges equal the DEF's, and its signal pins equal the netlist's ports
   with their directions. The signal pins lie on the edges (277 north, 176 south, all on M5), the supply pins on M9.
@@ -168,6 +170,8 @@ Not checked
 - No model was written for scan shift mode or for the typical corner, and the typical SPEF is read by no check.
 - The GDS was not read back against the LEF, nor the mode SDCs read again in a session. The netlist was compared
   with the LEF and the DEF by its ports only.
-- No top router was run on the abstract, so access to the pins through the gaps in M5 was not tried.
+- No top router was run on the abstract, so access to the pins through the gaps in M5 was not tried. The LEF was
+  read once by OpenROAD's ``read_lef`` with the kit's technology LEF, by hand and without a warning (one cell,
+  455 pins, 463 obstruction shapes).
 - The figures rest on the SRAMs' typical-only views and are estimates where a path touches them. The sign-off
   command was not run on this layout.
