@@ -160,9 +160,17 @@ lef: $(FINAL)/$(TOP).lef
 $(FINAL)/$(TOP).lef: $(BUILD)/final.odb flow/write_lef.tcl
 	$(call run_layout,write_lef)
 
+# One file for each corner that sign-off times, all from the kit's one set of extraction rules.
+RC_CORNERS := slow typical fast
+SPEF_FILES := $(foreach corner,$(RC_CORNERS),$(FINAL)/$(TOP).$(corner).spef)
+spef: $(SPEF_FILES)
+$(SPEF_FILES) &: $(BUILD)/final.odb flow/write_spef.tcl
+	$(call run_layout,write_spef)
+
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output.
 liberty: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
-$(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).spef flow/write_liberty.tcl constraints/func.sdc
+$(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).%.spef flow/write_liberty.tcl flow/settings/cts.tcl \
+        constraints/layout.sdc constraints/func.sdc
 	$(call run_layout,write_liberty,$*)
 
 sdc: $(FINAL)/$(TOP).func.sdc $(FINAL)/$(TOP).shift.sdc
@@ -170,7 +178,6 @@ $(FINAL)/$(TOP).%.sdc: $(BUILD)/final.odb flow/write_sdc.tcl constraints/%.sdc
 	$(call run_layout,write_sdc,$*)
 
 netlist: $(FINAL)/$(TOP).v
-spef: $(FINAL)/$(TOP).spef
 
 handoff: gds lef liberty netlist spef sdc
 
@@ -246,7 +253,7 @@ ci: bench timing equivalence early check-floorplan check-slvt self-test picture 
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
 # is no pass.
-OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report
+OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
@@ -357,3 +364,40 @@ clock-report-self-test:
 	@grep -q "^clock-report fast: FAIL database .* is missing" $(CHECKS)/clock_planted/fast.txt \
 	    || { echo "clock-report self-test: the missing database failed for another reason"; exit 1; }
 	@echo "clock-report self-test: PASS"
+
+# ------------------------------------------------------------------
+# Hand-off views read back
+# ------------------------------------------------------------------
+
+VIEWS      := $(CHECKS)/views
+VIEW_FILES := $(addprefix $(FINAL)/$(TOP),.lef .def .v _slow.lib _fast.lib)
+
+# Largest gap between a port's slack from the Liberty model and its routed slack less the routed common clock
+# credit (ps). What remains is table interpolation and the load that the model's pins put on the top's ports.
+SLACK_TOLERANCE := 3
+
+.PHONY: check-views check-views-self-test
+
+# The views are not rebuilt here: a missing view fails the check.
+check-views:
+	@mkdir -p $(VIEWS)
+	@tclsh scripts/check_views.tcl views $(VIEW_FILES) $(VIEWS)/wrapper.v
+	@$(call time_view,routed,,$(VIEWS)/routed.txt,,,)
+	@$(call time_view,model,slow,$(VIEWS)/model_slow.txt,$(FINAL)/$(TOP)_slow.lib,$(VIEWS)/wrapper.v,$(VIEWS)/routed.txt)
+	@$(call time_view,model,fast,$(VIEWS)/model_fast.txt,$(FINAL)/$(TOP)_fast.lib,$(VIEWS)/wrapper.v,$(VIEWS)/routed.txt)
+	@tclsh scripts/check_views.tcl slack $(SLACK_TOLERANCE) $(VIEWS)/routed.txt $(VIEWS)/model_slow.txt \
+	    $(VIEWS)/model_fast.txt $(VIEWS)/slack.txt
+
+# A moved pin, a pin on another layer, an opened layer, an unreadable line, a dropped arc and a missing view must
+# each fail, and so must a model whose setup time on cur_valid is 20 ps longer.
+check-views-self-test: check-views
+	@tclsh scripts/check_views.tcl self-test $(VIEW_FILES) $(VIEWS)/planted
+	@tclsh scripts/check_views.tcl plant slower_setup $(FINAL)/$(TOP)_slow.lib cur_valid $(VIEWS)/planted/slower.lib
+	@$(call time_view,model,slow,$(VIEWS)/planted/model_slow.txt,$(VIEWS)/planted/slower.lib,$(VIEWS)/wrapper.v,$(VIEWS)/routed.txt)
+	@if tclsh scripts/check_views.tcl slack $(SLACK_TOLERANCE) $(VIEWS)/routed.txt $(VIEWS)/planted/model_slow.txt \
+	        $(VIEWS)/planted/slack.txt > $(VIEWS)/planted/slack_verdict.txt; then \
+	    cat $(VIEWS)/planted/slack_verdict.txt; echo "check-views self-test: the planted slack gap passed"; exit 1; fi
+	@grep "^check-views: FAIL slow setup: port cur_valid " $(VIEWS)/planted/slack_verdict.txt \
+	    || { cat $(VIEWS)/planted/slack_verdict.txt; \
+	         echo "check-views self-test: the planted slack gap failed for another reason"; exit 1; }
+	@echo "check-views self-test: PASS"
