@@ -1,0 +1,224 @@
+Balsa-ME integration notes
+==========================
+
+The hard macro ``balsa_me`` is placed once in each encoder core. These notes give what the chip's floorplan, clock
+tree, power grid, scan and firmware must provide for it, and which of the hand-off views carry each item. Function,
+ports and registers are given in the Balsa-ME interface specification. Figures come from the layout of run R16 of the
+run records unless another run is named.
+
+
+1. Outline and placement
+------------------------
+
+The macro is a rectangle with its origin at the south-west corner. The table gives its sizes.
+
+=======================  =======================================================
+Item                     Value
+=======================  =======================================================
+Die (the LEF's SIZE)     241.38 x 160.92 um, 38,842.9 um2
+Core (standard cells)    238.14 x 158.76 um, 1.62 um inside the east and west
+                         edges and 1.08 um inside the north and south edges
+Orientation              R0 (N) only
+Placement grid           origin x on a multiple of 0.048 um, y on a multiple of
+                         0.27 um (one standard-cell row)
+Signal layers            M1 to M7, pins on M5
+Supply layers            M8 and M9, supply pins on M9
+=======================  =======================================================
+
+Only R0 is allowed. The signal pins stand on the M5 tracks, 0.012 um plus a multiple of 0.048 um from the origin,
+and the width is not a multiple of 0.048 um, so a mirrored macro would put every pin off the parent's tracks. A
+rotated or flipped macro would also move the streams off the north edge and the clock off the corner that the chip's
+clock divider faces.
+
+The abstract LEF blocks M1 to M4, M6 and M7 over the whole outline, M5 except for a gap of one spacing round each
+pin, and M8 whole. No parent wire may cross the macro below M9. The parent must keep its standard cells at least
+2 um from every edge, the same halo that the block keeps round its own SRAMs, and keep other macros at least 10 um
+from the north and south edges over the pin spans in table 2, so that the pins' wires can leave on M5 and turn to
+the parent's horizontal layers.
+
+
+2. Pins
+-------
+
+All 453 signal pins lie on M5, 0.024 um wide, on the north and south edges. The table gives each group's edge and
+the span of its pin centres, measured in um from the west edge. The LEF and the DEF give each pin exactly.
+
+=================================  =====  ====  =================  =============================================
+Group                              Edge   Pins  Span (um)          Ports
+=================================  =====  ====  =================  =============================================
+Window stream                      North  146   100.524 - 123.084  ``win_data[127:0]``, ``win_valid``,
+                                                                   ``win_ready``, ``win_slot[1:0]``,
+                                                                   ``win_col[7:0]``, ``win_row[5:0]``
+Current-block stream               North  131   124.620 - 141.132  ``cur_data[127:0]``, ``cur_desc``,
+                                                                   ``cur_valid``, ``cur_ready``
+Result                             South  66    100.716 - 140.652  ``res_data[63:0]``, ``res_valid``,
+                                                                   ``res_ready``
+APB                                South  81    144.876 - 167.052  ``apb_clk``, ``apb_p*``
+Core clock                         South  1     4.620              ``clk``
+Resets                             South  2     96.396 - 96.492    ``rst_n``, ``apb_rst_n``
+Scan inputs                        South  12    12.108 - 13.164    ``scan_in[11:0]``
+Scan outputs and enable            South  13    82.188 - 96.300    ``scan_out[11:0]``, ``scan_en``
+Supply                             M9     22    11 straps each     ``VDD``, ``VSS``
+=================================  =====  ====  =================  =============================================
+
+
+3. Clock
+--------
+
+``clk`` enters at the south-west corner, 4.62 um from the west edge, next to the encoder's clock divider. The block
+carries its own clock tree, a trunk from the corner to the array centre and the tree below it, so the parent drives
+one pin and balances its own registers against the block's insertion delay. The table gives the delay from the pin
+to the block's 7,955 sinks, every flip-flop and SRAM clock pin, from the project's clock report on the routed
+database (``make clock-report``).
+
+======  ==============  ==============  ==============  ==========  =======================
+Corner  Insertion       Earliest sink   Latest sink     Skew        Mean at port registers
+======  ==============  ==============  ==============  ==========  =======================
+SS      285.5 ps        244.1 ps        264.0 ps        19.9 ps     254.2 ps
+FF      189.0 ps        160.6 ps        176.2 ps        15.6 ps     165.5 ps
+======  ==============  ==============  ==============  ==========  =======================
+
+Insertion is the late arrival with the 5% OCV derate, and the sink arrivals are the midpoints of early and late.
+Wires are estimated from the placement, since the report does not read extracted parasitics; the sign-off command's
+clock check on the extracted layout gives the latency and skew in the README's targets table.
+
+The parent should launch into and capture from the block's ports with its own registers' clock arriving near the
+block's mean arrival, since the port budgets of section 4 count from it. ``apb_clk`` drives 77 flip-flops in the
+south-east corner through a short tree of its own and is asynchronous to ``clk``.
+
+
+4. Port timing
+--------------
+
+The budgets below are the time that the parent may use outside the block, in ``func`` mode at SS with the
+specification's 5% OCV, counted from the mean clock arrival at the block's registers. Every output leaves from a
+register next to its pin, and every stream input enters a two-entry skid buffer next to its pin, so the streams'
+ready outputs are registered too. ``res_ready`` is the one input that acts in its own cycle, through a few gates
+from its pin to the result register's load enable.
+
+====================  ========  ================================  ================================================
+Interface             Budget    Registered                        Clock
+====================  ========  ================================  ================================================
+Window stream         470 ps    in: skid buffer; out: register    ``clk``
+Current-block stream  330 ps    in: skid buffer; out: register    ``clk``
+Result                400 ps    out: register; ``res_ready``      ``clk``
+                                  reaches the load enable
+APB3                  2.0 ns    in and out: registers             ``apb_clk``
+====================  ========  ================================  ================================================
+
+The Liberty models at SS and FF carry the block's port timing for the parent's timing analysis. Their setup and
+hold arcs include the block's derates, but their clock-to-output arcs are nominal, so the parent must time the block
+with the same 5% OCV derates on cell delays that it sets for its own cells, or it reads the outputs about 5% fast
+(run R15). The models were written without a driving cell on the clock pin, so the parent's own driver is not
+counted twice.
+
+
+5. Resets
+---------
+
+Both resets are active low and asynchronous to everything outside the block. Each enters a two-stage synchronizer of
+its own clock and no other logic, and every flip-flop has a synchronous reset or none. A domain takes its reset at the
+second rising edge of its clock after the pin falls, so each reset must be held low for at least three rising edges
+of its own clock, with the clock running. The core domain's internal reset is held for 32 more core cycles after
+``rst_n`` rises, so that the APB side always sees a core reset. Each reset may be asserted alone. The interface
+specification, section 11, gives what each does at the ports.
+
+
+6. Scan
+-------
+
+Every flip-flop is a scan flip-flop, and the SRAMs are not scanned. The table gives the 12 chains of run R16, whose
+order is traced from the final database into ``build/flow/final/scan_chains.txt``.
+
+=======  ==========  ===========  ================  ================
+Chains   Clock       Flip-flops   Scan in           Scan out
+=======  ==========  ===========  ================  ================
+0 to 9   ``clk``     723 each     ``scan_in[9:0]``  ``scan_out[9:0]``
+10       ``clk``     713          ``scan_in[10]``   ``scan_out[10]``
+11       ``apb_clk`` 77           ``scan_in[11]``   ``scan_out[11]``
+=======  ==========  ===========  ================  ================
+
+``scan_en`` is static: 0 in functional operation and 1 throughout shift. It also opens every clock gate, so the
+gated clocks run during shift. Shift runs at 100 MHz on both clocks, each from its own pin, and a chain of 723 loads
+in 7.3 us. The scan outputs invert, since the kit's scan flip-flop has only an inverted output. The project's scan
+shift simulation (``make scan-shift``) shifts a pattern through every chain of the final netlist.
+
+
+7. Power
+--------
+
+``VDD`` and ``VSS`` are the block's supply pins, 11 straps each on M9, 1.6 um wide, vertical, one VDD and one VSS
+strap in each 21.6 um. The parent's M9 straps must run over them at the same pitch, or its grid must connect to them
+from above. The block has no other supply and no power switch.
+
+==================================================  =====================================================
+Item                                                Value
+==================================================  =====================================================
+Static IR drop of the block, VDD                    2.57% of 0.7 V, fed from the 11 M9 straps
+Static IR drop of the block, VSS                    1.94%
+Share of the specification's 3% left to the parent  0.43% on VDD (3.0 mV) and 1.06% on VSS
+Power on the workload run at TT                     see table 9
+==================================================  =====================================================
+
+The drops of the levels add, so the chip's grid above the block must drop no more than the share in the table on
+each rail, measured at the block's M9 pins. The block's own drop was computed with ideal supplies at its 11 M9 straps
+and the specification's SRAM figures of 2.5 mW for each window bank and 1.0 mW for each queue macro.
+
+
+8. Rules for the DMA and the firmware
+-------------------------------------
+
+The block relies on two rules of its sources, given in full in the interface specification.
+
+* The window source streams every window column of every valid slot, whatever the request masks of the queued blocks
+  say (interface specification, section 4.2). An invalidation can move a block to any valid, acknowledged, long-term
+  slot, and the block then waits for that slot's columns.
+* Firmware sets a slot valid only after the beats of the frame that the slot held before have ended, and before the
+  beats of the new frame begin (interface specification, section 9.1).
+
+The register map, with the slot table, the lost-frame report and the error counters, is given in the interface
+specification, section 7.
+
+
+9. Figures and estimates
+------------------------
+
+The table gives the block's sign-off figures of run R16.
+
+=======================================  ===================================
+Figure                                   Value
+=======================================  ===================================
+Setup slack at SS, ``func``              +84.3 ps
+Hold slack at SS, TT and FF              +27.8 ps, +17.4 ps, +9.7 ps
+Power on the workload run at TT          46.85 mW
+Standard cells, routed                   39,247
+=======================================  ===================================
+
+The SRAM macros have typical-corner timing and power views only. Every path that starts or ends at an SRAM, the
+power figure and the IR drop therefore rest on those views and are estimates.
+
+
+10. Rebuilding the views
+------------------------
+
+Every view is built from a clean checkout by make, which runs synthesis, the layout stages and the ECO stage first.
+The table gives the targets. The files are written into ``build/flow/final/``.
+
+==============  ====================================  ========================================================
+Target          Files                                 Content
+==============  ====================================  ========================================================
+``gds``         ``balsa_me.gds``                      merged layout, with the SRAM cells empty as the kit has
+                                                      them
+``lef``         ``balsa_me.lef``                      abstract: outline, pins, obstructions
+``liberty``     ``balsa_me_slow.lib``,                timing models at SS and FF, each written in a session of
+                ``balsa_me_fast.lib``                 its own
+``netlist``     ``balsa_me.v``                        final netlist
+``spef``        ``balsa_me.slow.spef``,               parasitics of each corner that sign-off times
+                ``balsa_me.typical.spef``,
+                ``balsa_me.fast.spef``
+``sdc``         ``balsa_me.func.sdc``,                constraints of the two modes
+                ``balsa_me.shift.sdc``
+``handoff``     all of the above
+``check-views`` none                                  reads the views back against the DEF, the netlist and the
+                                                      block's routed timing
+==============  ====================================  ========================================================
