@@ -238,7 +238,8 @@ self-test: $(BUILD)/placed.def $(BUILD)/pdn.def $(BUILD)/global_place.odb
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench,coverage,mutants
 
-ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test
+ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
+    gating-report gating-report-self-test
 
 # ------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -246,7 +247,7 @@ ci: bench timing equivalence early check-floorplan check-slvt self-test picture 
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
 # is no pass.
-OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report
+OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report gating-report
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
@@ -357,3 +358,49 @@ clock-report-self-test:
 	@grep -q "^clock-report fast: FAIL database .* is missing" $(CHECKS)/clock_planted/fast.txt \
 	    || { echo "clock-report self-test: the missing database failed for another reason"; exit 1; }
 	@echo "clock-report self-test: PASS"
+
+# ------------------------------------------------------------------
+# Own check: clock gating of register groups
+# ------------------------------------------------------------------
+
+# The gating report reads the final netlist once the layout writes it, and the placed netlist until then, as in
+# CI, which stops at placement.
+GATING_NETLIST := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/placed.v)
+GATING_LIST    := scripts/ungated_groups.txt
+GATING_GATE    := u_block_queue.u_descriptor_gate.u_icg
+MACRO_LIBS      = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source flow/settings/platform.tcl; puts $$macro_libs')
+gating_report   = $(PYTHON) scripts/gating_report.py --netlist $(1) --libs $(KIT_LIBS) --macro-libs $(MACRO_LIBS) \
+                      --list $(2) --work $(3) --report $(3)/report.txt $(4)
+
+.PHONY: gating-report gating-report-self-test
+
+gating-report:
+	$(if $(wildcard $(FINAL_NETLIST)),,@echo "gating-report: the final netlist is not built yet, so the placed one is read")
+	@$(call gating_report,$(GATING_NETLIST),$(GATING_LIST),$(CHECKS)/gating) > /dev/null; status=$$?; \
+	    grep -v -e '^gate ' -e '^ ' $(CHECKS)/gating/report.txt; exit $$status
+
+# The descriptor gate replaced by a buffer leaves its registers, which keep an inner enable, on the free clock, so
+# they must fail. Listed, they must pass, while a stale listing fails. Damaged inputs must be refused.
+gating-report-self-test:
+	@mkdir -p $(CHECKS)/gating_planted
+	@$(PYTHON) scripts/gating_report.py --netlist $(GATING_NETLIST) --plant $(GATING_GATE) \
+	    $(CHECKS)/gating_planted/planted.v
+	@if $(call gating_report,$(CHECKS)/gating_planted/planted.v,$(GATING_LIST),$(CHECKS)/gating_planted) \
+	        > /dev/null; then \
+	    echo "gating-report self-test: the planted fault passed"; exit 1; fi
+	@grep -q "^failed group u_block_queue .*tag_q" $(CHECKS)/gating_planted/report.txt \
+	    || { tail -n 5 $(CHECKS)/gating_planted/report.txt; \
+	         echo "gating-report self-test: the planted fault failed for another reason"; exit 1; }
+	@grep "^failed group" $(CHECKS)/gating_planted/report.txt
+	@mkdir -p $(CHECKS)/gating_listed
+	@cat $(GATING_LIST) tests/cases/gating/planted_listed.txt > $(CHECKS)/gating_listed/list.txt
+	@listed=$(CHECKS)/gating_listed; \
+	if $(call gating_report,$(CHECKS)/gating_planted/planted.v,$$listed/list.txt,$$listed) > /dev/null; then \
+	    echo "gating-report self-test: a stale listing passed"; exit 1; fi
+	@if grep -q "^failed group" $(CHECKS)/gating_listed/report.txt \
+	        || ! grep -q "^stale listing .*u_win_writer no_register" $(CHECKS)/gating_listed/report.txt; then \
+	    tail -n 5 $(CHECKS)/gating_listed/report.txt; \
+	    echo "gating-report self-test: the listed run failed for another reason"; exit 1; fi
+	@grep "^stale listing" $(CHECKS)/gating_listed/report.txt
+	@$(call gating_report,$(GATING_NETLIST),$(GATING_LIST),$(CHECKS)/gating_damaged,--self-test)
+	@echo "gating-report self-test: PASS"
