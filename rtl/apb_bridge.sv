@@ -4,6 +4,7 @@
 module apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst,
+  input  logic        scan_en,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -42,6 +43,10 @@ module apb_bridge (
   logic        acknowledge;
   logic [31:0] response_data;
   logic        response_error;
+  logic        hold_clk;
+  logic        read_data_clk;
+  logic        capture_clk;
+  logic        response_clk;
 
   // ------------------------------------------------------------------
   // Synchronizers
@@ -79,12 +84,17 @@ module apb_bridge (
   // APB side
   // ------------------------------------------------------------------
   // Access held stable while the request is high
-  always_ff @(posedge apb_clk) begin
-    if (state == IDLE && apb_psel) begin
-      hold_addr  <= apb_paddr;
-      hold_wdata <= apb_pwdata;
-      hold_write <= apb_pwrite;
-    end
+  clock_gate u_hold_gate (
+    .clk        (apb_clk),
+    .enable     (state == IDLE && apb_psel),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_addr  <= apb_paddr;
+    hold_wdata <= apb_pwdata;
+    hold_write <= apb_pwrite;
   end
 
   // Handshake and response
@@ -97,7 +107,6 @@ module apb_bridge (
       request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -134,7 +143,6 @@ module apb_bridge (
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= response_error;
-            apb_prdata  <= response_data;
             state       <= RESPOND;
           end
         end
@@ -142,11 +150,28 @@ module apb_bridge (
           if (apb_penable) begin
             apb_pready  <= 1'b0;
             apb_pslverr <= 1'b0;
-            apb_prdata  <= '0;
             state       <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Read data, loaded with the response and cleared when the transfer ends
+  clock_gate u_read_data_gate (
+    .clk        (apb_clk),
+    .enable     (apb_rst || state == WAIT || state == RESPOND),
+    .test_enable(scan_en),
+    .gated_clk  (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (apb_rst) begin
+      apb_prdata <= '0;
+    end else if (state == WAIT && !core_reset_seen && acknowledge_seen) begin
+      apb_prdata <= response_data;
+    end else if (state == RESPOND && apb_penable) begin
+      apb_prdata <= '0;
     end
   end
 
@@ -174,20 +199,30 @@ module apb_bridge (
   end
 
   // Access captured from the held APB registers
-  always_ff @(posedge clk) begin
-    if (armed && request_seen && !acknowledge && !core_access) begin
-      core_addr  <= hold_addr;
-      core_wdata <= hold_wdata;
-      core_write <= hold_write;
-    end
+  clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (armed && request_seen && !acknowledge && !core_access),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    core_addr  <= hold_addr;
+    core_wdata <= hold_wdata;
+    core_write <= hold_write;
   end
 
   // Response held while the acknowledge is high
-  always_ff @(posedge clk) begin
-    if (core_access) begin
-      response_data  <= core_rdata;
-      response_error <= core_error;
-    end
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (core_access),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data  <= core_rdata;
+    response_error <= core_error;
   end
 
 endmodule

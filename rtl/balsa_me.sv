@@ -83,6 +83,7 @@ module balsa_me (
   ) u_win_skid (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (win_valid),
     .in_ready (win_ready),
     .in_data  ({win_row, win_col, win_slot, win_data}),
@@ -96,6 +97,7 @@ module balsa_me (
   ) u_cur_skid (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (cur_valid),
     .in_ready (cur_ready),
     .in_data  ({cur_desc, cur_data}),
@@ -134,6 +136,7 @@ module balsa_me (
   apb_bridge u_apb_bridge (
     .apb_clk    (apb_clk),
     .apb_rst    (apb_rst),
+    .scan_en    (scan_en),
     .apb_paddr  (apb_paddr),
     .apb_psel   (apb_psel),
     .apb_penable(apb_penable),
@@ -155,6 +158,7 @@ module balsa_me (
   core_regs u_core_regs (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .access        (core_access),
     .write         (core_write),
     .addr          (core_addr),
@@ -177,6 +181,7 @@ module balsa_me (
   slot_table u_slot_table (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .slot_write  (slot_write),
     .slot_index  (slot_index),
     .slot_wdata  (slot_wdata),
@@ -214,6 +219,7 @@ module balsa_me (
   win_writer u_win_writer (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .beat_valid   (window_beat_valid),
     .beat_ready   (window_beat_ready),
     .beat         (window_beat),
@@ -352,6 +358,7 @@ module balsa_me (
   search_ctl u_search_ctl (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .entry_live       (entry_live),
     .entry_loaded     (entry_loaded),
     .head             (head),

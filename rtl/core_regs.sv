@@ -4,6 +4,7 @@
 module core_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        access,
   input  logic        write,
   input  logic [11:0] addr,
@@ -43,6 +44,7 @@ module core_regs (
   logic        hit_cur_errors;
   logic        write_access;
   logic [15:0] last_lost_frame;
+  logic        lost_clk;
   logic [15:0] dropped_count;
   logic [15:0] lost_count;
   logic [15:0] framing_count;
@@ -105,10 +107,17 @@ module core_regs (
   end
 
   // Last lost frame
-  always_ff @(posedge clk) begin
+  clock_gate u_lost_gate (
+    .clk        (clk),
+    .enable     (rst || lost_write),
+    .test_enable(scan_en),
+    .gated_clk  (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk) begin
     if (rst) begin
       last_lost_frame <= '0;
-    end else if (lost_write) begin
+    end else begin
       last_lost_frame <= wdata[15:0];
     end
   end

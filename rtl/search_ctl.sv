@@ -5,6 +5,7 @@
 module search_ctl (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic [3:0]  entry_live,
   input  logic [3:0]  entry_loaded,
@@ -99,6 +100,10 @@ module search_ctl (
   logic [3:0] searched;
   logic [1:0] slot;
   logic [4:0] wait_count;
+  logic       start_clk;
+  logic       place_clk;
+  logic       setup_clk;
+  logic       hold_clk;
 
   // ------------------------------------------------------------------
   // Invalidation
@@ -233,14 +238,8 @@ module search_ctl (
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        remaining      <= entry_slots[4*search_entry +: 4];
-        query_centre   <= entry_centre[8*search_entry +: 8];
-        start_tag      <= entry_tag[8*search_entry +: 8];
-        start_pred_x   <= entry_pred_x[10*search_entry +: 10];
-        start_pred_y   <= entry_pred_y[10*search_entry +: 10];
-        start_lambda   <= entry_lambda[8*search_entry +: 8];
-        start_requeued <= entry_requeued[search_entry];
-        searched       <= 4'd0;
+        remaining <= entry_slots[4*search_entry +: 4];
+        searched  <= 4'd0;
       end
       NEXT_SLOT: begin
         remaining[lowest_slot] <= 1'b0;
@@ -271,6 +270,23 @@ module search_ctl (
     endcase
   end
 
+  // Block parameters, taken while idle
+  clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (state == IDLE),
+    .test_enable(scan_en),
+    .gated_clk  (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    query_centre   <= entry_centre[8*search_entry +: 8];
+    start_tag      <= entry_tag[8*search_entry +: 8];
+    start_pred_x   <= entry_pred_x[10*search_entry +: 10];
+    start_pred_y   <= entry_pred_y[10*search_entry +: 10];
+    start_lambda   <= entry_lambda[8*search_entry +: 8];
+    start_requeued <= entry_requeued[search_entry];
+  end
+
   assign query_slot     = slot;
   assign block_start    = (state == START);
   assign search_running = (state != IDLE);
@@ -298,12 +314,20 @@ module search_ctl (
   logic       odd_enable;
   logic       pass_swap;
 
-  always_ff @(posedge clk) begin
-    if (state == SUPPLY) begin
-      for (int j = 0; j < 5; j++) begin
-        place[j] <= supply_place_q[j];
-      end
+  clock_gate u_place_gate (
+    .clk        (clk),
+    .enable     (state == SUPPLY),
+    .test_enable(scan_en),
+    .gated_clk  (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    for (int j = 0; j < 5; j++) begin
+      place[j] <= supply_place_q[j];
     end
+  end
+
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 5; j++) begin
       place_base[j] <= {1'b0, place[j][3:1]} + {place[j][3:1], 1'b0};
     end
@@ -356,20 +380,25 @@ module search_ctl (
   assign pass_end    = last_row && last_offset;
   assign last_beat   = (state == READ) && pass_end && last_pass;
 
-  always_ff @(posedge clk) begin
-    if ((state == CLAIM) || ((state == READ) && pass_end && !last_pass)) begin
-      pass_swap <= setup_swap;
-      if (setup_pass == 3'd4) begin
-        even_base   <= left_base;
-        odd_base    <= left_base;
-        even_enable <= !setup_swap;
-        odd_enable  <= setup_swap;
-      end else begin
-        even_base   <= setup_swap ? right_base : left_base;
-        odd_base    <= setup_swap ? left_base : right_base;
-        even_enable <= 1'b1;
-        odd_enable  <= 1'b1;
-      end
+  clock_gate u_setup_gate (
+    .clk        (clk),
+    .enable     ((state == CLAIM) || ((state == READ) && pass_end && !last_pass)),
+    .test_enable(scan_en),
+    .gated_clk  (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    pass_swap <= setup_swap;
+    if (setup_pass == 3'd4) begin
+      even_base   <= left_base;
+      odd_base    <= left_base;
+      even_enable <= !setup_swap;
+      odd_enable  <= setup_swap;
+    end else begin
+      even_base   <= setup_swap ? right_base : left_base;
+      odd_base    <= setup_swap ? left_base : right_base;
+      even_enable <= 1'b1;
+      odd_enable  <= 1'b1;
     end
   end
 
@@ -527,13 +556,24 @@ module search_ctl (
     end
   end
 
+  // Candidate row and slot, taken with each SAD set
+  clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (hold_load),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    seq_wide  <= stage_wide[7];
+    cand_dy   <= stage_offset[7] - 6'd16;
+    cand_slot <= stage_slot[7];
+  end
+
   always_ff @(posedge clk) begin
     if (hold_load) begin
       seq_count       <= 4'd0;
-      seq_wide        <= stage_wide[7];
       cand_dx         <= {stage_pass[7], 4'd0} - 7'd32;
-      cand_dy         <= stage_offset[7] - 6'd16;
-      cand_slot       <= stage_slot[7];
       cand_generation <= stage_gen[7];
     end else if (seq_active) begin
       seq_count <= seq_count + 4'd1;

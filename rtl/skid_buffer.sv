@@ -6,6 +6,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -19,6 +20,8 @@ module skid_buffer #(
   logic             take;
   logic             output_free;
   logic             skid_valid_next;
+  logic             out_clk;
+  logic             skid_clk;
 
   assign take        = in_valid && in_ready;
   assign output_free = !out_valid || out_ready;
@@ -41,16 +44,34 @@ module skid_buffer #(
     end
   end
 
-  // Data
-  always_ff @(posedge clk) begin
+  // Output data
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (skid_valid || take),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (output_free) begin
       if (skid_valid) begin
         out_data <= skid_data;
-      end else if (take) begin
+      end else begin
         out_data <= in_data;
       end
     end
-    if (!output_free && !skid_valid && take) begin
+  end
+
+  // Skid data
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (take),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!output_free && !skid_valid) begin
       skid_data <= in_data;
     end
   end

@@ -4,6 +4,7 @@
 module slot_table (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        slot_write,
   input  logic [1:0]  slot_index,
   input  logic [18:0] slot_wdata,
@@ -23,6 +24,7 @@ module slot_table (
   logic [3:0]       lost_mask;
   logic [3:0]       write_mask;
   logic [3:0]       next_mask;
+  logic             field_clk;
 
   // Lost-frame match, frame numbers compared modulo 2^16
   always_comb begin
@@ -60,22 +62,33 @@ module slot_table (
   // consumer sees the flag fall together with the event.
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame        <= '0;
-      valid        <= '0;
-      acknowledged <= '0;
-      long_term    <= '0;
+      valid <= '0;
     end else begin
       if (inval_event) begin
         valid <= valid & ~inval_mask;
       end
-      if (slot_write) begin
-        frame[slot_index]        <= slot_wdata[15:0];
-        long_term[slot_index]    <= slot_wdata[17];
-        acknowledged[slot_index] <= slot_wdata[18];
-        if (slot_wdata[16]) begin
-          valid[slot_index] <= 1'b1;
-        end
+      if (slot_write && slot_wdata[16]) begin
+        valid[slot_index] <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_field_gate (
+    .clk        (clk),
+    .enable     (rst || slot_write),
+    .test_enable(scan_en),
+    .gated_clk  (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    if (rst) begin
+      frame        <= '0;
+      acknowledged <= '0;
+      long_term    <= '0;
+    end else begin
+      frame[slot_index]        <= slot_wdata[15:0];
+      long_term[slot_index]    <= slot_wdata[17];
+      acknowledged[slot_index] <= slot_wdata[18];
     end
   end
 

@@ -4,6 +4,7 @@
 module win_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         beat_valid,
   output logic         beat_ready,
   input  logic [143:0] beat,
@@ -90,6 +91,8 @@ module win_writer (
   logic [3:0][5:0]             next_row;
   logic [3:0][1:0]             recent_start;
   logic [3:0]                  ring_clear;
+  logic                        start_clk;
+  logic                        write_clk;
 
   // Replacement permission, two register stages behind the ring and queue state
   logic [3:0][7:0]             below_base;
@@ -252,8 +255,6 @@ module win_writer (
               end
             end
             has_newest[s]     <= 1'b1;
-            newest_column[s]  <= beat_column;
-            newest_place[s]   <= first_start[s] ? 4'd0 : new_place[s];
             newest_filling[s] <= 1'b1;
             next_row[s]       <= 6'd1;
           end
@@ -276,9 +277,21 @@ module win_writer (
     end
   end
 
-  // Column tags
-  always_ff @(posedge clk) begin
+  // Newest column, its place and the column tags
+  // A column starts only on a row 0 beat, so the gate opens on those alone.
+  clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (beat_valid && row_zero),
+    .test_enable(scan_en),
+    .gated_clk  (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     for (int s = 0; s < 4; s++) begin
+      if (!rst && !ring_clear[s] && take[s] && starts[s]) begin
+        newest_column[s] <= beat_column;
+        newest_place[s]  <= first_start[s] ? 4'd0 : new_place[s];
+      end
       for (int p = 0; p < PLACES; p++) begin
         if (take[s] && starts[s] && new_column_here[s][p]) begin
           place_column[s][p] <= beat_column;
@@ -363,8 +376,15 @@ module win_writer (
     end
   end
 
-  // Loaded every cycle, since write_valid qualifies them and an enable would only add a multiplexer
-  always_ff @(posedge clk) begin
+  // Loaded on every beat offered, since write_valid qualifies them
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (beat_valid),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_slot <= beat_slot;
     write_odd  <= slot_write_odd[beat_slot];
     write_addr <= slot_write_addr[beat_slot];
