@@ -379,8 +379,9 @@ gating-report:
 	@$(call gating_report,$(GATING_NETLIST),$(GATING_LIST),$(CHECKS)/gating) > /dev/null; status=$$?; \
 	    grep -v -e '^gate ' -e '^ ' $(CHECKS)/gating/report.txt; exit $$status
 
-# The descriptor gate replaced by a buffer leaves its registers, which keep an inner enable, on the free clock, so
-# they must fail. Listed, they must pass, while a stale listing fails. Damaged inputs must be refused.
+# The descriptor gate replaced by a buffer, or with its enable tied high, leaves its registers, which keep an inner
+# enable, on the free clock, so they must fail. Listed, they must pass, while a stale listing fails. Damaged inputs
+# must be refused.
 gating-report-self-test:
 	@mkdir -p $(CHECKS)/gating_planted
 	@$(PYTHON) scripts/gating_report.py --netlist $(GATING_NETLIST) --plant $(GATING_GATE) \
@@ -392,6 +393,15 @@ gating-report-self-test:
 	    || { tail -n 5 $(CHECKS)/gating_planted/report.txt; \
 	         echo "gating-report self-test: the planted fault failed for another reason"; exit 1; }
 	@grep "^failed group" $(CHECKS)/gating_planted/report.txt
+	@$(PYTHON) scripts/gating_report.py --netlist $(GATING_NETLIST) --tie --plant $(GATING_GATE) \
+	    $(CHECKS)/gating_tied/planted.v
+	@if $(call gating_report,$(CHECKS)/gating_tied/planted.v,$(GATING_LIST),$(CHECKS)/gating_tied) > /dev/null; then \
+	    echo "gating-report self-test: the tied gate passed"; exit 1; fi
+	@grep -q "^gate $(GATING_GATE): .*enable constant 1" $(CHECKS)/gating_tied/report.txt \
+	    && grep -q "^failed group u_block_queue .*tag_q" $(CHECKS)/gating_tied/report.txt \
+	    || { tail -n 5 $(CHECKS)/gating_tied/report.txt; \
+	         echo "gating-report self-test: the tied gate failed for another reason"; exit 1; }
+	@grep "^gate $(GATING_GATE):" $(CHECKS)/gating_tied/report.txt
 	@mkdir -p $(CHECKS)/gating_listed
 	@cat $(GATING_LIST) tests/cases/gating/planted_listed.txt > $(CHECKS)/gating_listed/list.txt
 	@listed=$(CHECKS)/gating_listed; \

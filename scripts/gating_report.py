@@ -228,7 +228,8 @@ class Design:
                 self.flops.append({"name": match.group(1), "clock_bit": pins["C"][0], "d_bit": pins["D"][0],
                                    "q": self.literal[state] >> 1, "edge": FLOP_TYPES[kind]})
             elif GATE_CELL.match(kind):
-                self.gates[pins["GCLK"][0]] = {"name": name.lstrip("\\"), "enable_bit": pins["ENA"][0]}
+                self.gates[pins["GCLK"][0]] = {"name": name.lstrip("\\"), "enable_bit": pins["ENA"][0],
+                                               "clock_bit": pins["CLK"][0], "always_on": False}
                 self.literal[pins["GCLK"][0]] = self.aig.source(f"{name}.GCLK")
             elif kind in macro_names:
                 directions = cell.get("port_directions", {})
@@ -280,11 +281,14 @@ class Design:
             stack.pop()
         return self.literal[bit]
 
-    # The gate or clock port behind a clock pin, through buffers and inverters
+    # The gate or clock port behind a clock pin, through buffers, inverters and gates that never close
     def clock_source(self, bit):
         for _ in range(1000):
-            if bit in self.gates:
+            if bit in self.gates and not self.gates[bit]["always_on"]:
                 return "gate", self.gates[bit]["name"]
+            if bit in self.gates:
+                bit = self.gates[bit]["clock_bit"]
+                continue
             if bit in self.port_of_bit:
                 return "port", self.port_of_bit[bit]
             entry = self.driver.get(bit)
@@ -470,9 +474,11 @@ def run(arguments):
     del design_json
     for flop in design.flops:
         flop["d"] = design.bit_literal(flop["d_bit"])
-        flop["clock"] = design.clock_source(flop["clock_bit"])
         flop["unit"], local = unit_of(flop["name"], arguments.top)
         flop["register"] = register_of(local)
+    gates = sorted(design.gates.values(), key=lambda gate: gate["name"])
+    for gate in gates:
+        gate["enable"] = design.bit_literal(gate["enable_bit"])
 
     # Enables, swept together
     aig = design.aig
@@ -483,9 +489,14 @@ def run(arguments):
         high = cofactor(aig, fanout, flop["d"], flop["q"], 1)
         flop["enable"] = aig.disj(low, high ^ 1)
         enables.append(flop["enable"])
-    swept = sweep_enables(aig, enables, arguments.work)
+    # A gate whose enable is proved constant 1 never closes, so its flip-flops count as ungated.
+    swept = sweep_enables(aig, enables + [gate["enable"] for gate in gates], arguments.work)
     for flop, key in zip(design.flops, swept):
         flop["enable_key"] = key
+    for gate, key in zip(gates, swept[len(enables):]):
+        gate["always_on"] = key == 1
+    for flop in design.flops:
+        flop["clock"] = design.clock_source(flop["clock_bit"])
 
     # Units
     units = defaultdict(list)
@@ -557,8 +568,9 @@ def run(arguments):
 
     # Gates and their registers
     per_gate = Counter(f["clock"][1] for f in design.flops if f["clock"][0] == "gate")
-    for name in sorted(gate["name"] for gate in design.gates.values()):
-        say(f"gate {name}: {per_gate[name]} flip-flops")
+    for gate in gates:
+        state = ", enable constant 1, so counted as ungated" if gate["always_on"] else ""
+        say(f"gate {gate['name']}: {per_gate[gate['name']]} flip-flops{state}")
     say("")
 
     for summary in failed:
@@ -581,8 +593,9 @@ def run(arguments):
 # Planted fault
 # ------------------------------------------------------------------
 
-# The gate is replaced by a buffer from its clock to its output, so its registers run on the free clock.
-def plant(netlist, gate, out):
+# The gate is replaced by a buffer from its clock to its output, or its enable is tied high, so its registers run
+# on the free clock.
+def plant(netlist, gate, out, tie):
     if not os.path.isfile(netlist):
         raise CheckError(f"file {netlist} is missing")
     with open(netlist) as text:
@@ -592,10 +605,13 @@ def plant(netlist, gate, out):
     if not match:
         raise CheckError(f"gate {gate} is not in {netlist}")
     pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1)))
-    buffer = f"BUFx2_ASAP7_75t_R planted_gate_buffer (.A({pins['CLK']}), .Y({pins['GCLK']}));"
+    if tie:
+        planted = re.sub(r"\.ENA\([^()]*\)", ".ENA(1'b1)", match.group(0))
+    else:
+        planted = f"BUFx2_ASAP7_75t_R planted_gate_buffer (.A({pins['CLK']}), .Y({pins['GCLK']}));"
     os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
     with open(out, "w") as text:
-        text.write(source[:match.start()] + buffer + source[match.end():])
+        text.write(source[:match.start()] + planted + source[match.end():])
 
 
 # ------------------------------------------------------------------
@@ -645,14 +661,16 @@ def main():
     parser.add_argument("--work")
     parser.add_argument("--report")
     parser.add_argument("--plant", nargs=2, metavar=("GATE", "OUT"))
+    parser.add_argument("--tie", action="store_true")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     try:
         if arguments.self_test:
             return 0 if self_test(arguments) else 1
         if arguments.plant:
-            plant(arguments.netlist, arguments.plant[0], arguments.plant[1])
-            print(f"gating-report: planted a buffer for {arguments.plant[0]} in {arguments.plant[1]}")
+            plant(arguments.netlist, arguments.plant[0], arguments.plant[1], arguments.tie)
+            fault = "tied the enable of" if arguments.tie else "planted a buffer for"
+            print(f"gating-report: {fault} {arguments.plant[0]} in {arguments.plant[1]}")
             return 0
         for needed in ("netlist", "list", "work", "report"):
             if not getattr(arguments, needed):
