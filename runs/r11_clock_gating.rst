@@ -7,7 +7,10 @@ the window writer's write path as ungated. The new own check ``make gating-repor
 a netlist flat with the kit's cell functions, traces the clock pin of each flip-flop to a clock gate or a clock port,
 and finds the load enable of each ungated flip-flop from its next-state function. Enables that ABC's SAT sweep proves
 to be one function form a group, and an ungated group of eight bits or more fails unless scripts/ungated_groups.txt
-lists it with a reason. The list is empty.
+lists it with a reason. The list is empty. A gate whose enable is proved constant 1 counts as no gate. The self-test
+replaces the queue's descriptor gate by a buffer, and in a second copy ties its enable high, and both must fail on
+the descriptor registers; the planted groups listed must pass while a stale listing fails, and a missing or
+truncated netlist and a missing or unreadable list must be refused.
 
 Cause
 -----
@@ -120,7 +123,9 @@ mutants checks with ``FIGURE block_cycles`` unchanged at 10,836, equivalence of 
 proved, and the floorplan, SLVT, four-state, scan-shift and clock-report own checks passed (clock insertion
 290.4 ps and skew 27.6 ps at SS). The rest of ``make ci`` passed as well: the early sign-off run on the placed DEF,
 the floorplan, SLVT and four-state self-tests, and the gating report with its self-test on the placed netlist. The
-gating report's self-test passed on the final netlist too.
+gating report's self-test passed on the final netlist too. The sign-off command's equiv, rtl, structure, crossings
+and gatesim checks (``--only``, 4 cores) passed on the new synthesized and final netlists, gatesim with 22 of 22
+items.
 
 The placement timing of ``make timing`` (ideal clocks, wires estimated) fell from +17.5 ps on the frozen RTL to
 -12.9 ps, on one SAD difference path in column group 2 (``window_q[56]`` to ``difference_q[7][7]``), whose logic did
@@ -141,8 +146,8 @@ Open and unchecked
   survivor needs a test or a written case in runs/mutants.rst.
 - The mutants of the draw before this change were not run in this session, so the mapping above rests on the
   mutants' texts.
-- The whole sign-off was not run. The crossings check (the APB-side gates take ``scan_en``), gate-level simulation
-  and the sign-off timing on the new layout are unchecked. Timing here is the layout flow's.
+- The whole sign-off was not run. Its timing, clocks, electrical, IR, DRC and LVS checks on the new layout are
+  unchecked, and timing here is the layout flow's.
 - The report cannot prove one enable for counters and for registers whose load condition reads themselves, and it
   names such registers in notes. On the new netlist they are the error counters in ``u_core_regs`` (48 bits) and
   the row counters and place states of the window writer (104 bits), which stay ungated.
