@@ -133,11 +133,35 @@ $(BUILD)/routed.odb: $(STAMPS)/detail_route.sum
 	$(call run_layout,detail_route)
 	@cat $(BUILD)/reports/route.txt
 
-final: $(FINAL)/$(TOP).def
-$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(FINAL)/scan_chains.txt $(BUILD)/final.odb &: \
-        $(STAMPS)/finish.sum
+# Parasitics as the sign-off command extracts them, from a DEF: $(call extract,DEF,SPEF)
+define extract
+	@echo "extract    -> $(2)"
+	@DEF=$(1) SPEF=$(2) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    > $(LOGS)/extract_$(notdir $(basename $(2))).log 2>&1 \
+	    || { tail -n 30 $(LOGS)/extract_$(notdir $(basename $(2))).log; exit 1; }
+endef
+
+# A line break, for recipes that foreach repeats
+define newline
+
+
+endef
+
+final: $(BUILD)/reports/final.txt
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/scan_chains.txt $(BUILD)/final.odb &: $(STAMPS)/finish.sum
 	$(call run_layout,finish)
-	@cat $(BUILD)/reports/final.txt
+
+$(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def flow/extract.tcl flow/settings/platform.tcl
+	$(call extract,$<,$@)
+
+# Routed timing, one sign-off mode at one corner a session
+ROUTED_VIEWS := func-slow func-fast shift-slow shift-fast
+
+$(BUILD)/reports/final.txt: $(BUILD)/final.odb $(FINAL)/$(TOP).spef flow/report_timing.tcl flow/stage_report.tcl \
+        flow/settings/timing.tcl constraints/func.sdc constraints/shift.sdc
+	$(foreach view,$(ROUTED_VIEWS),$(call run_layout,report_timing,$(view))$(newline))
+	@cat $(foreach view,$(ROUTED_VIEWS),$(BUILD)/reports/final_$(subst -,_,$(view)).txt) > $@
+	@cat $@
 
 # The fakeram and fakeregfile macros have no layout in the kit, so their cells stay empty in the GDS.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -172,7 +196,7 @@ $(FINAL)/$(TOP).%.sdc: $(BUILD)/final.odb flow/write_sdc.tcl constraints/%.sdc
 netlist: $(FINAL)/$(TOP).v
 spef: $(FINAL)/$(TOP).spef
 
-handoff: gds lef liberty netlist spef sdc
+handoff: gds lef liberty netlist spef sdc final
 
 # ------------------------------------------------------------------
 # Pictures of the clock tree and the routed layout

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# finish.tcl  Fill, final database, DEF, netlist and routed timing
+# finish.tcl  Fill, final database, DEF and netlist
 # ------------------------------------------------------------------
 
 source flow/load.tcl
@@ -40,19 +40,8 @@ write_checked_chains $block $final/scan_chains.txt
 # Routed timing
 # ------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final/$top.spef
-read_spef $final/$top.spef
-report_stage final $corners
-
-set reports $flow_dir/reports
-foreach corner $corners {
-    report_checks -path_delay max -scene $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 \
-        > $reports/final_setup_$corner.rpt
-    report_checks -path_delay min -scene $corner -group_path_count 10 -fields {fanout cap slew} -digits 1 \
-        > $reports/final_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+# The routed layout is timed from the DEF on the sign-off command's own extraction, one mode at one corner a
+# session (report_timing.tcl), since this session holds both corners and the layout constraints.
 
 # Layers and lengths of the clock trunk's nets
-report_net_routing > $reports/trunk_routing.rpt
+report_net_routing > $flow_dir/reports/trunk_routing.rpt

@@ -117,3 +117,65 @@ proc report_stage {name corners} {
     }
     close $out
 }
+
+# ------------------------------------------------------------------
+# Sign-off views
+# ------------------------------------------------------------------
+
+# One mode at one corner a session, as sign-off times the routed layout. The parasitics come before the
+# constraints, so that port delays count from the register nearest the mean clock arrival on routed wires at
+# this corner alone. With the constraints first, that register is chosen on bare pins, and with two corners
+# loaded, by its worst offset from either mean.
+proc open_view {database spef mode corner} {
+    global sdc_file
+    set ::clock_tree_built 1
+    read_timing_libraries $corner
+    read_db $database
+    read_spef $spef
+    set sdc_file constraints/$mode.sdc
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
+# Endpoints under LIMIT (ps) on the SIDE (max or min) of the view, as {pin slack}.
+proc view_endpoints {side limit} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit \
+            -format end -digits 3 -no_line_splits
+    }
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
+            if {![dict exists $found $pin] || $slack < [dict get $found $pin]} {
+                dict set found $pin $slack
+            }
+        }
+    }
+    if {![dict size $found] && [worst_slack -$side] < $limit} {
+        error "no endpoint read from the $side report, although the worst slack is [worst_slack -$side]"
+    }
+    return $found
+}
+
+# Slew, capacitance and fanout violators of the view, one line each.
+proc view_electrical {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+    }
+    lmap line [split $text \n] { if {![string match *VIOLATED* $line]} continue; string trim $line }
+}
+
+# Worst and total slack, electrical violators and the clock's figures of the view, one line each.
+proc view_figures {mode corner} {
+    set lines [list [format "%-5s %-4s setup_wns_ps %8.1f  setup_tns_ps %10.1f  hold_wns_ps %8.1f  hold_tns_ps %10.1f  electrical %d" \
+        $mode $corner [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] \
+        [llength [view_electrical]]]]
+    set latencies [clock_latencies clk [lmap scene [sta::scenes] { $scene name }]]
+    if {[dict size $latencies]} {
+        set figures [clock_figures [lindex [dict values $latencies] 0]]
+        lappend lines [format "%-5s %-4s clk sinks %d  insertion_ps %.1f  earliest_ps %.1f  skew_ps %.1f  mean_ps %.1f" \
+            $mode $corner [dict get $figures sinks] [dict get $figures insertion] [dict get $figures earliest] \
+            [dict get $figures skew] [dict get $figures mean]]
+    }
+    return $lines
+}
