@@ -21,7 +21,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place timing picture equivalence early \
-        check-floorplan check-slvt self-test bench ci cts global_route route final gds lef liberty netlist \
+        check-floorplan check-slvt self-test bench ci cts global_route route eco final gds lef liberty netlist \
         spef sdc handoff pictures signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
@@ -51,7 +51,10 @@ INPUTS_global_route := $(BUILD)/cts.odb flow/global_route.tcl flow/settings/rout
                        $(SETTINGS)
 INPUTS_detail_route := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl flow/settings/cts.tcl \
                        constraints/layout.sdc $(SETTINGS)
-INPUTS_finish       := $(BUILD)/routed.odb flow/finish.tcl flow/settings/route.tcl flow/settings/scan.tcl \
+INPUTS_eco          := $(BUILD)/routed.odb flow/eco.tcl flow/settings/eco.tcl flow/extract.tcl flow/stage_report.tcl \
+                       flow/scan_chains.tcl flow/settings/route.tcl flow/settings/timing.tcl constraints/shift.sdc \
+                       $(STAMPS)/eco_margin.txt $(SETTINGS)
+INPUTS_finish       := $(BUILD)/eco.odb flow/finish.tcl flow/settings/route.tcl flow/settings/scan.tcl \
                        flow/scan_chains.tcl flow/stage_report.tcl constraints/layout.sdc $(SETTINGS)
 INPUTS_equiv        := $(BUILD)/placed.v $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_prepare.tcl tools/equiv_libraries.tcl tools/tools.mk
 
@@ -66,7 +69,8 @@ $(STAMPS)/timing.sum:       $(BUILD)/placed.odb
 $(STAMPS)/cts.sum:          $(BUILD)/placed.odb
 $(STAMPS)/global_route.sum: $(BUILD)/cts.odb
 $(STAMPS)/detail_route.sum: $(BUILD)/global_route.odb
-$(STAMPS)/finish.sum:       $(BUILD)/routed.odb
+$(STAMPS)/eco.sum:          $(BUILD)/routed.odb $(STAMPS)/eco_margin.txt
+$(STAMPS)/finish.sum:       $(BUILD)/eco.odb
 $(STAMPS)/equiv.sum:        $(BUILD)/placed.v $(SYNTH_NETLIST)
 
 $(STAMPS)/%.sum: FORCE
@@ -146,6 +150,36 @@ define newline
 
 
 endef
+
+# The ECO times the routed layout one view a session and repairs each view in turn, the parasitics extracted
+# again after every change. ECO_HOLD_MARGIN (ps) replaces the hold margin of flow/settings/eco.tcl for a run,
+# and is part of the stage's inputs.
+ECO             := $(BUILD)/eco
+ECO_VIEWS       := $(shell tclsh <<< 'source flow/settings/eco.tcl; puts $$eco_views')
+ECO_HOLD_MARGIN ?=
+export ECO_HOLD_MARGIN
+
+$(STAMPS)/eco_margin.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_HOLD_MARGIN)" | cmp -s - $@ || echo "$(ECO_HOLD_MARGIN)" > $@
+
+define eco_repair
+	$(call run_layout,eco,repair-$(1))
+	@if [ -f $(ECO)/stale ]; then rm $(ECO)/stale; \
+	    DEF=$(ECO)/current.def SPEF=$(ECO)/current.spef openroad -no_init -no_splash -threads $(THREADS) -exit \
+	        flow/extract.tcl > $(LOGS)/extract_eco_$(1).log 2>&1 \
+	    || { tail -n 30 $(LOGS)/extract_eco_$(1).log; exit 1; }; fi
+endef
+
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(STAMPS)/eco.sum
+	@rm -rf $(ECO) $(BUILD)/reports/eco*.rpt
+	$(call run_layout,eco,export)
+	$(call extract,$(ECO)/current.def,$(ECO)/current.spef)
+	$(foreach view,$(ECO_VIEWS),$(call run_layout,eco,before-$(view))$(newline))
+	$(foreach view,$(ECO_VIEWS),$(call eco_repair,$(view))$(newline))
+	$(foreach view,$(ECO_VIEWS),$(call run_layout,eco,after-$(view))$(newline))
+	$(call run_layout,eco,report)
 
 final: $(BUILD)/reports/final.txt
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/scan_chains.txt $(BUILD)/final.odb &: $(STAMPS)/finish.sum

@@ -11,7 +11,7 @@ source flow/scan_chains.tcl
 source flow/stage_report.tcl
 
 set ::clock_tree_built 1
-open_stage routed $corners
+open_stage eco $corners
 
 set block [ord::get_db_block]
 set final $flow_dir/final
