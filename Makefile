@@ -21,7 +21,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place timing picture equivalence early \
-        check-floorplan check-slvt self-test bench ci cts global_route route final gds lef liberty netlist \
+        check-floorplan check-slvt self-test bench ci cts global_route route eco final gds lef liberty netlist \
         spef sdc handoff pictures signoff own-checks clean FORCE
 .DELETE_ON_ERROR:
 
@@ -51,7 +51,10 @@ INPUTS_global_route := $(BUILD)/cts.odb flow/global_route.tcl flow/settings/rout
                        $(SETTINGS)
 INPUTS_detail_route := $(BUILD)/global_route.odb flow/detail_route.tcl flow/settings/route.tcl flow/settings/cts.tcl \
                        constraints/layout.sdc $(SETTINGS)
-INPUTS_finish       := $(BUILD)/routed.odb flow/finish.tcl flow/settings/route.tcl flow/settings/scan.tcl \
+INPUTS_eco          := $(BUILD)/routed.odb flow/eco.tcl flow/settings/eco.tcl flow/extract.tcl flow/stage_report.tcl \
+                       flow/scan_chains.tcl flow/settings/route.tcl flow/settings/timing.tcl constraints/shift.sdc \
+                       $(STAMPS)/eco_margin.txt $(SETTINGS)
+INPUTS_finish       := $(BUILD)/eco.odb flow/finish.tcl flow/settings/route.tcl flow/settings/scan.tcl \
                        flow/scan_chains.tcl flow/stage_report.tcl constraints/layout.sdc $(SETTINGS)
 INPUTS_equiv        := $(BUILD)/placed.v $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_prepare.tcl tools/equiv_libraries.tcl tools/tools.mk
 
@@ -66,7 +69,8 @@ $(STAMPS)/timing.sum:       $(BUILD)/placed.odb
 $(STAMPS)/cts.sum:          $(BUILD)/placed.odb
 $(STAMPS)/global_route.sum: $(BUILD)/cts.odb
 $(STAMPS)/detail_route.sum: $(BUILD)/global_route.odb
-$(STAMPS)/finish.sum:       $(BUILD)/routed.odb
+$(STAMPS)/eco.sum:          $(BUILD)/routed.odb $(STAMPS)/eco_margin.txt
+$(STAMPS)/finish.sum:       $(BUILD)/eco.odb
 $(STAMPS)/equiv.sum:        $(BUILD)/placed.v $(SYNTH_NETLIST)
 
 $(STAMPS)/%.sum: FORCE
@@ -133,11 +137,65 @@ $(BUILD)/routed.odb: $(STAMPS)/detail_route.sum
 	$(call run_layout,detail_route)
 	@cat $(BUILD)/reports/route.txt
 
-final: $(FINAL)/$(TOP).def
-$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(FINAL)/scan_chains.txt $(BUILD)/final.odb &: \
-        $(STAMPS)/finish.sum
+# Parasitics as the sign-off command extracts them, from a DEF: $(call extract,DEF,SPEF)
+define extract
+	@echo "extract    -> $(2)"
+	@DEF=$(1) SPEF=$(2) openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	    > $(LOGS)/extract_$(notdir $(basename $(2))).log 2>&1 \
+	    || { tail -n 30 $(LOGS)/extract_$(notdir $(basename $(2))).log; exit 1; }
+endef
+
+# A line break, for recipes that foreach repeats
+define newline
+
+
+endef
+
+# The ECO times the routed layout one view a session and repairs each view in turn, the parasitics extracted
+# again after every change. ECO_HOLD_MARGIN (ps) replaces the hold margin of flow/settings/eco.tcl for a run,
+# and is part of the stage's inputs.
+ECO             := $(BUILD)/eco
+ECO_VIEWS       := $(shell tclsh <<< 'source flow/settings/eco.tcl; puts $$eco_views')
+ECO_HOLD_MARGIN ?=
+export ECO_HOLD_MARGIN
+
+$(STAMPS)/eco_margin.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_HOLD_MARGIN)" | cmp -s - $@ || echo "$(ECO_HOLD_MARGIN)" > $@
+
+define eco_repair
+	$(call run_layout,eco,repair-$(1))
+	@if [ -f $(ECO)/stale ]; then rm $(ECO)/stale; \
+	    DEF=$(ECO)/current.def SPEF=$(ECO)/current.spef openroad -no_init -no_splash -threads $(THREADS) -exit \
+	        flow/extract.tcl > $(LOGS)/extract_eco_$(1).log 2>&1 \
+	    || { tail -n 30 $(LOGS)/extract_eco_$(1).log; exit 1; }; fi
+endef
+
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(STAMPS)/eco.sum
+	@rm -rf $(ECO) $(BUILD)/reports/eco*.rpt
+	$(call run_layout,eco,export)
+	$(call extract,$(ECO)/current.def,$(ECO)/current.spef)
+	$(foreach view,$(ECO_VIEWS),$(call run_layout,eco,before-$(view))$(newline))
+	$(foreach view,$(ECO_VIEWS),$(call eco_repair,$(view))$(newline))
+	$(foreach view,$(ECO_VIEWS),$(call run_layout,eco,after-$(view))$(newline))
+	$(call run_layout,eco,report)
+
+final: $(BUILD)/reports/final.txt
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/scan_chains.txt $(BUILD)/final.odb &: $(STAMPS)/finish.sum
 	$(call run_layout,finish)
-	@cat $(BUILD)/reports/final.txt
+
+$(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def flow/extract.tcl flow/settings/platform.tcl
+	$(call extract,$<,$@)
+
+# Routed timing, one sign-off mode at one corner a session
+ROUTED_VIEWS := func-slow func-fast shift-slow shift-fast
+
+$(BUILD)/reports/final.txt: $(BUILD)/final.odb $(FINAL)/$(TOP).spef flow/report_timing.tcl flow/stage_report.tcl \
+        flow/settings/timing.tcl constraints/func.sdc constraints/shift.sdc
+	$(foreach view,$(ROUTED_VIEWS),$(call run_layout,report_timing,$(view))$(newline))
+	@cat $(foreach view,$(ROUTED_VIEWS),$(BUILD)/reports/final_$(subst -,_,$(view)).txt) > $@
+	@cat $@
 
 # The fakeram and fakeregfile macros have no layout in the kit, so their cells stay empty in the GDS.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -179,7 +237,7 @@ $(FINAL)/$(TOP).%.sdc: $(BUILD)/final.odb flow/write_sdc.tcl constraints/%.sdc
 
 netlist: $(FINAL)/$(TOP).v
 
-handoff: gds lef liberty netlist spef sdc
+handoff: gds lef liberty netlist spef sdc final
 
 # ------------------------------------------------------------------
 # Pictures of the clock tree and the routed layout
