@@ -218,12 +218,14 @@ lef: $(FINAL)/$(TOP).lef
 $(FINAL)/$(TOP).lef: $(BUILD)/final.odb flow/write_lef.tcl
 	$(call run_layout,write_lef)
 
-# One file for each corner that sign-off times, all from the kit's one set of extraction rules.
+# One file for each corner that sign-off times. Sign-off takes all three from the kit's one set of extraction
+# rules, so each is a copy of the one extraction.
 RC_CORNERS := slow typical fast
 SPEF_FILES := $(foreach corner,$(RC_CORNERS),$(FINAL)/$(TOP).$(corner).spef)
 spef: $(SPEF_FILES)
-$(SPEF_FILES) &: $(BUILD)/final.odb flow/write_spef.tcl
-	$(call run_layout,write_spef)
+$(FINAL)/$(TOP).%.spef: $(FINAL)/$(TOP).spef
+	@echo "spef       -> $@"
+	@cp $< $@
 
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output.
 liberty: $(FINAL)/$(TOP)_slow.lib $(FINAL)/$(TOP)_fast.lib
