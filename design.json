@@ -67,7 +67,8 @@
       "+test=apb_reset",
       "+test=malformed",
       "+test=random +seed=2",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -126,6 +126,8 @@ module balsa_me_tb;
       period_ns = 0.889;
     half_high = $floor(period_ns * 500.0) / 1000.0;
     half_low  = period_ns - half_high;
+    clock_ps     = $rtoi(period_ns * 1000.0 + 0.5);
+    clock_low_ps = $rtoi(half_low * 1000.0 + 0.5);
     forever begin
       #(half_low);
       clk = 1'b1;
@@ -144,6 +146,30 @@ module balsa_me_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  // Core edge k (the edge at which cycle reads k) falls at low + k * period.
+  longint clock_ps     = 889;
+  longint clock_low_ps = 445;
+  longint apb_ps       = 5000;
+  longint apb_first_ps = 3800;
+
+  // The simulator truncates $realtime to whole units inside a product, so it is read into a variable first.
+  function automatic longint now_ps();
+    real t;
+    t = $realtime;
+    return $rtoi(t * 1000.0 + 0.5);
+  endfunction
+
+  function automatic bit on_core_edge(longint t);
+    return t >= clock_low_ps && (t - clock_low_ps) % clock_ps == 0;
+  endfunction
+
+  // index of the first core edge after time t
+  function automatic int core_edge_after(longint t);
+    if (t < clock_low_ps)
+      return 0;
+    return int'((t - clock_low_ps) / clock_ps) + 1;
+  endfunction
 
   // ----------------------------------------------------------------
   // Errors and run control
@@ -269,6 +295,14 @@ module balsa_me_tb;
   int         inval_latency_max   = -1;
   int         inval_latency_min   = 1 << 30;
   bit         supply_full         = 1'b1;
+
+  // Exact invalidation edge: a fixed count of core edges after the first core
+  // edge that follows the write's access-phase edge, unless the two coincide.
+  bit         edges_exact         = 1'b0;
+  int         edge_count          = -1;
+  int         inval_access        = -1;
+  int         inval_edge          = -1;
+  int         edge_checks         = 0;
 
   always @(posedge clk)
     for (int s = 0; s < 4; s++)
@@ -538,6 +572,8 @@ module balsa_me_tb;
   function automatic bit slot_invalid_now(int s);
     if (slot_surely_invalid[s])
       return 1'b1;
+    if (edges_exact && inval_busy && inval_mask[s] && inval_edge >= 0 && cycle > inval_edge)
+      return 1'b1;
     if (inval_busy && inval_mask[s] && inval_latency_max >= 0 && cycle > inval_start + inval_latency_max + 3)
       return 1'b1;
     return 1'b0;
@@ -629,6 +665,7 @@ module balsa_me_tb;
   // ----------------------------------------------------------------
 
   int          res_mode       = 0;
+  int          ready_from     = 0;
   int          res_percent    = 100;
   bit          last_valid     = 1'b0;
   bit          last_taken     = 1'b0;
@@ -641,6 +678,7 @@ module balsa_me_tb;
       0:       res_ready <= 1'b1;
       1:       res_ready <= (random_of(3) % 100) < res_percent;
       2:       res_ready <= 1'b0;
+      4:       res_ready <= cycle >= ready_from;
       default: res_ready <= ~res_ready;
     endcase
   end
@@ -666,6 +704,14 @@ module balsa_me_tb;
     withdrawals++;
     if (board.size() > 0)
       blk_withdrawn[board[0]]++;
+    if (edges_exact && edge_count < 0 && inval_access >= 0) begin
+      edge_count = cycle - 1 - inval_access;
+      inval_edge = cycle - 1;
+    end else if (edges_exact && inval_edge >= 0) begin
+      edge_checks++;
+      if (cycle - 1 != inval_edge)
+        fail($sformatf("withdrawal at edge %0d, the invalidation edge was predicted at %0d", cycle - 1, inval_edge));
+    end
     latency = cycle - 1 - inval_start;
     if (latency > inval_latency_max)
       inval_latency_max = latency;
@@ -1018,6 +1064,19 @@ module balsa_me_tb;
   bit         apb_opens_inval = 1'b0;
   logic [3:0] apb_inval_mask  = '0;
   int         apb_setup_cycle = 0;
+  int         apb_access_cycle = 0;
+
+  // Back to back: the next setup phase follows the access phase that ends,
+  // with psel held, which is the highest rate APB3 allows.
+  bit         apb_chain       = 1'b0;
+  bit         apb_chained     = 1'b0;
+
+  // In test=edges the master drives just after each APB edge, from reset on,
+  // because a drive at the edge itself is seen by the bridge at that edge or
+  // the next, depending on the simulator's order of processes.
+  real        apb_skew        = 0.0;
+  longint     skew_ps         = 0;
+  longint     setup_edge      = 0;
 
   // Response as the next apb_clk edge sees it
   // The outputs change only at rising edges, so a copy taken at the falling
@@ -1037,10 +1096,17 @@ module balsa_me_tb;
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
                             output logic [31:0] rdata, output int status);
     int waits;
+    bit chained;
     waits  = 0;
     status = 3;
     rdata  = '0;
-    @(posedge apb_clk);
+    chained = apb_chained;
+    if (!apb_chained) begin
+      @(posedge apb_clk);
+      if (apb_skew > 0.0)
+        #(apb_skew);
+    end
+    apb_chained     = 1'b0;
     apb_psel        <= 1'b1;
     apb_penable     <= 1'b0;
     apb_pwrite      <= write;
@@ -1048,12 +1114,19 @@ module balsa_me_tb;
     apb_pwdata      <= wdata;
     apb_setup_cycle = cycle;
     if (apb_opens_inval) begin
-      inval_busy  = 1'b1;
-      inval_mask  = apb_inval_mask;
-      inval_start = cycle;
+      inval_busy   = 1'b1;
+      inval_mask   = apb_inval_mask;
+      inval_start  = cycle;
+      // A chained access can wait in the bridge for the last acknowledge to fall.
+      setup_edge   = now_ps() - skew_ps;
+      inval_access = (chained || on_core_edge(setup_edge + apb_ps)) ? -1 : core_edge_after(setup_edge + apb_ps);
+      inval_edge   = (inval_access >= 0 && edge_count >= 0) ? inval_access + edge_count : -1;
     end
     @(posedge apb_clk);
-    apb_penable <= 1'b1;
+    if (apb_skew > 0.0)
+      #(apb_skew);
+    apb_penable      <= 1'b1;
+    apb_access_cycle = cycle;
     forever begin
       @(posedge apb_clk);
       if (!apb_rst_n) begin
@@ -1071,8 +1144,15 @@ module balsa_me_tb;
         break;
       end
     end
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
+    if (apb_skew > 0.0)
+      #(apb_skew);
+    if (apb_chain && status != 2) begin
+      apb_penable <= 1'b0;
+      apb_chained = 1'b1;
+    end else begin
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+    end
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data);
@@ -1112,7 +1192,9 @@ module balsa_me_tb;
     logic [3:0] new_set;
     int         id;
     bit         at_port;
-    new_set = fw_valid & fw_ack & fw_long_term;
+    int         edge_seen;
+    new_set   = fw_valid & fw_ack & fw_long_term;
+    edge_seen = (edges_exact && inval_edge >= 0) ? inval_edge : inval_start;
     for (int i = 0; i < board.size(); i++) begin
       id = board[i];
       if ((blk_set[id] & mask) == 0)
@@ -1126,7 +1208,7 @@ module balsa_me_tb;
         blk_requeue_ok[id] = blk_requeue_ok[id] | 2'b10;
         continue;
       end
-      if (blk_accept_cycle[id] < 0 || blk_accept_cycle[id] >= inval_start || blk_ambiguous[id]) begin
+      if (blk_accept_cycle[id] < 0 || blk_accept_cycle[id] >= edge_seen || blk_ambiguous[id]) begin
         blk_ambiguous[id]  = 1'b1;
         blk_set[id]        = blk_set[id] | new_set;
         blk_requeue_ok[id] = blk_requeue_ok[id] | 2'b10;
@@ -1842,6 +1924,286 @@ module balsa_me_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Run: invalidation across the internal edges, repeated search, generations
+  // ----------------------------------------------------------------
+
+  int load_offset = -1;
+
+  // First APB setup edge, at least two APB edges ahead, whose invalidation
+  // edge falls exactly on the target core edge; -1 if none.
+  function automatic longint find_access(int target);
+    longint t;
+    t = apb_first_ps + ((now_ps() - apb_first_ps) / apb_ps + 3) * apb_ps;
+    while (core_edge_after(t + apb_ps) + edge_count <= target) begin
+      if (core_edge_after(t + apb_ps) + edge_count == target && !on_core_edge(t + apb_ps))
+        return t;
+      t += apb_ps;
+    end
+    return -1;
+  endfunction
+
+  // Starts the lost-frame write so that its setup phase begins at edge access.
+  task automatic lost_frame_at(longint access, int frame);
+    while (now_ps() < access - apb_ps)
+      @(posedge apb_clk);
+    fw_lost_frame(frame);
+    if (inval_edge < 0 || inval_access != core_edge_after(access + apb_ps))
+      fail($sformatf("lost frame missed its setup edge at %0d ps", access));
+  endtask
+
+  // Result load latency, load offset and the invalidation edge count, from one withdrawal.
+  task automatic edge_calibration(int centre, int gen);
+    int id;
+    fw_slot(0, 500, 1'b1, 1'b0, 1'b0, gen);
+    start_source(4'h1, centre - 2);
+    wait_cycles(400);
+    res_mode = 2;
+    id = planted_block(centre, 4'h1, 0, 0, 8);
+    blk_offer[id] = cycle + 60;
+    send(id);
+    wait_presented(id, 20000, "edge calibration");
+    load_offset  = blk_loaded_cycle[id] - blk_offer[id];
+    load_latency = blk_present_cycle[id] - 1 - blk_loaded_cycle[id];
+    wait_cycles(20);
+    fw_lost_frame(500);
+    win_on[0] = 1'b0;
+    res_mode  = 0;
+    wait_idle(20000, "edge calibration");
+    if (edge_count < 0) begin
+      fail("edge calibration saw no withdrawal with a known access edge");
+      finish_run();
+    end
+    $display("edges calibration: last row to result load %0d cycles, offer to last row %0d, access edge to invalidation edge %0d core edges",
+             load_latency, load_offset, edge_count);
+  endtask
+
+  // One trial: a block on slot 0 alone, re-queued to slot 2 by a lost frame
+  // whose edge lies d core edges after the last row's transfer (anchor 0) or
+  // after the result load that calibration saw (anchor 1).
+  task automatic edge_trial(int centre, int anchor, int d, bit ready_high, int gen, output int actual);
+    int     id;
+    int     offer;
+    int     shift;
+    longint access;
+    bit     stands;
+    fw_slot(0, 500, 1'b1, 1'b0, 1'b0, gen);
+    start_source(4'h1, centre - 2);
+    wait_cycles(400);
+    res_mode = ready_high ? 0 : 2;
+    id       = planted_block(centre, 4'h1, 0, 0, 8);
+    offer    = cycle + 60;
+    access   = -1;
+    shift    = 0;
+    while (access < 0 && shift < 8) begin
+      access = find_access(offer + shift + load_offset + (anchor == 1 ? load_latency : 0) + d);
+      if (access < 0)
+        shift++;
+    end
+    actual = -1000;
+    if (access < 0) begin
+      fail($sformatf("edge trial: no access edge for offset %0d", d));
+      return;
+    end
+    blk_offer[id] = offer + shift;
+    send(id);
+    lost_frame_at(access, 500);
+    win_on[0] = 1'b0;
+    res_mode  = 0;
+    wait_idle(20000, "edge trial");
+    actual = inval_edge - blk_loaded_cycle[id] - (anchor == 1 ? load_latency : 0);
+
+    // A transfer at the invalidation edge or before it stands, and every other
+    // outcome is a re-queue to slot 2; a waiting result is withdrawn.
+    stands = anchor == 1 && ready_high && actual >= 1;
+    if (blk_result[id][61] == stands || (!stands && blk_result[id][60:57] != 4'h4))
+      fail($sformatf("edge trial anchor %0d offset %0d ready %0d: %s", anchor, actual, ready_high,
+                     describe(blk_result[id])));
+    if ((blk_withdrawn[id] != 0) != (anchor == 1 && !ready_high && actual >= 1))
+      fail($sformatf("edge trial anchor %0d offset %0d: %0d withdrawals", anchor, actual, blk_withdrawn[id]));
+  endtask
+
+  // Block A waits at the port naming slot 0 while block B, on slot 2 alone, is
+  // searched. Slot 0 is invalidated at the edge where A transfers (lead 0), or
+  // one edge after it (lead 1). Returns the cycles from A's transfer to B's result.
+  task automatic repeat_trial(int centre, int progress_cycles, int lead, int gen, output int delay);
+    int     a;
+    int     b;
+    int     target;
+    int     edge_at;
+    longint access;
+    fw_slot(0, 500, 1'b1, 1'b0, 1'b0, gen);
+    start_source(4'h1, centre - 2);
+    wait_cycles(400);
+    res_mode = 2;
+    a = planted_block(centre, 4'h1, 0, 0, 8);
+    b = planted_block(centre, 4'h4, 2, 0, 8);
+    send(a);
+    send(b);
+    wait_presented(a, 20000, "repeat trial");
+    target = cycle + progress_cycles;
+    access = -1;
+    while (access < 0) begin
+      access = find_access(target);
+      target++;
+    end
+    edge_at    = core_edge_after(access + apb_ps) + edge_count;
+    ready_from = edge_at - 1 - lead;
+    res_mode   = 4;
+    lost_frame_at(access, 500);
+    win_on[0] = 1'b0;
+    wait_idle(20000, "repeat trial");
+    res_mode = 0;
+    if (blk_done_cycle[a] != edge_at - lead)
+      fail($sformatf("repeat trial: block A transferred at edge %0d, aimed at %0d", blk_done_cycle[a], edge_at - lead));
+    if (blk_result[a][61] || blk_result[a][9:8] != 2'd0 || blk_result[b][61])
+      fail($sformatf("repeat trial: %s, then %s", describe(blk_result[a]), describe(blk_result[b])));
+    delay = blk_present_cycle[b] - blk_done_cycle[a];
+  endtask
+
+  // Lost-frame and slot writes back to back while the searched block reads:
+  // three of them hit its slot set one write apart. Counts the hits and the
+  // core cycles between access phases.
+  task automatic generation_round(int centre, int frame, int gen, inout int hits, inout int write_min,
+                                  inout int write_max);
+    int ids [2];
+    int last;
+    for (int s = 0; s < 4; s++)
+      if (s != 2) begin
+        while (win_valid && win_slot == 2'(s))
+          @(posedge clk);
+        if (s == 0)
+          fw_slot(0, frame, 1'b1, 1'b0, 1'b0, gen);
+        else
+          fw_slot(s, 10 + s, 1'b1, 1'b1, 1'b1, gen + s);
+        start_source(4'b1 << s, centre - 2);
+      end
+    wait_cycles(1200);
+    for (int b = 0; b < 2; b++) begin
+      ids[b] = planted_block(centre + b, 4'hF, 2, 1, 8);
+      send(ids[b]);
+    end
+    wait_state(ids[0], LOADED, 20000, "generation round");
+    wait_cycles(40);
+
+    last      = -1;
+    apb_chain = 1'b1;
+    for (int w = 0; w < 6; w++) begin
+      if (w == 5)
+        apb_chain = 1'b0;
+      case (w)
+        0:       fw_lost_frame(frame);
+        1:       fw_slot(1, 11, 1'b0, 1'b1, 1'b1, 0);
+        2:       fw_slot(3, 13, 1'b0, 1'b1, 1'b1, 0);
+        3:       fw_lost_frame(frame + 200);
+        4:       fw_slot(2, 50, 1'b1, 1'b1, 1'b1, 0);
+        default: fw_lost_frame(frame);
+      endcase
+      if (w < 3)
+        hits++;
+      if (last >= 0) begin
+        if (apb_access_cycle - last < write_min)
+          write_min = apb_access_cycle - last;
+        if (apb_access_cycle - last > write_max)
+          write_max = apb_access_cycle - last;
+      end
+      last = apb_access_cycle;
+    end
+    win_on = win_on & fw_valid;
+    wait_idle(40000, "generation round");
+    for (int b = 0; b < 2; b++)
+      if (blk_result[ids[b]][60:57] != 4'h4 || !blk_result[ids[b]][61])
+        fail($sformatf("generation round: %s", describe(blk_result[ids[b]])));
+  endtask
+
+  task automatic run_edges();
+    int centre;
+    int gen;
+    int actual;
+    int first [2];
+    int last  [2];
+    bit covered [2][2][64];
+    int missing;
+    int requeued;
+    int stood;
+    int delay [2][2];
+    int hits;
+    int write_min;
+    int write_max;
+    first[0]     = -4;
+    last[0]      = 20;
+    first[1]     = -40;
+    last[1]      = 3;
+    edges_exact  = 1'b1;
+    fw_slot(2, 50, 1'b1, 1'b1, 1'b1, 201);
+    start_source(4'h4, 148);
+    cur_run  = 1'b1;
+    res_mode = 0;
+    centre   = 150;
+    gen      = 210;
+    edge_calibration(centre, gen);
+
+    // sweeps: every offset once, missed offsets tried again
+    for (int a = 0; a < 2; a++)
+      for (int h = 0; h < 2; h++)
+        for (int d = 0; d < 64; d++)
+          covered[a][h][d] = 1'b0;
+    requeued = 0;
+    stood    = 0;
+    for (int round = 0; round < 2; round++)
+      for (int a = 0; a < 2; a++)
+        for (int h = 1; h >= ((a == 0) ? 1 : 0); h--)
+          for (int d = first[a]; d <= last[a]; d++) begin
+            if (covered[a][h][d - first[a]])
+              continue;
+            centre++;
+            gen++;
+            edge_trial(centre, a, d, h[0], gen, actual);
+            if (actual >= first[a] && actual <= last[a])
+              covered[a][h][actual - first[a]] = 1'b1;
+            if (blk_result[block_count - 1][61])
+              requeued++;
+            else
+              stood++;
+          end
+    missing = 0;
+    for (int a = 0; a < 2; a++)
+      for (int h = 1; h >= ((a == 0) ? 1 : 0); h--)
+        for (int d = first[a]; d <= last[a]; d++)
+          if (!covered[a][h][d - first[a]]) begin
+            missing++;
+            fail($sformatf("edge sweep: anchor %0d ready %0d offset %0d never reached", a, h, d));
+          end
+    $display("edges sweep: offsets %0d to %0d from the last row, %0d to %0d from the result load (ready low and high), %0d missing; %0d re-queued, %0d stood, %0d withdrawals, %0d edges checked",
+             first[0], last[0], first[1], last[1], missing, requeued, stood, withdrawals, edge_checks);
+
+    // repeated search: transfer at the invalidation edge against one edge before it
+    for (int p = 0; p < 2; p++)
+      for (int lead = 0; lead < 2; lead++) begin
+        centre++;
+        gen++;
+        repeat_trial(centre, (p == 0) ? 1200 : 3400, lead, gen, delay[p][lead]);
+      end
+    $display("edges repeat: next block's result %0d cycles after a transfer at the invalidation edge, %0d one edge earlier (search under way)",
+             delay[0][0], delay[0][1]);
+    $display("edges repeat: next block's result %0d cycles after a transfer at the invalidation edge, %0d one edge earlier (search finished)",
+             delay[1][0], delay[1][1]);
+    $display("FIGURE repeated_search_cycles %0d", delay[1][0] - delay[1][1]);
+
+    // generation count: back-to-back writes while candidates are in flight
+    write_min   = 1 << 30;
+    write_max   = 0;
+    hits        = 0;
+    for (int r = 0; r < 3; r++) begin
+      centre += 2;
+      gen    += 4;
+      generation_round(centre, 700 + r, gen, hits, write_min, write_max);
+    end
+    $display("edges generation: %0d writes that hit the searched block's slot set, back to back with others, one access phase every %0d to %0d core cycles",
+             hits, write_min, write_max);
+    check_errors(0, 0, 0, "edges");
+  endtask
+
+  // ----------------------------------------------------------------
   // Run: core reset alone in mid-traffic (DR-4)
   // ----------------------------------------------------------------
 
@@ -2377,9 +2739,14 @@ module balsa_me_tb;
     end
     case (test_name)
       "workload":     cycle_limit = 600000;
+      "edges":        cycle_limit = 1500000;
       "cases":        cycle_limit = 400000;
       default:        cycle_limit = 300000;
     endcase
+    if (test_name == "edges") begin
+      apb_skew = 0.1;
+      skew_ps  = 100;
+    end
     load_cases();
     reset_both();
     case (test_name)
@@ -2393,6 +2760,7 @@ module balsa_me_tb;
       "apb_reset":    run_apb_reset();
       "malformed":    run_malformed();
       "random":       run_random();
+      "edges":        run_edges();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
