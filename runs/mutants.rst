@@ -5,13 +5,31 @@ The sign-off mutants check (``--only lock,design,bench,coverage,mutants``, four 
 mutants over all modules and 20 more in control logic, and replaces a mutant that it proves equivalent. The bench
 catches 28 of the 30 (two were replaced) and 18 of the 20, which meets both bars. Four mutants survive. The proof that
 the check attempts for each of them did not finish within its time limit, so none of them was set aside, and each stays
-open below.
+open below. The same check with the twelve runs of run R12 draws the same mutants and gives the same figures and the
+same four survivors.
 
 Each survivor was studied by simulating the bench on the mutated netlist that the check builds, once with the mutant
 selected and once with no mutant selected, and comparing a hash of every port of ``balsa_me`` taken at every rising
 edge of ``clk`` (inputs and outputs, so that a change in the bench's own reaction shows too). Where a further check
 was needed, a copy of the RTL outside the repository carried the change and an extra assertion. Neither the bench nor
 the RTL in the repository was changed for this study.
+
+Run R12 added the bound assertions of ``tb/balsa_me_assertions.sv``, which state the design rules that the
+survivors touch, on internal signals. They cannot kill a mutant in the sign-off check, for two reasons. The design
+check refuses a bench that reaches inside the design (a ``bind`` in the bench failed its ``bench/inside`` item), so the
+assertions stay out of the bench's file list. The mutants check also simulates a flattened netlist whose internal nets
+have lost their names, so no assertion on them could be compiled there. The assertions were therefore run by hand with
+the bench in Verilator, on the repository's RTL and on copies of it that carry each change, and the table gives the
+outcome.
+
+=========  ====================================================  ===========================  =================
+Mutant     Rule stated by the assertion                          RTL copy with the change     Sign-off check
+=========  ====================================================  ===========================  =================
+16         A column group's clock gate is closed from the first  caught at the first reset    survives
+           core reset edge until one cycle after the reset       of every run
+27, 92     None, the specification leaves the wait free          not run                      survives
+93         The supply query's centre is held outside IDLE        not caught, in seven runs    survives
+=========  ====================================================  ===========================  =================
 
 Survivor 16, group clock enable out of reset
 --------------------------------------------
@@ -30,6 +48,11 @@ needs a descriptor and sixteen rows before it starts. The difference is a power 
 
 Simulated: all eleven runs pass with the mutant, and the port hash is the same as without it in every run, including
 the mid-traffic resets of ``test=core_reset`` and ``test=random``.
+
+Run R12: the rule that a group's clock gate stays closed in reset is stated by ``group_gate_check``, bound to every
+``sad_group``. On an RTL copy with the reset value of ``clock_enable`` set to 1 (in all four groups, where the mutant
+changes group 2 alone) it fails at 1.0 ns in ``test=core_reset`` and ``test=apb_reset``, during the first reset, and it
+holds on the repository's RTL in all twelve runs. The mutant still survives the sign-off check for the reasons above.
 
 Survivors 27 and 92, bank pair claimed only from the first read
 ---------------------------------------------------------------
@@ -56,6 +79,11 @@ assertions on, took between 3 and 123 beats per run during their own slot's CLAI
 that a write never meets a read in the same cycle held in all eleven runs, and every result matched the reference
 model. The same assertion fails in ``test=workload`` when READ is removed as well, which shows that it is live.
 
+Run R12: no assertion was added for these two. The one rule that a mutant could break, that the bank pair takes no
+write while it is read, holds with them as shown above. Holding beats from the supply decision on is a choice of the
+RTL, and an assertion of it would only restate ``search_busy``. The new ``test=edges`` moves an invalidation across
+the search start one cycle at a time and does not see them either.
+
 Survivor 93, query centre loaded in every state
 -----------------------------------------------
 
@@ -74,3 +102,9 @@ Simulated: all eleven runs pass with the mutant, and the port hash is the same a
 the RTL with an assertion that ``query_centre`` equals the search entry's centre, and that the entry is live and
 loaded, in every cycle outside IDLE held in all eleven runs. The assertion fails in ``test=workload`` when the IDLE
 load is pointed at the next entry.
+
+Run R12: ``query_centre_check``, bound to ``search_ctl``, states that the centre does not change while the search is
+outside IDLE. On an RTL copy that reloads the centre in every state it held in ``test=workload``, ``lost_frame``,
+``withdraw``, ``core_reset``, ``random`` (seeds 2 and 4) and ``edges``, because every reload writes the value already
+held. The mutant is equivalent in every state that these runs reach, and it stays open because the check's proof does
+not finish.
