@@ -2022,10 +2022,12 @@ module balsa_me_tb;
       fail($sformatf("edge trial anchor %0d offset %0d: %0d withdrawals", anchor, actual, blk_withdrawn[id]));
   endtask
 
-  // Block A waits at the port naming slot 0 while block B, on slot 2 alone, is
-  // searched. Slot 0 is invalidated at the edge where A transfers (lead 0), or
-  // one edge after it (lead 1). Returns the cycles from A's transfer to B's result.
-  task automatic repeat_trial(int centre, int progress_cycles, int lead, int gen, output int delay);
+  // Block A waits at the port naming slot 0 while block B, planted in slot 2
+  // and never on slot 0, is searched. Slot 0 is invalidated at the edge where A
+  // transfers (lead 0), or one edge after it (lead 1). Returns the cycles from
+  // A's transfer to B's result.
+  task automatic repeat_trial(int centre, int progress_cycles, int lead, int gen, logic [3:0] request,
+                              output int delay);
     int     a;
     int     b;
     int     target;
@@ -2036,7 +2038,7 @@ module balsa_me_tb;
     wait_cycles(400);
     res_mode = 2;
     a = planted_block(centre, 4'h1, 0, 0, 8);
-    b = planted_block(centre, 4'h4, 2, 0, 8);
+    b = planted_block(centre, request, 2, 0, 8);
     send(a);
     send(b);
     wait_presented(a, 20000, "repeat trial");
@@ -2125,7 +2127,7 @@ module balsa_me_tb;
     int missing;
     int requeued;
     int stood;
-    int delay [2][2];
+    int delay [3][2];
     int hits;
     int write_min;
     int write_max;
@@ -2181,13 +2183,30 @@ module balsa_me_tb;
       for (int lead = 0; lead < 2; lead++) begin
         centre++;
         gen++;
-        repeat_trial(centre, (p == 0) ? 1200 : 3400, lead, gen, delay[p][lead]);
+        repeat_trial(centre, (p == 0) ? 1200 : 3400, lead, gen, 4'h4, delay[p][lead]);
       end
+
+    // the same with three slots searched, slots 1 and 3 valid for it alone
+    for (int s = 1; s < 4; s += 2) begin
+      fw_slot(s, 10 + s, 1'b1, 1'b1, 1'b1, gen + 100 + s);
+      start_source(4'b1 << s, centre - 1);
+    end
+    for (int lead = 0; lead < 2; lead++) begin
+      centre++;
+      gen++;
+      repeat_trial(centre, 8800, lead, gen, 4'hE, delay[2][lead]);
+    end
+    for (int s = 1; s < 4; s += 2) begin
+      fw_slot(s, 10 + s, 1'b0, 1'b1, 1'b1, 0);
+      win_on[s] = 1'b0;
+    end
     $display("edges repeat: next block's result %0d cycles after a transfer at the invalidation edge, %0d one edge earlier (search under way)",
              delay[0][0], delay[0][1]);
     $display("edges repeat: next block's result %0d cycles after a transfer at the invalidation edge, %0d one edge earlier (search finished)",
              delay[1][0], delay[1][1]);
-    $display("FIGURE repeated_search_cycles %0d", delay[1][0] - delay[1][1]);
+    $display("edges repeat: next block's result %0d cycles after a transfer at the invalidation edge, %0d one edge earlier (three slots, search finished)",
+             delay[2][0], delay[2][1]);
+    $display("FIGURE repeated_search_cycles %0d", delay[2][0] - delay[2][1]);
 
     // generation count: back-to-back writes while candidates are in flight
     write_min   = 1 << 30;
