@@ -4,7 +4,7 @@ R12 Bench against the known weaknesses
 The README listed three weaknesses found by reading the RTL with no failing test: an invalidation is decided at
 internal edges that the bench could not aim at, a result that transfers at the invalidation edge repeats the next
 block's search, and the 3-bit generation count relies on the spacing of APB writes. Four mutants also survived. Run
-R12 adds a twelfth bench run, ``test=edges`` (commit b05a38c), and bound assertions on internal rules
+R12 adds a twelfth bench run, ``test=edges`` (commits b05a38c and f06f2ba), and bound assertions on internal rules
 (``tb/balsa_me_assertions.sv``, commit d5e5417). The sign-off command's lock, design, bench, coverage and mutants
 checks were run on the twelve runs with four threads, and every one passed.
 
@@ -46,12 +46,14 @@ cycles (5 to 6 APB clocks) instead of two APB clocks. Three rounds of six writes
 and three writes of each round hit the searched block's slot set one write apart while its search reads.
 
 ``generation_check`` states the rule that no candidate read before a discard updates a minimum. It counts discards
-without wrapping and follows each read beat through the same stages as the design's generation. On the twelve runs it
-held, and the line of ``test=edges`` was:
+without wrapping and follows each read beat through the same stages as the design's generation. The assertions were
+compiled in Verilator with the bench and the RTL, with the sign-off bench's options and ``tb/balsa_me_assertions.sv``
+added to the files. They held in all twelve runs of commit b05a38c, and in ``test=edges`` and ``test=withdraw`` again
+after commit f06f2ba, whose line of ``test=edges`` was:
 
 ::
 
-   generation check: 116 discards at least 33 cycles apart, 175 stale candidates dropped (at most 1 discards old), 2098 minimum updates, longest flight from read to minimum 30 cycles
+   generation check: 117 discards at least 33 cycles apart, 175 stale candidates dropped (at most 1 discards old), 2167 minimum updates, longest flight from read to minimum 30 cycles
 
 A candidate spans at most one discard. A stale candidate could pass the 3-bit compare only after eight discards, which
 are at least 7 x 33 = 231 cycles apart at this rate, against a flight of at most 30 cycles. On an RTL copy with the
@@ -61,20 +63,21 @@ fail, so no row was listed.
 3. Repeated search
 ------------------
 
-Block A waits at the port naming slot 0 while block B, on slot 2 alone, is searched. ``res_ready`` rises so that A
-transfers exactly at the invalidation edge of slot 0, and in the paired trial one edge earlier.
+Block A waits at the port naming slot 0 while block B, whose slot set leaves out slot 0, is searched. ``res_ready``
+rises so that A transfers exactly at the invalidation edge of slot 0, and in the paired trial one edge earlier.
 
 ::
 
    edges repeat: next block's result 2692 cycles after a transfer at the invalidation edge, 1489 one edge earlier (search under way)
    edges repeat: next block's result 2692 cycles after a transfer at the invalidation edge, 1 one edge earlier (search finished)
-   FIGURE repeated_search_cycles 2691
+   edges repeat: next block's result 7998 cycles after a transfer at the invalidation edge, 1 one edge earlier (three slots, search finished)
+   FIGURE repeated_search_cycles 7997
 
-The transfer at the invalidation edge discards B's search, which is rerun and gives the same result. It costs 1,203
-cycles when B is mid-search and 2,691 cycles when B has finished, for a block with one slot. With four slots it can
-reach about 10,800 cycles, an estimate from the cycles per slot that was not run. The RTL is frozen, so the weakness
-stays open and is listed in ``signoff/pending``, because the sign-off command refuses a second list in
-``tb/pending``.
+The transfer at the invalidation edge discards B's search, which is rerun and gives the same result with
+``requeued`` 0. With B on slot 2 alone it costs 1,203 cycles when B is mid-search and 2,691 cycles when B has
+finished. With B on slots 1 to 3 and finished it costs 7,997 cycles, which is the largest case, because a block whose
+set holds the invalidated slot is re-queued by the rule anyway. The RTL is frozen, so the weakness stays open and is
+listed in ``signoff/pending``, because the sign-off command refuses a second list in ``tb/pending``.
 
 4. Surviving mutants
 --------------------
@@ -89,31 +92,32 @@ survive.
 5. Figures
 ----------
 
-The table compares the sign-off checks before the new run (commit d17cf22) and after it (commit b05a38c).
+The table compares the sign-off checks before the new run (commit d17cf22) and after it (commit f06f2ba).
 
 ==============================  ==================  ==================
 Figure                          Before, 11 runs     After, 12 runs
 ==============================  ==================  ==================
 Bench runs passing              11                  12
-Verilator time of all runs      11.4 s              14.6 s
+Verilator time of all runs      11.4 s              13.8 s
 Line coverage                   98.8% (812 of 822)  99.5% (818 of 822)
 Branch coverage                 98.4% (311 of 316)  99.4% (314 of 316)
 Mutants caught, all             28 of 30            28 of 30
 Mutants caught, control         18 of 20            18 of 20
 Survivors                       16, 27, 92, 93      16, 27, 92, 93
 block_cycles                    10,836              10,836
-repeated_search_cycles          none                2,691
+repeated_search_cycles          none                7,997
 ==============================  ==================  ==================
 
-``test=edges`` takes 3.3 s of the 14.6 s, and the times vary by about a second with the machine's load (``test=cases``
-took 4.3 s before and 5.1 s after). The lines newly covered are the bridge's drain state, which the back-to-back
-writes reach. Still uncovered are the drain state's answer to a core reset and a drain that lasts a second cycle.
+``test=edges`` takes 3.6 s of the 13.8 s, and the times vary by about a second with the machine's load
+(``test=cases`` took 4.3 s before, and 5.1 s and 4.6 s in two runs after). The lines newly covered are the bridge's
+drain state, which the back-to-back writes reach. Still uncovered are the drain state's answer to a core reset and a
+drain that lasts a second cycle.
 
 6. Not checked
 --------------
 
 The new run was not simulated on the synthesized or final netlists, since the gate simulation check was not run. The
 bound assertions run by hand on the RTL only, outside CI. The other runs keep the APB drive at the edge, so their aims
-can move by a cycle. The repeated search was measured for a one-slot block only. The generation count was not driven
+can move by a cycle. The repeated search was measured with A on one slot only. The generation count was not driven
 at two APB clocks per write, which the bridge cannot take. Survivors 27, 92 and 93 have no killing test, and 93 no
 completed proof.
