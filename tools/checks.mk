@@ -72,3 +72,16 @@ time_view = rm -f $(3); \
     grep -h '^fail' $(3) 2> /dev/null | sed 's/^fail/check-views $(1) $(2): FAIL/'; \
     [ $$status -eq 0 ] && grep -q '^done$$' $(3) 2> /dev/null \
     || { tail -n 5 $(basename $(3)).log; echo "check-views $(1) $(2): FAIL the timing session did not finish"; exit 1; }
+
+# ------------------------------------------------------------------
+# Bench with the bound assertions
+# ------------------------------------------------------------------
+
+# $(call simulate_assertions,FOLDER,RTL_FILES,NAME,PLUSARGS); the log goes to FOLDER/NAME.log, and the simulator's
+# status to FOLDER/NAME.status, since a failed assertion ends the run with status 1.
+define simulate_assertions
+	mkdir -p $(1); \
+	$(SIMULATOR) --top balsa_me_tb -nospecify --timescale 1ns/1ps $(KIT_SEQUENTIAL_MODELS) \
+	    $(2) $(MODEL_FILES) tb/balsa_me_tb.sv tb/balsa_me_assertions.sv $(4) > $(1)/$(3).log 2>&1; \
+	echo $$? > $(1)/$(3).status
+endef
