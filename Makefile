@@ -306,7 +306,7 @@ bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench,coverage,mutants
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
-    gating-report gating-report-self-test
+    gating-report gating-report-self-test assertions assertions-self-test
 
 # ------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -314,7 +314,7 @@ ci: bench timing equivalence early check-floorplan check-slvt self-test picture 
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
 # is no pass.
-OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views gating-report
+OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views gating-report assertions
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
@@ -518,3 +518,39 @@ gating-report-self-test:
 	@grep "^stale listing" $(CHECKS)/gating_listed/report.txt
 	@$(call gating_report,$(GATING_NETLIST),$(GATING_LIST),$(CHECKS)/gating_damaged,--self-test)
 	@echo "gating-report self-test: PASS"
+
+# ------------------------------------------------------------------
+# Own check: bound assertions of internal design rules
+# ------------------------------------------------------------------
+
+# The bench with tb/balsa_me_assertions.sv bound into the RTL, for every run that sign-off runs. The assertions state
+# the generation rule of the candidate pipeline, the column groups' clock gate closed in reset and the supply query
+# centre held outside IDLE. Sign-off's design check refuses a bench that reaches inside the design, so they run here.
+ASSERTIONS     := $(CHECKS)/assertions
+ASSERTION_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+test=", "").replace(" +seed=", "_seed") \
+                      for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: assertions assertions-self-test
+
+assertions:
+	@rm -rf $(ASSERTIONS)
+	@for run in $(ASSERTION_RUNS); do \
+	    plusargs="+test=$${run%_seed*}"; [ "$${run%_seed*}" != "$$run" ] && plusargs="$$plusargs +seed=$${run##*_seed}"; \
+	    $(call simulate_assertions,$(ASSERTIONS),$(RTL_FILES),$$run,$$plusargs); \
+	done
+	@tclsh scripts/assertions.tcl $(ASSERTIONS) $(ASSERTION_RUNS)
+
+# Column group clocks enabled by the reset must fail the clock gate rule in the core reset run.
+assertions-self-test:
+	@rm -rf $(ASSERTIONS)_planted
+	@tclsh scripts/assertions.tcl --plant rtl/sad_group.sv $(ASSERTIONS)_planted/sad_group.sv
+	@$(call simulate_assertions,$(ASSERTIONS)_planted,$(filter-out rtl/sad_group.sv,$(RTL_FILES)) \
+	    $(ASSERTIONS)_planted/sad_group.sv,core_reset,+test=core_reset)
+	@if tclsh scripts/assertions.tcl $(ASSERTIONS)_planted core_reset > $(ASSERTIONS)_planted/verdict.txt; then \
+	    cat $(ASSERTIONS)_planted/verdict.txt; echo "assertions self-test: the planted fault passed"; exit 1; fi
+	@cat $(ASSERTIONS)_planted/verdict.txt
+	@grep -q "^assertions: FAIL core_reset: .*clock gate rule" $(ASSERTIONS)_planted/verdict.txt \
+	    || { echo "assertions self-test: the planted fault failed for another reason"; exit 1; }
+	@if tclsh scripts/assertions.tcl $(ASSERTIONS)_planted missing_run > /dev/null; then \
+	    echo "assertions self-test: a missing run passed"; exit 1; fi
+	@echo "assertions self-test: PASS"

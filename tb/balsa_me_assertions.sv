@@ -120,10 +120,11 @@ module group_gate_check (
 
   logic reset_seen = 1'b0;
 
+  // An unknown enable after a reset edge fails too, since the reset must have set it.
   always @(posedge clk) begin
-    assert (!(reset_seen && clock_enable))
+    assert (!(reset_seen && clock_enable !== 1'b0))
       else $error("clock gate rule: column group clock enabled after a core reset edge");
-    reset_seen <= rst;
+    reset_seen <= rst === 1'b1;
   end
 
 endmodule
@@ -149,10 +150,11 @@ module query_centre_check (
   logic       searching = 1'b0;
   logic [7:0] centre;
 
+  // Four-state simulators start with the state unknown, which is not yet a search.
   always @(posedge clk) begin
-    assert (!(searching && query_centre != centre))
+    assert (!(searching && query_centre !== centre))
       else $error("query centre rule: centre changed from %0d to %0d outside IDLE", centre, query_centre);
-    searching <= state != IDLE;
+    searching <= !$isunknown(state) && state != IDLE;
     centre    <= query_centre;
   end
 
