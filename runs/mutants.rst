@@ -1,12 +1,26 @@
 Surviving mutants of the bench
 ==============================
 
-The sign-off mutants check (``--only lock,design,bench,coverage,mutants``, four threads, at commit 730eacf) draws 30
-mutants over all modules and 20 more in control logic, and replaces a mutant that it proves equivalent. The bench
-catches 28 of the 30 (two were replaced) and 18 of the 20, which meets both bars. Four mutants survive. The proof that
-the check attempts for each of them did not finish within its time limit, so none of them was set aside, and each stays
-open below. The same check with the twelve runs of run R12 draws the same mutants and gives the same figures and the
-same four survivors.
+The sign-off mutants check (``--only lock,design,bench,coverage,mutants``) draws 30 mutants over all modules and 20
+more in control logic, and replaces a mutant that it proves equivalent or sets aside by rule. The draw depends on the
+RTL. The sections below were first written for the draw on the RTL of commit 730eacf, whose survivors were numbered
+16, 27, 92 and 93. The clock gating of run R11 changed the RTL, and the draw on the RTL and bench of commit 54b9ec8
+(8 threads, twelve bench runs) catches 28 of the 30 and 18 of the 20, which meets both bars. Its four survivors are
+listed below with their old numbers. The old survivor 93 was not drawn again, because ``query_centre`` now sits behind
+its own clock gate, and the new survivor 11 was drawn in its place. The proof that the check attempts for each
+survivor did not finish within its time limit, so none of them was set aside, and each stays open.
+
+==========  ==========  ===================================================================================
+Survivor    Old number  Change
+==========  ==========  ===================================================================================
+11          none        ``u_apb_bridge.armed`` stuck at 1 (``rtl/apb_bridge.sv``, the core side)
+15          16          reset value of ``clock_enable`` inverted in column group 2 (``rtl/sad_group.sv``)
+28          27          ``state == CLAIM`` in ``search_busy`` of slot 2 reads another state (``rtl/search_ctl.sv``)
+93          92          ``state == CLAIM`` in ``search_busy`` of slot 3 stuck at 0 (``rtl/search_ctl.sv``)
+==========  ==========  ===================================================================================
+
+The sections below keep the old numbers 16, 27, 92 and 93, under which the survivors were studied, and add survivor
+11.
 
 Each survivor was studied by simulating the bench on the mutated netlist that the check builds, once with the mutant
 selected and once with no mutant selected, and comparing a hash of every port of ``balsa_me`` taken at every rising
@@ -108,3 +122,24 @@ outside IDLE. On an RTL copy that reloads the centre in every state it held in `
 ``withdraw``, ``core_reset``, ``random`` (seeds 2 and 4) and ``edges``, because every reload writes the value already
 held. The mutant is equivalent in every state that these runs reach, and it stays open because the check's proof does
 not finish.
+
+
+Survivor 11, APB request served without first being seen low
+------------------------------------------------------------
+
+The mutant holds ``armed`` in the APB bridge's core side at 1. In the RTL the flag is cleared by the core reset and set
+only once the synchronized request has been seen low, so that a request raised before or during a core reset is never
+served when the reset ends. With the flag at 1, such a request would be served in the first cycle after the reset.
+
+The ports cannot see it at the specified clocks. When the APB side sees the core reset through its synchronizer, it
+drops a waiting request and ends the access with ``apb_pslverr`` = 1, and in IDLE it answers every new access with an
+error without raising the request. The core domain's internal reset lasts at least 32 core cycles (28.4 ns) after
+``rst_n`` rises, more than the two to three ``apb_clk`` cycles (up to 15 ns at 200 MHz) that the APB side takes to see
+it, and the core side sees the request fall two core cycles later. The request is therefore low before every core
+reset ends, and the flag is set in the first cycle after it, as with the mutant. Only an APB clock slower than about
+9 ns, which the specification does not allow, would let a request outlast the reset, and the real design would then
+wait for the request to fall rather than serve it, which no specified run can reach.
+
+Not simulated on the mutated netlist. The runs of ``test=core_reset`` and ``test=random``, which reset the core in
+mid-traffic with APB accesses in flight, pass with the mutant in the sign-off check. It stays open because the check's
+proof does not finish.
