@@ -19,6 +19,11 @@ R7     9cc84b5          Whole sign-off               +42.6      0       -6.4    
 R8     a66fcae          Clean rebuild, sign-off      +35.4      0       +9.1     0         0           38553  6,087 cells
 R9     ad71e12          Recorded sign-off (R8 lay.)  +35.4      0       +9.1     0         0           38553  6,087 cells
 R10    9a66be6          make signoff, clean clone    +35.4      0       +9.1     0         0           38553  6,087 cells
+R11    ba70dd4          Clock gating, routed         +25.7      0       +9.6     0         0           37777  6,103 cells
+R12    f06f2ba          Bench, 12 runs               -          -       -        -         -           -      -
+R13    d17cf22, 9cc84b5 Routed, timing correlation   +35.0      0       +9.0     0         0           38553  6,087 cells
+R14    0e9316d          ECO stage, hold margin 12    +35.4      0       +12.1    0         0           38574  6,089 cells
+R15    d17cf22          Hand-off views read back     +29.7      0       +9.0     0         0           38553  6,087 cells
 R16    6898ac6 + 0.50   Routed; slack, IR sign-off   +84.3      0       +9.7     0         0           39247  6,138 cells
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
@@ -28,5 +33,7 @@ figure is the sign-off command's, from its own extraction, and the DRC count is 
 
 The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
 r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst,
-r10_make_signoff.rst and r16_placement_density.rst. runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not
+r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst,
+r15_views.rst and r16_placement_density.rst. From R13 on, the flow's routed figures come from the sign-off
+extraction, one mode at one corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not
 by hand.
