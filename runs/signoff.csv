@@ -1,15 +1,16 @@
 name,figure,value
 balsa_me,bench_block_cycles,10836
-balsa_me,cell_area_um2,6086.74
+balsa_me,bench_repeated_search_cycles,7997
+balsa_me,cell_area_um2,6154.12
 balsa_me,core_area_um2,37807.1
 balsa_me,die_area_um2,38842.9
 balsa_me,excepted_endpoints,280
 balsa_me,exceptions,14
-balsa_me,hold_slack_ns,0.009137
+balsa_me,hold_slack_ns,0.006372
 balsa_me,max_delays_ns,10.889
 balsa_me,period_ns,0.889
-balsa_me,power_mw,46.8481
-balsa_me,setup_slack_ns,0.035428
-balsa_me,synth_cells,33161
-balsa_me,timed_endpoints,34868
-balsa_me,wire_length_um,342634
+balsa_me,power_mw,46.0954
+balsa_me,setup_slack_ns,0.041894
+balsa_me,synth_cells,32697
+balsa_me,timed_endpoints,34900
+balsa_me,wire_length_um,371474
