@@ -3,7 +3,7 @@ Balsa-ME integration notes
 
 The hard macro ``balsa_me`` is placed once in each encoder core. These notes give what the chip's floorplan, clock
 tree, power grid, scan and firmware must provide for it, and which of the hand-off views carry each item. Function,
-ports and registers are given in the Balsa-ME interface specification. Figures come from the layout of run R16 of the
+ports and registers are given in the Balsa-ME interface specification. Figures come from the layout of run R17 of the
 run records unless another run is named.
 
 
@@ -46,18 +46,18 @@ the span of its pin centres, measured in um from the west edge. The LEF and the 
 =================================  =====  ====  =================  =============================================
 Group                              Edge   Pins  Span (um)          Ports
 =================================  =====  ====  =================  =============================================
-Window stream                      North  146   100.524 - 123.084  ``win_data[127:0]``, ``win_valid``,
+Window stream                      North  146   100.908 - 118.956  ``win_data[127:0]``, ``win_valid``,
                                                                    ``win_ready``, ``win_slot[1:0]``,
                                                                    ``win_col[7:0]``, ``win_row[5:0]``
-Current-block stream               North  131   124.620 - 141.132  ``cur_data[127:0]``, ``cur_desc``,
+Current-block stream               North  131   127.788 - 140.652  ``cur_data[127:0]``, ``cur_desc``,
                                                                    ``cur_valid``, ``cur_ready``
 Result                             South  66    100.716 - 140.652  ``res_data[63:0]``, ``res_valid``,
                                                                    ``res_ready``
-APB                                South  81    144.876 - 167.052  ``apb_clk``, ``apb_p*``
+APB                                South  81    144.876 - 227.436  ``apb_clk``, ``apb_p*``
 Core clock                         South  1     4.620              ``clk``
 Resets                             South  2     96.396 - 96.492    ``rst_n``, ``apb_rst_n``
 Scan inputs                        South  12    12.108 - 13.164    ``scan_in[11:0]``
-Scan outputs and enable            South  13    82.188 - 96.300    ``scan_out[11:0]``, ``scan_en``
+Scan outputs and enable            South  13    79.116 - 96.300    ``scan_out[11:0]``, ``scan_en``
 Supply                             M9     22    11 straps each     ``VDD``, ``VSS``
 =================================  =====  ====  =================  =============================================
 
@@ -127,7 +127,7 @@ specification, section 11, gives what each does at the ports.
 6. Scan
 -------
 
-Every flip-flop is a scan flip-flop, and the SRAMs are not scanned. The table gives the 12 chains of run R16, whose
+Every flip-flop is a scan flip-flop, and the SRAMs are not scanned. The table gives the 12 chains of run R17, whose
 order is traced from the final database into ``build/flow/final/scan_chains.txt``.
 
 =======  ==========  ===========  ================  ================
@@ -155,8 +155,8 @@ from above. The block has no other supply and no power switch.
 Item                                                Value
 ==================================================  =====================================================
 Static IR drop of the block, VDD                    2.57% of 0.7 V, fed from the 11 M9 straps
-Static IR drop of the block, VSS                    1.94%
-Share of the specification's 3% left to the parent  0.43% on VDD (3.0 mV) and 1.06% on VSS
+Static IR drop of the block, VSS                    1.96%
+Share of the specification's 3% left to the parent  0.43% on VDD (3.0 mV) and 1.04% on VSS (7.3 mV)
 Power on the workload run at TT                     see table 9
 ==================================================  =====================================================
 
@@ -183,15 +183,15 @@ specification, section 7.
 9. Figures and estimates
 ------------------------
 
-The table gives the block's sign-off figures of run R16.
+The table gives the block's sign-off figures of run R17.
 
 =======================================  ===================================
 Figure                                   Value
 =======================================  ===================================
-Setup slack at SS, ``func``              +84.3 ps
-Hold slack at SS, TT and FF              +27.8 ps, +17.4 ps, +9.7 ps
-Power on the workload run at TT          46.85 mW
-Standard cells, routed                   39,247
+Setup slack at SS, ``func``              +41.9 ps
+Hold slack at SS, TT and FF              +24.0 ps, +13.1 ps, +6.4 ps
+Power on the workload run at TT          46.10 mW
+Standard cells, routed                   38,359
 =======================================  ===================================
 
 The SRAM macros have typical-corner timing and power views only. Every path that starts or ends at an SRAM, the

@@ -42,5 +42,9 @@ about a third more of the core's width, and the flow's repair added 694 cells, m
 With more room the worst array paths lost their place among the worst five of the clock group, and the worst path at
 SS is again the window stream's input, at +84.3 ps.
 
-Density 0.50 was kept (flow/settings/place.tcl). Not checked on the 0.50 layout in this run: DRC, LVS, clocks, power
+Density 0.50 was kept (flow/settings/place.tcl). The clock gating of run R11 later changed the netlist, and the
+comparison was repeated there with the flow's timing of that time (its own extraction, before run R13): routed setup
+WNS at SS +25.7 ps at 0.60 (R11's layout) against +30.9 ps at 0.50, hold at FF +9.6 ps against +9.2 ps. The gain is
+smaller on that netlist, whose worst paths moved to the column reduction trees and the window writer, and sign-off
+read +41.9 ps on it (run R17). Not checked on the 0.50 layout in this run: DRC, LVS, clocks, power
 and the bench on the netlist; the next whole sign-off run checks them on the layout of the head.
