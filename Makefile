@@ -399,10 +399,11 @@ scan-shift-self-test: scan-shift
 	@tclsh scripts/scan_shift.tcl --self-test $(SCAN_CHAINS) $(CHECKS)/scan_shift/report.txt $(SCAN_NETLIST) \
 	    $(CHECKS)/scan_shift
 
-# The clock report reads the routed database once the layout writes it, and the clock tree's until then.
+# The clock report reads the routed database after the ECO stage once the layout writes it, and the clock tree's
+# until then.
 # CLOCK_SPEF names extracted parasitics for it; without them wires are estimated from the placement.
 CTS_DATABASE    := $(BUILD)/cts.odb
-ROUTED_DATABASE := $(BUILD)/routed.odb
+ROUTED_DATABASE := $(BUILD)/eco.odb
 CLOCK_DATABASE  := $(if $(wildcard $(ROUTED_DATABASE)),$(ROUTED_DATABASE),$(CTS_DATABASE))
 CLOCK_SPEF      ?=
 

@@ -12,50 +12,55 @@ one hard macro, `balsa_me`, in ASAP7 at 1.125 GHz, with 16 candidate columns, ei
 
 ![Placed layout, run R3](runs/placed.png)
 
-The first picture shows the routed layout of run R8 (commit a66fcae), which runs R8 and R9 signed off against; the
-second the placed design of run R3: the eight window banks in pairs along the north edge, the two queue macros in the
-centre gap, and the network band below the bank row.
+The first picture shows the routed layout of run R17 (commit 4f236ba), which that run signed off, and the second the
+placed design of run R3: the eight window banks in pairs along the north edge, the two queue macros in the centre gap,
+and the network band below the bank row.
 
 ## Status
 
-The layout built from a clean build folder at commit a66fcae is signed off: the whole sign-off run R9, on that
-layout with an empty pending list, ended in SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels,
-faults and record not applicable), and its figures are recorded in [runs/signoff.csv](runs/signoff.csv). The run
-before it (R8) on the same layout passed every check except the four hold rows left in the pending list from R7,
-whose miss did not recur. [signoff/pending](signoff/pending) is empty.
+The layout of commit 4f236ba is signed off on the locked outline. The whole sign-off run R17 on it ended in SIGNOFF
+PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), the die-area goal of
+38,843 um2 included, and its figures are recorded in [runs/signoff.csv](runs/signoff.csv). `make signoff` on a clean
+clone of commit b9a8081 rebuilt the same layout and passed sign-off, the record check included, and every own check
+(run R18).
 
-Open and known weaknesses:
+[signoff/pending](signoff/pending) holds one row, `repeated_search`, a weakness of the RTL that the bench measures
+and no check fails (below).
 
-- Four mutants survive (numbers 16, 27, 92 and 93 of the sign-off command's draw) with no killing test.
-  [runs/mutants.rst](runs/mutants.rst) gives for each why a check of the specified port behaviour cannot fail it;
-  they stay listed as open.
-- R7's hold miss on `scan_in[1]` at FF (-6.4 ps, where the flow read +5.7 ps) did not recur in R8 (+13.3 ps on that
-  port), because the placement and chain order changed with the netlist, not because the flow changed. The cause of
-  the 12 ps gap between the flow's and the sign-off command's figure on that path was not found, so the miss can come
-  back; the remedy planned is a scripted hold ECO on the routed database.
+Open items and known weaknesses:
+
+- Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL) with no
+  killing test. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the specified port behaviour can
+  fail it. The bound assertions of `tb/balsa_me_assertions.sv` state the rules that two of them touch and catch one on
+  an RTL copy, but the sign-off mutants check simulates a flattened netlist that they cannot reach.
+- A result that transfers at the edge at which its slot is invalidated still discards the next block's search, which
+  is then repeated with the same result: 7,997 cycles in the largest case measured (`test=edges`, run R12). The discard
+  leaves `res_ready` out. It is listed in signoff/pending.
 - Paths, power and IR drop that touch the SRAM macros rest on their typical-only views and are estimates. DRC runs on
-  85 of the 425 windows that the sign-off command draws; a second draw of 85 (run R10) found no marker either. The kit has no LVS deck, so LVS traces metal and vias to the
-  cells' pins.
-- The placer packs the logic into the centre of the core below the bank row (see the routed picture); the bank
-  registers stand 3 um below the channel top; the clock trunk ends at 121 ps at SS (the flow's extraction of the R8 layout) against the plan's 100 ps budget; the
-  window writer's write path has no clock gate.
-- Found by reading the RTL, with no failing test: whether an invalidation hits a block's search is decided at
-  internal edges (the search's start and the result's load) that the ports do not show, so the bench cannot aim an
-  invalidation exactly at them; a discard leaves `res_ready` out, so a result that names an invalidated slot and
-  transfers at the invalidation's edge still restarts the younger block's search, which repeats the same result and
-  costs its cycles; and the 3-bit generation count that drops stale candidates wraps after eight discards, which the
-  spacing of APB writes keeps far longer than the candidate pipeline.
+  85 of the 425 windows that the sign-off command draws (a second draw on the R8 layout also found no marker, run
+  R10). The kit has no LVS deck, so LVS traces metal and vias to the cells' pins.
+- The hand-off timing models carry the block's derates in their setup and hold arcs but not in their clock-to-output
+  arcs, so the parent must time the block with the 5% OCV derates on (run R15, doc/integration.rst).
+- Not gated, because the gating report cannot prove one load enable for registers whose load condition reads the
+  register itself: the error counters (48 bits) and the window writer's row counters and place states (104 bits).
+- The bank registers stand 3 um below the channel top, and the clock trunk ends later than the plan's 100 ps.
+
+Closed since the RTL freeze: the flow's routed timing now reads what sign-off reads, within 0.5 ps in every mode and
+corner, and R7's 12 ps hold gap is explained (run R13); a scripted ECO stage repairs the routed database (run R14);
+every register group of eight bits or more that shares a load enable is clock gated, which the gating report checks
+(run R11); a lost-frame report is moved one cycle at a time across the search start and the result load, and the
+generation count is tested at the highest APB write rate (run R12); the logic is spread at a placement density of
+0.50 (run R16).
 
 ## RTL freeze
 
-The RTL is frozen from commit a66fcae on; it last changed in commit 640322c (the core reset is registered before the
-APB side's synchronizer, for the structure and crossings checks of run R7, as runs/r7_second_signoff.rst records).
-A later RTL change needs a reason from a report, a review or a failing test, written in the record of the run that
-shows it.
+The RTL is frozen from commit a66fcae on. It changed once since, in commit ba70dd4, which put 16 more register groups
+behind clock gates because the gating report failed them (run R11 gives the report and the reason). A later RTL
+change needs a reason from a report, a review or a failing test, written in the record of the run that shows it.
 
-Outline at 46% starting utilization on the frozen netlist (floorplan stage of run R8, 5,638.6 um2 of standard cells
-with every flip-flop counted at its scan version, and 11,704.0 um2 of macros): core 238.14 x 158.76 um, die
-241.38 x 160.92 um, 45.87% after rounding to rows and sites.
+The outline is locked: core 238.14 x 158.76 um, die 241.38 x 160.92 um, fixed in the floorplan settings and derived
+in the specification's section 8. On the clock-gated netlist the starting utilization is 45.83%, and the floorplan
+check passes it because neither neighbouring outline on the row, site and pin-track grid comes nearer 46%.
 
 ## Targets and measured results
 
@@ -63,39 +68,44 @@ Each figure names the run that made it. The runs are recorded in [runs/runs.rst]
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV | 889 ps, setup uncertainty 27 ps | setup slack +35.4 ps routed and extracted (+33.1 ps placed, R3) | R9 |
-| APB clock | 5.0 ns, asynchronous | met, routed and extracted, at SS, TT and FF | R9 |
-| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +26.7 ps at SS, +15.5 ps at TT, +9.1 ps at FF | R9 |
-| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met, routed and extracted | R9 |
-| Clock insertion delay, skew | 350 ps, 80 ps | 256 ps latency, 22.9 ps skew, port registers 9.8 ps off the mean | R9 |
-| Clock over every sink, SRAM clock pins included (own report, placement wires) | 350 ps, 80 ps | 287.7 ps and 22.2 ps at SS, 190.7 ps and 20.7 ps at FF | R8 |
-| Starting utilization, outline | 46%, rectangle 1.5:1 | 45.87%, core 238.14 x 158.76 um | R8 |
-| SLVT share | at most 28% of cells | 2.0% at synthesis, 2.5% placed | R8 |
-| Routing layers | signals M1 to M7, M8 and M9 power | routed so (no wire on M8 or M9), DRC 0 on the sampled windows, LVS clean | R9 |
-| Static IR drop | 3% per rail | 2.63% VDD, 1.80% VSS | R9 |
-| Power | none set | 46.85 mW on the workload run at TT | R9 |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 | R8, runs/network_band_congestion.rpt |
-| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 cycles per block (`FIGURE block_cycles`) | R9 bench |
-| Size | about 50,000 cells | 33,161 cells at synthesis, 38,553 routed | R9 |
-| Testbench | every run passes on the RTL | 11 of 11 runs pass; coverage 98.8% lines, 98.4% branches; mutants 93.3%, control 90% | R9 |
-| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes all 11 runs | R9 |
+| Core clock at SS, 5% OCV | 889 ps, setup uncertainty 27 ps | setup slack +41.9 ps routed and extracted | R17 |
+| APB clock | 5.0 ns, asynchronous | met, routed and extracted, at SS, TT and FF | R17 |
+| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +24.0 ps at SS, +13.1 ps at TT, +6.4 ps at FF | R17 |
+| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met, routed and extracted | R17 |
+| Clock insertion delay, skew | 350 ps, 80 ps | 261.6 ps latency, 22.2 ps skew, port registers 13.4 ps off the mean | R17 |
+| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | see run R18 | R18 |
+| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2 | 45.83%, core 238.14 x 158.76 um, die 38,842.9 um2 | R17 |
+| SLVT share | at most 28% of cells | see run R18 | R18 |
+| Clock gating | every register group with an enable | 38 clock gates, no ungated group of 8 bits or more shares an enable | R11 |
+| Routing layers | signals M1 to M7, M8 and M9 power | routed so (no wire on M8 or M9), DRC 0 on the sampled windows, LVS clean | R17 |
+| Static IR drop | 3% per rail | 2.57% VDD, 1.96% VSS | R17 |
+| Power | none set | 46.10 mW on the workload run at TT | R17 |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 | R17, runs/network_band_congestion.rpt |
+| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 cycles per block (`FIGURE block_cycles`) | R17 bench |
+| Size | about 50,000 cells | 32,697 cells at synthesis, 38,359 routed | R17 |
+| Testbench | every run passes on the RTL | 12 of 12 runs pass; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% | R17 |
+| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes all 12 runs | R17 |
 
-Timing of paths through the SRAM macros rests on their typical-only views and is an estimate. Flat timing across a hierarchy does not
-arise, because the block is one level.
+Timing of paths through the SRAM macros rests on their typical-only views and is an estimate. Flat timing across a
+hierarchy does not arise, because the block is one level.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and mutants
-checks,
-synthesis and the layout flow through detailed placement (stopping on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed netlist against the
-RTL, the sign-off command's early check on the placed DEF, and the project's floorplan, scan-target, SLVT and four-state
-checks with their self-tests. `make signoff` builds a clean clone to the hand-off views and runs the whole sign-off
-and the own checks on it; at commit 9a66be6 it gave SIGNOFF PASS and passed every own check in 17 minutes (run R10).
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
+mutants checks, synthesis and the layout flow through detailed placement (stopping on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed
+netlist against the RTL, the sign-off command's early check on the placed DEF, and the project's floorplan,
+scan-target, SLVT, four-state, clock-gating and bound-assertion checks with their self-tests.
+
+`make handoff` builds the layout to the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF of each
+corner, SDC of each mode), with the ECO stage between detailed routing and the final database; doc/integration.rst
+lists the views and their make targets. `make signoff` builds a clean clone to the hand-off views and runs the whole
+sign-off and the own checks on it (`make own-checks`: floorplan, SLVT, four-state, scan shift, clock report, view
+read-back, clock gating and bound assertions).
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
-synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout
-and Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
+Yosys and Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Contents
 
