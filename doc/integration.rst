@@ -69,18 +69,19 @@ Supply                             M9     22    11 straps each     ``VDD``, ``VS
 carries its own clock tree, a trunk from the corner to the array centre and the tree below it, so the parent drives
 one pin and balances its own registers against the block's insertion delay. The table gives the delay from the pin
 to the block's 7,955 sinks, every flip-flop and SRAM clock pin, from the project's clock report on the routed
-database (``make clock-report``).
+database (``make clock-report``, run R18 on the layout of run R17).
 
 ======  ==============  ==============  ==============  ==========  =======================
 Corner  Insertion       Earliest sink   Latest sink     Skew        Mean at port registers
 ======  ==============  ==============  ==============  ==========  =======================
-SS      285.5 ps        244.1 ps        264.0 ps        19.9 ps     254.2 ps
-FF      189.0 ps        160.6 ps        176.2 ps        15.6 ps     165.5 ps
+SS      290.7 ps        246.3 ps        268.5 ps        22.2 ps     260.5 ps
+FF      191.4 ps        160.4 ps        177.8 ps        17.4 ps     168.8 ps
 ======  ==============  ==============  ==============  ==========  =======================
 
 Insertion is the late arrival with the 5% OCV derate, and the sink arrivals are the midpoints of early and late.
-Wires are estimated from the placement, since the report does not read extracted parasitics; the sign-off command's
-clock check on the extracted layout gives the latency and skew in the README's targets table.
+The report estimates wires from the placement. On the extracted layout the sign-off command's clock check of run R17
+gives a mean arrival at the registers of 261.6 ps at SS, 201.6 ps at TT and 170.0 ps at FF, a skew of 22.2 ps, and the
+port registers within 13.4 ps of the mean.
 
 The parent should launch into and capture from the block's ports with its own registers' clock arriving near the
 block's mean arrival, since the port budgets of section 4 count from it. ``apb_clk`` drives 77 flip-flops in the

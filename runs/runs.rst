@@ -25,6 +25,8 @@ R13    d17cf22, 9cc84b5 Routed, timing correlation   +35.0      0       +9.0    
 R14    0e9316d          ECO stage, hold margin 12    +35.4      0       +12.1    0         0           38574  6,089 cells
 R15    d17cf22          Hand-off views read back     +29.7      0       +9.0     0         0           38553  6,087 cells
 R16    6898ac6 + 0.50   Routed; slack, IR sign-off   +84.3      0       +9.7     0         0           39247  6,138 cells
+R17    4f236ba          Recorded sign-off, locked    +41.9      0       +6.4     0         0           38359  6,154 cells
+R18    b9a8081          make signoff, clean clone    +41.9      0       +6.4     0         0           38359  6,154 cells
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -34,6 +36,6 @@ figure is the sign-off command's, from its own extraction, and the DRC count is 
 The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
 r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst,
 r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst,
-r15_views.rst and r16_placement_density.rst. From R13 on, the flow's routed figures come from the sign-off
+r15_views.rst, r16_placement_density.rst, r17_recorded_signoff.rst and r18_make_signoff.rst. From R13 on, the flow's routed figures come from the sign-off
 extraction, one mode at one corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not
 by hand.

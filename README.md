@@ -73,9 +73,9 @@ Each figure names the run that made it. The runs are recorded in [runs/runs.rst]
 | Hold at SS, TT and FF, both modes | uncertainty 8 ps | +24.0 ps at SS, +13.1 ps at TT, +6.4 ps at FF | R17 |
 | Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met, routed and extracted | R17 |
 | Clock insertion delay, skew | 350 ps, 80 ps | 261.6 ps latency, 22.2 ps skew, port registers 13.4 ps off the mean | R17 |
-| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | see run R18 | R18 |
+| Clock over every sink, SRAM clock pins included (own report, placement wires) | 350 ps, 80 ps | 290.7 ps and 22.2 ps at SS, 191.4 ps and 17.4 ps at FF | R18 |
 | Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2 | 45.83%, core 238.14 x 158.76 um, die 38,842.9 um2 | R17 |
-| SLVT share | at most 28% of cells | see run R18 | R18 |
+| SLVT share | at most 28% of cells | 2.0% at synthesis, 2.7% placed | R18 |
 | Clock gating | every register group with an enable | 38 clock gates, no ungated group of 8 bits or more shares an enable | R11 |
 | Routing layers | signals M1 to M7, M8 and M9 power | routed so (no wire on M8 or M9), DRC 0 on the sampled windows, LVS clean | R17 |
 | Static IR drop | 3% per rail | 2.57% VDD, 1.96% VSS | R17 |
