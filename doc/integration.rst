@@ -158,7 +158,7 @@ Item                                                Value
 Static IR drop of the block, VDD                    2.57% of 0.7 V, fed from the 11 M9 straps
 Static IR drop of the block, VSS                    1.96%
 Share of the specification's 3% left to the parent  0.43% on VDD (3.0 mV) and 1.04% on VSS (7.3 mV)
-Power on the workload run at TT                     see table 9
+Power on the workload run at TT                     46.10 mW, 30.76 mW of it in the ten SRAMs
 ==================================================  =====================================================
 
 The drops of the levels add, so the chip's grid above the block must drop no more than the share in the table on

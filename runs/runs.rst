@@ -35,7 +35,7 @@ figure is the sign-off command's, from its own extraction, and the DRC count is 
 
 The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
 r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst,
-r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst,
-r15_views.rst, r16_placement_density.rst, r17_recorded_signoff.rst and r18_make_signoff.rst. From R13 on, the flow's routed figures come from the sign-off
-extraction, one mode at one corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-off command's ``--record`` option (run R9), not
-by hand.
+r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst, r15_views.rst,
+r16_placement_density.rst, r17_recorded_signoff.rst and r18_make_signoff.rst. From R13 on, the flow's routed figures
+come from the sign-off extraction, one mode at one corner a session, and agree with the sign-off command's within 0.5
+ps (R13). runs/signoff.csv is written by the sign-off command's ``--record`` option (run R17), not by hand.
