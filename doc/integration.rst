@@ -141,8 +141,9 @@ Chains   Clock       Flip-flops   Scan in           Scan out
 
 ``scan_en`` is static: 0 in functional operation and 1 throughout shift. It also opens every clock gate, so the
 gated clocks run during shift. Shift runs at 100 MHz on both clocks, each from its own pin, and a chain of 723 loads
-in 7.3 us. The scan outputs invert, since the kit's scan flip-flop has only an inverted output. The project's scan
-shift simulation (``make scan-shift``) shifts a pattern through every chain of the final netlist.
+in 7.3 us. A chain can invert the data that it shifts, because the kit's scan flip-flop has only an inverted output,
+and the chain list gives the parity of each chain. The project's scan shift simulation (``make scan-shift``) shifts a
+pattern through every chain of the final netlist and checks it against that parity.
 
 
 7. Power
