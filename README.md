@@ -16,6 +16,30 @@ The first picture shows the routed layout of run R17 (commit 4f236ba), which tha
 placed design of run R3: the eight window banks in pairs along the north edge, the two queue macros in the centre gap,
 and the network band below the bank row.
 
+## Release 1.0
+
+Release 1.0 of the `balsa_me` hard macro is the commit tagged `v1.0`. `make signoff` on a clean clone of it is run
+R19, and the sign-off command's release run (`--release`) on its layout in the working tree is run R20; both records
+name the commit. The layout is the one that run R17 signed off and recorded, and the record check holds every
+release run to its figures, so the targets table below holds for the release. Commits after the tag add only those
+run records.
+
+The hand-off views are built into `build/flow/final/` from a clean checkout. The table lists them with their make
+targets, and [doc/integration.rst](doc/integration.rst) gives what the parent must provide for the macro.
+
+| View | File | Make target |
+|---|---|---|
+| Layout | `balsa_me.gds`, merged, with the SRAM cells empty as the kit has them | `make gds` |
+| Abstract | `balsa_me.lef` | `make lef` |
+| Timing models at SS and FF | `balsa_me_slow.lib`, `balsa_me_fast.lib` | `make liberty` |
+| Netlist | `balsa_me.v` | `make netlist` |
+| Parasitics of each sign-off corner | `balsa_me.slow.spef`, `balsa_me.typical.spef`, `balsa_me.fast.spef` | `make spef` |
+| Constraints of each mode | `balsa_me.func.sdc`, `balsa_me.shift.sdc` | `make sdc` |
+| All of the above | | `make handoff` |
+| Read-back of the views | | `make check-views` |
+
+What is closed and what stays open is listed under Status below.
+
 ## Status
 
 The layout of commit 4f236ba is signed off on the locked outline. The whole sign-off run R17 on it ended in SIGNOFF
