@@ -34,7 +34,7 @@ check refuses a bench that reaches inside the design (a ``bind`` in the bench fa
 assertions stay out of the bench's file list. The mutants check also simulates a flattened netlist whose internal nets
 have lost their names, so no assertion on them could be compiled there. The assertions were therefore run by hand with
 the bench in Verilator, on the repository's RTL and on copies of it that carry each change, and the table gives the
-outcome.
+outcome. Since commit aa385eb, ``make assertions`` runs them on the repository's RTL in CI and among the own checks.
 
 =========  ====================================================  ===========================  =================
 Mutant     Rule stated by the assertion                          RTL copy with the change     Sign-off check

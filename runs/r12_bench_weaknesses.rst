@@ -121,3 +121,8 @@ bound assertions run by hand on the RTL only, outside CI. The other runs keep th
 can move by a cycle. The repeated search was measured with A on one slot only. The generation count was not driven
 at two APB clocks per write, which the bridge cannot take. Survivors 27, 92 and 93 have no killing test, and 93 no
 completed proof.
+
+Later runs: since commit aa385eb, ``make assertions`` runs the bound assertions with the bench in all twelve runs on
+the RTL, in the four-state simulator, in CI and among the own checks, with a self-test on a planted reset value. The
+gate simulation check of run R17 ran all twelve runs, ``test=edges`` included, on the synthesized and the final
+netlists, and passed 24 of 24.
