@@ -18,11 +18,12 @@ and the network band below the bank row.
 
 ## Release 1.0
 
-Release 1.0 of the `balsa_me` hard macro is the commit tagged `v1.0`. `make signoff` on a clean clone of it is run
-R19, and the sign-off command's release run (`--release`) on its layout in the working tree is run R20; both records
-name the commit. The layout is the one that run R17 signed off and recorded, and the record check holds every
-release run to its figures, so the targets table below holds for the release. Commits after the tag add only those
-run records.
+Release 1.0 of the `balsa_me` hard macro is commit 97f9b6d, tagged `v1.0`. `make signoff` on a clean clone of it
+gave SIGNOFF PASS, with the record check passing 17 of 17, and every own check passed (run R19). The sign-off
+command's release run (`--release`) on its layout gave SIGNOFF PASS with 29 checks passed and no release bar failed
+(run R20). The layout is the one that run R17 signed off and recorded, and the record check held both runs to its
+figures, so the targets table below holds for the release. Commits after the tag add only run records and this
+section's figures.
 
 The hand-off views are built into `build/flow/final/` from a clean checkout. The table lists them with their make
 targets, and [doc/integration.rst](doc/integration.rst) gives what the parent must provide for the macro.
