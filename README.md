@@ -68,13 +68,14 @@ Open items and known weaknesses:
   arcs, so the parent must time the block with the 5% OCV derates on (run R15, doc/integration.rst).
 - Not gated, because the gating report cannot prove one load enable for registers whose load condition reads the
   register itself: the error counters (48 bits) and the window writer's row counters and place states (104 bits).
-- The bank registers stand 3 um below the channel top, and the clock trunk ends later than the plan's 100 ps.
+- The bank registers stand 3 um below the channel top, and the clock trunk ended at 121 ps at SS in the R8 layout
+  against the plan's 100 ps (not measured again since).
 
 Closed since the RTL freeze: the flow's routed timing now reads what sign-off reads, within 0.5 ps in every mode and
 corner, and R7's 12 ps hold gap is explained (run R13); a scripted ECO stage repairs the routed database (run R14);
 every register group of eight bits or more that shares a load enable is clock gated, which the gating report checks
 (run R11); a lost-frame report is moved one cycle at a time across the search start and the result load, and the
-generation count is tested at the highest APB write rate (run R12); the logic is spread at a placement density of
+generation count is tested with APB writes back to back, at the highest rate that the bridge accepts (run R12); the logic is spread at a placement density of
 0.50 (run R16).
 
 ## RTL freeze
