@@ -131,3 +131,90 @@ SR-6   A block requested slots 0 and 2, and its  Medium    A waiting result that
        sends two results for one tag or frees
        the entry during a search.
 =====  ========================================  ========  ========================================  ======================================
+
+2. Review of the invalidation-edge change
+-----------------------------------------
+
+This section reviews the ECO patch of ``search_ctl`` for the repeated search, which replaces ``discard = inval_event
+&& (port_hit || search_hit)`` by ``discard = withdraw || (inval_event && search_hit)``, against the Balsa-ME interface
+specification, sections Transfers, Result, Throughput, Slot table and invalidation, and Requests that meet. In release
+1.0 a result that transferred at the edge at which its slot was invalidated discarded the next block's search, so that
+block was searched again.
+
+The cases were traced edge by edge through the patched RTL, and the traces are kept beside the ECO patch in the
+document Invalidation-edge change, traces. ``test=edges``, ``test=lost_frame``, ``test=withdraw`` and ``test=core_reset`` were run once each on the
+patched RTL with the simulator and gave BENCH PASS. The other bench runs and the sign-off checks were not run. In every
+case block A's result waits at the port naming slot 0, block B is the next block and is searched, slot 0 is invalidated
+(I = {0}) at edge E, and slot 2 is valid, acknowledged and long-term. The patched ``discard`` differs from that of
+release 1.0 only when ``inval_event``, ``port_hit`` and ``transfer`` are 1 and ``search_hit`` is 0, so every case
+outside that cycle behaves as in release 1.0.
+
+The table gives each case with its sequence and outcome, the finding, the fix and the test that covers it. No case
+lets a result name a slot that is invalid at its transfer edge, and no fault was found in the patch.
+
+=====  ==================  ==============================================  ==========  ====================  ================================
+Item   Case                Sequence and outcome                            Finding     Fix                   Covered by
+=====  ==================  ==============================================  ==========  ====================  ================================
+IE-1   Transfer one edge   A's result transfers at E - 1 while slot 0 is   None        None                  ``test=edges``, repeat trials
+       before the          still valid. At E the port is empty or holds                                      one edge before the edge, and
+       invalidation edge   the next result, which stands because it names                                    the before trials of the ECO's
+                           a slot outside I. B's search goes on. Same as                                     bench change.
+                           release 1.0.
+IE-2   Transfer at the     ``withdraw`` is 0, and ``discard`` is 0 unless  None        None                  ``test=edges``, repeat trials at
+       invalidation edge   B is affected. A's transfer stands and counts                                     the edge and sweep offset 1 with
+       of A's result       as before the invalidation. Its freed entry                                       ``res_ready`` high.
+                           gets the new slot set, which the next
+                           acceptance overwrites.
+IE-3   Transfer one edge   ``res_ready`` is 0 at E, so A's result is       None        None                  ``test=edges``, after trials of
+       after the           withdrawn at E and does not transfer in the                                       the ECO's bench change.
+       invalidation edge   next cycle. A is searched again first with
+                           ``requeued`` set, and B restarts after it.
+                           Same as release 1.0.
+IE-4   B mid-search, its   B's search goes on in its generation, and its   None        None                  ``test=edges``, repeat trial
+       set outside I       result has ``requeued`` 0. Release 1.0                                            with the search under way (1,488
+                           restarted it.                                                                     cycles at the edge, 1,489 one
+                                                                                                             edge earlier).
+IE-5   B finished on one   ``result_load`` is 1 at E, so B's result (slot  None        None                  ``test=edges``, repeat trial
+       slot                2) follows A's at the same edge. Release 1.0                                      with the search finished (1
+                           searched B again for 2,691 cycles.                                                cycle at the edge and one edge
+                                                                                                             earlier).
+IE-6   B finished on       As IE-5, with ``searched`` 1110. Release 1.0    None        None                  ``test=edges``, three-slot
+       three slots         spent 7,997 more cycles.                                                          repeat trial (``FIGURE
+                                                                                                             repeated_search_cycles`` 0).
+IE-7   B's set holds the   Once begun, B is the oldest affected block.     None        None                  None yet.
+       invalidated slot    ``search_hit`` discards it at E, and it
+                           restarts from its first pass on the valid,
+                           acknowledged, long-term slots with
+                           ``requeued`` set. Before it begins it is
+                           re-queued without a discard, and its first
+                           search uses the new set. No result names slot
+                           0.
+IE-8   Second lost-frame   Writes reach the core one at a time, 28 to 34   None        None                  ``test=lost_frame``, second
+       report during the   cycles apart at the highest APB3 rate in                                          invalidation of a re-queued
+       re-queue            ``test=edges``. A lost frame cannot hit B's                                       block, and the generation rounds
+                           new set, which holds only acknowledged slots.                                     of ``test=edges``. None yet with
+                           A SLOT write that clears valid or acknowledged                                    a transfer at the second edge.
+                           on a slot of it re-queues B again. The change
+                           only removes discards, so the generation count
+                           keeps its margin.
+IE-9   Core reset in the   The reset at E + 1 clears the queue, slot       None        None                  None yet. ``test=core_reset``
+       cycle after the     table, search and result register, as section                                     does not aim at an invalidation
+       edge                11.1 states. A result loaded at E is presented                                    edge.
+                           only in the cycle that ends at E + 1, like any
+                           result loaded just before a reset.
+IE-10  ``res_ready`` low   ``withdraw`` equals ``inval_event &&            None        None                  ``test=edges``, sweep with
+       at the edge         port_hit``, and ``discard`` equals that of                                        ``res_ready`` low, and
+                           release 1.0. A result naming a slot of I is                                       ``test=withdraw``.
+                           withdrawn. Any other result stands, and B is
+                           discarded only if it is affected and has
+                           begun.
+IE-11  ``res_ready``       21 registers become endpoints of                None in     Time the paths        None yet. The ECO's sign-off
+       reaching registers  ``res_ready``: ``state``, ``generation`` (3     function,   against the 462 ps    timing run.
+       through             bits each), ``read_valid`` and ``cand_done``    timing      budget at SS and FF.
+       ``discard``         in ``search_ctl``, and ``valid_q``, ``done_q``  unchecked   If they miss,
+                           (6 bits each) and ``have_minimum`` in                       duplicate
+                           ``cost_select``. The floorplan places no part               ``discard`` beside
+                           of ``search_ctl`` near the pins, and the                    the pins for the
+                           result group had 68.6 ps of setup slack at SS               ``cost_select``
+                           in run R19.                                                 registers.
+=====  ==================  ==============================================  ==========  ====================  ================================
