@@ -33,8 +33,17 @@ define run_layout
 	    || { tail -n 30 $(LOGS)/$(1)$(if $(2),_$(2)).log; exit 1; }
 endef
 
+# $(call run_layout_in,FOLDER,SCRIPT,LOG,SETTINGS): the script runs in FOLDER, whose build/flow is the flow's
+# folder, with SETTINGS (NAME=VALUE ...) in its environment; LOG is a path in FOLDER.
+define run_layout_in
+	@mkdir -p $(1)/$(dir $(3))
+	@echo "layout     -> $(2) in $(1)"
+	@cd $(1) && FLOW_DIR=build/flow LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl $(4) \
+	    $(LAYOUT) -log $(3) $(2) > /dev/null 2>&1 || { tail -n 30 $(1)/$(3); exit 1; }
+endef
+
 # ------------------------------------------------------------------
-# Equivalence of the placed netlist and the RTL
+# Equivalence of a netlist and the RTL
 # ------------------------------------------------------------------
 
 # The checker refuses a path through a link and inputs in its working folder, so it runs in the real folder
@@ -43,13 +52,13 @@ EQUIV_DIR       = $(realpath $(BUILD))/equiv
 EQUIV_LIBRARIES = $(shell tclsh tools/equiv_libraries.tcl)
 
 $(BUILD)/equiv.pass: $(STAMPS)/equiv.sum
-	@echo "equivalence: placed netlist against the RTL"
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBRARIES)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
 	    > $(LOGS)/equiv_ref.log 2>&1 || { tail -n 30 $(LOGS)/equiv_ref.log; exit 1; }
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	@THREADS=$(THREADS) tclsh tools/equiv_prepare.tcl $(BUILD)/placed.v $(EQUIV_DIR)
+	@THREADS=$(THREADS) tclsh tools/equiv_prepare.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)
 	@cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > equiv.log 2>&1 \
 	    || { tail -n 30 equiv.log; exit 1; }
 	@grep -h "Verdict" $(EQUIV_DIR)/equiv.log
