@@ -18,6 +18,13 @@ TOP           := $(shell tclsh scripts/design.tcl top)
 RTL_FILES     := $(shell tclsh scripts/design.tcl files)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
+# The netlist that equivalence proves against the RTL, and the layout and netlist that the floorplan and SLVT checks
+# read. An ECO points them at its own final views.
+EQUIV_NETLIST  := $(BUILD)/placed.v
+START_DEF      := $(BUILD)/pdn.def
+PLACED_DEF     := $(BUILD)/placed.def
+PLACED_NETLIST := $(BUILD)/placed.v
+
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place timing picture equivalence early \
@@ -56,7 +63,7 @@ INPUTS_eco          := $(BUILD)/routed.odb flow/eco.tcl flow/settings/eco.tcl fl
                        $(STAMPS)/eco_margin.txt $(SETTINGS)
 INPUTS_finish       := $(BUILD)/eco.odb flow/finish.tcl flow/settings/route.tcl flow/settings/scan.tcl \
                        flow/scan_chains.tcl flow/stage_report.tcl constraints/layout.sdc $(SETTINGS)
-INPUTS_equiv        := $(BUILD)/placed.v $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_prepare.tcl tools/equiv_libraries.tcl tools/tools.mk
+INPUTS_equiv        := $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_prepare.tcl tools/equiv_libraries.tcl tools/tools.mk
 
 $(STAMPS)/synth.sum:
 $(STAMPS)/floorplan.sum:    $(SYNTH_NETLIST)
@@ -71,7 +78,7 @@ $(STAMPS)/global_route.sum: $(BUILD)/cts.odb
 $(STAMPS)/detail_route.sum: $(BUILD)/global_route.odb
 $(STAMPS)/eco.sum:          $(BUILD)/routed.odb $(STAMPS)/eco_margin.txt
 $(STAMPS)/finish.sum:       $(BUILD)/eco.odb
-$(STAMPS)/equiv.sum:        $(BUILD)/placed.v $(SYNTH_NETLIST)
+$(STAMPS)/equiv.sum:        $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 $(STAMPS)/%.sum: FORCE
 	@scripts/stamp.sh $@ $(INPUTS_$*)
@@ -281,12 +288,12 @@ check_layout  = DEF=$(1) RULES="$(2)" FAULT=$(3) openroad -no_init -no_splash -e
                     > $(LOGS)/check_floorplan$(if $(3),_$(3)).log 2>&1; \
                 status=$$?; grep -v -e '^\[INFO' -e '^read ' $(LOGS)/check_floorplan$(if $(3),_$(3)).log; exit $$status
 
-check-floorplan: $(BUILD)/placed.def $(BUILD)/pdn.def
-	@$(call check_layout,$(BUILD)/pdn.def,$(START_RULES),)
-	@$(call check_layout,$(BUILD)/placed.def,$(PLACED_RULES),)
+check-floorplan: $(PLACED_DEF) $(START_DEF)
+	@$(call check_layout,$(START_DEF),$(START_RULES),)
+	@$(call check_layout,$(PLACED_DEF),$(PLACED_RULES),)
 
-check-slvt: $(SYNTH_NETLIST) $(BUILD)/placed.v
-	tclsh scripts/check_slvt.tcl $(SYNTH_NETLIST) $(BUILD)/placed.v
+check-slvt: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	tclsh scripts/check_slvt.tcl $(SYNTH_NETLIST) $(PLACED_NETLIST)
 
 plant_fault = DEF=$(1) RULES="$(2)" FAULT=$(3) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
                     > $(LOGS)/check_floorplan_$(3).log 2>&1; \
@@ -555,3 +562,9 @@ assertions-self-test:
 	@if tclsh scripts/assertions.tcl $(ASSERTIONS)_planted missing_run > /dev/null; then \
 	    echo "assertions self-test: a missing run passed"; exit 1; fi
 	@echo "assertions self-test: PASS"
+
+# ------------------------------------------------------------------
+# Functional ECO of release 1.0
+# ------------------------------------------------------------------
+
+include eco/eco.mk
