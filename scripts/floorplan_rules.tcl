@@ -380,7 +380,8 @@ proc rule_layers {block} {
 # Scan
 # ------------------------------------------------------------------
 
-# The port, followed back from a pin through buffers and inverters, and the number of inversions on the way.
+# The port, followed back from a pin through buffers and inverters, and the number of inversions on the way. A routed
+# layout also has hold buffers (HB) and clock inverters (CKINVDC) that the repair used as repeaters.
 proc trace_source {iterm} {
     set inversions 0
     set net [$iterm getNet]
@@ -392,8 +393,8 @@ proc trace_source {iterm} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set master [[$driver getInst] getMaster]
-        if {[string match BUF* [$master getName]]} {
-        } elseif {[string match INV* [$master getName]]} {
+        if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+        } elseif {[string match INV* [$master getName]] || [string match CKINVDC* [$master getName]]} {
             incr inversions
         } else {
             break
