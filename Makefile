@@ -313,7 +313,7 @@ bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench,coverage,mutants
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
-    gating-report gating-report-self-test assertions assertions-self-test
+    gating-report gating-report-self-test assertions assertions-self-test eco-bench
 
 # ------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -326,8 +326,8 @@ OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report chec
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
 
-# A clone of the last commit is built from synthesis to the hand-off views, then the sign-off command and the
-# project's own checks run on it; the checks run even when sign-off fails.
+# A clone of the last commit is built from synthesis to the hand-off views of release 1.0 and then to the ECO's of
+# release 1.1. The sign-off command and the project's own checks run on both layouts, each even when another fails.
 CHECKOUT := $(BUILD)/checkout
 
 signoff:
@@ -335,8 +335,11 @@ signoff:
 	git clone -q . $(CHECKOUT)
 	$(MAKE) -C $(CHECKOUT) handoff pictures
 	status=0; \
+	$(MAKE) -C $(CHECKOUT) eco-layout eco-equivalence eco-report || status=1; \
 	( cd $(CHECKOUT) && signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/full ) || status=1; \
 	$(MAKE) -C $(CHECKOUT) -k own-checks || status=1; \
+	( cd $(CHECKOUT) && signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)/eco ) || status=1; \
+	$(MAKE) -C $(CHECKOUT) -k eco-own-checks eco-self-test || status=1; \
 	exit $$status
 
 clean:

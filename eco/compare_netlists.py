@@ -710,6 +710,12 @@ def run(arguments):
     kept = set(change.net_for.values())
     dead = dead_cells(old, moved, kept)
 
+    # A planted fault leaves the first moved input on its old net, which the proof below must refuse.
+    if arguments.plant:
+        first = next(index for index, line in enumerate(change.lines) if line[0] == "point")
+        print(f"compare: planted fault, {change.lines[first][1]} {change.lines[first][2]} is not moved")
+        del change.lines[first]
+
     # The database with the change must be proved equal to the new netlist at every point.
     patched = apply_change(old, change, dead)
     patched_signatures = Signatures(patched, patterns, held)
@@ -783,6 +789,7 @@ def main():
                         help="fewest ones or zeros of a signature that is matched to a database net")
     parser.add_argument("--conflicts", type=int, default=1000000, help="SAT conflicts allowed on each point")
     parser.add_argument("--work", required=True, help="folder for the SAT check's files")
+    parser.add_argument("--plant", action="store_true", help="leave one changed input unmoved, which must fail")
     parser.add_argument("--out", required=True, help="change list")
     arguments = parser.parse_args()
     try:

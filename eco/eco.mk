@@ -25,7 +25,8 @@ TREE_CHECK_VARS = START_DEF=$(abspath $(START_DEF)) PLACED_DEF=build/flow/final/
                   PLACED_NETLIST=build/flow/final/$(TOP).v SCAN_CHAINS=build/flow/final/scan_chains.txt \
                   EQUIV_NETLIST=build/flow/final/$(TOP).v
 
-.PHONY: eco-tree eco-synth eco-change eco-implant eco-layout eco-equivalence eco-own-checks eco-report release-1.1
+.PHONY: eco-tree eco-synth eco-change eco-implant eco-layout eco-equivalence eco-own-checks eco-report eco-self-test \
+        eco-bench release-1.1
 
 # ------------------------------------------------------------------
 # Patched copy of the tree
@@ -75,6 +76,18 @@ $(CHANGE_BUILD)/change.txt: $(CHANGE_STAMPS)/change.sum
 eco-change: eco-synth
 	$(MAKE) $(CHANGE_BUILD)/change.txt
 
+# One changed input left on its old net must fail the comparison's closing proof.
+eco-self-test: eco-change
+	@mkdir -p $(CHANGE_BUILD)/planted
+	@if $(PYTHON) eco/compare_netlists.py --old $(CHANGE_BUILD)/release.dump --new $(CHANGE_BUILD)/synth.dump \
+	        --lib $(ECO_LIBS) --hold scan_en --skip-port scan_out --prefix $(CHANGE_PREFIX) --plant \
+	        --work $(CHANGE_BUILD)/planted --out $(CHANGE_BUILD)/planted/change.txt > $(CHANGE_LOGS)/planted.log 2>&1; then \
+	    echo "eco self-test: the planted fault passed"; exit 1; fi
+	@grep -q "^compare: FAIL after the change, 1 points are not proved equal" $(CHANGE_LOGS)/planted.log \
+	    || { tail -n 5 $(CHANGE_LOGS)/planted.log; echo "eco self-test: the planted fault failed for another reason"; exit 1; }
+	@grep "^compare: FAIL" $(CHANGE_LOGS)/planted.log
+	@echo "eco self-test: PASS"
+
 # ------------------------------------------------------------------
 # Implant, timing ECO, fill and views
 # ------------------------------------------------------------------
@@ -121,6 +134,10 @@ eco-report: eco-layout
 	    --timing-eco $(CHANGE_FLOW)/reports/eco.rpt --slacks $(CHANGE_BUILD)/slacks --views $(ECO_POINT_VIEWS) \
 	    --before $(BUILD)/reports/final.txt --after $(CHANGE_FLOW)/reports/final.txt --out $(CHANGE_BUILD)/eco_report.txt
 	@head -n 30 $(CHANGE_BUILD)/eco_report.txt
+
+# The patched copy's bench, coverage and mutants, as CI runs them
+eco-bench: eco-tree
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)/eco_bench --only lock,design,bench,coverage,mutants
 
 # The release's views, then the ECO's, its proof against the patched RTL and its report
 release-1.1: handoff

@@ -56,6 +56,7 @@ def main():
     points = [row for row in change if row[0] == "changed"]
     added = [row for row in implant if row[0] == "added"]
     removed = [row for row in implant if row[0] == "removed"]
+    resized = [row for row in implant if row[0] == "resized"]
     moved = [row for row in implant if row[0] == "moved"]
     rerouted = [row for row in implant if row[0] == "rerouted"]
     deleted = [row for row in implant if row[0] == "deleted"]
@@ -65,6 +66,7 @@ def main():
 
     lines = ["Functional ECO on the routed database", ""]
     lines.append(f"{len(points)} changed points, {len(added)} cells added, {len(removed)} cells removed, "
+                 f"{len(resized)} cells of the release resized in place, "
                  f"{len(moved)} pins moved, {len(deleted)} nets deleted, {len(rerouted)} nets rerouted; "
                  f"router violations {counts['router_violations']}, antenna violations {counts['antenna_violations']}.")
     lines.append("")
@@ -85,7 +87,7 @@ def main():
     lines.append("")
     header = f"{'Point':<48}"
     for view in arguments.views:
-        header += f" {view + ' setup':>22} {view + ' hold':>22}"
+        header += f" {view + ' setup':>21}  {view + ' hold':>21} "
     lines.append(header)
     tables = {}
     for side in ("before", "after"):
@@ -110,6 +112,9 @@ def main():
     lines.append("")
     lines.append("Cells removed (name, master, x, y in um)")
     lines.extend("    " + "  ".join(row[1:]) for row in removed)
+    lines.append("")
+    lines.append("Cells of the release resized in place (name, old master, new master)")
+    lines.extend("    " + "  ".join(row[1:]) for row in resized)
     lines.append("")
     lines.append("Pins moved to a new net (cell, pin, old net, new net)")
     lines.extend("    " + "  ".join(row[1:]) for row in moved)
