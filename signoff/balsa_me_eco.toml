@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 
 # The patched copy of the tree that the ECO builds in build/eco/repeated_search/tree, whose design description
-# leads every path with that folder. Modes, macros, scan, power, port budgets, structure and crossings are those of
-# balsa_me.toml, since the change leaves the ports and the clocks as they are.
+# leads every path with that folder, and whose constraints and macro models are read here. Modes, macros, scan,
+# power, port budgets, structure and crossings are those of balsa_me.toml, since the change leaves the ports and the
+# clocks as they are.
 include = "signoff/balsa_me.limits.toml"
 design  = "build/eco/repeated_search/design.json"
 name    = "balsa_me_eco"
@@ -20,11 +21,11 @@ gds   = "build/eco/repeated_search/tree/build/flow/final/balsa_me.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["build/eco/repeated_search/tree/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["build/eco/repeated_search/tree/constraints/shift.sdc"]
 
 # ------------------------------------------------------------------
 # Macros and their behavioural models
@@ -32,11 +33,11 @@ sdc  = ["constraints/shift.sdc"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
+model = ["build/eco/repeated_search/tree/models/fakeram_256x128.v"]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
+model = ["build/eco/repeated_search/tree/models/fakeregfile_64x64.v"]
 
 # ------------------------------------------------------------------
 # Scan
