@@ -142,8 +142,9 @@ specification, sections Transfers, Result, Throughput, Slot table and invalidati
 block was searched again.
 
 The cases were traced edge by edge through the patched RTL, and the traces are kept beside the ECO patch in the
-document Invalidation-edge change, traces. ``test=edges``, ``test=lost_frame``, ``test=withdraw`` and ``test=core_reset`` were run once each on the
-patched RTL with the simulator and gave BENCH PASS. The other bench runs and the sign-off checks were not run. In every
+document Invalidation-edge change, traces. During the review, ``test=edges``, ``test=lost_frame``, ``test=withdraw``
+and ``test=core_reset`` were run once each on the patched RTL with the simulator and gave BENCH PASS. Every bench run
+with the ECO's testbench change followed in run R21, and the ECO's sign-off in run R22. In every
 case block A's result waits at the port naming slot 0, block B is the next block and is searched, slot 0 is invalidated
 (I = {0}) at edge E, and slot 2 is valid, acknowledged and long-term. The patched ``discard`` differs from that of
 release 1.0 only when ``inval_event``, ``port_hit`` and ``transfer`` are 1 and ``search_hit`` is 0, so every case
@@ -181,26 +182,27 @@ IE-5   B finished on one   ``result_load`` is 1 at E, so B's result (slot  None 
 IE-6   B finished on       As IE-5, with ``searched`` 1110. Release 1.0    None        None                  ``test=edges``, three-slot
        three slots         spent 7,997 more cycles.                                                          repeat trial (``FIGURE
                                                                                                              repeated_search_cycles`` 0).
-IE-7   B's set holds the   Once begun, B is the oldest affected block.     None        None                  None yet.
-       invalidated slot    ``search_hit`` discards it at E, and it
-                           restarts from its first pass on the valid,
-                           acknowledged, long-term slots with
-                           ``requeued`` set. Before it begins it is
+IE-7   B's set holds the   Once begun, B is the oldest affected block.     None        None                  ``test=edges`` with the ECO's
+       invalidated slot    ``search_hit`` discards it at E, and it                                           testbench change: set holding
+                           restarts from its first pass on the valid,                                        slot 0, transfer at E - 1, at E,
+                           acknowledged, long-term slots with                                                and ``res_ready`` low for 40
+                           ``requeued`` set. Before it begins it is                                          edges (run R21).
                            re-queued without a discard, and its first
                            search uses the new set. No result names slot
                            0.
-IE-8   Second lost-frame   Writes reach the core one at a time, 28 to 34   None        None                  ``test=lost_frame``, second
-       report during the   cycles apart at the highest APB3 rate in                                          invalidation of a re-queued
-       re-queue            ``test=edges``. A lost frame cannot hit B's                                       block, and the generation rounds
-                           new set, which holds only acknowledged slots.                                     of ``test=edges``. None yet with
-                           A SLOT write that clears valid or acknowledged                                    a transfer at the second edge.
-                           on a slot of it re-queues B again. The change
-                           only removes discards, so the generation count
-                           keeps its margin.
-IE-9   Core reset in the   The reset at E + 1 clears the queue, slot       None        None                  None yet. ``test=core_reset``
-       cycle after the     table, search and result register, as section                                     does not aim at an invalidation
-       edge                11.1 states. A result loaded at E is presented                                    edge.
-                           only in the cycle that ends at E + 1, like any
+IE-8   Second lost-frame   Writes reach the core one at a time, 28 to 34   None        None                  ``test=lost_frame``, the
+       report during the   cycles apart at the highest APB3 rate in                                          generation rounds of
+       re-queue            ``test=edges``. A lost frame cannot hit B's                                       ``test=edges``, and the ECO's
+                           new set, which holds only acknowledged slots.                                     testbench change: a second
+                           A SLOT write that clears valid or acknowledged                                    report invalidates slot 3 while
+                           on a slot of it re-queues B again. The change                                     B is searched again (run R21). A
+                           only removes discards, so the generation count                                    lost frame cannot re-queue a
+                           keeps its margin.                                                                 block twice, so only SLOT writes
+                                                                                                             cover that.
+IE-9   Core reset in the   The reset at E + 1 clears the queue, slot       None        None                  ``test=edges`` with the ECO's
+       cycle after the     table, search and result register, as section                                     testbench change: ``rst_n``
+       edge                11.1 states. A result loaded at E is presented                                    falls in the cycle after E while
+                           only in the cycle that ends at E + 1, like any                                    B's result waits (run R21).
                            result loaded just before a reset.
 IE-10  ``res_ready`` low   ``withdraw`` equals ``inval_event &&            None        None                  ``test=edges``, sweep with
        at the edge         port_hit``, and ``discard`` equals that of                                        ``res_ready`` low, and
@@ -208,13 +210,13 @@ IE-10  ``res_ready`` low   ``withdraw`` equals ``inval_event &&            None 
                            withdrawn. Any other result stands, and B is
                            discarded only if it is affected and has
                            begun.
-IE-11  ``res_ready``       21 registers become endpoints of                None in     Time the paths        None yet. The ECO's sign-off
-       reaching registers  ``res_ready``: ``state``, ``generation`` (3     function,   against the 462 ps    timing run.
-       through             bits each), ``read_valid`` and ``cand_done``    timing      budget at SS and FF.
-       ``discard``         in ``search_ctl``, and ``valid_q``, ``done_q``  unchecked   If they miss,
-                           (6 bits each) and ``have_minimum`` in                       duplicate
-                           ``cost_select``. The floorplan places no part               ``discard`` beside
-                           of ``search_ctl`` near the pins, and the                    the pins for the
-                           result group had 68.6 ps of setup slack at SS               ``cost_select``
-                           in run R19.                                                 registers.
+IE-11  ``res_ready``       21 registers become endpoints of                None.       Timed by the ECO's    The ECO's sign-off (run R22).
+       reaching registers  ``res_ready``: ``state``, ``generation`` (3     Timing met  repair and sign-off.  The worst changed input has
+       through             bits each), ``read_valid`` and ``cand_done``                No duplicate was      +49.1 ps of setup slack at SS in
+       ``discard``         in ``search_ctl``, and ``valid_q``, ``done_q``              needed.               the flow's extraction.
+                           (6 bits each) and ``have_minimum`` in
+                           ``cost_select``. The floorplan places no part
+                           of ``search_ctl`` near the pins, and the
+                           result group had 68.6 ps of setup slack at SS
+                           in run R19.
 =====  ==================  ==============================================  ==========  ====================  ================================

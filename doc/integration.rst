@@ -224,3 +224,34 @@ Target          Files                                 Content
 ``check-views`` none                                  reads the views back against the DEF, the netlist and the
                                                       block's routed timing
 ==============  ====================================  ========================================================
+
+
+11. Release 1.1
+---------------
+
+Release 1.1 is a functional ECO on the routed database of release 1.0, which changes when a transferring result
+discards the next block's search (interface specification, section 9.5). Ports, pins, outline, clock tree, scan chains
+and the place of every cell of release 1.0 are kept, and the ID register still reads 0x4D45_0100. ``make
+release-1.1`` writes the views into ``build/eco/repeated_search/tree/build/flow/final/`` under the names of section
+10. The table says which views the parent must take again, as the view read-back and a comparison of the files of
+both releases in run R22 found them.
+
+==============================  =================  ==========================================================
+View                            Take again         Note
+==============================  =================  ==========================================================
+``balsa_me.lef``                No                 the same file as release 1.0's, and the read-back passes
+``balsa_me.func.sdc``,          No                 the same files as release 1.0's
+``balsa_me.shift.sdc``
+``balsa_me.gds``                Yes                81 cells added and 56 removed in the core, and 278 nets
+                                                   rerouted
+``balsa_me.v``                  Yes                the ECO's final netlist
+``balsa_me_slow.lib``,          Yes                written again from the ECO's layout, with table values
+``balsa_me_fast.lib``                              that differ from release 1.0's, and the read-back holds
+                                                   them to the routed timing
+``balsa_me.*.spef``             Yes                extracted again from the ECO's layout
+==============================  =================  ==========================================================
+
+The clock figures of section 3, the supply figures of section 7 and the port budgets are unchanged. The sign-off
+figures of release 1.1 are setup +47.4 ps at SS, hold +24.1, +12.9 and +6.4 ps at SS, TT and FF, 46.10 mW on the
+workload, and 38,384 routed cells (run R22).
+

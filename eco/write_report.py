@@ -88,7 +88,7 @@ def main():
     header = f"{'Point':<48}"
     for view in arguments.views:
         header += f" {view + ' setup':>21}  {view + ' hold':>21} "
-    lines.append(header)
+    lines.append(header.rstrip())
     tables = {}
     for side in ("before", "after"):
         for view in arguments.views:
@@ -107,21 +107,15 @@ def main():
         lines.append(text.rstrip())
     lines.append("")
 
-    lines.append("Cells added (name, master, x, y in um)")
-    lines.extend("    " + "  ".join(row[1:]) for row in added)
-    lines.append("")
-    lines.append("Cells removed (name, master, x, y in um)")
-    lines.extend("    " + "  ".join(row[1:]) for row in removed)
-    lines.append("")
-    lines.append("Cells of the release resized in place (name, old master, new master)")
-    lines.extend("    " + "  ".join(row[1:]) for row in resized)
-    lines.append("")
-    lines.append("Pins moved to a new net (cell, pin, old net, new net)")
-    lines.extend("    " + "  ".join(row[1:]) for row in moved)
-    lines.append("")
-    lines.append("Nets rerouted")
-    lines.extend("    " + row[1] for row in rerouted)
-    lines.append("")
+    sections = [("Cells added (name, master, x, y in um)", added),
+                ("Cells removed (name, master, x, y in um)", removed),
+                ("Cells of the release resized in place (name, old master, new master)", resized),
+                ("Pins moved to a new net (cell, pin, old net, new net)", moved),
+                ("Nets rerouted", rerouted)]
+    for title, rows in sections:
+        lines.append(title)
+        lines.extend("    " + "  ".join(row[1:]) for row in rows)
+        lines.append("")
     lines.append("Timing ECO stage")
     with open(arguments.timing_eco) as text:
         lines.extend("    " + line.rstrip() for line in text)

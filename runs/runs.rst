@@ -29,6 +29,10 @@ R17    4f236ba          Recorded sign-off, locked    +41.9      0       +6.4    
 R18    b9a8081          make signoff, clean clone    +41.9      0       +6.4     0         0           38359  6,154 cells
 R19    97f9b6d (v1.0)   make signoff, release        +41.9      0       +6.4     0         0           38359  6,154 cells
 R20    97f9b6d (v1.0)   Release run (--release)      +41.9      0       +6.4     0         0           38359  6,154 cells
+R21    6cad012          Bench, test change on 1.0    -          -       -        -         -           -      -
+                        and on the patched RTL
+R22    ECO of 97f9b6d   Functional ECO, recorded     +47.4      0       +6.4     0         0           38384  6,157 cells
+                        sign-off (release 1.1)
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -37,8 +41,10 @@ figure is the sign-off command's, from its own extraction, and the DRC count is 
 
 The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
 r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst,
-r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst, r15_views.rst,
-r16_placement_density.rst, r17_recorded_signoff.rst, r18_make_signoff.rst, r19_release_make_signoff.rst and
-r20_release.rst. From R13 on, the flow's routed figures come from the sign-off extraction, one mode at one corner a
-session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-off
-command's ``--record`` option (run R17), not by hand.
+r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst,
+r15_views.rst, r16_placement_density.rst, r17_recorded_signoff.rst, r18_make_signoff.rst,
+r19_release_make_signoff.rst, r20_release.rst, r21_edge_transfer_test.rst and r22_eco.rst. From R13 on, the flow's
+routed figures come from the sign-off extraction, one mode at one corner a session, and agree with the sign-off
+command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-off command's ``--record`` option (run R17),
+not by hand. The ECO of release 1.1 (R22) is built from release 1.0's routed database. Its report is
+r22_eco_report.txt, written by eco/write_report.py, and its routed layout routed_eco.png.

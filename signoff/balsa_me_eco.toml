@@ -159,3 +159,10 @@ max    = 60
 [[goal]]
 figure = "nets_rerouted"
 max    = 400
+
+# A design that never repeats the search gives the next block's result at most one edge later when the result ahead
+# of it transfers at the invalidation edge than when it transfers one edge earlier, since a result can load at the
+# transfer edge of the one before it (interface specification, sections 2 and 9.4). The bench fails beyond that.
+[[goal]]
+figure = "bench_repeated_search_cycles"
+max    = 1
