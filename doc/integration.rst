@@ -131,13 +131,13 @@ specification, section 11, gives what each does at the ports.
 Every flip-flop is a scan flip-flop, and the SRAMs are not scanned. The table gives the 12 chains of run R17, whose
 order is traced from the final database into ``build/flow/final/scan_chains.txt``.
 
-=======  ==========  ===========  ================  ================
-Chains   Clock       Flip-flops   Scan in           Scan out
-=======  ==========  ===========  ================  ================
-0 to 9   ``clk``     723 each     ``scan_in[9:0]``  ``scan_out[9:0]``
-10       ``clk``     713          ``scan_in[10]``   ``scan_out[10]``
-11       ``apb_clk`` 77           ``scan_in[11]``   ``scan_out[11]``
-=======  ==========  ===========  ================  ================
+=======  ===========  ===========  ================  =================
+Chains   Clock        Flip-flops   Scan in           Scan out
+=======  ===========  ===========  ================  =================
+0 to 9   ``clk``      723 each     ``scan_in[9:0]``  ``scan_out[9:0]``
+10       ``clk``      713          ``scan_in[10]``   ``scan_out[10]``
+11       ``apb_clk``  77           ``scan_in[11]``   ``scan_out[11]``
+=======  ===========  ===========  ================  =================
 
 ``scan_en`` is static: 0 in functional operation and 1 throughout shift. It also opens every clock gate, so the
 gated clocks run during shift. Shift runs at 100 MHz on both clocks, each from its own pin, and a chain of 723 loads
@@ -206,24 +206,24 @@ power figure and the IR drop therefore rest on those views and are estimates.
 Every view is built from a clean checkout by make, which runs synthesis, the layout stages and the ECO stage first.
 The table gives the targets. The files are written into ``build/flow/final/``.
 
-==============  ====================================  ========================================================
-Target          Files                                 Content
-==============  ====================================  ========================================================
-``gds``         ``balsa_me.gds``                      merged layout, with the SRAM cells empty as the kit has
-                                                      them
-``lef``         ``balsa_me.lef``                      abstract: outline, pins, obstructions
-``liberty``     ``balsa_me_slow.lib``,                timing models at SS and FF, each written in a session of
-                ``balsa_me_fast.lib``                 its own
-``netlist``     ``balsa_me.v``                        final netlist
-``spef``        ``balsa_me.slow.spef``,               parasitics of each corner that sign-off times
-                ``balsa_me.typical.spef``,
-                ``balsa_me.fast.spef``
-``sdc``         ``balsa_me.func.sdc``,                constraints of the two modes
-                ``balsa_me.shift.sdc``
-``handoff``     all of the above
-``check-views`` none                                  reads the views back against the DEF, the netlist and the
-                                                      block's routed timing
-==============  ====================================  ========================================================
+===============  ====================================  ========================================================
+Target           Files                                 Content
+===============  ====================================  ========================================================
+``gds``          ``balsa_me.gds``                      merged layout, with the SRAM cells empty as the kit has
+                                                       them
+``lef``          ``balsa_me.lef``                      abstract: outline, pins, obstructions
+``liberty``      ``balsa_me_slow.lib``,                timing models at SS and FF, each written in a session of
+                 ``balsa_me_fast.lib``                 its own
+``netlist``      ``balsa_me.v``                        final netlist
+``spef``         ``balsa_me.slow.spef``,               parasitics of each corner that sign-off times
+                 ``balsa_me.typical.spef``,
+                 ``balsa_me.fast.spef``
+``sdc``          ``balsa_me.func.sdc``,                constraints of the two modes
+                 ``balsa_me.shift.sdc``
+``handoff``      all of the above
+``check-views``  none                                  reads the views back against the DEF, the netlist and the
+                                                       block's routed timing
+===============  ====================================  ========================================================
 
 
 11. Release 1.1
@@ -251,7 +251,9 @@ View                            Take again         Note
 ``balsa_me.*.spef``             Yes                extracted again from the ECO's layout
 ==============================  =================  ==========================================================
 
-The clock figures of section 3, the supply figures of section 7 and the port budgets are unchanged. The sign-off
+The clock figures of section 3, the supply figures of section 7 and the port budgets are unchanged. ``res_ready`` now
+reaches the registers that a discard clears, so the worst setup slack of the result group in the SS model fell from
+68.6 ps to 44.0 ps, and at FF from 248.9 ps to 224.9 ps (run R24). The sign-off
 figures of release 1.1 are setup +47.4 ps at SS, hold +24.1, +12.9 and +6.4 ps at SS, TT and FF, 46.10 mW on the
 workload, and 38,384 routed cells (run R22).
 

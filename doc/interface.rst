@@ -385,7 +385,7 @@ Results therefore always leave in queue order, one for each block, and no result
 transfer edge.
 
 9.5 Behaviour at the invalidation edge by release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Releases differ only in a result that transfers at the invalidation edge and names a slot in I. In both the transfer
 stands and counts as before the invalidation, and no result names a slot that is invalid at its transfer edge. The
@@ -396,7 +396,7 @@ Release  Commit   Search of the next block when the waiting result transfers at 
 =======  =======  ========================================================================================
 1.0      97f9b6d  Discarded, whether or not that block is affected. An unaffected block is searched again from
                   its own pixels in queue order and gives the same result, later by up to 7,997 cycles.
-1.1      ECO      Goes on, unless the block is affected (section 9.4). Only a withdrawal, or the search of an
+1.1      22e4c59  Goes on, unless the block is affected (section 9.4). Only a withdrawal, or the search of an
                   affected block, discards a search in progress.
 =======  =======  ========================================================================================
 

@@ -21,7 +21,7 @@ R9     ad71e12          Recorded sign-off (R8 lay.)  +35.4      0       +9.1    
 R10    9a66be6          make signoff, clean clone    +35.4      0       +9.1     0         0           38553  6,087 cells
 R11    ba70dd4          Clock gating, routed         +25.7      0       +9.6     0         0           37777  6,103 cells
 R12    f06f2ba          Bench, 12 runs               -          -       -        -         -           -      -
-R13    d17cf22, 9cc84b5 Routed, timing correlation   +35.0      0       +9.0     0         0           38553  6,087 cells
+R13    d17cf22,9cc84b5  Routed, timing correlation   +35.0      0       +9.0     0         0           38553  6,087 cells
 R14    0e9316d          ECO stage, hold margin 12    +35.4      0       +12.1    0         0           38574  6,089 cells
 R15    d17cf22          Hand-off views read back     +29.7      0       +9.0     0         0           38553  6,087 cells
 R16    6898ac6 + 0.50   Routed; slack, IR sign-off   +84.3      0       +9.7     0         0           39247  6,138 cells
@@ -31,8 +31,10 @@ R19    97f9b6d (v1.0)   make signoff, release        +41.9      0       +6.4    
 R20    97f9b6d (v1.0)   Release run (--release)      +41.9      0       +6.4     0         0           38359  6,154 cells
 R21    6cad012          Bench, test change on 1.0    -          -       -        -         -           -      -
                         and on the patched RTL
-R22    ECO of 97f9b6d   Functional ECO, recorded     +47.4      0       +6.4     0         0           38384  6,157 cells
+R22    22e4c59          Functional ECO, recorded     +47.4      0       +6.4     0         0           38384  6,157 cells
                         sign-off (release 1.1)
+R23    22e4c59          Release run of the ECO       +47.4      0       +6.4     0         0           38384  6,157 cells
+R24    22e4c59          make signoff, both releases  +47.4      0       +6.4     0         0           38384  6,157 cells
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -43,8 +45,9 @@ The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_p
 r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst,
 r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst,
 r15_views.rst, r16_placement_density.rst, r17_recorded_signoff.rst, r18_make_signoff.rst,
-r19_release_make_signoff.rst, r20_release.rst, r21_edge_transfer_test.rst and r22_eco.rst. From R13 on, the flow's
-routed figures come from the sign-off extraction, one mode at one corner a session, and agree with the sign-off
-command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-off command's ``--record`` option (run R17),
-not by hand. The ECO of release 1.1 (R22) is built from release 1.0's routed database. Its report is
-r22_eco_report.txt, written by eco/write_report.py, and its routed layout routed_eco.png.
+r19_release_make_signoff.rst, r20_release.rst, r21_edge_transfer_test.rst, r22_eco.rst, r23_eco_release.rst and
+r24_make_signoff.rst. From R13 on, the flow's routed figures come from the sign-off extraction, one mode at one
+corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-
+off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's
+routed database. Its report is r22_eco_report.txt, written by eco/write_report.py, and its routed layout
+routed_eco.png.

@@ -41,17 +41,20 @@ targets, and [doc/integration.rst](doc/integration.rst) gives what the parent mu
 
 ## Release 1.1
 
-Release 1.1 is a functional ECO on the routed database of release 1.0, and its only change: a result that transfers
-at the edge at which its slot is invalidated no longer discards the next block's search, which release 1.0 repeated
-(up to 7,997 cycles, run R12). Nothing changed at the ports, the pins, the outline, the clock tree or the scan chains,
-and every placed cell of release 1.0 stayed where it was. The change stands as patches in
-[eco/repeated_search](eco/repeated_search/README.rst), which also describes the ECO. rtl/, tb/, constraints/ and flow/
-are those of release 1.0, so `make handoff` still builds release 1.0.
+Release 1.1 is commit 22e4c59. It is a functional ECO on the routed database of release 1.0, and its only change: a
+result that transfers at the edge at which its slot is invalidated no longer discards the next block's search, which
+release 1.0 repeated (up to 7,997 cycles, run R12). Nothing changed at the ports, the pins, the outline, the clock
+tree or the scan chains, and every placed cell of release 1.0 stayed where it was. The change stands as patches in
+[eco/repeated_search](eco/repeated_search/README.rst), which also describes the ECO. rtl/, tb/, constraints/ and
+flow/ are those of release 1.0, so `make handoff` still builds release 1.0.
 
 The test patch makes `test=edges` fail on the 1.0 RTL and pass on the patched RTL (run R21). The ECO added 81 cells,
 removed 56, resized 35 in place and rerouted 278 nets, and its final netlist is proved equal to the patched RTL (run
 R22). Its configuration `signoff/balsa_me_eco.toml` gave SIGNOFF PASS with 29 checks passed, the frozen check of the
-1.0 layout and the goals of the change included, and its figures are recorded in runs/signoff.csv (run R22).
+1.0 layout and the goals of the change included, and its figures are recorded in runs/signoff.csv (run R22). The
+release run (`--release`) on it gave SIGNOFF PASS with 30 checks passed and no release bar failed (run R23). `make
+signoff` on a clean clone of commit 22e4c59 built both releases, gave SIGNOFF PASS on both configurations with the
+record check passing 17 of 17 for each, and every own check passed on both layouts (run R24).
 
 `make release-1.1` builds release 1.0 to its views and then the ECO, whose views are written into
 `build/eco/repeated_search/tree/build/flow/final/` under the same file names as those of release 1.0. The LEF and the
