@@ -7,6 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 THREADS       := 8
+
+# The layout is closed at the fast grade's core period (ps), and the standard grade signs off the same layout.
+CORE_PERIOD   := 800
+export CORE_PERIOD
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
 BUILD         := build/flow
 LOGS          := $(BUILD)/logs
@@ -29,7 +33,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global_place stitch place timing picture equivalence early \
         check-floorplan check-slvt self-test bench ci cts global_route route eco final gds lef liberty netlist \
-        spef sdc handoff pictures signoff own-checks clean FORCE
+        spef sdc handoff pictures signoff own-checks release-1.1-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: timing picture
@@ -40,8 +44,9 @@ all: timing picture
 
 # A stage is redone when the checksum of its inputs changes, not their dates.
 SETTINGS            := flow/settings.tcl flow/settings/platform.tcl flow/load.tcl constraints/func.sdc tools/tools.mk \
-                       tools/layout_settings.tcl
-INPUTS_synth        := $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/settings/platform.tcl constraints/func.sdc tools/tools.mk
+                       tools/layout_settings.tcl $(STAMPS)/core_period.txt
+INPUTS_synth        := $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/settings/platform.tcl constraints/func.sdc tools/tools.mk \
+                       $(STAMPS)/core_period.txt
 INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl scripts/floorplan_rules.tcl $(SETTINGS)
 INPUTS_scan         := $(BUILD)/floorplan.odb flow/scan.tcl flow/settings/scan.tcl $(SETTINGS)
 INPUTS_pdn          := $(BUILD)/scan.odb flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS)
@@ -80,7 +85,11 @@ $(STAMPS)/eco.sum:          $(BUILD)/routed.odb $(STAMPS)/eco_margin.txt
 $(STAMPS)/finish.sum:       $(BUILD)/eco.odb
 $(STAMPS)/equiv.sum:        $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
-$(STAMPS)/%.sum: FORCE
+$(STAMPS)/core_period.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(CORE_PERIOD)" | cmp -s - $@ || echo "$(CORE_PERIOD)" > $@
+
+$(STAMPS)/%.sum: $(STAMPS)/core_period.txt FORCE
 	@scripts/stamp.sh $@ $(INPUTS_$*)
 
 # ------------------------------------------------------------------
@@ -341,6 +350,23 @@ signoff:
 	( cd $(CHECKOUT) && signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)/eco ) || status=1; \
 	$(MAKE) -C $(CHECKOUT) -k eco-own-checks eco-self-test || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Earlier releases from the repository's history
+# ------------------------------------------------------------------
+
+# Release 1.1's commit is checked out on a branch of its own in a clone under build/, and its own make signoff
+# builds release 1.0 and then the ECO of release 1.1 there and signs off both. The log stays beside the clone.
+RELEASE_1_1     := 22e4c59
+RELEASE_1_1_DIR := build/releases/1.1
+
+release-1.1-signoff:
+	rm -rf $(RELEASE_1_1_DIR) $(RELEASE_1_1_DIR).log
+	mkdir -p $(dir $(RELEASE_1_1_DIR))
+	git clone -q --no-checkout . $(RELEASE_1_1_DIR)
+	git -C $(RELEASE_1_1_DIR) checkout -q -b release-1.1 $(RELEASE_1_1)
+	set -o pipefail; env -u CORE_PERIOD $(MAKE) -C $(RELEASE_1_1_DIR) signoff THREADS=$(THREADS) 2>&1 \
+	    | tee $(RELEASE_1_1_DIR).log
 
 clean:
 	rm -rf $(BUILD)

@@ -7,7 +7,11 @@
 # Clocks
 # ------------------------------------------------------------------
 
-create_clock -name clk     -period 889  [get_ports clk]
+# The core period comes from the mode's variable CORE_PERIOD (ps): 889 for the standard grade, 800 for the fast
+# one. Both grades read this one file, and a session without the variable stops here.
+set core_period $::env(CORE_PERIOD)
+
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -84,17 +88,18 @@ set_output_delay {*}$bus -min 0    $apb_out
 
 # Chains 0 to 10 shift on clk and chain 11 on apb_clk. In this mode they carry no data, and the outside keeps a
 # fifth of the core period on each of them.
+set scan_budget [expr {round($core_period / 5.0)}]
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set bus_scan_in   [get_ports {scan_in[11]}]
 set bus_scan_out  [get_ports {scan_out[11]}]
-set_input_delay  {*}$core -max 178 $core_scan_in
+set_input_delay  {*}$core -max $scan_budget $core_scan_in
 set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 178 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
-set_input_delay  {*}$bus  -max 178 $bus_scan_in
+set_input_delay  {*}$bus  -max $scan_budget $bus_scan_in
 set_input_delay  {*}$bus  -min 0   $bus_scan_in
-set_output_delay {*}$bus  -max 178 $bus_scan_out
+set_output_delay {*}$bus  -max $scan_budget $bus_scan_out
 set_output_delay {*}$bus  -min 0   $bus_scan_out
 
 # ------------------------------------------------------------------
@@ -106,13 +111,13 @@ set_output_delay {*}$bus  -min 0   $bus_scan_out
 # resolves any edge.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$bus  0 [get_ports apb_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # The APB bridge passes requests and acknowledges through two-flop synchronizers and holds its data words
 # steady until the other side has taken them. Each crossing is bounded to one core period so that a word
 # settles before its synchronized strobe, and its hold check is dropped because the clocks have no phase.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -82,7 +82,7 @@ set_output_delay {*}$bus -min 0    $apb_out
 # because the synchronizer resolves any edge.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$bus  0 [get_ports apb_rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # No chain crosses between the clocks. The functional crossings of the APB bridge keep the bound of one

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# balsa_me.toml  Sign-off configuration of the Balsa-ME macro
+# balsa_me.toml  Sign-off of the macro at the standard grade
 # ------------------------------------------------------------------
 
 include = "signoff/balsa_me.limits.toml"
@@ -14,13 +14,16 @@ gds   = "build/flow/final/balsa_me.gds"
 # Modes
 # ------------------------------------------------------------------
 
+# The constraints take the core period of the grade from CORE_PERIOD (ps).
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "889" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "889" }
 
 # ------------------------------------------------------------------
 # Macros and their behavioural models
