@@ -39,7 +39,8 @@ and the sign-off configuration.
 =====  =========  =========================================  ============  ===========
 Clock  Port       Functional period                          Shift period  Reset
 =====  =========  =========================================  ============  ===========
-Core   clk        0.889 ns (1.125 GHz)                       10 ns         rst_n
+Core   clk        0.889 ns (1.125 GHz), 0.800 ns (1.25 GHz)  10 ns         rst_n
+                  in the fast grade of section 13
 APB    apb_clk    5.0 ns (200 MHz), asynchronous to ``clk``  10 ns         apb_rst_n
 =====  =========  =========================================  ============  ===========
 
@@ -454,6 +455,8 @@ Item                                 Name
 ===================================  =========================================================================
 Level and top module                 ``balsa_me``
 Configuration                        ``signoff/balsa_me.toml``, which includes ``signoff/balsa_me.limits.toml``
+Configuration of the fast grade      ``signoff/balsa_me_fast.toml``, which includes
+                                     ``signoff/balsa_me_fast.limits.toml``
 Modes                                ``func``, ``shift``
 Clocks, SDC name equal to the port   ``clk``, ``apb_clk``
 Port prefixes                        ``win_``, ``cur_``, ``res_``, ``apb_p``, ``scan_``
@@ -472,3 +475,120 @@ The project's own scripts measure what the sign-off command does not:
 * the floorplan and scan targets of the placed design
 
 Flat timing across a hierarchy does not arise, because the block is one level.
+
+
+13. Speed grade
+---------------
+
+13.1 Targets
+~~~~~~~~~~~~
+
+Release 2.0 has two grades of the same layout. The fast grade runs the core clock at 1.25 GHz (800 ps) at SS, and the
+standard grade at the 889 ps of section 2. Everything else is as in the other sections: the function of release 1.1,
+the outline and the pins of release 1.1, the port delays, the 27 ps setup and 8 ps hold uncertainty, the APB and shift
+clocks, the clock insertion and skew limits, the SLVT share of at most 28% of cells and the IR-drop limit of 3% per
+rail. The layout is closed at 800 ps, and the standard grade signs off the same database with its own constraints.
+
+Both grades read one functional SDC, which takes the core period from the variable ``CORE_PERIOD`` (ps) of the sign-off
+mode and of the flow. The bounds that follow the period follow it there: the reset arrival and the two crossings of the
+APB bridge are bounded to one core period, and the scan ports keep a fifth of it outside (160 ps at 800 ps).
+
+13.2 Port budgets
+~~~~~~~~~~~~~~~~~
+
+The external delays are absolute, so each port path loses the whole 89 ps by which the period shrinks. The table gives
+the time left inside the block at each grade and the slack of each group in the routed layout of release 1.1 (run R22)
+at SS, timed on its extracted parasitics at 889 ps. The last column is that slack less 89 ps, the slack of the same
+layout at 800 ps.
+
+====================================  ========  ============  ============  =============  =============
+Path                                  External  Inside at     Inside at     Slack, R22,    Same layout
+                                                889 ps        800 ps        889 ps         at 800 ps
+====================================  ========  ============  ============  =============  =============
+Window pins to the skid buffer        470 ps    392 ps        303 ps        +89.8 ps       +0.8 ps
+Skid buffer to ``win_ready``          470 ps    392 ps        303 ps        +239.8 ps      +150.8 ps
+Current-block pins to the skid        330 ps    532 ps        443 ps        +214.6 ps      +125.6 ps
+Skid buffer to ``cur_ready``          330 ps    532 ps        443 ps        +347.2 ps      +258.2 ps
+``res_ready`` to its registers        400 ps    462 ps        373 ps        +49.1 ps       -39.9 ps
+Result registers to the pins          400 ps    462 ps        373 ps        +160.4 ps      +71.4 ps
+APB pins to registers                 2.0 ns    2,973 ps      2,973 ps      +2,580.8 ps    +2,580.8 ps
+Registers to the APB pins             2.0 ns    2,973 ps      2,973 ps      +2,763.9 ps    +2,763.9 ps
+====================================  ========  ============  ============  =============  =============
+
+``res_ready`` reaches the result register's clock gate, the queue release and the search controller's entry and
+generation registers, which release 1.1 added to it (21 registers). The window inputs keep less than 1 ps at 800 ps in
+the old layout, so they get the same treatment as the failing groups.
+
+13.3 Internal paths
+~~~~~~~~~~~~~~~~~~~
+
+In the R22 layout 145 endpoints have less than 89 ps of setup slack at SS, and so fail at 800 ps. The table groups
+them by class. The worst is -41.7 ps.
+
+================================================  =========  ===============  ===============
+Class                                             Endpoints  Worst at 889 ps  Worst at 800 ps
+================================================  =========  ===============  ===============
+SAD reduction, difference register to row sum     81         +47.3 ps         -41.7 ps
+and carry
+Window skid second entry, from the ring's column  43         +50.3 ps         -38.7 ps
+state and the first entry's tag
+Search control and ``res_ready`` registers        15         +49.1 ps         -39.9 ps
+Window writer address, result select and others   6          +55.6 ps         -33.4 ps
+SRAM read to the aligned-row register             0          +149.6 ps        +60.6 ps
+================================================  =========  ===============  ===============
+
+No class is short by more than 42 ps, which is 6% of its path. The SAD reduction sits inside each column's own
+placement, so wire does not set it. The 8-cycle bound from the window read address to the row accumulator stays, and
+the design keeps using 7.
+
+13.4 Threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was built mainly from RVT cells: its final netlist holds 83% RVT, 13% LVT and 4% SLVT cells, and the SLVT
+share was 2.7% placed (run R18). At SS the kit's LVT cells are about 20% faster than RVT (INVx2 23.2 against 28.7 ps,
+NAND2xp5 22.0 against 27.1 ps at a mid-table point), and SLVT about 15% faster than LVT again. The fast grade takes
+LVT as the base flavour: synthesis and every repair use LVT and SLVT logic cells only, and RVT stays only for the
+cells that carry no timing (well taps, tie cells, fill) and the clock-gate cell that the RTL instantiates. Because
+every path of section 13.3 is between 6% and 10% of the period short, the base change alone is expected to close
+them with margin, and SLVT is left to the repairs on paths that LVT does not close. The plan keeps SLVT under 15% of
+cells, about half of the 28% limit, and the SLVT check holds it to the limit at synthesis and on the placed netlist.
+
+At TT the kit charges an INVx2 0.10 nW of leakage in RVT, 0.97 nW in LVT and 10.1 nW in SLVT. For 38,000 cells all
+in LVT that is 0.04 mW, and with 15% in SLVT 0.09 mW, both small beside the 1.32 mW of leakage at TT in run R22.
+
+Faster cells shorten the hold paths too. The worst hold path of release 1.1 at FF is ``scan_in[3]`` to a column
+register in ``func`` mode, at +6.4 ps. The hold repair at FF after the tree and in the routed ECO keeps its 10 ps
+margin, and its buffers may be of any flavour.
+
+13.5 Clock tree
+~~~~~~~~~~~~~~~
+
+The insertion and skew limits are absolute, so the tree of section 9 stays as it is: the SLVT trunk from ``clk`` at the
+south-west corner to the array centre on M6 and M7, and SLVT buffers below it. In release 1.1 the mean arrival at SS
+is 261.6 ps, insertion over every sink 290.7 ps and skew 22.2 ps (runs R17 and R18), inside 350 and 80 ps. LVT
+flip-flops have about the same clock-pin load as RVT ones, so the tree's figures should move by a few picoseconds.
+Sign-off holds the port registers within 5% of the period of the mean, which is 40 ps at 800 ps against 44 ps at
+889 ps. Release 1.1 keeps them within 13.4 ps.
+
+13.6 Power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.125 GHz the workload draws 46.10 mW at TT, of which 1.32 mW is leakage and 30.76 mW goes to the macros by their
+Liberty views (run R22). The dynamic part scales with the clock, so at 1.25 GHz the estimate is 44.78 x 1.25 / 1.125
+= 49.76 mW dynamic and about 1.4 mW leakage, 51.2 mW in all, 11% more. Static drop scales with the current, so the
+drops of run R22 (2.57% on VDD and 1.96% on VSS) become about 2.85% and 2.18%.
+
+The worst VDD node of run R22 is the supply pin of a queue macro (0.682 V, 18.0 mV below the supply). Each queue macro
+is 8.36 um wide, so the core's M5 straps, a pair every 10.8 um, cross its M4 supply pins with one VDD strap at most.
+The fast grade adds a grid of its own over the two queue macros, M5 straps of 0.12 um at a pair pitch of 2.7 um joined
+to their M4 pins and to the core's M6 straps, which gives each macro three straps of each supply. The estimate of
+2.85% leaves only 0.15 points, and this change takes the worst node's share of the strap resistance down by about a
+third.
+
+13.7 Closure order
+~~~~~~~~~~~~~~~~~~
+
+The grade is closed by class, judged at placement and at global route before any detailed routing. The threshold
+change of section 13.4 comes first, then the placement of the ``res_ready`` and window skid registers near their pins,
+and then repair margins. An RTL change is made only where a report shows a path that implementation cannot close, and
+it must keep the 8-cycle bound of section 6 and pass the testbench with the throughput goal.
