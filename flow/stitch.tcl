@@ -170,7 +170,7 @@ dict for {index order} $orders {
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
-    insert_buffer -buffer_cell $port_driver -net $name -location [list $x $y] \
+    insert_buffer -buffer_cell $port_buffer -net $name -location [list $x $y] \
         -buffer_name scan_in_buffer_$index -net_name scan_in_$index
 }
 

@@ -62,13 +62,18 @@ set rcx_rules  $platform_dir/rcx_patterns.rules
 
 set site         asap7sc7p5t
 set tap_cell     TAPCELL_ASAP7_75t_R
-set tie_high     {TIEHIx1_ASAP7_75t_R H}
-set tie_low      {TIELOx1_ASAP7_75t_R L}
+set tie_high     {TIEHIx1_ASAP7_75t_L H}
+set tie_low      {TIELOx1_ASAP7_75t_L L}
+
+# The outside's driver, as the constraints name it, and the buffer that the flow puts at each port
 set port_driver  BUFx2_ASAP7_75t_R
+set port_buffer  BUFx2_ASAP7_75t_L
 
 # Weak cells crowd the pins, DFFHQx4 has no scan twin, and scan flip-flops come in only by the scan swap.
-# Clock gates stand only where the RTL instantiates them.
+# Clock gates stand only where the RTL instantiates them. Logic is LVT and SLVT only, because the fast grade
+# needs the 20% that LVT gains over RVT on every path; taps and fill name their cells directly.
 set dont_use {
+    *_ASAP7_75t_R
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4_ASAP7*
     DFFL*_ASAP7* DFFASRHQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
