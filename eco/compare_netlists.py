@@ -710,11 +710,25 @@ def run(arguments):
     kept = set(change.net_for.values())
     dead = dead_cells(old, moved, kept)
 
-    # A planted fault leaves the first moved input on its old net, which the proof below must refuse.
+    # A planted fault leaves the first moved input on its old net, which the proof below must refuse. Where the
+    # netlists are equal and nothing moves, one register's data input is moved to another point's net instead.
     if arguments.plant:
-        first = next(index for index, line in enumerate(change.lines) if line[0] == "point")
-        print(f"compare: planted fault, {change.lines[first][1]} {change.lines[first][2]} is not moved")
-        del change.lines[first]
+        moved_points = [index for index, line in enumerate(change.lines) if line[0] == "point"]
+        if moved_points:
+            first = moved_points[0]
+            print(f"compare: planted fault, {change.lines[first][1]} {change.lines[first][2]} is not moved")
+            del change.lines[first]
+        else:
+            inputs = [key for key in sorted(old_points) if key[0] and key[1] == "D"]
+            if not inputs:
+                raise CompareError("no register data input to plant a fault on")
+            cell, net = old_points[inputs[0]]
+            other = next((old_points[key][1] for key in inputs[1:]
+                          if old_signatures.of(old_points[key][1]) != old_signatures.of(net)), None)
+            if other is None:
+                raise CompareError("no second register data input with other values to plant a fault on")
+            print(f"compare: planted fault, {cell} D moved from {net} to {other}")
+            change.lines.append(("point", cell, "D", other))
 
     # The database with the change must be proved equal to the new netlist at every point.
     patched = apply_change(old, change, dead)

@@ -1,19 +1,21 @@
 # ------------------------------------------------------------------
-# eco.mk  Functional ECO on the routed database of a release
+# eco.mk  Functional ECO on the routed database of the layout
 # ------------------------------------------------------------------
 
-# The change's patches go into a copy of the tree in the build folder, which synthesizes the patched RTL. The logic
-# that differs from the release's routed database is put into that database, and the copy's own layout stages
-# then run the timing ECO, fill and write the views.
-CHANGE         := repeated_search
+# A change's patches, in eco/CHANGE, go into a copy of the tree in the build folder, which synthesizes the patched
+# RTL. The logic that differs from the routed database is put into that database, and the copy's own layout stages
+# then run the timing ECO, fill and write the views. The head carries no change, so CHANGE must be named.
+CHANGE         ?=
 CHANGE_DIR     := eco/$(CHANGE)
 CHANGE_BUILD   := build/eco/$(CHANGE)
 CHANGE_TREE    := $(CHANGE_BUILD)/tree
 CHANGE_FLOW    := $(CHANGE_TREE)/build/flow
-CHANGE_PREFIX  := eco_rs_
+CHANGE_PREFIX  := eco_$(CHANGE)_
 CHANGE_PATCHES := $(CHANGE_DIR)/rtl.patch $(wildcard $(CHANGE_DIR)/tb.patch)
 CHANGE_STAMPS  := $(CHANGE_BUILD)/stamps
 CHANGE_LOGS    := $(CHANGE_BUILD)/logs
+need_change     = @test -n "$(CHANGE)" -a -f "$(CHANGE_DIR)/rtl.patch" \
+                      || { echo "eco: name a change folder with rtl.patch under eco/, as CHANGE=NAME"; exit 1; }
 
 # The release's routed database after its timing ECO, and its final layout for the frozen check
 RELEASE_ROUTED := $(BUILD)/eco.odb
@@ -25,8 +27,7 @@ TREE_CHECK_VARS = START_DEF=$(abspath $(START_DEF)) PLACED_DEF=build/flow/final/
                   PLACED_NETLIST=build/flow/final/$(TOP).v SCAN_CHAINS=build/flow/final/scan_chains.txt \
                   EQUIV_NETLIST=build/flow/final/$(TOP).v
 
-.PHONY: eco-tree eco-synth eco-change eco-implant eco-layout eco-equivalence eco-own-checks eco-report eco-self-test \
-        eco-bench release-1.1
+.PHONY: eco-tree eco-synth eco-change eco-implant eco-layout eco-equivalence eco-own-checks eco-report eco-self-test
 
 # ------------------------------------------------------------------
 # Patched copy of the tree
@@ -35,6 +36,7 @@ TREE_CHECK_VARS = START_DEF=$(abspath $(START_DEF)) PLACED_DEF=build/flow/final/
 # The copy is made again from the checkout each time, keeping its build folder, and only files whose content
 # differs are written, so its own stages see no change where there is none.
 eco-tree:
+	$(need_change)
 	@mkdir -p $(CHANGE_TREE)/build $(CHANGE_STAMPS) $(CHANGE_LOGS)
 	@rsync -a --checksum --delete --exclude /build --exclude /.git ./ $(CHANGE_TREE)/
 	@for patch in $(CHANGE_PATCHES); do \
@@ -75,18 +77,6 @@ $(CHANGE_BUILD)/change.txt: $(CHANGE_STAMPS)/change.sum
 
 eco-change: eco-synth
 	$(MAKE) $(CHANGE_BUILD)/change.txt
-
-# One changed input left on its old net must fail the comparison's closing proof.
-eco-self-test: eco-change
-	@mkdir -p $(CHANGE_BUILD)/planted
-	@if $(PYTHON) eco/compare_netlists.py --old $(CHANGE_BUILD)/release.dump --new $(CHANGE_BUILD)/synth.dump \
-	        --lib $(ECO_LIBS) --hold scan_en --skip-port scan_out --prefix $(CHANGE_PREFIX) --plant \
-	        --work $(CHANGE_BUILD)/planted --out $(CHANGE_BUILD)/planted/change.txt > $(CHANGE_LOGS)/planted.log 2>&1; then \
-	    echo "eco self-test: the planted fault passed"; exit 1; fi
-	@grep -q "^compare: FAIL after the change, 1 points are not proved equal" $(CHANGE_LOGS)/planted.log \
-	    || { tail -n 5 $(CHANGE_LOGS)/planted.log; echo "eco self-test: the planted fault failed for another reason"; exit 1; }
-	@grep "^compare: FAIL" $(CHANGE_LOGS)/planted.log
-	@echo "eco self-test: PASS"
 
 # ------------------------------------------------------------------
 # Implant, timing ECO, fill and views
@@ -135,10 +125,40 @@ eco-report: eco-layout
 	    --before $(BUILD)/reports/final.txt --after $(CHANGE_FLOW)/reports/final.txt --out $(CHANGE_BUILD)/eco_report.txt
 	@head -n 30 $(CHANGE_BUILD)/eco_report.txt
 
-# The patched copy's bench, coverage and mutants, as CI runs them
-eco-bench: eco-tree
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)/eco_bench --only lock,design,bench,coverage,mutants
+# ------------------------------------------------------------------
+# Self-test on the layout's own database
+# ------------------------------------------------------------------
 
-# The release's views, then the ECO's, its proof against the patched RTL and its report
-release-1.1: handoff
-	$(MAKE) eco-layout eco-equivalence eco-report
+# The comparison of the routed database with the synthesized netlist of the same RTL must find no changed point,
+# and one register input planted on another point's net must fail its closing proof.
+SELF_TEST        := build/eco/self_test
+SELF_TEST_STAMPS := $(SELF_TEST)/stamps
+compare_database  = $(PYTHON) eco/compare_netlists.py --old $(SELF_TEST)/database.dump --new $(SELF_TEST)/synth.dump \
+                        --lib $(ECO_LIBS) --hold scan_en --skip-port scan_out --prefix eco_self_test_ \
+                        --work $(SELF_TEST)/$(1) --out $(SELF_TEST)/$(1)/change.txt $(2) > $(SELF_TEST)/$(1).log 2>&1
+
+$(SELF_TEST_STAMPS)/database.sum: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(RELEASE_ROUTED) eco/dump_netlist.tcl
+$(SELF_TEST)/database.dump: $(SELF_TEST_STAMPS)/database.sum
+	$(call run_layout_in,.,eco/dump_netlist.tcl,$(SELF_TEST)/database_dump.log,DATABASE=$(RELEASE_ROUTED) DUMP=$@)
+
+$(SELF_TEST_STAMPS)/synth.sum: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(SYNTH_NETLIST) eco/dump_netlist.tcl
+$(SELF_TEST)/synth.dump: $(SELF_TEST_STAMPS)/synth.sum
+	$(call run_layout_in,.,eco/dump_netlist.tcl,$(SELF_TEST)/synth_dump.log,NETLIST=$(SYNTH_NETLIST) DUMP=$@)
+
+eco-self-test: $(SELF_TEST)/database.dump $(SELF_TEST)/synth.dump
+	@mkdir -p $(SELF_TEST)/equal $(SELF_TEST)/planted
+	@$(call compare_database,equal,) || { tail -n 5 $(SELF_TEST)/equal.log; \
+	    echo "eco self-test: the database and its own synthesis did not compare equal"; exit 1; }
+	@grep -q "^compare: [0-9]* points, 0 changed, 0 cells added" $(SELF_TEST)/equal.log \
+	    || { tail -n 5 $(SELF_TEST)/equal.log; echo "eco self-test: the comparison found a change where there is none"; exit 1; }
+	@grep "^compare: [0-9]* points" $(SELF_TEST)/equal.log
+	@if $(call compare_database,planted,--plant); then \
+	    echo "eco self-test: the planted fault passed"; exit 1; fi
+	@grep -q "^compare: FAIL after the change, 1 points are not proved equal" $(SELF_TEST)/planted.log \
+	    || { tail -n 5 $(SELF_TEST)/planted.log; echo "eco self-test: the planted fault failed for another reason"; exit 1; }
+	@grep "^compare: planted fault\|^compare: FAIL" $(SELF_TEST)/planted.log
+	@echo "eco self-test: PASS"
