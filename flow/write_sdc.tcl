@@ -4,9 +4,11 @@
 
 source flow/load.tcl
 
-# The mode is named by the environment's VIEW (func or shift). Port delays then count from the register nearest
-# the mean clock arrival, as in sign-off.
-set mode $::env(VIEW)
+# The environment's VIEW names a mode and a grade (func-fast). Port delays then count from the register nearest
+# the mean clock arrival, as in sign-off, and the grade's core period is set before the constraints are read.
+source flow/settings/timing.tcl
+lassign [split $::env(VIEW) -] mode grade
+set ::env(CORE_PERIOD) [dict get $grade_periods $grade]
 set ::clock_tree_built 1
 set sdc_file constraints/$mode.sdc
 
@@ -14,4 +16,4 @@ read_timing_libraries
 read_db $flow_dir/final.odb
 read_constraints
 
-write_sdc $flow_dir/final/$top.$mode.sdc
+write_sdc $flow_dir/final/[dict get $grade_names $grade].$mode.sdc

@@ -28,8 +28,12 @@ proc fail {text} {
     exit 1
 }
 
+# The grade's core period (ps), as the functional constraints take it
+set core_period $::env(CORE_PERIOD)
+set scan_budget [expr {round($core_period / 5.0)}]
+
 # Port groups: name, clock, ports, and the budget outside in and out (ps), as func.sdc sets them
-set budgets {
+set budgets [subst -nocommands {
     window clk     {win_*}  470  470
     block  clk     {cur_*}  330  330
     result clk     {res_*}  400  400
@@ -37,9 +41,9 @@ set budgets {
     scan   clk     {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                     scan_in[8] scan_in[9] scan_in[10]
                     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-                    scan_out[7] scan_out[8] scan_out[9] scan_out[10]} 178 178
-    scan   apb_clk {scan_in[11] scan_out[11]} 178 178
-}
+                    scan_out[7] scan_out[8] scan_out[9] scan_out[10]} $scan_budget $scan_budget
+    scan   apb_clk {scan_in[11] scan_out[11]} $scan_budget $scan_budget
+}]
 
 # ------------------------------------------------------------------
 # Worst path of one port
@@ -185,7 +189,7 @@ foreach line [split [read $in] \n] {
 close $in
 if {![dict size $times]} { fail "no clock times for $corner in $reference" }
 
-create_clock -name clk     -period 889  [get_ports clk]
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]
