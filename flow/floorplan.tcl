@@ -192,35 +192,30 @@ tapcell -distance $tap_distance \
 # Pins
 # ------------------------------------------------------------------
 
-proc ports {pattern} {
-    lmap port [get_ports $pattern] { get_name $port }
+# Every signal pin stands where release 1.1 put it, so that the macro is a drop-in for the parent's floorplan. The
+# table was written from that release's abstract by scripts/pin_table.tcl. Release 1.0 placed them by the rules of
+# the specification, section 8: both streams over the centre gap, the result port at the centre of the south edge,
+# APB in its east part, resets and scan in its west part, and clk at the south-west corner.
+set in [open $pin_table]
+set placed {}
+foreach line [split [read $in] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign $line name layer x_min y_min x_max y_max
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+        -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+    lappend placed $name
 }
+close $in
 
-proc span {from to} {
-    format "%.3f-%.3f" $from $to
+set missing {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] eq "SIGNAL" && [$bterm getName] ni $placed} {
+        lappend missing [$bterm getName]
+    }
 }
-
-set centre [expr {$die_width / 2}]
-
-# Both input streams enter over the centre gap.
-set_io_pin_constraint -region top:[span $gap_left $gap_right] \
-    -pin_names [concat [ports win_*] [ports cur_*]]
-
-set_io_pin_constraint -region bottom:[span [expr {$centre - $result_pin_span / 2}] [expr {$centre + $result_pin_span / 2}]] \
-    -pin_names [ports res_*]
-
-lassign $apb_pin_span from to
-set_io_pin_constraint -region bottom:[span [expr {$from * $die_width}] [expr {$to * $die_width}]] \
-    -pin_names [concat [ports apb_p*] apb_clk]
-
-lassign $west_pin_span from to
-set_io_pin_constraint -region bottom:[span [expr {$from * $die_width}] [expr {$to * $die_width}]] \
-    -pin_names [concat rst_n apb_rst_n scan_en [ports scan_in*] [ports scan_out*]]
-
-# The core clock enters at the south-west corner, beside the encoder's clock divider.
-place_pin -pin_name clk -layer $pin_layer_vertical -force_to_die_boundary \
-    -location [list [expr {$core_left + $clock_pin_offset}] 0]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {[llength $missing]} {
+    error "[llength $missing] signal ports have no place in $pin_table, such as [lrange $missing 0 4]"
+}
 
 save_stage floorplan

@@ -32,7 +32,5 @@ set pin_layer_vertical   M5
 # The platform's M4 tracks, on which the macros' pins lie (um)
 set pin_track_offset     0.012
 set pin_track_pitch      0.048
-set result_pin_span      40.0
-set clock_pin_offset     3.0
-set apb_pin_span         {0.60 0.95}
-set west_pin_span        {0.05 0.40}
+# Signal pins of release 1.1
+set pin_table            flow/settings/pins.txt
