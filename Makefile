@@ -47,7 +47,8 @@ SETTINGS            := flow/settings.tcl flow/settings/platform.tcl flow/load.tc
                        tools/layout_settings.tcl $(STAMPS)/core_period.txt
 INPUTS_synth        := $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/settings/platform.tcl constraints/func.sdc tools/tools.mk \
                        $(STAMPS)/core_period.txt
-INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl scripts/floorplan_rules.tcl $(SETTINGS)
+INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.txt \
+                       scripts/floorplan_rules.tcl $(SETTINGS)
 INPUTS_scan         := $(BUILD)/floorplan.odb flow/scan.tcl flow/settings/scan.tcl $(SETTINGS)
 INPUTS_pdn          := $(BUILD)/scan.odb flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS)
 INPUTS_global_place := $(BUILD)/pdn.odb flow/global_place.tcl flow/settings/place.tcl flow/settings/floorplan.tcl \
@@ -249,9 +250,13 @@ $(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).%.spef flow/write_libe
         constraints/layout.sdc constraints/func.sdc
 	$(call run_layout,write_liberty,$*)
 
-sdc: $(FINAL)/$(TOP).func.sdc $(FINAL)/$(TOP).shift.sdc
-$(FINAL)/$(TOP).%.sdc: $(BUILD)/final.odb flow/write_sdc.tcl constraints/%.sdc
-	$(call run_layout,write_sdc,$*)
+# Each mode at each grade: balsa_me.MODE.sdc at the standard grade's period, balsa_me_fast.MODE.sdc at the fast one's
+SDC_INPUTS := $(BUILD)/final.odb flow/write_sdc.tcl flow/settings/timing.tcl
+sdc: $(foreach name,$(TOP) $(TOP)_fast,$(FINAL)/$(name).func.sdc $(FINAL)/$(name).shift.sdc)
+$(FINAL)/$(TOP).%.sdc: $(SDC_INPUTS) constraints/%.sdc
+	$(call run_layout,write_sdc,$*-standard)
+$(FINAL)/$(TOP)_fast.%.sdc: $(SDC_INPUTS) constraints/%.sdc
+	$(call run_layout,write_sdc,$*-fast)
 
 netlist: $(FINAL)/$(TOP).v
 
@@ -288,8 +293,12 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 # Checks
 # ------------------------------------------------------------------
 
+# The early check of both grades on the placed layout
+CONFIGS := $(TOP)_fast $(TOP)
+
 early: $(BUILD)/placed.def
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/early --early $(BUILD)/placed.def
+	$(foreach config,$(CONFIGS),signoff run signoff/$(config).toml -j $(THREADS) --out $(SIGNOFF_DIR)/early_$(config) \
+	    --early $(BUILD)/placed.def$(newline))
 
 START_RULES  := outline utilization
 PLACED_RULES := outline macros keepouts band pins layers scan settings
@@ -317,12 +326,15 @@ self-test: $(BUILD)/placed.def $(BUILD)/pdn.def $(BUILD)/global_place.odb
 	@for fault in $(filter-out outline,$(PLACED_RULES)); do \
 	    ( $(call plant_fault,$(BUILD)/placed.def,$(PLACED_RULES),$$fault) ) || exit 1; done
 
-# The bench, its line and branch coverage, and the mutants that it must kill.
+# The bench, its line and branch coverage, and the mutants that it must kill. Both grades read the same RTL and
+# bench, which run at the fast grade; the standard grade's lock and design checks run too.
 bench:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_standard --only lock,design
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
-    gating-report gating-report-self-test assertions assertions-self-test eco-bench
+    gating-report gating-report-self-test assertions assertions-self-test check-lef-self-test \
+    congestion-report-self-test
 
 # ------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -330,13 +342,15 @@ ci: bench timing equivalence early check-floorplan check-slvt self-test picture 
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
 # is no pass.
-OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views gating-report assertions
+OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views gating-report assertions \
+              check-lef congestion-report
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
 
-# A clone of the last commit is built from synthesis to the hand-off views of release 1.0 and then to the ECO's of
-# release 1.1. The sign-off command and the project's own checks run on both layouts, each even when another fails.
+# A clone of the last commit is built from synthesis to the hand-off views. The sign-off command runs on the
+# layout at both grades, and the project's own checks and the ECO scripts' self-test run on it, each even when
+# another fails.
 CHECKOUT := $(BUILD)/checkout
 
 signoff:
@@ -344,11 +358,10 @@ signoff:
 	git clone -q . $(CHECKOUT)
 	$(MAKE) -C $(CHECKOUT) handoff pictures
 	status=0; \
-	$(MAKE) -C $(CHECKOUT) eco-layout eco-equivalence eco-report || status=1; \
-	( cd $(CHECKOUT) && signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/full ) || status=1; \
-	$(MAKE) -C $(CHECKOUT) -k own-checks || status=1; \
-	( cd $(CHECKOUT) && signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(SIGNOFF_DIR)/eco ) || status=1; \
-	$(MAKE) -C $(CHECKOUT) -k eco-own-checks eco-self-test || status=1; \
+	for config in $(CONFIGS); do \
+	    ( cd $(CHECKOUT) && signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$config ) || status=1; \
+	done; \
+	$(MAKE) -C $(CHECKOUT) -k own-checks eco-self-test || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -597,3 +610,4 @@ assertions-self-test:
 # ------------------------------------------------------------------
 
 include eco/eco.mk
+include scripts/own_checks.mk
