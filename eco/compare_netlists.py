@@ -428,6 +428,8 @@ class Miter:
 
     def prove(self, pairs, work, conflicts):
         """The indices of the pairs of nets that are not proved equal."""
+        if not pairs:
+            return []
         blif = f"{work}.blif"
         result = f"{work}_out.aig"
         for index, (left, right) in enumerate(pairs):
