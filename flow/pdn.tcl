@@ -43,14 +43,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $macro_grid_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# A queue macro is narrower than the core's strap pitch, so one VDD strap at most would cross it and its pin
-# would carry the block's worst drop. Its own grid gives it three straps of each supply, joined to the M6 straps.
-lassign $queue_straps layer width pitch offset
-define_pdn_grid -name queue -macro -cells $queue_macro -voltage_domains CORE -halo $macro_grid_halo
-add_pdn_stripe -grid queue -layer $layer -width $width -pitch $pitch -offset $offset
-add_pdn_connect -grid queue -layers {M4 M5}
-add_pdn_connect -grid queue -layers {M5 M6}
-
 pdngen
 
 # ------------------------------------------------------------------

@@ -52,7 +52,7 @@ reason = "scan flip-flops and chains are added by the layout flow after synthesi
 # ------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.8"
 
 # ------------------------------------------------------------------
 # Shift-mode port budgets

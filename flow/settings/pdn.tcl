@@ -21,7 +21,3 @@ set top_cut_pitch   0.114
 
 # Room around the SRAMs in which their own grid joins the M4 supply pins
 set macro_grid_halo 2.0
-
-# Straps of the queue macros' own grid: layer, width, pitch of a VDD and VSS pair, offset from the macro (um)
-set queue_macro  fakeregfile_64x64
-set queue_straps {M5 0.120 2.40 1.20}
