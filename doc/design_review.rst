@@ -6,6 +6,9 @@ reading only, against the requirements. A first review reported ten findings, DR
 six further cases through the plan, SR-1 to SR-6, and every one of them held. Five were faults of the plan, and SR-3
 was a requirement missing on the window source. No flow or simulation was run for either review.
 
+A third review, in section 3, worked the speed grade of release 2.0 through the specification, section 13,
+before its first layout.
+
 The second review gave no severities, so SR-1 to SR-6 are graded here on the scale of the first. A case is high where
 the engine hangs or returns a wrong result without an error, and medium otherwise. Every fix is now part of the
 Balsa-ME specification or the Balsa-ME interface specification, cited by section.
@@ -220,3 +223,73 @@ IE-11  ``res_ready``       21 registers become endpoints of                None.
                            result group had 68.6 ps of setup slack at SS
                            in run R19.
 =====  ==================  ==============================================  ==========  ====================  ================================
+
+
+3. Review of the speed grade
+----------------------------
+
+The speed grade's plan, the specification, section 13, was given with the requirements to a reviewer who had no part
+in it, before the first layout at 800 ps. The reviewer worked the cases of the port budgets at 800 ps, the worst path
+of release 1.1, the ``res_ready`` paths that its ECO added, hold at FF with faster cells, the IR drop at the grade's
+power and the clock from the south-west corner, from the routed reports, netlist and DEF of release 1.1 (run R22)
+and the kit's Liberty tables. No tool was run for the review. Each threshold gain was estimated by scaling each
+reported stage delay by the ratio of the flavours' table values.
+
+The port budgets (303, 443, 373 and 2,973 ps), the slacks of section 13.2, the SAD reduction's gain of about 186 ps,
+the clock figures and the IR-drop estimate of 2.85% held. The table gives the faults with their failing case, the
+severity (high where the grade could not be signed off as planned), the fix and the run that covers each.
+
+=====  ==================================  ========  ========================================  ==================================
+Item   Failing case                        Severity  Fix                                       Covered by
+=====  ==================================  ========  ========================================  ==================================
+SG-1   ``res_ready`` to                    High      None in the RTL. The review allowed that  Run R28: @RES_READY@
+       ``search_entry[1]``, -39.9 ps at              a new synthesis may build fewer levels,
+       800 ps. Its 13 cells are already              since release 1.1 built these cones by
+       SLVT, so thresholds gain at most 6            an ECO with the cells of release 1.0
+       ps, and placement at most 33 ps.              kept. Synthesis and placement at 800 ps
+       The result clock gate stays RVT               built them anew and the class closed, so
+       (17.7 ps of setup lost).                      the RTL change that the review proposed
+                                                     (both next states a cycle early,
+                                                     ``res_ready`` as the last select) was
+                                                     not made.
+SG-2   Window skid second entry, -38.7 ps  Medium    None in the RTL. Section 13.3 now says    Run R28: @SKID@
+       at 800 ps. Two thirds of the path             that this class rests on the new
+       is already SLVT, and three hold               synthesis and placement, not on the
+       buffers on its D pin must keep                threshold change.
+       their delay at FF, so the LVT base
+       leaves about -19 ps.
+SG-3   Sections 13.3 and 13.4 gave the     Low       Section 13.3 gives the shortfall as 5.2%  Specification, section 13.3.
+       shortfalls as 6% to 10% of the                of the period at most and the RVT share
+       period or path. They are 4.2% to              of each class's path.
+       5.2% of the period, and
+       ``res_ready`` is 11.7% of its path
+       short.
+SG-4   Section 13.4 gave the routed ECO a  Low       Section 13.4 gives each stage's margin:   Run R26: hold at FF +2.4 ps with
+       10 ps hold margin, where it keeps             10 ps after the tree and at global        the 2 ps margin, +7.0 ps with 6 ps
+       2 ps, and let hold buffers be of              route, 6 ps in the routed ECO (raised     (commit a89ed24).
+       any flavour although RVT is                   from 2 ps for a parent's flat timing),
+       barred.                                       and LVT or SLVT hold buffers.
+SG-5   Leakage counted at INVx2's figures  Low       Section 13.6 takes the netlist's mix and  Run R28: sign-off drop 2.86% on
+       (0.09 mW at 15% SLVT, against 0.15            the internal energy, and estimates 2.90%  VDD and 2.00% on VSS at
+       mW at the netlist's mix), and the             on VDD and 2.21% on VSS.                  @POWER_FAST@ mW.
+       internal energy of faster cells
+       (about 1.1 mW) left out. The VDD
+       drop estimate becomes 2.90%.
+SG-6   The plan's queue grid pitch (2.7    Low       The queue grid was tried at the           Run R27: 4.81% on VDD with the
+       um) differs from the settings                 settings' pitch and removed, because it   queue grid, 3.89% with its straps
+       (2.40 um), and the claimed cut of             raised the drop. Section 13.6 now keeps   stacked to M8. Run R28: 2.86% with
+       a third in strap resistance has no            the grid of section 10 and gives the      the grid of release 1.1.
+       derivation. The grid may also                 measured drop.
+       replace the core's M5 straps
+       inside its halo.
+SG-7   Sections 2, 9 and 10 keep figures   Low       Section 13.1 gives the fast grade's       Specification, section 13.1.
+       of 889 ps: the reset hold of 28.4             values: 25.6 ns (5.1 APB cycles), 5 ps
+       ns, a margin of 9 ps at the port              of margin in a 40 ps window, and 2.78
+       registers, and 2.5 and 1.0 mW per             and 1.12 mW per SRAM.
+       SRAM.
+=====  ==================================  ========  ========================================  ==================================
+
+The reviewer could not check two points without a run: the count of 145 endpoints, since the setup report lists 60
+paths, and the power-grid stage with the queue grid, which may replace the core's M5 straps inside the macros' 2 um
+halo. The second was seen in run R27: the power-grid stage replaced the core's M5 and M6 straps
+inside the halo with the queue grid's own, and the drop rose.

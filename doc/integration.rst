@@ -3,8 +3,10 @@ Balsa-ME integration notes
 
 The hard macro ``balsa_me`` is placed once in each encoder core. These notes give what the chip's floorplan, clock
 tree, power grid, scan and firmware must provide for it, and which of the hand-off views carry each item. Function,
-ports and registers are given in the Balsa-ME interface specification. Figures come from the layout of run R17 of the
-run records unless another run is named.
+ports and registers are given in the Balsa-ME interface specification. Release 2.0 has two grades of one layout: the
+fast grade with the core clock at 1.25 GHz (800 ps) and the standard grade at 1.125 GHz (889 ps). Figures come from
+the layout of release 2.0, run R28 of the run records, unless another run is named. Section 12 gives what changed
+from release 1.1.
 
 
 1. Outline and placement

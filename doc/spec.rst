@@ -6,7 +6,8 @@ search on 4:1 downsampled 8-bit luma, in which each 16x16 block (one 64x64 CTU) 
 reference slots, the previous frame and up to three long-term frames. The best candidate by SAD plus a motion-vector
 cost is returned. Each of the chip's two encoder cores carries one instance of the hard macro ``balsa_me``, built in
 ASAP7 at 1.125 GHz with ten SRAM macros and about 33,000 standard cells (33,208 at synthesis, run R3 of the run
-records; the plan's estimate was 45,000).
+records; the plan's estimate was 45,000). From release 2.0 on the same layout also runs at 1.25 GHz, the fast grade of
+section 13.
 
 The macro is implemented as one flat level. Any partition boundary would cut the alignment network, which carries the
 widest and most timing-critical wiring of the block. What is seen at the ports and registers is specified in the
@@ -489,6 +490,12 @@ the outline and the pins of release 1.1, the port delays, the 27 ps setup and 8 
 clocks, the clock insertion and skew limits, the SLVT share of at most 28% of cells and the IR-drop limit of 3% per
 rail. The layout is closed at 800 ps, and the standard grade signs off the same database with its own constraints.
 
+Three figures of other sections take other values at 800 ps. The 32 core cycles that the core reset is held after
+``rst_n`` rises last 25.6 ns, which is still more than five APB cycles (section 2). Sign-off holds the port
+registers within 40 ps of the mean arrival, so the 35 ps that the tree keeps them within leaves 5 ps (section 9). The
+IR-drop analysis assumes 2.78 mW for each window SRAM and 1.12 mW for each queue SRAM, 24.48 mW for the ten macros
+(section 10).
+
 Both grades read one functional SDC, which takes the core period from the variable ``CORE_PERIOD`` (ps) of the sign-off
 mode and of the flow. The bounds that follow the period follow it there: the reset arrival and the two crossings of the
 APB bridge are bounded to one core period, and the scan ports keep a fifth of it outside (160 ps at 800 ps).
@@ -537,8 +544,12 @@ Window writer address, result select and others   6          +55.6 ps         -3
 SRAM read to the aligned-row register             0          +149.6 ps        +60.6 ps
 ================================================  =========  ===============  ===============
 
-No class is short by more than 42 ps, which is 6% of its path. The SAD reduction sits inside each column's own
-placement, so wire does not set it. The 8-cycle bound from the window read address to the row accumulator stays, and
+No class is short by more than 41.7 ps, 5.2% of the period. What a change of threshold can gain depends on the
+share of each path that is still RVT. In the R22 layout that is 735 of 771 ps on the SAD reduction, but only 71 ps on
+the window skid path, which is already mostly SLVT, and none on the ``res_ready`` path, whose 13 cells are all SLVT.
+The last two classes therefore rest on synthesis and placement at 800 ps, which build their cones anew, where release
+1.1's ECO kept the cells of release 1.0 in place. The SAD reduction sits inside each column's own placement, so wire
+does not set it. The 8-cycle bound from the window read address to the row accumulator stays, and
 the design keeps using 7.
 
 13.4 Threshold voltages
@@ -548,17 +559,19 @@ Release 1.0 was built mainly from RVT cells: its final netlist holds 83% RVT, 13
 share was 2.7% placed (run R18). At SS the kit's LVT cells are about 20% faster than RVT (INVx2 23.2 against 28.7 ps,
 NAND2xp5 22.0 against 27.1 ps at a mid-table point), and SLVT about 15% faster than LVT again. The fast grade takes
 LVT as the base flavour: synthesis and every repair use LVT and SLVT logic cells only, and RVT stays only for the
-cells that carry no timing (well taps, tie cells, fill) and the clock-gate cell that the RTL instantiates. Because
-every path of section 13.3 is between 6% and 10% of the period short, the base change alone is expected to close
-them with margin, and SLVT is left to the repairs on paths that LVT does not close. The plan keeps SLVT under 15% of
+cells that carry no timing (well taps and fill) and the clock-gate cell that the RTL instantiates. On the SAD
+reduction the base change gains about 186 ps, so that class closes with margin. SLVT is left to synthesis and the
+repairs on paths that LVT does not close, which are those of the window skid and ``res_ready``. The plan keeps SLVT under 15% of
 cells, about half of the 28% limit, and the SLVT check holds it to the limit at synthesis and on the placed netlist.
 
-At TT the kit charges an INVx2 0.10 nW of leakage in RVT, 0.97 nW in LVT and 10.1 nW in SLVT. For 38,000 cells all
-in LVT that is 0.04 mW, and with 15% in SLVT 0.09 mW, both small beside the 1.32 mW of leakage at TT in run R22.
+At TT the kit charges an INVx2 0.10 nW of leakage in RVT, 0.97 nW in LVT and 10.1 nW in SLVT, and the cells of the
+release 1.1 netlist average 1.62 nW in LVT and 16.4 nW in SLVT. For 38,000 cells all in LVT that is 0.06 mW, with 15%
+in SLVT 0.15 mW, and at the 28% limit 0.22 mW, small beside the 1.32 mW of leakage at TT in run R22.
 
 Faster cells shorten the hold paths too. The worst hold path of release 1.1 at FF is ``scan_in[3]`` to a column
-register in ``func`` mode, at +6.4 ps. The hold repair at FF after the tree and in the routed ECO keeps its 10 ps
-margin, and its buffers may be of any flavour.
+register in ``func`` mode, at +6.4 ps, and LVT port and hold buffers leave it at about +2 ps before repair. The hold
+repairs keep 10 ps of margin after the tree and at global route, and the routed ECO keeps 6 ps, the margin that a
+parent needs when it times the block flat. Hold buffers are LVT or SLVT like every other repair cell.
 
 13.5 Clock tree
 ~~~~~~~~~~~~~~~
@@ -575,20 +588,25 @@ Sign-off holds the port registers within 5% of the period of the mean, which is 
 
 At 1.125 GHz the workload draws 46.10 mW at TT, of which 1.32 mW is leakage and 30.76 mW goes to the macros by their
 Liberty views (run R22). The dynamic part scales with the clock, so at 1.25 GHz the estimate is 44.78 x 1.25 / 1.125
-= 49.76 mW dynamic and about 1.4 mW leakage, 51.2 mW in all, 11% more. Static drop scales with the current, so the
-drops of run R22 (2.57% on VDD and 1.96% on VSS) become about 2.85% and 2.18%.
+= 49.76 mW dynamic and about 1.4 mW leakage, 51.2 mW in all, 11% more. LVT cells take 4% to 7% more internal energy
+than RVT, which adds about 1.1 mW. Static drop scales with the current, and sign-off adds the limits' SRAM figures
+(2.78 and 1.12 mW, 24.48 mW for the ten macros) to the power, so the drops of run R22 (2.57% on VDD and 1.96% on VSS)
+become about (51.2 + 1.1 + 24.48) / (46.10 + 22.0) = 1.13 times as large, 2.90% and 2.21%.
 
 The worst VDD node of run R22 is the supply pin of a queue macro (0.682 V, 18.0 mV below the supply). Each queue macro
 is 8.36 um wide, so the core's M5 straps, a pair every 10.8 um, cross its M4 supply pins with one VDD strap at most.
-The fast grade adds a grid of its own over the two queue macros, M5 straps of 0.12 um at a pair pitch of 2.7 um joined
-to their M4 pins and to the core's M6 straps, which gives each macro three straps of each supply. The estimate of
-2.85% leaves only 0.15 points, and this change takes the worst node's share of the strap resistance down by about a
-third.
+A grid of the queue macros' own, with three M5 straps of each supply, was tried and removed (run R27). The tool that
+builds the grid takes the core's M5 and M6 straps out of a macro grid's halo, which left the queue macros joined to
+the rest of the grid through fewer vias than before, and the drop at their pins rose to 4.81% on VDD, and to 3.89%
+with the new straps stacked up to M8. The fast grade therefore keeps the grid of section 10 unchanged. At its power
+the sign-off drop is 2.86% on VDD and 2.00% on VSS (run R28), close to the estimate of 2.90% and 2.21%, and the worst
+node is still a queue macro's pin.
 
 13.7 Closure order
 ~~~~~~~~~~~~~~~~~~
 
 The grade is closed by class, judged at placement and at global route before any detailed routing. The threshold
-change of section 13.4 comes first, then the placement of the ``res_ready`` and window skid registers near their pins,
-and then repair margins. An RTL change is made only where a report shows a path that implementation cannot close, and
+change of section 13.4 comes first. The window skid and ``res_ready`` classes are then read from
+the new layout's reports, since their cells are already fast and their registers already stand near their pins, and
+repair margins follow. An RTL change is made only where a report shows a path that implementation cannot close, and
 it must keep the 8-cycle bound of section 6 and pass the testbench with the throughput goal.

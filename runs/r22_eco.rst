@@ -49,7 +49,7 @@ Synthesis of the patched RTL counted 33,320 cells against 32,697 for release 1.0
 The change itself is small: the implant added 57 cells of new cones and removed 56. The difference comes from the
 synthesis tool, whose manual states that any change of the source text draws the cells anew, and that the result
 varies by about 2% either way with the order in which gates are met. 623 cells is 1.9%. The two netlists were compared
-by cell function after the release 1.1 rebuild of run R27: 33 of the 40 functions in use changed their count, 3,121
+by cell function after the release 1.1 rebuild of run R30: 33 of the 40 functions in use changed their count, 3,121
 cells in all moved between functions (645 more inverters, 394 more AO332, 379 fewer NOR2, and so on), and every
 register kept its name. The ECO does not take the new netlist as a whole. It takes only the cones of the 27 changed
 inputs, so the routed layout grew by 25 cells, not 623.

@@ -5,6 +5,10 @@ This folder holds the change of release 1.1, which is built as a functional ECO 
 1.0 (commit 97f9b6d). The RTL patch ``rtl.patch`` and the testbench patch ``tb.patch`` are applied to a copy of the
 tree in ``build/eco/repeated_search/tree``. rtl/, tb/, constraints/ and flow/ of the tree stay those of release 1.0.
 
+From release 2.0 on, both patches are applied to rtl/ and tb/, so they no longer apply to the head, and this folder
+is the record of release 1.1. The make targets and the sign-off configuration named below are those of commit
+22e4c59. At the head, ``make release-1.1-signoff`` rebuilds release 1.1 from that commit.
+
 1. Cause
 --------
 
