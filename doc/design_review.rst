@@ -242,19 +242,19 @@ severity (high where the grade could not be signed off as planned), the fix and 
 =====  ==================================  ========  ========================================  ==================================
 Item   Failing case                        Severity  Fix                                       Covered by
 =====  ==================================  ========  ========================================  ==================================
-SG-1   ``res_ready`` to                    High      None in the RTL. The review allowed that  Run R28: @RES_READY@
-       ``search_entry[1]``, -39.9 ps at              a new synthesis may build fewer levels,
-       800 ps. Its 13 cells are already              since release 1.1 built these cones by
-       SLVT, so thresholds gain at most 6            an ECO with the cells of release 1.0
-       ps, and placement at most 33 ps.              kept. Synthesis and placement at 800 ps
-       The result clock gate stays RVT               built them anew and the class closed, so
+SG-1   ``res_ready`` to                    High      None in the RTL. The review allowed that  Run R28: ``res_ready`` to
+       ``search_entry[1]``, -39.9 ps at              a new synthesis may build fewer levels,   ``search_entry[1]`` +73.8 ps, to
+       800 ps. Its 13 cells are already              since release 1.1 built these cones by    the result clock gate +59.5 ps,
+       SLVT, so thresholds gain at most 6            an ECO with the cells of release 1.0      worst of the class +52.3 ps
+       ps, and placement at most 33 ps.              kept. Synthesis and placement at 800 ps   (``u_block_queue.count``), at SS
+       The result clock gate stays RVT               built them anew and the class closed, so  in the flow's routed timing.
        (17.7 ps of setup lost).                      the RTL change that the review proposed
                                                      (both next states a cycle early,
                                                      ``res_ready`` as the last select) was
                                                      not made.
-SG-2   Window skid second entry, -38.7 ps  Medium    None in the RTL. Section 13.3 now says    Run R28: @SKID@
-       at 800 ps. Two thirds of the path             that this class rests on the new
-       is already SLVT, and three hold               synthesis and placement, not on the
+SG-2   Window skid second entry, -38.7 ps  Medium    None in the RTL. Section 13.3 now says    Run R28: worst ``skid_data``
+       at 800 ps. Two thirds of the path             that this class rests on the new          endpoint +36.1 ps at SS, the worst
+       is already SLVT, and three hold               synthesis and placement, not on the       endpoint of the block.
        buffers on its D pin must keep                threshold change.
        their delay at FF, so the LVT base
        leaves about -19 ps.
@@ -270,8 +270,8 @@ SG-4   Section 13.4 gave the routed ECO a  Low       Section 13.4 gives each sta
        any flavour although RVT is                   from 2 ps for a parent's flat timing),
        barred.                                       and LVT or SLVT hold buffers.
 SG-5   Leakage counted at INVx2's figures  Low       Section 13.6 takes the netlist's mix and  Run R28: sign-off drop 2.86% on
-       (0.09 mW at 15% SLVT, against 0.15            the internal energy, and estimates 2.90%  VDD and 2.00% on VSS at
-       mW at the netlist's mix), and the             on VDD and 2.21% on VSS.                  @POWER_FAST@ mW.
+       (0.09 mW at 15% SLVT, against 0.15            the internal energy, and estimates 2.90%  VDD and 2.00% on VSS at 51.83 mW.
+       mW at the netlist's mix), and the             on VDD and 2.21% on VSS.
        internal energy of faster cells
        (about 1.1 mW) left out. The VDD
        drop estimate becomes 2.90%.
