@@ -69,21 +69,21 @@ Supply                             M9     22    11 straps each     ``VDD``, ``VS
 
 ``clk`` enters at the south-west corner, 4.62 um from the west edge, next to the encoder's clock divider. The block
 carries its own clock tree, a trunk from the corner to the array centre and the tree below it, so the parent drives
-one pin and balances its own registers against the block's insertion delay. The table gives the delay from the pin
-to the block's 7,955 sinks, every flip-flop and SRAM clock pin, from the project's clock report on the routed
-database (``make clock-report``, run R18 on the layout of run R17).
+one pin and balances its own registers against the block's insertion delay. The tree does not depend on the grade.
+The table gives the delay from the pin to the block's 7,955 sinks, every flip-flop and SRAM clock pin, from the
+project's clock report on the routed database (``make clock-report``, run R28).
 
 ======  ==============  ==============  ==============  ==========  =======================
 Corner  Insertion       Earliest sink   Latest sink     Skew        Mean at port registers
 ======  ==============  ==============  ==============  ==========  =======================
-SS      290.7 ps        246.3 ps        268.5 ps        22.2 ps     260.5 ps
-FF      191.4 ps        160.4 ps        177.8 ps        17.4 ps     168.8 ps
+SS      290.4 ps        243.4 ps        268.8 ps        25.4 ps     261.4 ps
+FF      192.0 ps        160.5 ps        179.6 ps        19.0 ps     168.9 ps
 ======  ==============  ==============  ==============  ==========  =======================
 
 Insertion is the late arrival with the 5% OCV derate, and the sink arrivals are the midpoints of early and late.
-The report estimates wires from the placement. On the extracted layout the sign-off command's clock check of run R17
-gives a mean arrival at the registers of 261.6 ps at SS, 201.6 ps at TT and 170.0 ps at FF, a skew of 22.2 ps, and the
-port registers within 13.4 ps of the mean.
+The report estimates wires from the placement. On the extracted layout the sign-off command's clock check of run R28
+gives a mean arrival at the registers of 261.9 ps at SS, 201.6 ps at TT and 169.7 ps at FF, a skew of 28.0 ps, and the
+port registers within 14.7 ps of the mean.
 
 The parent should launch into and capture from the block's ports with its own registers' clock arriving near the
 block's mean arrival, since the port budgets of section 4 count from it. ``apb_clk`` drives 77 flip-flops in the
@@ -94,7 +94,8 @@ south-east corner through a short tree of its own and is asynchronous to ``clk``
 --------------
 
 The budgets below are the time that the parent may use outside the block, in ``func`` mode at SS with the
-specification's 5% OCV, counted from the mean clock arrival at the block's registers. Every output leaves from a
+specification's 5% OCV, counted from the mean clock arrival at the block's registers. They are the same at both
+grades, so at 800 ps the block keeps 89 ps less inside, as section 12 gives. Every output leaves from a
 register next to its pin, and every stream input enters a two-entry skid buffer next to its pin, so the streams'
 ready outputs are registered too. ``res_ready`` is the one input that acts in its own cycle, through a few gates
 from its pin to the result register's load enable.
@@ -158,15 +159,19 @@ from above. The block has no other supply and no power switch.
 ==================================================  =====================================================
 Item                                                Value
 ==================================================  =====================================================
-Static IR drop of the block, VDD                    2.57% of 0.7 V, fed from the 11 M9 straps
-Static IR drop of the block, VSS                    1.96%
-Share of the specification's 3% left to the parent  0.43% on VDD (3.0 mV) and 1.04% on VSS (7.3 mV)
-Power on the workload run at TT                     46.10 mW, 30.76 mW of it in the ten SRAMs
+Static IR drop of the block, VDD, fast grade        2.86% of 0.7 V, fed from the 11 M9 straps
+Static IR drop of the block, VSS, fast grade        2.00%
+Static IR drop of the block, standard grade         2.58% on VDD, 1.80% on VSS
+Share of the specification's 3% left to the parent  0.14% on VDD (1.0 mV) and 1.00% on VSS (7.0 mV) at the
+                                                    fast grade, 0.42% on VDD (2.9 mV) and 1.20% on VSS (8.4 mV) at the standard grade
+Power on the workload run at TT, fast grade         51.82 mW at 1.25 GHz, 34.08 mW of it in the ten SRAMs
+Power on the workload run at TT, standard grade     46.75 mW at 1.125 GHz
 ==================================================  =====================================================
 
 The drops of the levels add, so the chip's grid above the block must drop no more than the share in the table on
 each rail, measured at the block's M9 pins. The block's own drop was computed with ideal supplies at its 11 M9 straps
-and the specification's SRAM figures of 2.5 mW for each window bank and 1.0 mW for each queue macro.
+and the locked SRAM figures of each grade: 2.78 mW for each window bank and 1.12 mW for each queue macro at the fast
+grade, 2.5 and 1.0 mW at the standard grade. The worst VDD node is a queue macro's supply pin at both grades.
 
 
 8. Rules for the DMA and the firmware
@@ -187,16 +192,16 @@ specification, section 7.
 9. Figures and estimates
 ------------------------
 
-The table gives the block's sign-off figures of run R17.
+The table gives the block's sign-off figures of run R28 at each grade.
 
-=======================================  ===================================
-Figure                                   Value
-=======================================  ===================================
-Setup slack at SS, ``func``              +41.9 ps
-Hold slack at SS, TT and FF              +24.0 ps, +13.1 ps, +6.4 ps
-Power on the workload run at TT          46.10 mW
-Standard cells, routed                   38,359
-=======================================  ===================================
+=======================================  ===================================  ===================================
+Figure                                   Fast grade, 800 ps                   Standard grade, 889 ps
+=======================================  ===================================  ===================================
+Setup slack at SS, ``func``              +38.9 ps                             +127.9 ps
+Hold slack at SS, TT and FF              +20.7 ps, +12.1 ps, +5.5 ps          +20.7 ps, +12.1 ps, +5.5 ps
+Power on the workload run at TT          51.82 mW                             46.75 mW at 1.125 GHz
+Standard cells, routed                   38,714                               38,714
+=======================================  ===================================  ===================================
 
 The SRAM macros have typical-corner timing and power views only. Every path that starts or ends at an SRAM, the
 power figure and the IR drop therefore rest on those views and are estimates.
@@ -220,8 +225,10 @@ Target           Files                                 Content
 ``spef``         ``balsa_me.slow.spef``,               parasitics of each corner that sign-off times
                  ``balsa_me.typical.spef``,
                  ``balsa_me.fast.spef``
-``sdc``          ``balsa_me.func.sdc``,                constraints of the two modes
-                 ``balsa_me.shift.sdc``
+``sdc``          ``balsa_me.func.sdc``,                constraints of the two modes at the standard grade
+                 ``balsa_me.shift.sdc``,               (889 ps) and at the fast grade (800 ps)
+                 ``balsa_me_fast.func.sdc``,
+                 ``balsa_me_fast.shift.sdc``
 ``handoff``      all of the above
 ``check-views``  none                                  reads the views back against the DEF, the netlist and the
                                                        block's routed timing
@@ -259,3 +266,47 @@ reaches the registers that a discard clears, so the worst setup slack of the res
 figures of release 1.1 are setup +47.4 ps at SS, hold +24.1, +12.9 and +6.4 ps at SS, TT and FF, 46.10 mW on the
 workload, and 38,384 routed cells (run R22).
 
+
+12. Release 2.0 and its two grades
+----------------------------------
+
+Release 2.0 has the function of release 1.1 in a new layout, built from the RTL and closed with the core clock at
+800 ps at SS. The same layout is signed off at 889 ps as the standard grade. The outline and every signal pin are
+those of release 1.1, so the parent's floorplan does not change, and the ID register reads 0x4D45_0100 as in
+releases 1.0 and 1.1, because firmware sees no difference. The table says which views the parent takes for release
+2.0.
+
+=====================================  ============  ======================================================
+View                                   Take again    Note
+=====================================  ============  ======================================================
+``balsa_me.lef``                       No            size and every pin's shape and layer equal to release
+                                                     1.1's (``make check-lef``, run R28); the obstructions
+                                                     are written from the new layout
+``balsa_me.gds``                       Yes           a new layout in the same outline
+``balsa_me.v``                         Yes           a new netlist, LVT and SLVT logic
+``balsa_me_slow.lib``,                 Yes           new timing models; they serve both grades, because
+``balsa_me_fast.lib``                                their arcs do not depend on the period
+``balsa_me.*.spef``                    Yes           extracted from the new layout
+``balsa_me_fast.func.sdc``,            New           the fast grade's constraints, at 800 ps
+``balsa_me_fast.shift.sdc``
+``balsa_me.func.sdc``,                 Yes           the standard grade's constraints, written again from
+``balsa_me.shift.sdc``                               the new layout
+=====================================  ============  ======================================================
+
+The clock arrives as section 3 gives at both grades, and the port budgets of section 4 stay. At 800 ps they leave
+less time inside the block, and the timing models of release 2.0 give the block's own slack against each budget. The
+table gives it for the worst port of each group at 800 ps, from the view read-back of run R28 (setup at SS, hold at
+FF, in ps).
+
+====================  ========  ================  ===============  ===============
+Group                 Budget    Inside at 800 ps  Setup slack, SS  Hold slack, FF
+====================  ========  ================  ===============  ===============
+Window stream         470 ps    303 ps            +39.0            +10.2
+Current-block stream  330 ps    443 ps            +149.3           +11.4
+Result                400 ps    373 ps            +49.9            +21.2
+APB3                  2.0 ns    2,973 ps          +2,680.7         +9.9
+====================  ========  ================  ===============  ===============
+
+The fast grade draws 51.82 mW on the workload at TT at 1.25 GHz, 12% more than release 1.1's 46.10 mW at 1.125 GHz,
+and its static drop is 2.86% on VDD and 2.00% on VSS, which leaves the parent 0.14% of VDD. Both grades use one
+layout, so a chip can run the macro at either period with the same views and the constraints of that grade.

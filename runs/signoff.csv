@@ -1,19 +1,19 @@
 name,figure,value
 balsa_me,bench_block_cycles,10836
-balsa_me,bench_repeated_search_cycles,7997
-balsa_me,cell_area_um2,6154.12
+balsa_me,bench_repeated_search_cycles,0
+balsa_me,cell_area_um2,6160.65
 balsa_me,core_area_um2,37807.1
 balsa_me,die_area_um2,38842.9
 balsa_me,excepted_endpoints,280
 balsa_me,exceptions,14
-balsa_me,hold_slack_ns,0.006372
+balsa_me,hold_slack_ns,0.005542
 balsa_me,max_delays_ns,10.889
 balsa_me,period_ns,0.889
-balsa_me,power_mw,46.0954
-balsa_me,setup_slack_ns,0.041894
-balsa_me,synth_cells,32697
+balsa_me,power_mw,46.745
+balsa_me,setup_slack_ns,0.127904
+balsa_me,synth_cells,32914
 balsa_me,timed_endpoints,34900
-balsa_me,wire_length_um,371474
+balsa_me,wire_length_um,358020
 balsa_me_eco,bench_block_cycles,10836
 balsa_me_eco,bench_repeated_search_cycles,0
 balsa_me_eco,cell_area_um2,6156.68
@@ -29,3 +29,18 @@ balsa_me_eco,setup_slack_ns,0.047425
 balsa_me_eco,synth_cells,33320
 balsa_me_eco,timed_endpoints,34900
 balsa_me_eco,wire_length_um,373224
+balsa_me_fast,bench_block_cycles,10836
+balsa_me_fast,bench_repeated_search_cycles,0
+balsa_me_fast,cell_area_um2,6160.65
+balsa_me_fast,core_area_um2,37807.1
+balsa_me_fast,die_area_um2,38842.9
+balsa_me_fast,excepted_endpoints,280
+balsa_me_fast,exceptions,14
+balsa_me_fast,hold_slack_ns,0.005542
+balsa_me_fast,max_delays_ns,10.8
+balsa_me_fast,period_ns,0.8
+balsa_me_fast,power_mw,51.8245
+balsa_me_fast,setup_slack_ns,0.038904
+balsa_me_fast,synth_cells,32914
+balsa_me_fast,timed_endpoints,34900
+balsa_me_fast,wire_length_um,358020

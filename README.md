@@ -5,164 +5,154 @@ search on 4:1-downsampled 8-bit luma: each 16x16 block is matched against up to 
 frame and up to three long-term frames) over dx from -32 to 32 and dy from -16 to 16, and the best candidate by SAD
 plus lambda times the distance from a predictor leaves on a 64-bit result port. Firmware reports lost frames over APB,
 and blocks searched against a lost reference are searched again against acknowledged long-term slots. The block is
-one hard macro, `balsa_me`, in ASAP7 at 1.125 GHz, with 16 candidate columns, eight 256x128 window SRAMs and two
-64x64 block-queue SRAMs.
+one hard macro, `balsa_me`, in ASAP7, with 16 candidate columns, eight 256x128 window SRAMs and two 64x64 block-queue
+SRAMs. Release 2.0 runs its core clock at 1.25 GHz in the fast grade and at 1.125 GHz in the standard grade, from one
+layout.
 
-![Routed layout](runs/routed.png)
+![Routed layout of release 2.0](runs/routed.png)
 
-![Placed layout, run R3](runs/placed.png)
+The picture shows the routed layout of release 2.0 (run R28): the eight window banks in pairs along the north edge,
+the two queue macros in the centre gap, and the network band below the bank row.
 
-The first picture shows the routed layout of run R17 (commit 4f236ba), which that run signed off, and the second the
-placed design of run R3: the eight window banks in pairs along the north edge, the two queue macros in the centre gap,
-and the network band below the bank row.
+## Release 2.0
 
-## Release 1.0
+Release 2.0 is the layout that this tree builds. It is the function of release 1.1, implemented anew from the RTL and closed with the
+core clock at 800 ps (1.25 GHz) at SS, in the outline and with the pins of release 1.1, so that the parent's floorplan
+does not change. The same layout is signed off at both grades:
 
-Release 1.0 of the `balsa_me` hard macro is commit 97f9b6d. Tags set on the build machine do not reach the landed
-repository, so each release is named by its commit. `make signoff` on a clean clone of it gave SIGNOFF PASS, with
-the record check passing 17 of 17, and every own check passed (run R19). The sign-off command's release run
-(`--release`) on its layout gave SIGNOFF PASS with 29 checks passed and no release bar failed (run R20). The layout
-is the one that run R17 signed off and recorded, and the record check held both runs to its figures. Commits after it
-add only run records and this section's figures, up to the change of release 1.1.
+| Grade | Core clock | Configuration | Locked limits |
+|---|---|---|---|
+| Fast | 800 ps, 1.25 GHz | `signoff/balsa_me_fast.toml` | `signoff/balsa_me_fast.limits.toml` |
+| Standard | 889 ps, 1.125 GHz | `signoff/balsa_me.toml` | `signoff/balsa_me.limits.toml` |
 
-The hand-off views are built into `build/flow/final/` from a clean checkout. The table lists them with their make
-targets, and [doc/integration.rst](doc/integration.rst) gives what the parent must provide for the macro.
+One functional SDC serves both grades: it takes the core period from the mode's variable `CORE_PERIOD`, which each
+configuration sets and the flow exports. The fast grade's plan is the specification's section 13, and its review the
+design review's section 3. The logic is built from LVT and SLVT cells, on the power grid of release 1.1. Every signal pin stands where release 1.1 put it, and `make check-lef` holds the abstract to release 1.1's.
+
+The layout signs off at both grades. The whole sign-off of `signoff/balsa_me_fast.toml` gave SIGNOFF PASS with 28
+checks passed, setup +38.9 ps at SS and hold +5.5 ps at FF, and recorded its figures in
+[runs/signoff.csv](runs/signoff.csv); `signoff/balsa_me.toml` gave SIGNOFF PASS on the same layout with setup
++127.9 ps (run R28). The release runs (`--release`) of both configurations passed (run R29).
+
+`make handoff` builds the views of release 2.0 into `build/flow/final/`. The table lists them.
 
 | View | File | Make target |
 |---|---|---|
 | Layout | `balsa_me.gds`, merged, with the SRAM cells empty as the kit has them | `make gds` |
-| Abstract | `balsa_me.lef` | `make lef` |
-| Timing models at SS and FF | `balsa_me_slow.lib`, `balsa_me_fast.lib` | `make liberty` |
+| Abstract, the same pins and size as release 1.1 | `balsa_me.lef` | `make lef` |
+| Timing models at SS and FF, each written in a session of its own | `balsa_me_slow.lib`, `balsa_me_fast.lib` | `make liberty` |
 | Netlist | `balsa_me.v` | `make netlist` |
 | Parasitics of each sign-off corner | `balsa_me.slow.spef`, `balsa_me.typical.spef`, `balsa_me.fast.spef` | `make spef` |
-| Constraints of each mode | `balsa_me.func.sdc`, `balsa_me.shift.sdc` | `make sdc` |
+| Constraints of each mode, standard grade | `balsa_me.func.sdc`, `balsa_me.shift.sdc` | `make sdc` |
+| Constraints of each mode, fast grade | `balsa_me_fast.func.sdc`, `balsa_me_fast.shift.sdc` | `make sdc` |
 | All of the above | | `make handoff` |
 | Read-back of the views | | `make check-views` |
+
+[doc/integration.rst](doc/integration.rst) gives what the parent takes for each grade, section 12 in particular.
 
 ## Release 1.1
 
 Release 1.1 is commit 22e4c59. It is a functional ECO on the routed database of release 1.0, and its only change: a
 result that transfers at the edge at which its slot is invalidated no longer discards the next block's search, which
-release 1.0 repeated (up to 7,997 cycles, run R12). Nothing changed at the ports, the pins, the outline, the clock
-tree or the scan chains, and every placed cell of release 1.0 stayed where it was. The change stands as patches in
-[eco/repeated_search](eco/repeated_search/README.rst), which also describes the ECO. rtl/, tb/, constraints/ and
-flow/ are those of release 1.0, so `make handoff` still builds release 1.0.
+release 1.0 repeated (up to 7,997 cycles, run R12). Its patches and the record of the ECO stand in
+[eco/repeated_search](eco/repeated_search/README.rst). Both patches are applied to rtl/ and tb/ from release 2.0 on.
 
-The test patch makes `test=edges` fail on the 1.0 RTL and pass on the patched RTL (run R21). The ECO added 81 cells,
-removed 56, resized 35 in place and rerouted 278 nets, and its final netlist is proved equal to the patched RTL (run
-R22). Its configuration `signoff/balsa_me_eco.toml` gave SIGNOFF PASS with 29 checks passed, the frozen check of the
-1.0 layout and the goals of the change included, and its figures are recorded in runs/signoff.csv (run R22). The
-release run (`--release`) on it gave SIGNOFF PASS with 30 checks passed and no release bar failed (run R23). `make
-signoff` on a clean clone of commit 22e4c59 built both releases, gave SIGNOFF PASS on both configurations with the
-record check passing 17 of 17 for each, and every own check passed on both layouts (run R24).
+`make release-1.1-signoff` rebuilds it from the repository's history: it clones this repository into
+`build/releases/1.1`, checks out commit 22e4c59 on a branch of its own and runs that commit's own `make signoff`,
+which builds release 1.0 to its views, then the ECO of release 1.1, and signs off both. Run R30 did so: both configurations gave SIGNOFF PASS, the record check held each to its recorded figures, and every own check and the ECO self-test passed.
 
-`make release-1.1` builds release 1.0 to its views and then the ECO, whose views are written into
-`build/eco/repeated_search/tree/build/flow/final/` under the same file names as those of release 1.0. The LEF and the
-SDC of both modes are the same files as release 1.0's. The GDS, the Liberty models, the netlist and the SPEF changed,
-and doc/integration.rst, section 11, says what the parent must take again. `make eco-own-checks` runs the own checks
-on the ECO's layout and views.
+## Release 1.0
+
+Release 1.0 is commit 97f9b6d. `make signoff` on a clean clone of it gave SIGNOFF PASS and every own check passed
+(run R19), and the release run on its layout passed (run R20). It is rebuilt by checking out commit 97f9b6d and running
+`make handoff` (the views) or `make signoff` (the views and the whole sign-off). `make release-1.1-signoff` builds it
+too, as the first step of release 1.1.
 
 ## Status
 
-The layout of commit 4f236ba is signed off on the locked outline. The whole sign-off run R17 on it ended in SIGNOFF
-PASS with 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), the die-area goal of
-38,843 um2 included, and its figures are recorded in [runs/signoff.csv](runs/signoff.csv). `make signoff` on a clean
-clone of commit b9a8081 rebuilt the same layout and passed sign-off, the record check included, and every own check
-(run R18).
-
-[signoff/pending](signoff/pending) holds one row, `repeated_search`, a weakness of the release 1.0 RTL that the bench
-of release 1.0 measures and no check fails (below). It is a project row, which no sign-off configuration reads, and it
-stays because release 1.0 keeps the weakness. Release 1.1 removes it, and its configuration lists nothing pending.
+Release 2.0 is signed off at both grades (runs R28 and R29), on the locked outline and the pins of release 1.1.
+[signoff/pending](signoff/pending) is empty: no check of either configuration is open. The speed grade was closed in
+three layouts, each recorded: the first (run R25) met 800 ps but its pin placer had moved 376 pins, the second (runs
+R26 and R27) kept the pins of release 1.1 but the queue macros' own power grid raised the IR drop over the limit, and
+the third (run R28), with the grid of release 1.1, passed. No RTL change was needed, so the architecture and its
+8-cycle bound are as in release 1.1.
 
 Open items and known weaknesses:
 
 - Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL) with no
-  killing test. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the specified port behaviour can
-  fail it. The bound assertions of `tb/balsa_me_assertions.sv` state the rules that two of them touch and catch one on
-  an RTL copy, but the sign-off mutants check simulates a flattened netlist that they cannot reach.
-- In release 1.0, a result that transfers at the edge at which its slot is invalidated still discards the next
-  block's search, which is then repeated with the same result: 7,997 cycles in the largest case measured
-  (`test=edges`, run R12). The discard leaves `res_ready` out. It is listed in signoff/pending, and release 1.1 removes
-  it (runs R21 and R22).
-- The ECO's comparison takes a net of the database for a net of the new netlist only where a SAT check proves them
-  equal, and a point as unchanged only where it is proved. A point that the check cannot decide within its conflict
-  limit is rebuilt, which is safe but may add cells. In run R22 the 27 points that were not proved unchanged are the
-  27 inputs that the design review finds reached by the new discard.
+  killing test, as in releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the
+  specified port behaviour can fail it.
+- The VDD drop of the fast grade, 2.86%, leaves 0.14 points of the 3% limit, and the parent 1.0 mV on VDD at that
+  grade (doc/integration.rst, section 7). The worst node is a queue macro's supply pin. A grid of the queue macros'
+  own raised the drop (run R27), and denser core straps were not tried.
+- Hold at FF is +5.5 ps in sign-off. A parent that times the block flat can read hold inside it a few picoseconds
+  worse than the block alone, so the parent's flat timing must be checked at FF.
+- The bench runs at the standard grade's period (`design.json`) in every check but the fast grade's power run. The
+  bench counts cycles, and the gate simulation has no cell delays, so the period changes neither, but no bench run of
+  the fast configuration toggles the clock at 0.8 ns except the power workload.
+- Weaknesses of the repeated-search test, listed in run R21: the one-edge allowance is checked only where the next
+  block's slot set leaves out the invalidated slot; only SLOT writes re-queue a block twice; the APB write just before
+  a core reset is accepted with or without `apb_pslverr`; outside `test=edges` the named-slot check is exact only
+  within a latency bound.
+- The ECO comparison rebuilds a point that its SAT check cannot decide within its conflict limit, which is safe but
+  may add cells.
+- The lock check is not applicable in clones (run R30), since no locked copy sits beside them.
 - Paths, power and IR drop that touch the SRAM macros rest on their typical-only views and are estimates. DRC runs on
-  85 of the 425 windows that the sign-off command draws (a second draw on the R8 layout also found no marker, run
-  R10). The kit has no LVS deck, so LVS traces metal and vias to the cells' pins.
+  85 of the 425 windows that the sign-off command draws. The kit has no LVS deck, so LVS traces metal and vias to the
+  cells' pins.
 - The hand-off timing models carry the block's derates in their setup and hold arcs but not in their clock-to-output
   arcs, so the parent must time the block with the 5% OCV derates on (run R15, doc/integration.rst).
 - Not gated, because the gating report cannot prove one load enable for registers whose load condition reads the
   register itself: the error counters (48 bits) and the window writer's row counters and place states (104 bits).
-- The bank registers stand 3 um below the channel top, and the clock trunk ended at 121 ps at SS in the R8 layout
-  against the plan's 100 ps (not measured again since).
-
-Closed since the RTL freeze: the flow's routed timing now reads what sign-off reads, within 0.5 ps in every mode and
-corner, and R7's 12 ps hold gap is explained (run R13); a scripted ECO stage repairs the routed database (run R14);
-every register group of eight bits or more that shares a load enable is clock gated, which the gating report checks
-(run R11); a lost-frame report is moved one cycle at a time across the search start and the result load, and the
-generation count is tested with APB writes back to back, at the highest rate that the bridge accepts (run R12); the logic is spread at a placement density of
-0.50 (run R16).
-
-## RTL freeze
-
-The RTL is frozen from commit a66fcae on. It changed once since, in commit ba70dd4, which put 16 more register groups
-behind clock gates because the gating report failed them (run R11 gives the report and the reason). A later RTL
-change needs a reason from a report, a review or a failing test, written in the record of the run that shows it.
-
-The outline is locked: core 238.14 x 158.76 um, die 241.38 x 160.92 um, fixed in the floorplan settings and derived
-in the specification's section 8. On the clock-gated netlist the starting utilization is 45.83%, and the floorplan
-check passes it because neither neighbouring outline on the row, site and pin-track grid comes nearer 46%.
 
 ## Targets and measured results
 
-Each figure names the run that made it. The runs are recorded in [runs/runs.rst](runs/runs.rst).
+Each figure names the run that made it, and the runs are recorded in [runs/runs.rst](runs/runs.rst). Every row gives
+the figure of each release at the same stage. Release 1.1's layout is release 1.0's with the ECO, so a figure that the
+ECO did not change is release 1.0's. Release 2.0's two columns are one layout timed at each grade.
 
-The table gives each figure of release 1.0 and of release 1.1 with the run that made it. A figure of release 1.1
-that no run measured again is marked as release 1.0's.
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0, fast grade | Release 2.0, standard grade |
+| --- | --- | --- | --- | --- | --- |
+| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +41.9 ps at 889 ps (R17) | +47.4 ps at 889 ps (R22) | +38.9 ps at 800 ps (R28) | +127.9 ps at 889 ps (R28) |
+| APB clock | 5.0 ns, asynchronous | met at SS, TT and FF (R17) | met (R22) | met (R28) | met (R28) |
+| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +24.0, +13.1, +6.4 ps (R17) | +24.1, +12.9, +6.4 ps (R22) | +20.7, +12.1, +5.5 ps (R28) | +20.7, +12.1, +5.5 ps (R28) |
+| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R17) | met (R22) | met (R28) | met (R28) |
+| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 261.6 ps, 22.2 ps, port registers 13.4 ps off the mean (R17) | the same, clock tree frozen (R22) | 261.9 ps, 28.0 ps, port registers 14.7 ps off (R28) | the same layout (R28) |
+| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 290.7 and 22.2 ps at SS, 191.4 and 17.4 ps at FF (R18) | 290.6 and 22.2 ps at SS, 191.4 and 17.4 ps at FF (R22) | 290.4 and 25.4 ps at SS, 192.0 and 19.0 ps at FF (R28) | the same layout (R28) |
+| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2 | 45.83%, die 38,842.9 um2 (R17) | outline frozen (R22) | 45.83%, the same outline (R28) | the same layout (R28) |
+| Pins (own LEF comparison) | those of release 1.1 | - | release 1.0's LEF (R22) | equal to release 1.1's (R28) | the same layout (R28) |
+| SLVT share of the final netlist | at most 28% of cells | 4.1%, 1,562 of 38,359 (R17) | 4.2%, 1,612 of 38,384 (R22) | 2.1%, 808 of 38,714 (R28) | the same layout (R28) |
+| Clock gating | every register group with an enable | 38 clock gates (R11) | the same (R22) | 38 clock gates, gating report passes (R28) | the same layout (R28) |
+| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R17) | the same (R22) | the same (R28) | the same layout (R28) |
+| Static IR drop, VDD and VSS | 3% per rail | 2.57%, 1.96% (R17) | 2.57%, 1.96% (R22) | 2.86%, 2.00% (R28) | 2.58%, 1.80% (R28) |
+| Power on the workload at TT | none set | 46.10 mW at 1.125 GHz (R17) | 46.10 mW (R22) | 51.82 mW at 1.25 GHz (R28) | 46.75 mW at 1.125 GHz (R28) |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R17) | as release 1.0, 199 nets rerouted (R22) | 0 on M2 to M7 (R28) | the same layout (R28) |
+| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 cycles (R17) | 10,836 (R22) | 10,836 (R28) | 10,836 (R28) |
+| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 7,997 cycles (R12) | 0 cycles (R22) | 0 cycles (R28) | 0 cycles (R28) |
+| Size | about 33,000 cells, the specification's planned size | 32,697 at synthesis, 38,359 routed (R17) | 33,320 at synthesis, 38,384 routed (R22) | 32,914 at synthesis, 38,714 routed (R28) | the same layout (R28) |
+| Testbench | every run passes on the RTL | 12 of 12 runs; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R17) | 12 of 12 with the test change; 99.5%, 99.4%; 90%, 95% (R22) | 12 of 12; 99.5%, 99.4%; 90%, 95% (R28) | the same RTL and bench (R28) |
+| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R17) | proved against the patched RTL (R22) | proved, scan held off; gate simulation passes (R28) | the same layout (R28) |
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Core clock at SS, 5% OCV | 889 ps, setup uncertainty 27 ps | setup slack +41.9 ps routed and extracted (R17) | +47.4 ps (R22) |
-| APB clock | 5.0 ns, asynchronous | met, routed and extracted, at SS, TT and FF (R17) | met (R22) |
-| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +24.0 ps at SS, +13.1 ps at TT, +6.4 ps at FF (R17) | +24.1 ps, +12.9 ps, +6.4 ps (R22) |
-| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met, routed and extracted (R17) | met (R22) |
-| Clock insertion delay, skew | 350 ps, 80 ps | 261.6 ps latency, 22.2 ps skew, port registers 13.4 ps off the mean (R17) | the same (R22), clock tree frozen |
-| Clock over every sink, SRAM clock pins included (own report, placement wires) | 350 ps, 80 ps | 290.7 ps and 22.2 ps at SS, 191.4 ps and 17.4 ps at FF (R18) | 290.6 ps and 22.2 ps at SS, 191.4 ps and 17.4 ps at FF (R22) |
-| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2 | 45.83%, core 238.14 x 158.76 um, die 38,842.9 um2 (R17) | outline frozen (R22) |
-| SLVT share | at most 28% of cells | 2.0% at synthesis, 2.7% placed (R18) | 2.1% at synthesis, 4.2% in the final netlist (R22) |
-| Clock gating | every register group with an enable | 38 clock gates, no ungated group of 8 bits or more shares an enable (R11) | the same (R22) |
-| Routing layers | signals M1 to M7, M8 and M9 power | routed so (no wire on M8 or M9), DRC 0 on the sampled windows, LVS clean (R17) | the same (R22) |
-| Static IR drop | 3% per rail | 2.57% VDD, 1.96% VSS (R17) | 2.57% VDD, 1.96% VSS (R22) |
-| Power | none set | 46.10 mW on the workload run at TT (R17) | 46.10 mW (R22) |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R17, runs/network_band_congestion.rpt) | as release 1.0, 199 nets rerouted (R22) |
-| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 cycles per block, `FIGURE block_cycles` (R17 bench) | 10,836 (R22 bench) |
-| Repeated search at the invalidation edge | at most 1 cycle (release 1.1's goal) | 7,997 cycles, `FIGURE repeated_search_cycles` (R12) | 0 cycles (R22 bench) |
-| Size | about 33,000 cells, the specification's planned size, corrected from the plan's 50,000 because 16 candidate columns are the top of the accepted range of 8 to 16 | 32,697 cells at synthesis, 38,359 routed (R17) | 33,320 at synthesis, 38,384 routed (R22) |
-| Testbench | every run passes on the RTL | 12 of 12 runs pass; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R17) | 12 of 12 with the test change; 99.5% lines, 99.4% branches; mutants 90%, control 95% (R22) |
-| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes all 12 runs (R17) | proved against the patched RTL, scan held off; gate simulation passes all 12 runs (R22) |
-
-Timing of paths through the SRAM macros rests on their typical-only views and is an estimate. Flat timing across a
-hierarchy does not arise, because the block is one level.
+Timing of paths through the SRAM macros, the power and the IR drop rest on the SRAMs' typical-only views and are
+estimates. Flat timing across a hierarchy does not arise, because the block is one level.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
-mutants checks, synthesis and the layout flow through detailed placement (stopping on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence check of the placed
-netlist against the RTL, the sign-off command's early check on the placed DEF, and the project's floorplan,
-scan-target, SLVT, four-state, clock-gating and bound-assertion checks with their self-tests. Last it makes the patched
-copy of release 1.1 (`make eco-tree`) and runs the sign-off command's lock, design, bench, coverage and mutants checks
-of `signoff/balsa_me_eco.toml` on it (`make eco-bench`).
+mutants checks of the fast grade's configuration, and the lock and design checks of the standard grade's (the RTL and
+the bench are the same, and the bench runs at the period of `design.json`). It then runs synthesis and the layout flow
+at 800 ps through detailed placement, stopping on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply. The equivalence check of the placed netlist against the RTL follows, then the
+sign-off command's early check of both configurations on the placed DEF, and the project's floorplan, scan-target,
+SLVT, four-state, clock-gating and bound-assertion checks with their self-tests, and the self-tests of the drop-in and
+congestion checks.
 
-`make handoff` builds the layout to the hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF of each
-corner, SDC of each mode), with the ECO stage between detailed routing and the final database; doc/integration.rst
-lists the views and their make targets. `make release-1.1` adds the ECO of release 1.1 (eco/repeated_search). `make
-signoff` builds a clean clone to the hand-off views of release 1.0 and then to the ECO's, and runs the whole sign-off
-of both configurations and the own checks on both layouts (`make own-checks` and `make eco-own-checks`: floorplan,
-SLVT, four-state, scan shift, clock report, view read-back, clock gating and bound assertions), with the ECO's
-self-test (`make eco-self-test`).
+`make handoff` builds the layout to the hand-off views, with the ECO stage between detailed routing and the final
+database. `make signoff` builds a clean clone to the views, runs the whole sign-off of both configurations, and then
+every own check (`make own-checks`: floorplan, SLVT, four-state, scan shift, clock report over every sink at SS and
+FF, view read-back, clock gating, bound assertions, the drop-in LEF comparison and the network-band congestion report)
+and the ECO scripts' self-test on the layout's own database (`make eco-self-test`). The ECO scripts of eco/ take a
+change as `make eco-layout CHANGE=NAME`, with the change's patches in eco/NAME, on the routed database of the head.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
 synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
@@ -175,13 +165,13 @@ Yosys and Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | rtl/ | SystemVerilog RTL, one module per file |
 | models/ | Behavioural models of the two SRAM macros |
 | model/ | Bit-exact reference model and its vector generator |
-| tb/ | Self-checking top-level testbench and its pending list |
-| tests/ | Generated test vectors (tests/cases) and own-check cases |
-| constraints/ | SDC of the functional and shift modes |
-| flow/ | Layout stages and their settings |
-| eco/ | Functional ECO scripts and make targets, and the patches of release 1.1 (eco/repeated_search) |
-| scripts/ | Own checks of the floorplan, scan and SLVT targets |
+| tb/ | Self-checking top-level testbench, its bound assertions and its pending list |
+| tests/ | Generated test vectors and own-check cases (tests/cases), with release 1.1's abstract |
+| constraints/ | SDC of the functional and shift modes, for both grades |
+| flow/ | Layout stages and their settings, with the pin table of release 1.1 |
+| eco/ | Functional ECO scripts and make targets, and the record of release 1.1 (eco/repeated_search) |
+| scripts/ | Own checks |
 | tools/ | Tool commands, synthesis script and tool versions |
-| signoff/ | Sign-off configurations of releases 1.0 and 1.1, locked limits and pending list |
-| doc/ | Specification, interface specification and design review |
+| signoff/ | Sign-off configurations of both grades, locked limits and pending list |
+| doc/ | Specification, interface specification, design review and integration notes |
 | runs/ | Run table, run records and the layout picture |
