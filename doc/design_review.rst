@@ -228,12 +228,14 @@ IE-11  ``res_ready``       21 registers become endpoints of                None.
 3. Review of the speed grade
 ----------------------------
 
-The speed grade's plan, the specification, section 13, was given with the requirements to a reviewer who had no part
-in it, before the first layout at 800 ps. The reviewer worked the cases of the port budgets at 800 ps, the worst path
-of release 1.1, the ``res_ready`` paths that its ECO added, hold at FF with faster cells, the IR drop at the grade's
+The speed grade's plan, the specification, section 13, was reviewed against the requirements, separately from its
+writing. The review started before the first layout at 800 ps and worked the cases of the port budgets at 800 ps, the
+worst path of release 1.1, the ``res_ready`` paths that its ECO added, hold at FF with faster cells, the IR drop at the grade's
 power and the clock from the south-west corner, from the routed reports, netlist and DEF of release 1.1 (run R22)
 and the kit's Liberty tables. No tool was run for the review. Each threshold gain was estimated by scaling each
-reported stage delay by the ratio of the flavours' table values.
+reported stage delay by the ratio of the flavours' table values. The first two layouts (runs R25 and R26) were built
+while the review ran, and its report came back while run R27 signed off the second, so the fixes below were made on
+what those runs and the later ones showed.
 
 The port budgets (303, 443, 373 and 2,973 ps), the slacks of section 13.2, the SAD reduction's gain of about 186 ps,
 the clock figures and the IR-drop estimate of 2.85% held. The table gives the faults with their failing case, the
@@ -289,7 +291,7 @@ SG-7   Sections 2, 9 and 10 keep figures   Low       Section 13.1 gives the fast
        SRAM.
 =====  ==================================  ========  ========================================  ==================================
 
-The reviewer could not check two points without a run: the count of 145 endpoints, since the setup report lists 60
+The review could not check two points without a run: the count of 145 endpoints, since the setup report lists 60
 paths, and the power-grid stage with the queue grid, which may replace the core's M5 straps inside the macros' 2 um
 halo. The second was seen in run R27: the power-grid stage replaced the core's M5 and M6 straps
 inside the halo with the queue grid's own, and the drop rose.

@@ -387,7 +387,7 @@ transfer edge.
 9.5 Behaviour at the invalidation edge by release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases differ only in a result that transfers at the invalidation edge and names a slot in I. In both the transfer
+Releases differ only in a result that transfers at the invalidation edge and names a slot in I. In every release the transfer
 stands and counts as before the invalidation, and no result names a slot that is invalid at its transfer edge. The
 table gives what happens to the search of the next block at that edge.
 
@@ -398,6 +398,7 @@ Release  Commit   Search of the next block when the waiting result transfers at 
                   its own pixels in queue order and gives the same result, later by up to 7,997 cycles.
 1.1      22e4c59  Goes on, unless the block is affected (section 9.4). Only a withdrawal, or the search of an
                   affected block, discards a search in progress.
+2.0      202dc3f  As in release 1.1, at both grades.
 =======  =======  ========================================================================================
 
 9.6 Release of the window stream

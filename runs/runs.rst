@@ -45,6 +45,8 @@ R28    7f0e0dc          Recorded sign-off, both      +38.9      0       +5.5    
 R29    7f0e0dc          Release runs, both grades    +38.9      0       +5.5     0         0           38714  6,161 cells
 R30    22e4c59          Release 1.1 rebuilt from     +47.4      0       +6.4     0         0           38384  6,157 cells
                         its commit
+R31    202dc3f (v2.0)   make signoff, clean clone,   +38.9      0       +5.5     0         0           38714  6,161 cells
+                        both grades
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -57,7 +59,8 @@ r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correl
 r15_views.rst, r16_placement_density.rst, r17_recorded_signoff.rst, r18_make_signoff.rst,
 r19_release_make_signoff.rst, r20_release.rst, r21_edge_transfer_test.rst, r22_eco.rst, r23_eco_release.rst and
 r24_make_signoff.rst, and for release 2.0 in r25_fast_first_layout.rst, r26_fast_release_pins.rst,
-r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst and r30_release_1.1_rebuild.rst. From R25 on, WNS is at the fast grade's 800 ps; the standard grade's slack is 89 ps more. From
+r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst, r30_release_1.1_rebuild.rst and
+r31_make_signoff.rst. From R25 on, WNS is at the fast grade's 800 ps; the standard grade's slack is 89 ps more. From
 R13 on, the flow's routed figures come from the sign-off extraction, one mode at one
 corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-
 off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's

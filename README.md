@@ -16,7 +16,7 @@ the two queue macros in the centre gap, and the network band below the bank row.
 
 ## Release 2.0
 
-Release 2.0 is the layout that this tree builds. It is the function of release 1.1, implemented anew from the RTL and closed with the
+Release 2.0 is commit 202dc3f. It is the function of release 1.1, implemented anew from the RTL and closed with the
 core clock at 800 ps (1.25 GHz) at SS, in the outline and with the pins of release 1.1, so that the parent's floorplan
 does not change. The same layout is signed off at both grades:
 
@@ -32,7 +32,7 @@ design review's section 3. The logic is built from LVT and SLVT cells, on the po
 The layout signs off at both grades. The whole sign-off of `signoff/balsa_me_fast.toml` gave SIGNOFF PASS with 28
 checks passed, setup +38.9 ps at SS and hold +5.5 ps at FF, and recorded its figures in
 [runs/signoff.csv](runs/signoff.csv); `signoff/balsa_me.toml` gave SIGNOFF PASS on the same layout with setup
-+127.9 ps (run R28). The release runs (`--release`) of both configurations passed (run R29).
++127.9 ps (run R28). The release runs (`--release`) of both configurations passed (run R29). `make signoff` on a clean clone of commit 202dc3f rebuilt the same layout, gave SIGNOFF PASS on both configurations with the record check passing 17 of 17 for each, and passed every own check and the ECO self-test (run R31). Commits after it change only run records and documents.
 
 `make handoff` builds the views of release 2.0 into `build/flow/final/`. The table lists them.
 
@@ -70,7 +70,7 @@ too, as the first step of release 1.1.
 
 ## Status
 
-Release 2.0 is signed off at both grades (runs R28 and R29), on the locked outline and the pins of release 1.1.
+Release 2.0 is signed off at both grades (runs R28, R29 and R31), on the locked outline and the pins of release 1.1.
 [signoff/pending](signoff/pending) is empty: no check of either configuration is open. The speed grade was closed in
 three layouts, each recorded: the first (run R25) met 800 ps but its pin placer had moved 376 pins, the second (runs
 R26 and R27) kept the pins of release 1.1 but the queue macros' own power grid raised the IR drop over the limit, and
@@ -96,7 +96,7 @@ Open items and known weaknesses:
   within a latency bound.
 - The ECO comparison rebuilds a point that its SAT check cannot decide within its conflict limit, which is safe but
   may add cells.
-- The lock check is not applicable in clones (run R30), since no locked copy sits beside them.
+- The lock check is not applicable in clones (runs R30 and R31), since no locked copy sits beside them.
 - Paths, power and IR drop that touch the SRAM macros rest on their typical-only views and are estimates. DRC runs on
   85 of the 425 windows that the sign-off command draws. The kit has no LVS deck, so LVS traces metal and vias to the
   cells' pins.
