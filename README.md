@@ -165,7 +165,7 @@ Yosys and Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 | rtl/ | SystemVerilog RTL, one module per file |
 | models/ | Behavioural models of the two SRAM macros |
 | model/ | Bit-exact reference model and its vector generator |
-| tb/ | Self-checking top-level testbench, its bound assertions and its pending list |
+| tb/ | Self-checking top-level testbench and its bound assertions, as locked |
 | tests/ | Generated test vectors and own-check cases (tests/cases), with release 1.1's abstract |
 | constraints/ | SDC of the functional and shift modes, for both grades |
 | flow/ | Layout stages and their settings, with the pin table of release 1.1 |
