@@ -1,11 +1,13 @@
 # ------------------------------------------------------------------
-# own_checks.mk  Drop-in abstract and network-band congestion checks
+# own_checks.mk  Abstract, pin order and band congestion checks
 # ------------------------------------------------------------------
 
 LEF_REFERENCE     = tests/cases/release_1.1/$(TOP).lef
+PIN_REFERENCE     = tests/cases/release_2.0/$(TOP).lef
 CONGESTION_REPORT = $(BUILD)/reports/network_band_congestion.rpt
 
-.PHONY: check-lef check-lef-self-test congestion-report congestion-report-self-test
+.PHONY: check-lef check-lef-self-test check-pin-order check-pin-order-self-test congestion-report \
+        congestion-report-self-test
 
 # Abstract against release 1.1
 # The layout is not rebuilt here, so a missing LEF fails the check.
@@ -14,6 +16,15 @@ check-lef:
 
 check-lef-self-test:
 	@tclsh scripts/compare_lef.tcl --self-test $(LEF_REFERENCE) $(CHECKS)/lef_self_test
+
+# Pin edges and order against release 2.0
+# The derivative's pins keep release 2.0's edge and order, so that the parent's buses keep theirs. A missing LEF
+# fails the check.
+check-pin-order:
+	@tclsh scripts/compare_pin_order.tcl $(PIN_REFERENCE) $(FINAL)/$(TOP).lef
+
+check-pin-order-self-test:
+	@tclsh scripts/compare_pin_order.tcl --self-test $(PIN_REFERENCE) $(CHECKS)/pin_order_self_test
 
 # Network-band congestion
 congestion-report:
