@@ -6,19 +6,40 @@ SHELL     := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-THREADS       := 8
+TOP           := $(shell tclsh scripts/design.tcl top)
 
-# The layout is closed at the fast grade's core period (ps), and the standard grade signs off the same layout.
-CORE_PERIOD   := 800
-export CORE_PERIOD
+# Layout variants
+# The full-size macro of release 2.0 is closed at the fast grade's core period (ps), and the standard grade signs
+# off the same layout. The compact derivative of release 2.1 is closed at the standard grade's period, from the
+# full-size macro's netlist, with settings in flow/settings/compact and a build folder of its own. Each keeps its
+# own thread count, since a layout repeats exactly only at a fixed count, and both fit the machine side by side.
+VARIANTS        := full compact
+THREADS_full    := 8
+THREADS_compact := 6
+BUILD_full      := build/flow
+BUILD_compact   := build/compact
+CONFIGS_full    := $(TOP)_fast $(TOP)
+CONFIGS_compact := $(TOP)_compact
+
+VARIANT ?= full
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT is one of $(VARIANTS), not $(VARIANT))
+endif
+THREADS       := $(THREADS_$(VARIANT))
+CORE_PERIOD   := $(if $(filter full,$(VARIANT)),800,889)
+BUILD         := $(BUILD_$(VARIANT))
+CONFIGS       := $(CONFIGS_$(VARIANT))
+CHECKS        := $(if $(filter full,$(VARIANT)),build/checks,$(BUILD)/checks)
+LAYOUT_VARIANT   := $(VARIANT)
+VARIANT_SETTINGS := $(if $(filter-out full,$(VARIANT)),$(sort $(wildcard flow/settings/$(VARIANT)/*)))
+export CORE_PERIOD LAYOUT_VARIANT
+
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
-BUILD         := build/flow
 LOGS          := $(BUILD)/logs
 STAMPS        := $(BUILD)/stamps
-SYNTH_DIR     := $(BUILD)/synth
+SYNTH_DIR     := build/flow/synth
 SIGNOFF_DIR   := $(BUILD)/signoff
 
-TOP           := $(shell tclsh scripts/design.tcl top)
 RTL_FILES     := $(shell tclsh scripts/design.tcl files)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
@@ -44,7 +65,7 @@ all: timing picture
 
 # A stage is redone when the checksum of its inputs changes, not their dates.
 SETTINGS            := flow/settings.tcl flow/settings/platform.tcl flow/load.tcl constraints/func.sdc tools/tools.mk \
-                       tools/layout_settings.tcl $(STAMPS)/core_period.txt
+                       tools/layout_settings.tcl $(STAMPS)/core_period.txt $(VARIANT_SETTINGS)
 INPUTS_synth        := $(RTL_FILES) tools/synth.tcl flow/settings.tcl flow/settings/platform.tcl constraints/func.sdc tools/tools.mk \
                        $(STAMPS)/core_period.txt
 INPUTS_floorplan    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.txt \
@@ -98,8 +119,13 @@ $(STAMPS)/%.sum: $(STAMPS)/core_period.txt FORCE
 # ------------------------------------------------------------------
 
 synth: $(SYNTH_NETLIST)
+ifeq ($(VARIANT),full)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	$(call run_synthesis)
+else
+$(SYNTH_NETLIST): FORCE
+	@$(MAKE) --no-print-directory synth VARIANT=full
+endif
 
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sum
@@ -250,9 +276,11 @@ $(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).%.spef flow/write_libe
         constraints/layout.sdc constraints/func.sdc
 	$(call run_layout,write_liberty,$*)
 
-# Each mode at each grade: balsa_me.MODE.sdc at the standard grade's period, balsa_me_fast.MODE.sdc at the fast one's
-SDC_INPUTS := $(BUILD)/final.odb flow/write_sdc.tcl flow/settings/timing.tcl
-sdc: $(foreach name,$(TOP) $(TOP)_fast,$(FINAL)/$(name).func.sdc $(FINAL)/$(name).shift.sdc)
+# Each mode at each grade: balsa_me.MODE.sdc at the standard grade's period, balsa_me_fast.MODE.sdc at the fast one's.
+# The compact derivative has the standard grade only.
+SDC_INPUTS := $(BUILD)/final.odb flow/write_sdc.tcl flow/settings/timing.tcl $(VARIANT_SETTINGS)
+SDC_NAMES  := $(if $(filter full,$(VARIANT)),$(TOP) $(TOP)_fast,$(TOP))
+sdc: $(foreach name,$(SDC_NAMES),$(FINAL)/$(name).func.sdc $(FINAL)/$(name).shift.sdc)
 $(FINAL)/$(TOP).%.sdc: $(SDC_INPUTS) constraints/%.sdc
 	$(call run_layout,write_sdc,$*-standard)
 $(FINAL)/$(TOP)_fast.%.sdc: $(SDC_INPUTS) constraints/%.sdc
@@ -279,6 +307,14 @@ $(BUILD)/routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 	    || { tail -n 30 $(LOGS)/picture_routed.log; exit 1; }
 
 # ------------------------------------------------------------------
+# Compact derivative's pin table
+# ------------------------------------------------------------------
+
+# Written from release 2.0's pin table and committed, since the floorplan stage reads it.
+pin-plan:
+	LAYOUT_VARIANT=compact tclsh scripts/pin_plan.tcl flow/settings/pins.txt flow/settings/compact/pins.txt
+
+# ------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------
 
@@ -293,9 +329,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 # Checks
 # ------------------------------------------------------------------
 
-# The early check of both grades on the placed layout
-CONFIGS := $(TOP)_fast $(TOP)
-
+# The early check of each grade on the placed layout
 early: $(BUILD)/placed.def
 	$(foreach config,$(CONFIGS),signoff run signoff/$(config).toml -j $(THREADS) --out $(SIGNOFF_DIR)/early_$(config) \
 	    --early $(BUILD)/placed.def$(newline))
@@ -341,27 +375,37 @@ ci: bench timing equivalence early check-floorplan check-slvt self-test picture 
 # ------------------------------------------------------------------
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
-# is no pass.
+# is no pass. The full-size macro's abstract is held to release 1.1's, and the derivative's pins to the order of
+# release 2.0.
 OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views gating-report assertions \
-              check-lef congestion-report
+              congestion-report $(if $(filter full,$(VARIANT)),check-lef,check-pin-order)
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
 
-# A clone of the last commit is built from synthesis to the hand-off views. The sign-off command runs on the
-# layout at both grades, and the project's own checks and the ECO scripts' self-test run on it, each even when
-# another fails.
-CHECKOUT := $(BUILD)/checkout
+# A clone of the last commit is built from synthesis to the hand-off views, the full-size macro and the compact
+# derivative side by side. The sign-off command runs on each layout at each of its grades, the project's own
+# checks on each layout and the ECO scripts' self-test on the full-size one, each even when another fails.
+CHECKOUT := $(BUILD_full)/checkout
 
 signoff:
 	rm -rf $(CHECKOUT)
 	git clone -q . $(CHECKOUT)
-	$(MAKE) -C $(CHECKOUT) handoff pictures
+	$(MAKE) -C $(CHECKOUT) synth
+	$(MAKE) -C $(CHECKOUT) -j 2 -O $(addprefix layout-,$(VARIANTS))
+	$(MAKE) -C $(CHECKOUT) -j 2 -O -k $(addprefix signoff-,$(VARIANTS))
+
+.PHONY: $(addprefix layout-,$(VARIANTS)) $(addprefix signoff-,$(VARIANTS)) pin-plan ci-compact
+
+$(addprefix layout-,$(VARIANTS)): layout-%:
+	$(MAKE) -j 1 VARIANT=$* handoff pictures
+
+$(addprefix signoff-,$(VARIANTS)): signoff-%:
 	status=0; \
-	for config in $(CONFIGS); do \
-	    ( cd $(CHECKOUT) && signoff run signoff/$$config.toml -j $(THREADS) --out $(SIGNOFF_DIR)/$$config ) || status=1; \
+	for config in $(CONFIGS_$*); do \
+	    signoff run signoff/$$config.toml -j $(THREADS_$*) --out $(BUILD_$*)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) -C $(CHECKOUT) -k own-checks eco-self-test || status=1; \
+	$(MAKE) -j 1 -k VARIANT=$* own-checks $(if $(filter full,$*),eco-self-test) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -390,7 +434,6 @@ FORCE:
 # Own checks: four-state reset, scan shift, clock tree
 # ------------------------------------------------------------------
 
-CHECKS      := build/checks
 MODEL_FILES := $(wildcard models/*.v)
 TOP_FILE    := $(filter %/$(TOP).sv,$(RTL_FILES))
 

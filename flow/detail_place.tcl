@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/place.tcl
+source_settings place
 
 open_stage stitch
 

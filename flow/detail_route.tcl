@@ -3,9 +3,9 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/place.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
+source_settings place
+source_settings cts
+source_settings route
 
 set ::clock_tree_built 1
 open_stage global_route $corners

@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/place.tcl
-source flow/settings/route.tcl
-source flow/settings/timing.tcl
-source flow/settings/eco.tcl
+source_settings place
+source_settings route
+source_settings timing
+source_settings eco
 source flow/scan_chains.tcl
 source flow/stage_report.tcl
 

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/floorplan.tcl
+source_settings floorplan
 
 read_physical_libraries
 read_timing_libraries

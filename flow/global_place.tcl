@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/place.tcl
-source flow/settings/floorplan.tcl
+source_settings place
+source_settings floorplan
 
 open_stage pdn
 

@@ -3,10 +3,10 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/place.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
-source flow/settings/floorplan.tcl
+source_settings place
+source_settings cts
+source_settings route
+source_settings floorplan
 source flow/scan_chains.tcl
 source flow/stage_report.tcl
 

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/pdn.tcl
+source_settings pdn
 
 open_stage scan
 

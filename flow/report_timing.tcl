@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/place.tcl
-source flow/settings/timing.tcl
+source_settings place
+source_settings timing
 source flow/scan_chains.tcl
 source flow/stage_report.tcl
 

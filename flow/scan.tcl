@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/scan.tcl
+source_settings scan
 
 open_stage floorplan
 

@@ -3,8 +3,8 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/scan.tcl
-source flow/settings/place.tcl
+source_settings scan
+source_settings place
 source flow/scan_chains.tcl
 
 open_stage global_place

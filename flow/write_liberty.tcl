@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/load.tcl
-source flow/settings/cts.tcl
+source_settings cts
 
 # One corner a session, named by the environment's VIEW (slow or fast). With both loaded, the fast model would
 # take the slow clock-to-output.

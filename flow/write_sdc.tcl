@@ -6,7 +6,7 @@ source flow/load.tcl
 
 # The environment's VIEW names a mode and a grade (func-fast). Port delays then count from the register nearest
 # the mean clock arrival, as in sign-off, and the grade's core period is set before the constraints are read.
-source flow/settings/timing.tcl
+source_settings timing
 lassign [split $::env(VIEW) -] mode grade
 set ::env(CORE_PERIOD) [dict get $grade_periods $grade]
 set ::clock_tree_built 1

@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 
 # Targets
-set target_utilization     0.46
 set target_aspect_ratio    1.5
 set aspect_tolerance       0.01
 set macro_edge_clearance   14.0
@@ -34,7 +33,7 @@ proc block_macros {block} {
 # The outline that the floorplan settings fix, in microns: core width and height, die width and height.
 proc locked_outline {} {
     namespace eval ::outline {
-        source flow/settings/floorplan.tcl
+        source_settings floorplan
     }
     list $::outline::core_width $::outline::core_height $::outline::die_width $::outline::die_height
 }
@@ -77,10 +76,11 @@ proc utilization {block} {
 
 # Outlines can only step by whole rows, whole sites and, because the bank row stands flush with the core's top,
 # by the number of rows after which the banks' pins meet the M4 tracks again (8 rows of 0.27 um on 0.048 um
-# tracks). The fixed outline passes if no neighbouring outline on that grid, at the same 1.5:1, comes nearer 46%.
+# tracks). With the bound 'nearest' the fixed outline passes if no neighbouring outline on that grid, at the same
+# 1.5:1, comes nearer the target, and with 'minimum' if it reaches the target.
 proc outline_steps {block} {
     namespace eval ::outline {
-        source flow/settings/floorplan.tcl
+        source_settings floorplan
     }
     set row  [lindex [$block getRows] 0]
     set site [$row getSite]
@@ -96,7 +96,11 @@ proc outline_steps {block} {
 }
 
 proc rule_utilization {block} {
-    global target_utilization target_aspect_ratio
+    global target_aspect_ratio
+    namespace eval ::outline {
+        source_settings floorplan
+    }
+    set target_utilization $::outline::target_utilization
     set area  [cell_and_macro_area $block]
     set core  [$block getCoreArea]
     set width [to_microns [$core dx]]
@@ -111,10 +115,23 @@ proc rule_utilization {block} {
     }
     puts [format "utilization  %.2f%% on the fixed core, %.2f%% and %.2f%% on the outlines one step (%.2f um of height) larger and smaller" \
         [expr {100 * $value}] [expr {100 * [lindex $neighbours 1]}] [expr {100 * [lindex $neighbours 0]}] $step]
-    foreach other $neighbours {
-        if {abs($other - $target_utilization) < abs($value - $target_utilization)} {
-            return [list [format "starting utilization %.2f%% leaves %.0f%% by more than one outline step, which gives %.2f%%" \
-                [expr {100 * $value}] [expr {100 * $target_utilization}] [expr {100 * $other}]]]
+    switch -- $::outline::utilization_bound {
+        nearest {
+            foreach other $neighbours {
+                if {abs($other - $target_utilization) < abs($value - $target_utilization)} {
+                    return [list [format "starting utilization %.2f%% leaves %.0f%% by more than one outline step, which gives %.2f%%" \
+                        [expr {100 * $value}] [expr {100 * $target_utilization}] [expr {100 * $other}]]]
+                }
+            }
+        }
+        minimum {
+            if {$value < $target_utilization} {
+                return [list [format "starting utilization %.2f%% is below %.0f%%" \
+                    [expr {100 * $value}] [expr {100 * $target_utilization}]]]
+            }
+        }
+        default {
+            return [list "unknown utilization bound $::outline::utilization_bound"]
         }
     }
     return {}
@@ -442,9 +459,9 @@ set settings_override {}
 proc rule_settings {block} {
     global signal_top_layer power_strap_layers power_pin_layer macro_keepout settings_override
     namespace eval ::settings {
-        source flow/settings/place.tcl
-        source flow/settings/pdn.tcl
-        source flow/settings/floorplan.tcl
+        source_settings place
+        source_settings pdn
+        source_settings floorplan
     }
     namespace eval ::settings $settings_override
     set faults {}

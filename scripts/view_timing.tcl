@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
-source flow/settings/cts.tcl
+source_settings cts
 
 # routed: the final database with each corner's SPEF, both corners and the routed stages' constraints in one
 # session, as the finish stage has them. model: one instance of the Liberty model of one corner, with the

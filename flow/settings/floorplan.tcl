@@ -12,6 +12,10 @@ set die_height          160.92
 set core_margin_x       [expr {($die_width - $core_width) / 2}]
 set core_margin_y       [expr {($die_height - $core_height) / 2}]
 
+# Starting utilization, nearest to the target on the outline grid
+set target_utilization  0.46
+set utilization_bound   nearest
+
 # Bank row and centre gap
 set bank_channel        15.0
 set macro_halo          2.0
