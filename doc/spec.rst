@@ -610,3 +610,142 @@ change of section 13.4 comes first. The window skid and ``res_ready`` classes ar
 the new layout's reports, since their cells are already fast and their registers already stand near their pins, and
 repair margins follow. An RTL change is made only where a report shows a path that implementation cannot close, and
 it must keep the 8-cycle bound of section 6 and pass the testbench with the throughput goal.
+
+
+14. Compact derivative
+----------------------
+
+14.1 Targets
+~~~~~~~~~~~~
+
+Release 2.1 adds ``balsa_me_compact``, the same design in about 71% of the die area, beside the full-size macro of
+release 2.0, which is unchanged. The RTL, the testbench and the function are those of release 2.0. The derivative has
+the standard grade only (889 ps at SS), and every other target of sections 2 to 12 holds: the port budgets, the 27 ps
+setup and 8 ps hold uncertainty, the APB and shift clocks, clock insertion of at most 350 ps and skew of at most 80 ps,
+SLVT in at most 28% of cells, signals on M1 to M7 with M8 and M9 for the supplies, a static drop of at most 3% per rail,
+full scan and clock gating, the throughput goal and no overflow on any layer in the network band's global route.
+
+The derivative is laid out from release 2.0's synthesized netlist, so it is the same gate netlist up to scan
+stitching and layout repair, and its placed netlist is proved equivalent to it. It is built by the same stage
+scripts with settings of its own (``flow/settings/compact``) and a build folder of its own.
+
+14.2 Outline
+~~~~~~~~~~~~
+
+The outline is a rectangle 1.5 times as wide as it is tall at a starting utilization of at least 65%. The table
+derives it from release 2.0's floorplan stage, on the grid of section 8 (whole sites of 0.054 um, and heights that
+keep the banks' pins on the M4 tracks, in steps of 2.16 um) with release 2.0's core margins of 1.62 and 1.08 um.
+
+=================================================  =================================================
+Item                                               Value
+=================================================  =================================================
+Cells and macros at release 2.0's floorplan stage  5,624.1 + 11,704.0 = 17,328.1 um2
+Core area at 65%                                   26,659 um2 at most
+Core, 3,703 sites by 492 rows                      199.962 x 132.84 um, 26,563.0 um2, 1.505:1
+Starting utilization                               65.23% (63.17% and 67.40% one step larger and smaller)
+Die                                                203.202 x 135.00 um, 27,432.3 um2 (goal: at most 27,530)
+Die area against release 2.0                       70.6% of 38,842.9 um2
+=================================================  =================================================
+
+The floorplan check fails if the starting utilization falls below 65%.
+
+14.3 Floorplan
+~~~~~~~~~~~~~~
+
+The floor keeps the order of section 8 from north to south: the bank row, the network band under it, and the array
+and south bands. The core is 38.2 um narrower and 25.9 um lower, and the banks keep their size, so the room is taken
+from the channels, the centre gap and the height below the bank row.
+
+==========================  ==================  ==================  ===============================================
+Region                      Release 2.0         Derivative          Use
+==========================  ==================  ==================  ===============================================
+Bank channel                15.0 um             8.0 um              The pair's address, enable and write registers
+                                                                    and hold buffers, about 85 um2 of cells in
+                                                                    release 2.0 (82 to 90 um2 a channel in the
+                                                                    final layout of run R28)
+Bank row width              193.76 um           165.76 um           4 x (2 x 16.72 um + channel)
+Centre gap                  44.38 um            34.20 um            Queue stack against pair 2 (8.36 um and a 2 um
+                                                                    halo), 23.8 um for the stream registers
+Height below the bank row   74.76 um            48.84 um            Network band 24 um, south band 24.84 um
+==========================  ==================  ==================  ===============================================
+
+The banks keep orientations N and FN, pins facing across their channel, and the queue macros stand stacked against
+the back of pair 2 with their pins facing west into the gap, as in section 8. The banks reserve M1 to M4 only, so
+wires cross them on M5 to M7. In release 2.0 a vertical line through the middle of a channel crossed about 60 signal
+wires, so 8 um, 166 M5 tracks, keeps the channel's wiring well inside its capacity, and the 4 um of rows left between
+the keep-outs holds the channel's cells at about 25%. The gap then keeps 77% of its release 2.0 width for the
+registers that the streams enter.
+
+Below the bank row the cells spread over the full width of the core, at about 45% in the network band and 49% in the
+south band once placed. The network band carries the slot select AND-OR chain and the aligned-row register, whose 256
+bits fan out to all 16 columns, and the block rows of the queue fan out to the four column groups. In release 2.0 the
+router's usage over the die was at most 20.4% on any layer (M4); on the smaller die the same demand gives about
+33%. That is not the limit. The limit is the local demand where the aligned-row registers sit, under the centre gap,
+which the layout closure of section 14.8 reads.
+
+14.4 Pins
+~~~~~~~~~
+
+Both streams enter on the north edge, and the result and APB ports leave on the south edge, on M5 as in release 2.0.
+Along each edge the signal pins keep release 2.0's order, so the parent's buses keep theirs. The pin table is written
+by ``scripts/pin_plan.tcl`` from release 2.0's table, and ``make VARIANT=compact check-pin-order`` holds each pin's edge
+and order to release 2.0's abstract.
+
+=====  =====  =======  =========================================================================================
+Edge   Pins   Layer    Placement
+=====  =====  =======  =========================================================================================
+North  277    M5       Release 2.0's spacing of 0.096 um and more, each step capped at 0.48 um, which closes the
+                       8.83 um step between the window and current-block pins. The 31.39 um span stands centred over
+                       the 34.20 um centre gap (x = 85.87 to 117.29 um).
+South  176    M5       Release 2.0's places scaled by 203.202 / 241.38, at least 0.096 um apart. ``clk`` stands at
+                       x = 3.90 um, the result pins at the centre and the APB pins in the east half.
+=====  =====  =======  =========================================================================================
+
+At the M5 pitch of 0.048 um the centre gap offers 712 tracks, so the north pins use every second track over 92% of
+it. The pins keep release 2.0's 0.024 x 0.084 um shape.
+
+14.5 Power grid
+~~~~~~~~~~~~~~~
+
+The grid of section 10 is kept with release 2.0's strap widths, pitches and offsets: M5 and M6 pairs every 10.8 um,
+M8 and M9 pairs every 21.6 um. On the narrower die that gives 9 VDD and 10 VSS straps on M9, against 11 of each. The
+drop from an M9 strap to a cell depends on the strap pitch and the stack below it, which are unchanged, so the drop
+per unit of current density stays as it was. The queue macros now stand at x = 110.34 to 118.70 um, where one M5
+strap of each supply crosses their M4 supply pins (VSS at 110.97 um, VDD at 116.37 um), and the nearest M9 VDD strap
+stands 6.1 um west of them (104.22 um). In release 2.0 one VDD strap and no VSS strap crossed them, and the worst VDD
+node was a queue macro's supply pin.
+
+The standard grade drew 46.75 mW at TT in release 2.0 (run R28), with a drop of 2.58% on VDD and 1.80% on VSS. The
+same logic on shorter wires draws about as much, and over 70.6% of the area the current density is 1.42 times as
+high. The drop over the cell rails rises with the density, while the worst node, a queue macro's supply pin, is fed
+as before through one M5 strap and is about as far from an M9 strap. The estimate is therefore about release 2.0's
+2.58% on VDD, inside the limit with less margin than the full-size macro's, and sign-off checks it.
+
+14.6 Clock
+~~~~~~~~~~
+
+The clock enters at the south-west corner (``clk`` at x = 3.90 um). The trunk of section 9 runs north and then east
+to the centre of the core clock's registers, which on the lower die lies in the network band under the centre gap, about
+146 um from the pin against 182 um in release 2.0, with 4 SLVT buffers against 5. The farthest sinks are the bank
+clock pins at the north-east and north-west corners, about 170 um from the trunk's end along the axes, against about
+220 um in release 2.0.
+Insertion is therefore expected a little under release 2.0's 261.9 ps at SS, inside the 350 ps limit, and skew about
+the same, inside 80 ps. The port registers stay within 44 ps (5% of 889 ps) of the mean arrival.
+
+14.7 Threshold voltages and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 2.0's threshold plan, LVT with SLVT by repair (section 13.4), because it takes release
+2.0's netlist. At 889 ps the repairs need less SLVT than at 800 ps. The netlist holds 1.6% SLVT at synthesis. The LVT
+leakage costs about 0.06 mW at TT against an RVT build, and an RVT base would need a netlist of its own and its own
+equivalence. The hold margins of section 13.4 stay: 10 ps after the tree and at global route, and 6 ps in the routed
+ECO, so a parent that times the block flat keeps a few ps at FF.
+
+14.8 Closure order
+~~~~~~~~~~~~~~~~~~
+
+The derivative is closed by class at placement and global route before any detailed routing, reading the worst
+paths, the congestion report and the placement picture before each run. The first concern is routing in the network
+band under the centre gap, where the aligned-row and block-row fan-outs meet the trunk's end, and placement density
+and the global route's layer adjustments are the settings that act on it. Setup has 89 ps more than release 2.0's
+closure period, so timing repair is expected to be small.
