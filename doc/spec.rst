@@ -707,19 +707,18 @@ it. The pins keep release 2.0's 0.024 x 0.084 um shape.
 14.5 Power grid
 ~~~~~~~~~~~~~~~
 
-The grid of section 10 is kept with release 2.0's strap widths, pitches and offsets: M5 and M6 pairs every 10.8 um,
-M8 and M9 pairs every 21.6 um. On the narrower die that gives 9 VDD and 10 VSS straps on M9, against 11 of each. The
-drop from an M9 strap to a cell depends on the strap pitch and the stack below it, which are unchanged, so the drop
-per unit of current density stays as it was. The queue macros now stand at x = 110.34 to 118.70 um, where one M5
-strap of each supply crosses their M4 supply pins (VSS at 110.97 um, VDD at 116.37 um), and the nearest M9 VDD strap
-stands 6.1 um west of them (104.22 um). In release 2.0 one VDD strap and no VSS strap crossed them, and the worst VDD
-node was a queue macro's supply pin.
+The grid of section 10 is kept on M6, M8 and M9 with release 2.0's strap widths, pitches and offsets, M6 pairs every
+10.8 um and M8 and M9 pairs every 21.6 um. On the narrower die that gives 9 VDD and 10 VSS straps on M9, against 11 of
+each. The M5 pairs stand every 3.6 um, three times as dense as in release 2.0.
 
 The standard grade drew 46.75 mW at TT in release 2.0 (run R28), with a drop of 2.58% on VDD and 1.80% on VSS. The
-same logic on shorter wires draws about as much, and over 70.6% of the area the current density is 1.42 times as
-high. The drop over the cell rails rises with the density, while the worst node, a queue macro's supply pin, is fed
-as before through one M5 strap and is about as far from an M9 strap. The estimate is therefore about release 2.0's
-2.58% on VDD, inside the limit with less margin than the full-size macro's, and sign-off checks it.
+derivative draws about as much over 70.6% of the area, so the current density is 1.42 times as high. The worst node is
+a queue macro's supply pin, which the macro's M4 supply stripes feed from the M5 straps that cross them. The macros
+stand at x = 110.34 to 118.70 um, where the 10.8 um pitch of release 2.0 puts one M5 strap of each supply across them,
+the VSS one 0.6 um from their west end. With that grid the drop at their pins was 2.90% on VDD and 3.26% on VSS (run
+R34), over the limit. At a 3.6 um pitch three VDD and two VSS straps cross them, and the drop there falls to 1.56% on
+VDD and 1.15% on VSS (run R35). The denser straps take 6.7% of M5, whose usage over the die was 12%, and the layout
+still routes without overflow.
 
 14.6 Clock
 ~~~~~~~~~~
