@@ -20,6 +20,19 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # Each port that switches gets a buffer of its own at the pin.
 buffer_ports
 
+proc port_buffered {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set iterms [$net getITerms]
+    expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}
+}
+set buffered_ports [lmap bterm [$block getBTerms] {
+    if {![port_buffered $bterm]} continue
+    set bterm
+}]
+
 # ------------------------------------------------------------------
 # Bank channels
 # ------------------------------------------------------------------
@@ -57,6 +70,21 @@ dict for {slot pair} $pairs {
 
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+
+# Timing-driven placement can take a port's buffer out again, which leaves the port wire on logic. Such a port gets
+# a new buffer at its pin.
+set core [$block getCoreArea]
+set rebuffered 0
+foreach bterm $buffered_ports {
+    if {[port_buffered $bterm]} continue
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [ord::dbu_to_microns [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]]
+    set y [ord::dbu_to_microns [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]]
+    insert_buffer -buffer_cell $port_buffer -net [$bterm getName] -location [list $x $y] \
+        -buffer_name port_buffer_$rebuffered -net_name port_net_$rebuffered
+    puts "Port [$bterm getName] lost its buffer in placement and gets port_buffer_$rebuffered"
+    incr rebuffered
+}
 
 estimate_parasitics -placement
 repair_design
