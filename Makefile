@@ -368,7 +368,12 @@ bench:
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
     gating-report gating-report-self-test assertions assertions-self-test check-lef-self-test \
-    congestion-report-self-test
+    congestion-report-self-test check-pin-order-self-test ci-compact
+
+# The compact derivative through placement: its equivalence with the full-size netlist, its early check on the
+# placed DEF and its floorplan and scan targets
+ci-compact:
+	$(MAKE) -k VARIANT=compact timing equivalence early check-floorplan check-slvt
 
 # ------------------------------------------------------------------
 # Sign-off from a clean checkout
