@@ -14,6 +14,21 @@ balsa_me,setup_slack_ns,0.127904
 balsa_me,synth_cells,32914
 balsa_me,timed_endpoints,34900
 balsa_me,wire_length_um,358020
+balsa_me_compact,bench_block_cycles,10836
+balsa_me_compact,bench_repeated_search_cycles,0
+balsa_me_compact,cell_area_um2,6191.06
+balsa_me_compact,core_area_um2,26563
+balsa_me_compact,die_area_um2,27432.3
+balsa_me_compact,excepted_endpoints,280
+balsa_me_compact,exceptions,14
+balsa_me_compact,hold_slack_ns,0.008636
+balsa_me_compact,max_delays_ns,10.889
+balsa_me_compact,period_ns,0.889
+balsa_me_compact,power_mw,46.6564
+balsa_me_compact,setup_slack_ns,0.065603
+balsa_me_compact,synth_cells,32914
+balsa_me_compact,timed_endpoints,34900
+balsa_me_compact,wire_length_um,359347
 balsa_me_eco,bench_block_cycles,10836
 balsa_me_eco,bench_repeated_search_cycles,0
 balsa_me_eco,cell_area_um2,6156.68
