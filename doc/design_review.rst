@@ -7,7 +7,8 @@ six further cases through the plan, SR-1 to SR-6, and every one of them held. Fi
 was a requirement missing on the window source. No flow or simulation was run for either review.
 
 A third review, in section 3, worked the speed grade of release 2.0 through the specification, section 13,
-before its first layout.
+before its first layout. A fourth review, in section 4, worked the compact derivative of release 2.1 through the
+specification, section 14.
 
 The second review gave no severities, so SR-1 to SR-6 are graded here on the scale of the first. A case is high where
 the engine hangs or returns a wrong result without an error, and medium otherwise. Every fix is now part of the
@@ -295,3 +296,151 @@ The review could not check two points without a run: the count of 145 endpoints,
 paths, and the power-grid stage with the queue grid, which may replace the core's M5 straps inside the macros' 2 um
 halo. The second was seen in run R27: the power-grid stage replaced the core's M5 and M6 straps
 inside the halo with the queue grid's own, and the drop rose.
+
+4. Review of the compact derivative
+-----------------------------------
+
+The compact derivative, specification section 14, was reviewed against the requirements and the full-size macro's
+sections 8 to 10 and 13. Its outline, pins, routing, power grid, clock and hold were worked through the routed layout
+with M5 straps every 3.6 um (run R35) and its sign-off, the global routes tried while its settings were chosen, and the
+drop of run R34. No layout or sign-off flow was run for the review. Cell areas, strap and pin positions were measured
+from the routed layout. The table gives each case with its figures, its severity on the scale of section 3, the fix
+and the run that covers it.
+
+Section 14 of the specification was written after the placement runs of run R33 and the first routed layout of run R34,
+and this review was made after run R35, so neither came before the derivative's first layout.
+
+=====  ==============================================  ========  ========================================  ==================================
+Item   Failing case                                    Severity  Fix                                       Covered by
+=====  ==============================================  ========  ========================================  ==================================
+CD-1   The routed layout with M5 straps every 3.6 um   High      Global placement puts a new buffer at     Sign-off electrical check of the
+       (run R35) has no buffer at the ``res_ready``              any port whose buffer the timing-driven   rebuilt layout, and 312 input
+       pin, which drives an AND2 and an OA211                    placer removed, and the derivative is     buffers placed: both in R36.  
+       directly. Global placement buffers 312 inputs,            rebuilt. The result group has about 78
+       and the placed netlist keeps 311. Release 2.0             ps of setup at SS, enough for the
+       keeps a BUFx6f at that pin, and run R34's                 buffer's delay.
+       layout a BUFx3. The sign-off of the R35 layout
+       fails the electrical check's port buffers on
+       ``res_ready`` alone, and passes every other
+       check, the IR drop included.
+CD-2   Release 2.0 derated M2 to M5 by 0.25 in the     Medium    No layout change. Section 14.8 gives the  Run R35: network band congestion
+       global route. At 0.25 the derivative's trial              placement density of 0.55, the            with no overflow on any layer (M4
+       routes (placement density 0.60, 0.55 and 0.50,            adjustment of 0.20 on M2 to M5 (0.10 on   32.98%), router violations 0, and
+       and 6 um channels) overflowed by one track on             M6 and M7), the overflow at 0.25 and the  the sign-off routing check.
+       2 to 6 gcell edges, 2 to 4 of them in the band            detailed route as the evidence. The note
+       under the centre gap. On the same placement               in the derivative's placement settings,
+       0.20 raised M2's capacity from 350,945 to                 which argues for 0.60, is brought to
+       375,575 and M4's by 1.4%, while M4's demand               0.55.
+       stayed near 135,000, and the overflow went.
+       Section 14 gives neither value, so the band's
+       zero overflow is counted on a looser measure
+       than release 2.0's. Detailed routing was not
+       put at risk. The densest 2.3 um square of the
+       derivative needs 107% to 108% of the tracks
+       that detailed routing can use, and 0.5% of the
+       die lies above 100%, against 119% and 1.7% in
+       release 2.0, which routed clean. The first
+       detailed pass left 2,787 violations and the
+       sixth none, as in release 2.0 (2,422).
+CD-3   Section 14.5 says that three VDD and two VSS    Low       Section 14.5 gives two VDD and three VSS  Run R35: drop of 1.56% on VDD and
+       M5 straps cross the queue macros. Their M4                straps over the queue macros and the VSS  1.15% on VSS at 46.8 mW, against
+       supply stripes run from x = 110.44 to 118.61              M9 strap above them. No layout change.    46.9 mW in run R34. Sign-off IR
+       um. The layout has VDD straps at 112.77 and                                                         check of the R35 layout.
+       116.37 um (71 vias to M4) and VSS straps at
+       110.97, 114.57 and 118.17 um (113 vias), so
+       two VDD and three VSS. A VSS M9 strap (115.02
+       um) also stands over the macros, while the
+       nearest VDD M9 straps are at 104.22 and 125.82
+       um, which is why VDD stays the worse rail. The
+       limit holds, at 1.56% on VDD (10.9 mV at queue
+       macro 1) and 1.15% on VSS, against 2.90% and
+       3.26% with one strap of each (run R34). The
+       worst VDD node outside the queue is at 1.04%.
+       The straps cover 6.7% of M5, and the global
+       router counts 11% fewer M5 tracks than with
+       the 10.8 um pitch (622,083 against 700,570),
+       with 11.4% of them used.
+CD-4   Section 14.6 gives 261.9 ps as release 2.0's    Low       Section 14.6 compares with release 2.0's  Routed clock figures of run R35,
+       insertion at SS. That is its mean arrival (run            insertion of 270.9 ps and mean of 261.9   the project's clock report (wires
+       R28), and its insertion was 270.9 ps. The                 ps. No layout change.                     estimated from placement), and the
+       derivative's trunk has 4 buffers over 142.3 um                                                      sign-off clocks check.
+       and ends at (104.7, 41.5) um, in the band
+       under the centre gap. The farthest bank clock
+       pin, on pair 0's even bank, lies about 178 um
+       from there along the axes. Routed, insertion
+       is 256.0 ps at SS and 166.8 ps at FF (limit
+       350), skew 21.9 and 14.8 ps (limit 80), and
+       the port registers stay within 9.2 ps of the
+       mean at SS and 5.2 ps at FF (limit 44).
+CD-5   Routed hold at FF is +7.1 ps in the flow and    Low       Section 14.7 states that a flat parent    Sign-off hold at FF of the routed
+       in sign-off, on the scan input of a pair 2                keeps about 1 ps, so the parent must      layout (+7.1 ps).
+       data register from ``row_addr[1]``, so the                check hold at FF in its flat timing.
+       routed ECO's 6 ps margin holds. A parent that
+       times the block flat reads hold up to about 6
+       ps worse (run R26), which leaves it about 1
+       ps, not the few ps of section 14.7. The repair
+       at global route also ended at +9.5 ps against
+       its 10 ps margin.
+CD-6   Each 8 um channel leaves 4 um of rows between   None      None.                                     Cell area by region in the routed
+       its 2 um keep-outs, 324 um2 below the 3 um                                                          layout of run R35.
+       kept free at its top. The routed channels of
+       pairs 0 to 3 hold 82.8, 92.2, 115.1 and 76.5
+       um2 of cells, 24% to 36% of those rows,
+       against about 85 um2 and 25% in section 14.3.
+       Pair 2's channel has 516 hold buffers against
+       189 to 275 in the others, and the worst hold
+       path at FF lies there. The network band holds
+       cells on 46.3% of its area and the south band
+       on 49.5%, as section 14.3 expects.
+CD-7   Section 14.3 divides the height below the bank  Low       Section 14.3 states that the columns      Network band congestion report and
+       row into a 24 um network band and a 24.84 um              share the network and south bands, and    routed picture of the derivative.
+       south band and gives the array band no height,            gives 70% for the registers' room. No
+       although section 8 puts the 16 columns between            layout change.
+       them. In the routed layout the columns'
+       registers lie 40% in the network band (591
+       um2) and 60% below it (890 um2), so the band's
+       demand includes part of the array, and the
+       band is 46% full against 26% in release 2.0.
+       The same section says that the gap keeps 77%
+       of its width for the stream registers. The gap
+       does (34.20 against 44.38 um), but the room
+       west of the queue stack keeps 70% (23.84
+       against 34.02 um), and its cells rise from 38%
+       to 50% of its area.
+CD-8   The centre gap is 34.202 um wide, 712 M5        Low       Section 14.4 gives x = 85.88 to 117.28    Pin-order check of the derivative,
+       tracks at 0.048 um, and 277 pins on every                 um.                                       and the pins of the routed layout
+       second track need 26.50 um. Release 2.0's                                                           (277 north, on M5).
+       order makes 32 of the 276 steps wider (21 of
+       0.192, 6 of 0.288, 2 of 0.384 and 3 held to
+       0.48 um), so the pins span 31.392 um, from x =
+       85.884 to 117.276 um, every pin on an M5
+       track, with 1.38 and 1.43 um to spare at the
+       ends. That fits. Section 14.4 quotes the span
+       as x = 85.87 to 117.29 um, which is 0.03 um
+       wider.
+CD-9   17,328.1 um2 at 65% needs 26,658.6 um2. 3,703   None      None.                                     Floorplan check of the derivative
+       sites of 0.054 um and 492 rows of 0.27 um give                                                      (65.23%, 63.17% and 67.40%).
+       199.962 x 132.84 um, 26,562.95 um2, 1.505:1
+       and 65.23%. The outlines one step away (2.16
+       um higher and 3.24 um wider, or lower and
+       narrower) give 63.17% at 203.202 x 135.0 um
+       and 67.40% at 196.722 x 130.68 um, so the core
+       is the largest at 65% or more. The height is
+       12 steps below release 2.0's 158.76 um, and
+       the bank row's bottom edge (49.92 um, 1,040 M4
+       pitches) keeps the banks' pins on the tracks.
+       The die is 27,432.3 um2, under the 27,530 um2
+       goal and 70.6% of 38,842.9 um2.
+CD-10  Section 14.1 holds against the requirements.    None      None.                                     Sign-off of the R35 layout (slack,
+       SLVT is 1.6% of cells at synthesis and 1.1%                                                         bench, gatesim), the SLVT check,
+       routed (437 of 39,089), against 28%. The 12                                                         the scan shift simulation and the
+       chains hold at most 723 flip-flops, and 38                                                          gating report.
+       clock gates drive 7,137 of the 8,020
+       flip-flops. The workload takes 10,836 cycles a
+       block against 18,382. The LVT base of release
+       2.0 leaves setup at +56.4 ps at SS, on the
+       window skid's second entry, and 38 RVT cells.
+=====  ==============================================  ========  ========================================  ==================================
+
+Only CD-1 changes the layout. CD-2 to CD-5, CD-7 and CD-8 change the wording of section 14, and CD-6, CD-9 and
+CD-10 show with their figures that the rest of section 14 holds.

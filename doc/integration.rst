@@ -164,9 +164,26 @@ Static IR drop of the block, VSS, fast grade        2.00%
 Static IR drop of the block, standard grade         2.58% on VDD, 1.80% on VSS
 Share of the specification's 3% left to the parent  0.14% on VDD (1.0 mV) and 1.00% on VSS (7.0 mV) at the
                                                     fast grade, 0.42% on VDD (2.9 mV) and 1.20% on VSS (8.4 mV) at the standard grade
-Power on the workload run at TT, fast grade         51.82 mW at 1.25 GHz, 34.08 mW of it in the ten SRAMs
-Power on the workload run at TT, standard grade     46.75 mW at 1.125 GHz
+Power on the workload run at TT, fast grade         51.82 mW at 1.25 GHz, 34.08 mW of it counted for the
+                                                    ten SRAMs
+Power on the workload run at TT, standard grade     46.75 mW at 1.125 GHz, 30.77 mW of it counted for the
+                                                    ten SRAMs
 ==================================================  =====================================================
+
+The SRAM figure is not a power of the SRAMs' own. Sign-off adds the power that the specification assumes for each
+SRAM to what the SRAMs' Liberty views give on the workload. The table splits it by grade (run R28, from the
+power report's instance table).
+
+================  ===================  ======================================  =========
+Grade             Assumed SRAM power   Liberty views (internal, switching,     Counted
+                                       leakage)
+================  ===================  ======================================  =========
+Fast, 1.25 GHz    24.48 mW             9.60 mW (8.04, 0.27, 1.29)              34.08 mW
+Standard          22.00 mW             8.77 mW (7.24, 0.24, 1.29)              30.77 mW
+================  ===================  ======================================  =========
+
+A parent that puts in its own SRAM figures must take the counted figure out of the block's power first, or the
+SRAMs are counted twice.
 
 The drops of the levels add, so the chip's grid above the block must drop no more than the share in the table on
 each rail, measured at the block's M9 pins. The block's own drop was computed with ideal supplies at its 11 M9 straps
@@ -310,3 +327,71 @@ APB3                  2.0 ns    2,973 ps          +2,680.7         +9.9
 The fast grade draws 51.82 mW on the workload at TT at 1.25 GHz, 12% more than release 1.1's 46.10 mW at 1.125 GHz,
 and its static drop is 2.86% on VDD and 2.00% on VSS, which leaves the parent 0.14% of VDD. Both grades use one
 layout, so a chip can run the macro at either period with the same views and the constraints of that grade.
+
+
+13. Compact derivative, release 2.1
+-----------------------------------
+
+Release 2.1 adds a compact derivative of the macro, the function of release 2.0 in 70.6% of its die area, for the
+standard grade (889 ps). The full-size macro of release 2.0 stays as it is. The derivative's module and macro are
+``balsa_me`` as in release 2.0, so a chip takes one of the two, and its views come from ``make VARIANT=compact handoff``
+in ``build/compact/final/``, with the same file names.
+
+The outline is 203.202 x 135.0 um (core 199.962 x 132.84 um, margins 1.62 and 1.08 um). The eight window banks stand
+along the north edge as in release 2.0, with 8 um channels and a 34.2 um centre gap. The parent's keep-out round the
+macro is that of section 1.
+
+Every signal pin is on M5, 0.024 x 0.084 um, on the edge of release 2.0, and along each edge the pins keep release
+2.0's order, so the parent's buses keep theirs (``make VARIANT=compact check-pin-order``, run R36). Their places
+differ, as the table gives.
+
+=====  =====  ====================================================================================================
+Edge   Pins   Places
+=====  =====  ====================================================================================================
+North  277    Window and current-block pins over the centre gap, x = 85.872 to 117.288 um, at release 2.0's 0.096 um
+              pitch and more, with the step between the two streams closed to 0.48 um
+South  176    Release 2.0's places scaled by 0.8418, at least 0.096 um apart: ``clk`` at x = 3.90 um, the result
+              pins at the centre, resets and scan in the west half and APB in the east half
+=====  =====  ====================================================================================================
+
+The supply pins are the M9 straps, 1.6 um wide and vertical: 9 of VDD at x = 17.82 + 21.6k um (k = 0 to 8) and 10 of
+VSS at x = 7.02 + 21.6k um (k = 0 to 9). Their pitch is release 2.0's, so the parent's M9 straps meet them as before,
+but the die ends after the ninth VDD strap. Below M9 the block's M5 straps stand every 3.6 um, three times as dense as
+in release 2.0, which takes the drop at the queue macros' pins from 3.26% to 1.14% on VSS (runs R34 and R36).
+
+The table gives the sign-off figures of run R36 and what they leave the parent.
+
+==================================================  =====================================================
+Item                                                Value
+==================================================  =====================================================
+Static IR drop of the block                         1.56% on VDD, 1.14% on VSS
+Share of the 3% left to the parent                  1.44% on VDD (10.1 mV), 1.86% on VSS (13.0 mV)
+Power on the workload run at TT, 1.125 GHz          46.66 mW, 30.74 mW of it counted for the ten SRAMs
+SRAM power counted                                  22.00 mW assumed by the specification, plus 8.74 mW from
+                                                    the SRAMs' Liberty views (internal 7.24, switching 0.21,
+                                                    leakage 1.29)
+Clock mean arrival at the registers, SS / TT / FF   248.0 / 190.2 / 159.6 ps
+Clock skew, port registers off the mean             24.1 ps, 9.1 ps
+Setup slack at SS, hold slack at FF                 +65.6 ps, +8.6 ps
+==================================================  =====================================================
+
+A parent that puts in its own SRAM figures must take the 30.74 mW out of the block's power first, as section 7 says
+for release 2.0. Over every sink the project's clock report gives an insertion of 277.4 ps and a skew of 29.9 ps at
+SS, and 178.0 and 21.8 ps at FF. The clock pin is 0.72 um nearer the corner than in release 2.0, and the mean arrival
+is 13.9 ps earlier at SS, so a parent balanced to release 2.0 must move its own registers' clock by that much.
+
+The table gives the block's own slack against each port budget at 889 ps, from the view read-back of run R36 (setup
+at SS, hold at FF, in ps), for the worst port of each group.
+
+====================  ========  ===============  ===============
+Group                 Budget    Setup slack, SS  Hold slack, FF
+====================  ========  ===============  ===============
+Window stream         470 ps    +103.1           +14.0
+Current-block stream  330 ps    +224.8           +10.1
+Result                400 ps    +77.7            +19.6
+APB3                  2.0 ns    +2,702.5         +10.3
+====================  ========  ===============  ===============
+
+The views to take are those of section 12's table, all new: ``balsa_me.lef``, ``balsa_me.gds``, ``balsa_me.v``,
+``balsa_me_slow.lib`` and ``balsa_me_fast.lib``, ``balsa_me.slow.spef``, ``balsa_me.typical.spef`` and
+``balsa_me.fast.spef``, and ``balsa_me.func.sdc`` and ``balsa_me.shift.sdc``. There are no fast-grade constraints.

@@ -674,10 +674,11 @@ the back of pair 2 with their pins facing west into the gap, as in section 8. Th
 wires cross them on M5 to M7. In release 2.0 a vertical line through the middle of a channel crossed about 60 signal
 wires, so 8 um, 166 M5 tracks, keeps the channel's wiring well inside its capacity, and the 4 um of rows left between
 the keep-outs holds the channel's cells at about 25%. The gap then keeps 77% of its release 2.0 width for the
-registers that the streams enter.
+registers that the streams enter, and the room west of the queue stack keeps 70% of release 2.0's.
 
 Below the bank row the cells spread over the full width of the core, at about 45% in the network band and 49% in the
-south band once placed. The network band carries the slot select AND-OR chain and the aligned-row register, whose 256
+south band once placed. The array band of section 8 has no height of its own on the lower die: the columns stand in
+the south band and reach up into the network band, which holds about 40% of the column registers. The network band carries the slot select AND-OR chain and the aligned-row register, whose 256
 bits fan out to all 16 columns, and the block rows of the queue fan out to the four column groups. In release 2.0 the
 router's usage over the die was at most 20.4% on any layer (M4); on the smaller die the same demand gives about
 33%. That is not the limit. The limit is the local demand where the aligned-row registers sit, under the centre gap,
@@ -696,7 +697,7 @@ Edge   Pins   Layer    Placement
 =====  =====  =======  =========================================================================================
 North  277    M5       Release 2.0's spacing of 0.096 um and more, each step capped at 0.48 um, which closes the
                        8.83 um step between the window and current-block pins. The 31.39 um span stands centred over
-                       the 34.20 um centre gap (x = 85.87 to 117.29 um).
+                       the 34.20 um centre gap (x = 85.88 to 117.28 um).
 South  176    M5       Release 2.0's places scaled by 203.202 / 241.38, at least 0.096 um apart. ``clk`` stands at
                        x = 3.90 um, the result pins at the centre and the APB pins in the east half.
 =====  =====  =======  =========================================================================================
@@ -716,7 +717,7 @@ derivative draws about as much over 70.6% of the area, so the current density is
 a queue macro's supply pin, which the macro's M4 supply stripes feed from the M5 straps that cross them. The macros
 stand at x = 110.34 to 118.70 um, where the 10.8 um pitch of release 2.0 puts one M5 strap of each supply across them,
 the VSS one 0.6 um from their west end. With that grid the drop at their pins was 2.90% on VDD and 3.26% on VSS (run
-R34), over the limit. At a 3.6 um pitch three VDD and two VSS straps cross them, and the drop there falls to 1.56% on
+R34), over the limit. At a 3.6 um pitch two VDD and three VSS straps cross them, and the drop there falls to 1.56% on
 VDD and 1.15% on VSS (run R35). The denser straps take 6.7% of M5, whose usage over the die was 12%, and the layout
 still routes without overflow.
 
@@ -728,7 +729,7 @@ to the centre of the core clock's registers, which on the lower die lies in the 
 146 um from the pin against 182 um in release 2.0, with 4 SLVT buffers against 5. The farthest sinks are the bank
 clock pins at the north-east and north-west corners, about 170 um from the trunk's end along the axes, against about
 220 um in release 2.0.
-Insertion is therefore expected a little under release 2.0's 261.9 ps at SS, inside the 350 ps limit, and skew about
+Insertion is therefore expected a little under release 2.0's 270.9 ps at SS (its mean arrival was 261.9 ps), inside the 350 ps limit, and skew about
 the same, inside 80 ps. The port registers stay within 44 ps (5% of 889 ps) of the mean arrival.
 
 14.7 Threshold voltages and hold
@@ -738,7 +739,8 @@ The derivative keeps release 2.0's threshold plan, LVT with SLVT by repair (sect
 2.0's netlist. At 889 ps the repairs need less SLVT than at 800 ps. The netlist holds 1.6% SLVT at synthesis. The LVT
 leakage costs about 0.06 mW at TT against an RVT build, and an RVT base would need a netlist of its own and its own
 equivalence. The hold margins of section 13.4 stay: 10 ps after the tree and at global route, and 6 ps in the routed
-ECO, so a parent that times the block flat keeps a few ps at FF.
+ECO. A parent that times the block flat reads hold at FF up to about 6 ps worse than the block alone, so with the
+ECO's margin it keeps about 1 ps.
 
 14.8 Closure order
 ~~~~~~~~~~~~~~~~~~
@@ -746,5 +748,7 @@ ECO, so a parent that times the block flat keeps a few ps at FF.
 The derivative is closed by class at placement and global route before any detailed routing, reading the worst
 paths, the congestion report and the placement picture before each run. The first concern is routing in the network
 band under the centre gap, where the aligned-row and block-row fan-outs meet the trunk's end, and placement density
-and the global route's layer adjustments are the settings that act on it. Setup has 89 ps more than release 2.0's
+and the global route's layer adjustments are the settings that act on it. The derivative places at a density of
+0.55 and its global route reserves 20% of M2 to M5 for the detailed router, against 0.50 and 25% in release 2.0
+(run R33). Setup has 89 ps more than release 2.0's
 closure period, so timing repair is expected to be small.

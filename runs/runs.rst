@@ -47,6 +47,16 @@ R30    22e4c59          Release 1.1 rebuilt from     +47.4      0       +6.4    
                         its commit
 R31    202dc3f (v2.0)   make signoff, clean clone,   +38.9      0       +5.5     0         0           38714  6,161 cells
                         both grades
+R32    202dc3f,151f5bc  Release 2.0 rebuilt, final   +38.9      0       +5.5     0         0           38714  6,161 cells
+                        DEF equal at both commits
+R33    151f5bc + 0.55   Compact: placement and       +57.2      0       -        0 to 6    -           37662  6,059 cells
+                        global route, 5 settings
+R34    151f5bc          Compact: routed, whole       +74.9      0       +7.0     0         0           38474  6,141 cells
+                        sign-off (IR over)
+R35    151f5bc + grids  Compact: M5 grids, power     +56.4      0       +7.1     0         0           39089  6,198 cells
+                        and IR drop
+R36    f7857ec          Compact: recorded sign-off   +65.6      0       +8.6     0         0           39014  6,191 cells
+                        (release 2.1)
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -60,7 +70,10 @@ r15_views.rst, r16_placement_density.rst, r17_recorded_signoff.rst, r18_make_sig
 r19_release_make_signoff.rst, r20_release.rst, r21_edge_transfer_test.rst, r22_eco.rst, r23_eco_release.rst and
 r24_make_signoff.rst, and for release 2.0 in r25_fast_first_layout.rst, r26_fast_release_pins.rst,
 r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst, r30_release_1.1_rebuild.rst and
-r31_make_signoff.rst. From R25 on, WNS is at the fast grade's 800 ps; the standard grade's slack is 89 ps more. From
+r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst, r33_compact_placement.rst,
+r34_compact_first_signoff.rst, r35_compact_grid.rst and r36_compact_recorded_signoff.rst. From R25 to R32, WNS is at
+the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
+889 ps, and R33's WNS is after the clock tree. From
 R13 on, the flow's routed figures come from the sign-off extraction, one mode at one
 corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-
 off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's
