@@ -57,6 +57,9 @@ R35    151f5bc + grids  Compact: M5 grids, power     +56.4      0       +7.1    
                         and IR drop
 R36    f7857ec          Compact: recorded sign-off   +65.6      0       +8.6     0         0           39014  6,191 cells
                         (release 2.1)
+R37    88bba3a          Compact: release run         +65.6      0       +8.6     0         0           39014  6,191 cells
+R38    57e87bc (v2.1)   make signoff, clean clone,   +65.6      0       +8.6     0         0           39014  6,191 cells
+                        three configurations
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -71,7 +74,8 @@ r19_release_make_signoff.rst, r20_release.rst, r21_edge_transfer_test.rst, r22_e
 r24_make_signoff.rst, and for release 2.0 in r25_fast_first_layout.rst, r26_fast_release_pins.rst,
 r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst, r30_release_1.1_rebuild.rst and
 r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst, r33_compact_placement.rst,
-r34_compact_first_signoff.rst, r35_compact_grid.rst and r36_compact_recorded_signoff.rst. From R25 to R32, WNS is at
+r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signoff.rst, r37_compact_release.rst
+and r38_make_signoff.rst. From R25 to R32, WNS is at
 the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
 889 ps, and R33's WNS is after the clock tree. From
 R13 on, the flow's routed figures come from the sign-off extraction, one mode at one

@@ -16,7 +16,7 @@ the two queue macros in the centre gap, and the network band below the bank row.
 
 ## Release 2.1
 
-Release 2.1 adds a compact derivative of the macro beside the full-size macro of release 2.0, which is unchanged. The
+Release 2.1 is commit 57e87bc. It adds a compact derivative of the macro beside the full-size macro of release 2.0, which is unchanged. The
 derivative has the RTL, the testbench and the netlist of release 2.0, and is laid out at the standard grade (889 ps at
 SS) in a die of 203.202 x 135.0 um, 27,432 um2, at 65.23% starting utilization against 45.83%. Both input streams
 stay on the north edge and the result and APB ports on the south edge, each edge's pins in release 2.0's order, and
@@ -34,8 +34,11 @@ from release 2.0's), placement density 0.55, a global-route adjustment of 0.20 o
 
 The whole sign-off of `signoff/balsa_me_compact.toml` gave SIGNOFF PASS with 28 checks passed, setup +65.6 ps at SS,
 hold +8.6 ps at FF, 46.66 mW on the workload at TT and an IR drop of 1.56% on VDD and 1.14% on VSS, and recorded its
-figures in [runs/signoff.csv](runs/signoff.csv) (run R36). The release runs and the clean-clone `make signoff` are
-runs R37 and R38.
+figures in [runs/signoff.csv](runs/signoff.csv) (run R36). Its release run (`--release`) gave SIGNOFF PASS with 29
+checks, the lock and the record (17 of 17) among them (run R37). `make signoff` on a clean clone of commit 57e87bc
+built both layouts side by side, each final DEF byte for byte the recorded one, gave SIGNOFF PASS on all three
+configurations with the record check 17 of 17 for each, and passed every own check on each layout and the ECO
+self-test, in 51 min (run R38). Commits after 57e87bc change only run records and documents.
 
 ![Routed layout of the compact derivative](runs/routed_compact.png)
 
@@ -102,7 +105,7 @@ too, as the first step of release 1.1.
 
 ## Status
 
-Release 2.1's compact derivative is signed off (run R36) at 65.23% starting utilization, so the area goal is met in
+Release 2.1's compact derivative is signed off (runs R36, R37 and R38) at 65.23% starting utilization, so the area goal is met in
 the first outline, and no item of `balsa_me_compact` is open in [signoff/pending](signoff/pending). Its closure took
 five global routes to clear a one-track overflow under the centre gap (run R33) and a denser M5 grid to bring the
 queue macros' drop under the limit (runs R34 and R35). The specification's section 14 was written after the first
