@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------
+# settings.tcl  Settings of the queue strap ECO
+# ------------------------------------------------------------------
+
+# Macros whose supply pins the new straps join, and the layers of their pins, the straps and the straps above
+set strap_master    fakeregfile_64x64
+set supply_nets     {VDD VSS}
+set pin_layer       M4
+set strap_layer     M5
+set grid_layer      M6
+
+# Straps over the stack
+# Every point of a macro's supply stripes lies within strap_reach of a strap of its own net. A new strap keeps
+# strap_clearance from every other supply shape on its layer, and takes the site that displaces the fewest signal
+# wires within strap_window of the place that the reach asks for (um).
+set strap_reach     1.2
+set strap_clearance 0.3
+set strap_window    0.4
+
+# Hot cells
+# The cells at the two worst VSS nodes of release 2.0's fast grade away from the stack (run R28, 2.00% and 1.94%),
+# both clock leaf buffers, and the net whose rails get a strap either side of them
+set hot_cells {
+    clkbuf_leaf_2_clk_trunk_4  VSS
+    clkbuf_leaf_0_clk_trunk_4  VSS
+}
+
+# Cost of displacing a clock net against a data net when a site is chosen, since a rerouted leaf net moves its
+# registers' arrival
+set clock_weight    10
