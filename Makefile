@@ -13,25 +13,30 @@ TOP           := $(shell tclsh scripts/design.tcl top)
 # off the same layout. The compact derivative of release 2.1 is closed at the standard grade's period, from the
 # full-size macro's netlist, with settings in flow/settings/compact and a build folder of its own. Each keeps its
 # own thread count, since a layout repeats exactly only at a fixed count, and both fit the machine side by side.
-VARIANTS        := full compact
+# Release 2.2 is a metal-only ECO of the power grid on release 2.0's final layout (eco/queue_straps), signed off at
+# both grades; it keeps release 2.0's layout settings.
+VARIANTS        := full compact grid
 THREADS_full    := 8
 THREADS_compact := 6
+THREADS_grid    := 8
 BUILD_full      := build/flow
 BUILD_compact   := build/compact
+BUILD_grid      := build/grid
 CONFIGS_full    := $(TOP)_fast $(TOP)
 CONFIGS_compact := $(TOP)_compact
+CONFIGS_grid    := $(TOP)_fast_grid $(TOP)_grid
 
 VARIANT ?= full
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is one of $(VARIANTS), not $(VARIANT))
 endif
 THREADS       := $(THREADS_$(VARIANT))
-CORE_PERIOD   := $(if $(filter full,$(VARIANT)),800,889)
+CORE_PERIOD   := $(if $(filter compact,$(VARIANT)),889,800)
 BUILD         := $(BUILD_$(VARIANT))
 CONFIGS       := $(CONFIGS_$(VARIANT))
 CHECKS        := $(if $(filter full,$(VARIANT)),build/checks,$(BUILD)/checks)
-LAYOUT_VARIANT   := $(VARIANT)
-VARIANT_SETTINGS := $(if $(filter-out full,$(VARIANT)),$(sort $(wildcard flow/settings/$(VARIANT)/*)))
+LAYOUT_VARIANT   := $(if $(filter grid,$(VARIANT)),full,$(VARIANT))
+VARIANT_SETTINGS := $(if $(filter-out full,$(LAYOUT_VARIANT)),$(sort $(wildcard flow/settings/$(LAYOUT_VARIANT)/*)))
 export CORE_PERIOD LAYOUT_VARIANT
 
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
@@ -44,11 +49,17 @@ RTL_FILES     := $(shell tclsh scripts/design.tcl files)
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 
 # The netlist that equivalence proves against the RTL, and the layout and netlist that the floorplan and SLVT checks
-# read. An ECO points them at its own final views.
+# read. An ECO points them at its own final views; the power-grid ECO keeps release 2.0's cells, so its checks read
+# release 2.0's power-grid stage and its own final views.
 EQUIV_NETLIST  := $(BUILD)/placed.v
 START_DEF      := $(BUILD)/pdn.def
 PLACED_DEF     := $(BUILD)/placed.def
 PLACED_NETLIST := $(BUILD)/placed.v
+ifeq ($(VARIANT),grid)
+START_DEF      := $(BUILD_full)/pdn.def
+PLACED_DEF     := $(BUILD)/final/$(TOP).def
+PLACED_NETLIST := $(BUILD)/final/$(TOP).v
+endif
 
 include tools/tools.mk
 
@@ -225,8 +236,12 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sum
 	$(call run_layout,eco,report)
 
 final: $(BUILD)/reports/final.txt
+ifneq ($(VARIANT),grid)
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/scan_chains.txt $(BUILD)/final.odb &: $(STAMPS)/finish.sum
 	$(call run_layout,finish)
+else
+include eco/queue_straps/queue_straps.mk
+endif
 
 $(FINAL)/$(TOP).spef: $(FINAL)/$(TOP).def flow/extract.tcl flow/settings/platform.tcl
 	$(call extract,$<,$@)
@@ -279,7 +294,7 @@ $(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).%.spef flow/write_libe
 # Each mode at each grade: balsa_me.MODE.sdc at the standard grade's period, balsa_me_fast.MODE.sdc at the fast one's.
 # The compact derivative has the standard grade only.
 SDC_INPUTS := $(BUILD)/final.odb flow/write_sdc.tcl flow/settings/timing.tcl $(VARIANT_SETTINGS)
-SDC_NAMES  := $(if $(filter full,$(VARIANT)),$(TOP) $(TOP)_fast,$(TOP))
+SDC_NAMES  := $(if $(filter compact,$(VARIANT)),$(TOP),$(TOP) $(TOP)_fast)
 sdc: $(foreach name,$(SDC_NAMES),$(FINAL)/$(name).func.sdc $(FINAL)/$(name).shift.sdc)
 $(FINAL)/$(TOP).%.sdc: $(SDC_INPUTS) constraints/%.sdc
 	$(call run_layout,write_sdc,$*-standard)
@@ -294,7 +309,7 @@ handoff: gds lef liberty netlist spef sdc final
 # Pictures of the clock tree and the routed layout
 # ------------------------------------------------------------------
 
-pictures: $(BUILD)/cts.png $(BUILD)/routed.png
+pictures: $(if $(filter grid,$(VARIANT)),,$(BUILD)/cts.png) $(BUILD)/routed.png
 $(BUILD)/cts.png: $(BUILD)/cts.def flow/picture.tcl
 	@echo "picture    -> $@"
 	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
@@ -361,10 +376,13 @@ self-test: $(BUILD)/placed.def $(BUILD)/pdn.def $(BUILD)/global_place.odb
 	    ( $(call plant_fault,$(BUILD)/placed.def,$(PLACED_RULES),$$fault) ) || exit 1; done
 
 # The bench, its line and branch coverage, and the mutants that it must kill. Both grades read the same RTL and
-# bench, which run at the fast grade; the standard grade's lock and design checks run too.
+# bench, which run at the fast grade; the lock and design checks of the standard grade and of both grades of the
+# power-grid ECO run too.
 bench:
 	signoff run signoff/$(TOP)_fast.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench --only lock,design,bench,coverage,mutants
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_standard --only lock,design
+	signoff run signoff/$(TOP)_fast_grid.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_fast_grid --only lock,design
+	signoff run signoff/$(TOP)_grid.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_grid --only lock,design
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
     gating-report gating-report-self-test assertions assertions-self-test check-lef-self-test \
@@ -380,25 +398,30 @@ ci-compact:
 # ------------------------------------------------------------------
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
-# is no pass. The full-size macro's abstract is held to release 1.1's, and the derivative's pins to the order of
-# release 2.0.
+# is no pass. The full-size macro's abstract, release 2.0's and the power-grid ECO's, is held to release 1.1's, and
+# the derivative's pins to the order of release 2.0.
 OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views gating-report assertions \
-              congestion-report $(if $(filter full,$(VARIANT)),check-lef,check-pin-order)
+              congestion-report $(if $(filter compact,$(VARIANT)),check-pin-order,check-lef)
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
 
 # A clone of the last commit is built from synthesis to the hand-off views, the full-size macro and the compact
-# derivative side by side. The sign-off command runs on each layout at each of its grades, the project's own
-# checks on each layout and the ECO scripts' self-test on the full-size one, each even when another fails.
+# derivative side by side, and then the power-grid ECO on the full-size macro's final layout. The sign-off command
+# runs on each layout at each of its grades, the project's own checks on each layout, the functional ECO's
+# self-test on the full-size macro and the power-grid ECO's on its own layout, each even when another fails.
 CHECKOUT := $(BUILD_full)/checkout
 
 signoff:
 	rm -rf $(CHECKOUT)
 	git clone -q . $(CHECKOUT)
 	$(MAKE) -C $(CHECKOUT) synth
-	$(MAKE) -C $(CHECKOUT) -j 2 -O $(addprefix layout-,$(VARIANTS))
-	$(MAKE) -C $(CHECKOUT) -j 2 -O -k $(addprefix signoff-,$(VARIANTS))
+	$(MAKE) -C $(CHECKOUT) -j 2 -O layout-full layout-compact
+	$(MAKE) -C $(CHECKOUT) layout-grid
+	status=0; \
+	$(MAKE) -C $(CHECKOUT) -j 2 -O -k signoff-full signoff-compact || status=1; \
+	$(MAKE) -C $(CHECKOUT) -k signoff-grid || status=1; \
+	exit $$status
 
 .PHONY: $(addprefix layout-,$(VARIANTS)) $(addprefix signoff-,$(VARIANTS)) pin-plan ci-compact
 
@@ -410,7 +433,8 @@ $(addprefix signoff-,$(VARIANTS)): signoff-%:
 	for config in $(CONFIGS_$*); do \
 	    signoff run signoff/$$config.toml -j $(THREADS_$*) --out $(BUILD_$*)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) -j 1 -k VARIANT=$* own-checks $(if $(filter full,$*),eco-self-test) || status=1; \
+	$(MAKE) -j 1 -k VARIANT=$* own-checks $(if $(filter full,$*),eco-self-test) \
+	    $(if $(filter grid,$*),queue-straps-self-test) || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -464,7 +488,7 @@ four-state-self-test: four-state
 # Scan shift runs on the final netlist once the layout writes it, and on the stitched placed netlist until then.
 FINAL_NETLIST := $(BUILD)/final/$(TOP).v
 SCAN_NETLIST  := $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/placed.v)
-SCAN_CHAINS   := $(BUILD)/scan_chains.txt
+SCAN_CHAINS   := $(if $(filter grid,$(VARIANT)),$(FINAL)/scan_chains.txt,$(BUILD)/scan_chains.txt)
 CELL_MODELS   := $(CHECKS)/cells/cells.v
 KIT_LIBS       = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source flow/settings/platform.tcl; puts $$slow_libs')
 
@@ -500,7 +524,7 @@ scan-shift-self-test: scan-shift
 # until then.
 # CLOCK_SPEF names extracted parasitics for it; without them wires are estimated from the placement.
 CTS_DATABASE    := $(BUILD)/cts.odb
-ROUTED_DATABASE := $(BUILD)/eco.odb
+ROUTED_DATABASE := $(if $(filter grid,$(VARIANT)),$(BUILD)/final.odb,$(BUILD)/eco.odb)
 CLOCK_DATABASE  := $(if $(wildcard $(ROUTED_DATABASE)),$(ROUTED_DATABASE),$(CTS_DATABASE))
 CLOCK_SPEF      ?=
 

@@ -752,3 +752,151 @@ and the global route's layer adjustments are the settings that act on it. The de
 0.55 and its global route reserves 20% of M2 to M5 for the detailed router, against 0.50 and 25% in release 2.0
 (run R33). Setup has 89 ps more than release 2.0's
 closure period, so timing repair is expected to be small.
+
+
+15. Power-grid ECO
+------------------
+
+15.1 Targets
+~~~~~~~~~~~~
+
+Release 2.2 is release 2.0's full-size macro with more supply metal over the queue macros and at two hot spots, added
+as a metal-only ECO on release 2.0's final routed database. Every cell, its place and the fill stay as released, as
+they would once a chip's base masks are made, and only metal and via layers change. The static IR drop is at most
+2.0% on each rail at both grades, so that the parent keeps at least 1 point of the 3% limit of section 10. Every other
+limit of release 2.0 holds at both grades: setup at 800 and 889 ps, hold at SS, TT and FF in both modes, the port
+budgets, the clock, the electrical limits, signals on M1 to M7, DRC and LVS, and zero overflow in the network band.
+The abstract stays equal to release 2.0's, so the parent changes only its timing and IR views.
+
+The ECO is the script ``eco/queue_straps/straps.tcl`` with its settings beside it. It runs on a copy of release
+2.0's final database as make rebuilds it, finds the macros, the stripes of their supply pins and the grid's straps by
+query, adds straps and vias, and routes again only the signal nets that the new shapes displace. No cell is added,
+removed, resized or moved. If hold at FF needs repair, a wire detour is the only tool.
+
+15.2 Where the drop arises
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst nodes of release 2.0's sign-off drop at the fast grade (run R28). The standard grade has
+the same worst nodes at 2.58% on VDD and 1.80% on VSS.
+
+=====  =================================================  ===================  ==========================================
+Rail   Node                                               Drop                 Cause
+=====  =================================================  ===================  ==========================================
+VDD    Queue macro 1's supply pin (138.70, 89.76)         20.0 mV, 2.86%       One VDD M5 strap crosses the stack
+VDD    Queue macro 0's supply pin (138.70, 117.89)        18.9 mV, 2.70%       As above
+VDD    Cells beside the stack and around (152, 48)        12.6 mV, 1.79%       The drop of the grid above M5
+VSS    ``clkbuf_leaf_2_clk_trunk_4`` (159.35, 39.42)      14.0 mV, 2.00%       A leaf buffer on rails 5.2 um from a strap
+VSS    ``clkbuf_leaf_0_clk_trunk_4`` (127.12, 37.80)      13.6 mV, 1.94%       As above
+VSS    ``u_win_writer`` register (101.33, 75.06)          13.0 mV, 1.85%       Next worst, left as it is
+=====  =================================================  ===================  ==========================================
+
+The two queue macros stand stacked at x = 134.52 to 142.88 um, y = 75.84 to 131.97 um, and draw 3.27 and 3.25 mW each
+at the fast grade, ten times the density of a window bank. Each has 18 VDD and 19 VSS stripes on M4 across its width
+(x = 134.62 to 142.78 um). At the 10.8 um pitch of section 10 one VDD M5 strap crosses them (x = 137.97 um), stacked
+to the three VDD M8 straps over the stack. Two VSS straps cross them (x = 136.67 and 138.68 um), and a VSS M9 strap
+lies directly above. The nearest VDD M9 straps lie 11 to 12 um away on either side. The cells beside the stack read
+11.7 mV, so about 8 mV of the worst VDD drop arises in the stack's own straps and their paths to M8.
+
+Both hot VSS nodes are clock leaf buffers among densely placed registers, in the row 3.2 um above a VSS M6 strap and
+midway between the VSS M5 straps either side (10.8 um apart, with a VDD strap between). Their rails rise by about
+3 mV over the neighbouring rows.
+
+15.3 Straps
+~~~~~~~~~~~
+
+The new straps copy the grid's own: M5, 0.12 um wide, each net's width taken from its existing strap. Over the stack
+every point of a macro's supply stripes must lie within 1.2 um of a strap of its net. A new strap keeps 0.3 um from
+every other supply shape on M5, and takes the M5 track that displaces the fewest signal wires within 0.4 um of the
+place that the reach asks for, a clock net counting ten. Around each hot cell the rows between the VSS M6 straps
+below and above it take a VSS strap midway between each two neighbouring M5 supply straps, on the track that
+displaces the fewest wires within 0.4 um. The hot cells are named in the settings, by instance, from the table of
+section 15.2. The table gives the places that the script's plan step finds on release 2.0's database.
+
+=====  ===================================  ====================  ======================  ================
+Net    Place (x, um)                        Span (y, um)          Reason                  Nets displaced
+=====  ===================================  ====================  ======================  ================
+VDD    135.708, 140.364, 142.764            75.84 to 131.97       Queue stack             7, 0, 0
+VSS    135.132, 141.036, 142.188            75.84 to 131.97       Queue stack             7, 1, 0
+VSS    156.828, 162.588                     36.04 to 47.12        ``clkbuf_leaf_2_...``   7, 11
+VSS    124.428, 129.756                     36.04 to 47.12        ``clkbuf_leaf_0_...``   15, 18
+=====  ===================================  ====================  ======================  ================
+
+Over the stack VDD then has four M5 straps, 2.3 to 2.4 um apart, and VSS five, 1.2 to 2.4 um apart. No strap is added elsewhere, since no other node of either rail exceeds 1.85%.
+
+15.4 Vias
+~~~~~~~~~
+
+Each new strap takes the vias of its net's existing straps in its span, moved to its place, wherever the chain's
+lowest and highest layers meet the net's own shapes there. Over the stack that is one M4-M5 via at each crossing of
+a stripe of the net, one M5-M6 via at each M6 strap of the net, and the grid's stacked chain to M8 at each M8 strap
+of the net, whose M6 and M7 pads are its own. On the hot rows it is the M2-M5 chain at each rail of the net and the
+M5-M6 via at the two M6 straps. The plan step gives 557 vias: 108 VDD and 114 VSS M4-M5 vias at the stripes, 38 M5-M6
+vias, 15 chains to M8 of three vias each (9 VDD, 6 VSS) and 84 M2-M5 chains of three vias each. A new shape on a supply shape of the other net stops the script.
+
+15.5 Expected drop
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative showed the effect of the strap count. With one M5 strap of each supply across its queue
+macros the drop at their pins was 2.90% on VDD and 3.26% on VSS (run R34), and with two VDD and three VSS straps
+1.56% and 1.15% (run R35). The full-size macro's M9 and M8 straps stand farther from the stack, so the estimates of
+run R39 were made on copies of release 2.0's database with supply shapes added and the signal wires left as they were,
+and the sign-off drop check alone, at the fast grade.
+
+=========================================================================  ===========  ===========
+Supply shapes added                                                        VDD          VSS
+=========================================================================  ===========  ===========
+None (release 2.0, run R28)                                                2.86%        2.00%
+Three VDD and one VSS strap over the stack, no chains to M8                2.44%        2.00%
+As above, with the hot rows' straps                                        2.44%        1.85%
+Stack straps and hot rows, the VDD M8 straps widened to 3 um, no chains    2.16%        1.85%
+Stack straps with chains to M8, and the hot rows                           1.79%        1.84%
+The script's plan: 3 VDD and 3 VSS stack straps, chains, 4 hot-row straps  1.79%        1.83%
+=========================================================================  ===========  ===========
+
+The chains to M8 are what lowers the stack's drop. The new straps otherwise reach M8 only through the M6 straps and
+the one old strap, and widening M8 did less. With them the worst VDD node is no longer at the stack but among cells at
+(152.60, 47.79), and the worst VSS node is the register at (101.33, 75.06). The script's own plan, estimated in the same
+way (run R39), gives 1.79% on VDD and 1.83% on VSS at the fast grade and 1.61% and 1.64% at the standard grade, with
+the queue macros' pins at 1.70% on VDD and 1.30% on VSS. Rerouting changes only signal wires, so the ECO's drop is
+expected at these figures.
+
+15.6 Displaced wires and their reroute
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A signal net is displaced when any of its shapes on a layer comes within that layer's spacing of a new shape. On
+release 2.0's database 119 signal nets have M5 wires over the stack. None of them is a port net: the stream pins'
+wires end at their skid buffers near the north edge, and the streams cross the stack nowhere. The plan step counts 63
+displaced nets, none a clock net and none a port net. By layer, 16 nets are displaced on M3, 30 on M4, 16 on M5, 3 on
+M6 and 3 on M7; the M3 and M4 ones lie on the hot rows, where each rail chain takes a pad on both layers.
+
+Each displaced net loses its whole wire and is routed again by the incremental global route and the detailed router,
+with release 2.0's routing layers and adjustments. The router may also move nearby wires of other nets. The layout
+must end with no router or antenna violation, or the script stops.
+
+15.7 Timing and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps +38.9 ps of setup at SS at 800 ps and +5.5 ps of hold at FF. Only the 63 rerouted nets change
+length, none on the clock, so the clock arrivals stay and each path changes by its own wires' detour. A detour of a few
+microns costs a few picoseconds, well inside the setup margin. Hold at FF has the least room: a rerouted net that is
+shorter than before can take up to a few picoseconds from a path with 5.5 ps. The routed timing of each mode at each
+corner is read before sign-off. If a hold path misses at FF, the net is given a detour on the router's own layers,
+and no cell is added.
+
+15.8 Frozen parts and the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's configurations hold the base layers (every cell, fill included, in its place), the pins, the pins' order
+and the outline to release 2.0's final database. They list as changed the metal and via layers that the new supply
+shapes use (M2 to M8 and V2 to V7) and any layer that the rerouted wires change, as the frozen check reports them
+after the first build. M9 does not change. The abstract's M1 to M4, M6 to M8 obstructions cover the die and M5's
+follows only the pins, and the pins do not move, so the LEF stays equal to release 2.0's.
+
+15.9 Closure order
+~~~~~~~~~~~~~~~~~~
+
+The plan step and the drop estimate come first, and the ECO is built once they and the design review agree. After
+each build the frozen report, the router's report, the routed timing at every view and the drop's worst nodes on both
+rails are read before the next change. If 2.0% is missed on a rail after three different, well-founded attempts,
+the item stands as open with its best figure and cause, and the release goes on from the best layout that meets every
+locked limit.

@@ -8,7 +8,8 @@ source_settings route
 source flow/scan_chains.tcl
 source eco/queue_straps/settings.tcl
 
-# STEP is plan (the places and the displaced nets, nothing written) or build. START names release 2.0's final
+# STEP is plan (the places and the displaced nets, nothing written), estimate (a DEF with the new supply shapes and
+# the signal wires as they were, for a drop estimate only) or build. START names release 2.0's final
 # database. PLANT=short puts one strap onto a strap of the other supply, which the ECO must refuse.
 set step  $::env(STEP)
 set start $::env(START)
@@ -633,6 +634,11 @@ foreach net $supply_nets {
             odb::dbSBox_create $swire $master $x $y STRIPE
         }
     }
+}
+
+if {$step eq "estimate"} {
+    write_def $out/estimate.def
+    exit
 }
 
 # ------------------------------------------------------------------
