@@ -30,9 +30,12 @@ queue-straps-plan: $(RELEASE_DATABASE)
 
 # A VDD strap planted onto a VSS strap must stop the ECO as a short between the supplies.
 queue-straps-self-test: $(RELEASE_DATABASE)
-	@if ( $(call QUEUE_STRAPS,plan,short) ) > /dev/null 2>&1; then \
+	@mkdir -p $(LOGS)
+	@if FLOW_DIR=$(BUILD) START=$(RELEASE_DATABASE) STEP=plan PLANT=short LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl \
+	        $(LAYOUT) -log $(LOGS)/queue_straps_short.log eco/queue_straps/straps.tcl > /dev/null 2>&1; then \
 	    echo "queue-straps self-test: the planted short passed"; exit 1; fi
 	@grep -q "shorts between the supplies" $(LOGS)/queue_straps_short.log \
 	    || { tail -n 5 $(LOGS)/queue_straps_short.log; \
 	         echo "queue-straps self-test: the planted short failed for another reason"; exit 1; }
+	@grep -o "queue straps: [0-9]* shorts between the supplies" $(LOGS)/queue_straps_short.log
 	@echo "queue-straps self-test: PASS"

@@ -701,3 +701,70 @@ save_stage final
 write_def $final/$top.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $final/$top.v
 write_checked_chains $block $final/scan_chains.txt
+
+# ------------------------------------------------------------------
+# Network band congestion
+# ------------------------------------------------------------------
+
+# A full global route of the saved layout, with the new straps as obstructions, gives the band's congestion in the
+# report that the layout's own global route writes. Nothing of it is saved.
+source_settings floorplan
+set reports $flow_dir/reports
+file delete $reports/congestion.rpt
+with_output_to_variable route_log {
+    global_route -congestion_report_file $reports/congestion.rpt -verbose
+}
+
+set table {}
+foreach line [split $route_log \n] {
+    if {[regexp {^(M\d+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \
+            -> layer resource demand usage horizontal vertical total]} {
+        dict set table $layer [list $resource $demand $usage $total]
+    }
+}
+if {![dict size $table]} {
+    error "the global route printed no congestion table"
+}
+set edges {}
+if {[file exists $reports/congestion.rpt]} {
+    set in [open $reports/congestion.rpt]
+    set direction ""
+    set overflow 0
+    while {[gets $in line] >= 0} {
+        regexp {violation type: (\S+) congestion} $line -> direction
+        regexp {congestion:(\d+)} $line -> overflow
+        if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend edges [list $direction $overflow $x0 $y0 $x1 $y1]
+        }
+    }
+    close $in
+}
+set band [lindex [[$block findRegion $network_band_name] getBoundaries] 0]
+lassign [lmap value [list [$band xMin] [$band yMin] [$band xMax] [$band yMax]] { ord::dbu_to_microns $value }] \
+    band_x0 band_y0 band_x1 band_y1
+set in_band {}
+foreach edge $edges {
+    lassign $edge direction overflow x0 y0 x1 y1
+    if {$x1 > $band_x0 && $x0 < $band_x1 && $y1 > $band_y0 && $y0 < $band_y1} {
+        lappend in_band $edge
+    }
+}
+
+set report [open $reports/network_band_congestion.rpt w]
+puts $report [format "Global-route congestion of %s, (%.2f, %.2f) to (%.2f, %.2f) um" \
+    $network_band_name $band_x0 $band_y0 $band_x1 $band_y1]
+puts $report ""
+puts $report [format "%-6s %10s %10s %8s %14s %14s" Layer Resource Demand Usage "Die overflow" "Band overflow"]
+dict for {layer row} $table {
+    lassign $row resource demand usage overflow
+    if {$layer eq "M1"} continue
+    puts $report [format "%-6s %10d %10d %7.2f%% %14d %14s" $layer $resource $demand $usage $overflow \
+        [expr {$overflow ? "at most $overflow" : 0}]]
+}
+puts $report ""
+puts $report "Overflowing gcell edges over the die: [llength $edges], in the band: [llength $in_band]"
+foreach edge $in_band {
+    lassign $edge direction overflow x0 y0 x1 y1
+    puts $report [format "  %-10s overflow %d at (%.2f, %.2f) to (%.2f, %.2f)" $direction $overflow $x0 $y0 $x1 $y1]
+}
+close $report
