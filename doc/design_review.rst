@@ -444,3 +444,144 @@ CD-10  Section 14.1 holds against the requirements.    None      None.          
 
 Only CD-1 changes the layout. CD-2 to CD-5, CD-7 and CD-8 change the wording of section 14, and CD-6, CD-9 and
 CD-10 show with their figures that the rest of section 14 holds.
+
+5. Review of the power-grid ECO
+-------------------------------
+
+Release 2.2 adds M5 supply straps, with their vias, over the queue macros and on two hot rows of release 2.0's final
+routed database, specification section 15. The review worked the ECO's script and settings, the two sign-off
+configurations of the ECO and sections 10, 13 and 15 of the specification through that database. Only the script's
+plan step was run, which gave the 3 VDD and 7 VSS straps, 557 vias and 63 displaced nets of section 15. The
+displacement test and the via landing were then repeated on the database by read-only queries, with the spacing rules
+of the kit's technology file. The drop figures come from the sign-off records of run R28 and the estimates of run
+R39, and the timing figures from release 2.0's routed reports. No ECO build, no sign-off run and no timing analysis on
+extracted parasitics were made for the review, which was made before the ECO's first build (run R40).
+
+The table gives each case with its figures, its severity on the scale of section 3, the fix and the run or check that
+covers it.
+
+=====  ==============================================  ========  ========================================  ==================================
+Item   Failing case                                    Severity  Fix                                       Covered by
+=====  ==============================================  ========  ========================================  ==================================
+PG-1   The stream pins' wires end at their skid        None      None. Section 15.6 holds for the ports.   Run R40, the first ECO build: the
+       buffers near the north edge, and no port net                                                        router's report and the network
+       has a shape over the stack (x = 134.52 to                                                           band's congestion report.
+       142.88 um, y = 75.84 to 131.97 um) on M3 to
+       M7, among 119 nets on M5, 408 on M4, 177 on M6
+       and 47 on M7 there. Of the 174 M5 tracks over
+       the stack, the three old and six new straps
+       block 46 once the wide-metal spacing of PG-2
+       is counted, which leaves 128. The plan
+       displaces 16 nets on M5 (32 by PG-2), and none
+       of them is a port net.
+PG-2   The displacement test bloats each new shape by  High      The test takes each shape's spacing from  The plan step after the fix, and
+       the layer's plain spacing (0.024 um on M5).               the layer's spacing table at the shape's  run R40: the router's report with
+       The kit requires 0.072 um beside metal wider              width, the end-to-end rule and the        no violation, and the
+       than 0.025 um on M4 and M5 and wider than                 cut-class spacing, and the plan step is   ``nets_rerouted`` figure of the
+       0.032 um on M6 and M7, 0.040 um between facing            run again. Section 15.6 then gives the    frozen check equal to the plan's
+       line ends on M4 to M7, and 0.034 um between               new count and names any clock net, and    count.
+       cuts on V3 to V6, where the layer's plain                 the clock weight chooses the stack's VSS
+       spacing reads 0 because the rule stands only              site again.
+       in a cut-class table. Each 0.12 um strap
+       therefore closes five M5 tracks, not three.
+       With these rules the new shapes displace 79
+       nets, not 63, and the 16 more are found on M5
+       (15), M6 (1) and M4 (1). One of them is the
+       clock leaf net ``clknet_leaf_3__09202_`` (14
+       pins, 49.1 um), beside the VSS strap at x =
+       135.132 um, a site that the clock weight would
+       have avoided had the net been counted. Nets
+       left in place would stand in a spacing
+       violation, so the build either stops on the
+       router's report or reroutes nets outside the
+       plan, a clock net among them, against section
+       15.6.
+PG-3   A via is taken where its lowest and highest     Medium    The landing test requires the whole pad   The plan step after the fix, and
+       layers cover one point, the via's origin. The             of the lowest and highest layers, and     sign-off DRC and LVS of run R40.
+       VDD strap at x = 142.764 um takes 36 M4-M5                every cut, to lie on the net's shapes,
+       vias on stripes that end at x = 142.784 um.               and a site where a stripe's via fails it
+       Each via's M4 pad reaches 142.816 um and its              is not legal. The strap then moves one
+       east cut spans 142.781 to 142.805 um, so the              track west, to x = 142.716 um, which
+       cut lies mostly beyond the pin stripe, over               keeps the reach (1.176 um midway to the
+       the macro's own M4 area.                                  strap at 140.364 um) and the 0.3 um
+                                                                 clearance.
+PG-4   The estimates of run R39 give 1.79% on VDD and  Low       No layout change. Section 15.5 gives the  Run R40: the sign-off IR check at
+       1.83% on VSS at the fast grade, 1.5 and 1.2 mV            margin at each grade and states that the  both grades, and its worst nodes
+       below the 2.0% limit, and 1.61% and 1.64% at              worst nodes of both rails lie outside     on both rails.
+       the standard grade. The worst nodes are no                the ECO's reach, so a miss at the first
+       longer at the stack (1.70% on VDD at queue                build calls for straps there (around
+       macro 1) but away from it, where the ECO adds             (152, 48) for VDD and (101, 75) for
+       no metal: cells at (152.6, 47.8) on VDD, 12.55            VSS), not at the stack.
+       mV in run R28 and 12.51 mV after, and a
+       register of the window writer at (101.33,
+       75.06) on VSS, 13.0 and 12.78 mV. At the fast
+       grade 37 VDD and 96 VSS nodes exceed 1.7%. The
+       63 rerouted nets hold 1,998 um of the 358,020
+       um of signal wire, so even a detour that
+       doubled them would change the drop by less
+       than 0.002 points.
+PG-5   None of the 63 displaced nets has its driver    Low       The clock leaf net is kept out by the     Run R40: routed hold at FF in both
+       on the 40 worst hold paths at FF in the routed            fix of PG-2. Section 15.7 states that a   modes and sign-off timing at both
+       reports of release 2.0 (+6.1 to +12.7 ps in               hold miss at FF is met by moving a site   grades.
+       the flow's timing, +5.5 ps in sign-off), which            of the plan, since the router takes no
+       start mostly at the stream and APB pins, nor              detour target, and the routed timing is
+       on the 60 worst setup paths at SS. Eight of               read at every view before sign-off.
+       them are read data of queue macro 0, 18 leave
+       SAD group registers, two the aligned-row
+       register, and the rest gates and buffers. The
+       clock leaf net of PG-2 is the exception:
+       rerouted, it moves the clock arrival at its 13
+       sinks. Section 15.7 also promises a detour as
+       the hold repair, but the script has no step
+       that makes one.
+PG-6   The frozen tables list M1 to M8 and V1 to V7.   Low       M1 is taken off both lists, to be added   Run R40: the frozen check at both
+       The new shapes use M2 to M8 and V2 to V7 (the             only if the first build's frozen report   grades, with its layer report.
+       chains to M8 place pads on M8), and the                   shows it, and ``netlist`` and
+       rerouted nets M2 to M7 with V1 at the cells'              ``clock_tree`` are added to its keep
+       pins. Release 2.0 routes no wire on M1 (0.0               list. The comment gives M2 to M7 and V1.
+       um), so listing M1 lets the check pass a
+       change there that nothing in the ECO makes.
+       The keep list also leaves out the netlist and
+       the clock tree, which section 15.1 says do not
+       change. The tables' comment gives M1 to M7 for
+       the rerouted nets, against the routing layers
+       M2 to M7.
+PG-7   The abstract's writer blocks M1 to M7 over the  None      None.                                     The abstract comparison with
+       outline with a gap round each pin, and M8                                                           release 1.1's in make signoff, on
+       whole, from the pins and the outline alone,                                                         run R40.
+       and the supply pins are the M9 straps, which
+       do not change. Release 2.0's abstract has one
+       M1 to M4 and M6 to M8 obstruction each and 456
+       on M5 round the north and south pins. No new
+       shape enters it.
+PG-8   The reroute removes the displaced nets' wires   Medium    Before the save, the script compares the  Run R40: the script's comparison
+       between the two halves of the incremental                 nets whose wires changed with the plan's  and the frozen check's
+       global route, and then runs the detailed                  list and stops on any other. The first    ``nets_rerouted`` figure.
+       router over a fully routed layout. That the               build reads the frozen check's
+       global route takes up nets whose wire alone               ``nets_rerouted``.
+       was removed, and that the detailed router
+       leaves every other net as it was, was not
+       shown, and the script does not check it.
+       Section 15.7's timing argument rests on it.
+PG-9   The short check finds overlap only, and the     Low       The short check also tests the spacing    The ``queue-straps-self-test``
+       self-test plants one VDD strap on a VSS strap             of PG-2 against the other supply. The     target, and the plan step after
+       in the plan step. Neither covers spacing                  self-test stays as it is.                 the fix.
+       between the supplies or the build step. On
+       this plan no new shape comes within 0.072 um
+       of the other supply's shapes on any layer, so
+       nothing is missed now.
+PG-10  The reach rule holds: over the stripes (x =     None      The empty loop is removed.                The plan step.
+       134.616 to 142.784 um) no point lies more than
+       1.197 um from a VDD strap or 1.178 um from a
+       VSS strap. The hot cells are found by instance
+       name, which fits a database that make rebuilds
+       byte for byte, and a missing name stops the
+       script. The stage reruns when the database,
+       the script or its settings change. The plan
+       report holds an empty loop, and one block of
+       the via loop is indented a level too deep.
+=====  ==============================================  ========  ========================================  ==================================
+
+PG-2 and PG-3 change the script's plan and must be fixed before the first build, and PG-8 and PG-9 add checks to the
+script. PG-4 to PG-6 change the wording of section 15 and the frozen tables. PG-1, PG-7 and PG-10 show with their
+figures that the rest of section 15 holds.

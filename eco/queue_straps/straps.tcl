@@ -202,13 +202,17 @@ proc signal_shapes {} {
     return $count
 }
 
-# Nets whose shapes come within the layer's spacing of a new shape {layer x0 y0 x1 y1}
+# Nets whose shapes come within the spacing of a new shape {layer x0 y0 x1 y1}: the layer's spacing at the shape's
+# width and length, and at least spacing_floor, since the layers report neither end-to-end nor cut-class rules.
 proc displaced_nets {new_shapes} {
-    global tech wire_bins bin_width
+    global tech wire_bins bin_width spacing_floor
     set nets [dict create]
     foreach new $new_shapes {
         lassign $new layer x0 y0 x1 y1
-        set box [bloat [list $x0 $y0 $x1 $y1] [[$tech findLayer $layer] getSpacing]]
+        set width [expr {min($x1 - $x0, $y1 - $y0)}]
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        set margin [expr {max([[$tech findLayer $layer] getSpacing $width $length], [dbu $spacing_floor])}]
+        set box [bloat [list $x0 $y0 $x1 $y1] $margin]
         lassign $box bx0 by0 bx1 by1
         for {set bin [expr {$bx0 / $bin_width}]} {$bin <= $bx1 / $bin_width} {incr bin} {
             if {![info exists wire_bins($layer,$bin)]} continue
@@ -229,8 +233,8 @@ puts "signal shapes: [signal_shapes]"
 # Vias of the new straps
 # ------------------------------------------------------------------
 
-# Supply shapes of a net on a layer that cover a point, the pins' stripes and the new straps included
-proc covered {net layer x y} {
+# Supply shapes of a net on a layer that cover a point, or a box wholly, the pins' stripes and the new straps included
+proc covered {net layer x y {box ""}} {
     global pin_layer stripes strap_layer added
     set point [list $x $y [expr {$x + 1}] [expr {$y + 1}]]
     set boxes [layer_boxes $net $layer]
@@ -240,8 +244,13 @@ proc covered {net layer x y} {
     if {$layer eq $strap_layer} {
         set boxes [concat $boxes [dict get $added $net]]
     }
-    foreach box $boxes {
-        if {[overlaps $point $box]} {
+    foreach shape $boxes {
+        if {$box eq "" && [overlaps $point $shape]} {
+            return 1
+        }
+        lassign $box x0 y0 x1 y1
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$box ne "" && $x0 >= $sx0 && $y0 >= $sy0 && $x1 <= $sx1 && $y1 <= $sy1} {
             return 1
         }
     }
@@ -256,7 +265,8 @@ proc layer_number {name} {
 # chain is copied whole where its lowest and highest layers meet the net's own shapes at the new place; its inner
 # pads are its own.
 proc new_vias {area center} {
-    global strap_layer
+    global strap_layer pin_layer partial
+    set partial {}
     lassign $area net x0 y0 x1 y1
     set chains [dict create]
     foreach strap [tall_straps $net [list $x0 $y0 $x1 $y1]] {
@@ -279,6 +289,17 @@ proc new_vias {area center} {
         foreach layer [list [lindex $layers 0] [lindex $layers end]] {
             if {$layer ne $strap_layer && ![covered $net $layer $x $y]} {
                 set lands 0
+            }
+        }
+        # A chain that starts on a pin stripe must lie on it wholly; one that lands partly makes the site illegal.
+        if {$lands && [lindex $layers 0] eq $pin_layer} {
+            foreach master $masters {
+                foreach shape [via_shapes [list $master $x $y]] {
+                    lassign $shape layer sx0 sy0 sx1 sy1
+                    if {$layer eq $pin_layer && ![covered $net $layer $x $y [list $sx0 $sy0 $sx1 $sy1]]} {
+                        lappend partial "$master at ([um $x], [um $y])"
+                    }
+                }
             }
         }
         if {$lands} {
@@ -350,9 +371,22 @@ proc strap_box {center width area} {
     list [expr {$center - $half}] $y0 [expr {$center + $half}] $y1
 }
 
-# A site is legal where the strap keeps its clearance from every supply shape on the layer.
+# A site is legal where the strap keeps its clearance from every supply shape on the layer, and none of its vias lands
+# partly on a pin stripe.
 proc legal_site {center width area} {
-    global supply_nets strap_layer strap_clearance added
+    global supply_nets strap_layer strap_clearance added partial stack span
+    new_vias $area $center
+    if {[llength $partial]} {
+        return 0
+    }
+    # Over the stack a strap stands wholly over its net's stripes.
+    lassign $area net
+    if {[lrange $area 1 4] eq $stack} {
+        lassign $span($net) x0 x1
+        if {$center - $width / 2 < $x0 || $center + $width / 2 > $x1} {
+            return 0
+        }
+    }
     set box [bloat [strap_box $center $width $area] [dbu $strap_clearance]]
     foreach net $supply_nets {
         foreach other [concat [layer_boxes $net $strap_layer] [dict get $added $net]] {
@@ -392,13 +426,22 @@ proc via_shapes {via} {
     }
 }
 
-# The legal track that displaces the fewest wires between low and high, the highest of equals
-proc best_site {low high width area} {
-    global tracks
+# The legal track that displaces the fewest wires between low and high, the highest of equals. With farthest set,
+# the highest legal track that displaces no clock net, or the highest of all if each does.
+proc best_site {low high width area {farthest 0}} {
+    global tracks clock_weight
     set best ""
     foreach center $tracks {
         if {$center < $low || $center > $high || ![legal_site $center $width $area]} continue
         set cost [site_cost $center $width $area]
+        if {$farthest} {
+            set rank [expr {$cost >= $clock_weight}]
+            if {$best eq "" || $rank < $best_rank || ($rank == $best_rank && $center > [lindex $best 0])} {
+                set best [list $center $cost]
+                set best_rank $rank
+            }
+            continue
+        }
         if {$best eq "" || $cost < $best_cost || ($cost == $best_cost && $center > [lindex $best 0])} {
             set best [list $center $cost]
             set best_cost $cost
@@ -455,10 +498,11 @@ foreach net $supply_nets {
     lassign $reference rx0 ry0 rx1 ry1
     set width [expr {$rx1 - $rx0}]
     while {[set point [uncovered $net]] ne ""} {
-        set want [expr {$point + [dbu $strap_reach]}]
+        lassign $span($net) span_x0 span_x1
+        set want [expr {min($point + [dbu $strap_reach], $span_x1 - $width / 2)}]
         set site [best_site [expr {$want - [dbu $strap_window]}] $want $width $area]
         if {$site eq ""} {
-            set site [best_site [expr {$point - [dbu $strap_reach]}] $want $width $area]
+            set site [best_site [expr {$point - [dbu $strap_reach]}] $want $width $area 1]
         }
         if {$site eq ""} {
             error "no legal site for a $net strap near x = [um $want]"
@@ -520,7 +564,7 @@ foreach {name net} $hot_cells {
     puts "hot cell $name at ([um $x], [um $y]): $net straps at x = [join [lmap center $centers { um $center }] {, }]"
     foreach low [lrange $centers 0 end-1] high [lrange $centers 1 end] {
         set want [expr {($low + $high) / 2}]
-        set site [best_site [expr {$want - [dbu $strap_window]}] [expr {$want + [dbu $strap_window]}] $width $area]
+        set site [best_site [expr {$want - [dbu $hot_window]}] [expr {$want + [dbu $hot_window]}] $width $area]
         if {$site eq ""} {
             error "no legal site for a $net strap near x = [um $want] by $name"
         }
@@ -548,11 +592,11 @@ foreach place $places {
     lassign $place area center
     set net [lindex $area 0]
     foreach via [new_vias $area $center] {
-            foreach shape [via_shapes $via] {
-                lappend new_shapes [list $net {*}$shape]
-            }
-            dict lappend new_vias_of $net $via
-            incr via_count
+        foreach shape [via_shapes $via] {
+            lappend new_shapes [list $net {*}$shape]
+        }
+        dict lappend new_vias_of $net $via
+        incr via_count
     }
 }
 foreach net $supply_nets {
@@ -594,8 +638,6 @@ set report [open $out/plan.txt w]
 foreach place $places {
     lassign $place area center cost
     puts $report "strap [lindex $area 0] [um $center] [um [lindex $area 2]] [um [lindex $area 4]] $cost"
-}
-foreach net $supply_nets {
 }
 set masters [dict create]
 dict for {net vias} $new_vias_of {
@@ -649,6 +691,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+# Each signal net's wire before the reroute, to find the nets that the router changed
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    $wire getData
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set before [$net getName] [wire_signature $net]
+}
+
 global_route -start_incremental
 foreach name $displaced {
     set net [$block findNet $name]
@@ -669,6 +726,19 @@ set in [open $drc_report]
 set violations [regexp -all -line {^\s*violation type:} [read $in]]
 close $in
 
+# Nets whose wires changed besides the displaced ones are listed; the router may move a neighbour's wire.
+set rerouted {}
+dict for {name signature} $before {
+    if {[wire_signature [$block findNet $name]] ne $signature} {
+        lappend rerouted $name
+    }
+}
+set others [lmap name $rerouted { if {$name in $displaced} continue; set name }]
+set unrouted [lmap name $displaced { if {[[$block findNet $name] getWire] ne "NULL"} continue; set name }]
+if {[llength $unrouted]} {
+    error "[llength $unrouted] displaced nets have no wire after the reroute, such as [lrange $unrouted 0 4]"
+}
+
 set report [open $flow_dir/reports/queue_straps.txt w]
 puts $report "straps_vdd [dict get $count VDD]"
 puts $report "straps_vss [dict get $count VSS]"
@@ -683,6 +753,8 @@ dict for {key number} $masters {
 }
 puts $report "vias $via_count"
 puts $report "nets_displaced [llength $displaced]"
+puts $report "nets_rerouted [llength $rerouted]"
+puts $report "other_nets_rerouted [llength $others] [lsort $others]"
 puts $report "router_violations $violations"
 puts $report "antenna_violations $antennas"
 close $report
