@@ -806,22 +806,25 @@ midway between the VSS M5 straps either side (10.8 um apart, with a VDD strap be
 
 The new straps copy the grid's own: M5, 0.12 um wide, each net's width taken from its existing strap. Over the stack
 every point of a macro's supply stripes must lie within 1.2 um of a strap of its net. A new strap keeps 0.3 um from
-every other supply shape on M5, and takes the M5 track that displaces the fewest signal wires within 0.4 um of the
-place that the reach asks for, a clock net counting ten. Around each hot cell the rows between the VSS M6 straps
-below and above it take a VSS strap midway between each two neighbouring M5 supply straps, on the track that
-displaces the fewest wires within 0.4 um. The hot cells are named in the settings, by instance, from the table of
-section 15.2. The table gives the places that the script's plan step finds on release 2.0's database.
+every other supply shape on M5, stands wholly over its net's stripes, and takes the M5 track that displaces the fewest
+signal wires, it and its vias together, within 0.4 um of the place that the reach asks for, a clock net counting ten.
+Where no track there is legal, the farthest legal track within the reach is taken. A site where a via to a stripe
+would land only partly on it is not legal. Around each hot cell the rows between the VSS M6 straps below and above it
+take a VSS strap midway between each two neighbouring M5 supply straps, on the track that displaces the fewest wires
+within 1.0 um. The hot cells are named in the settings, by instance, from the table of section 15.2. The table gives
+the places that the script's plan step finds on release 2.0's database, with the cost of each site (one for each
+displaced net, ten for a clock net).
 
 =====  ===================================  ====================  ======================  ================
-Net    Place (x, um)                        Span (y, um)          Reason                  Nets displaced
+Net    Place (x, um)                        Span (y, um)          Reason                  Site cost
 =====  ===================================  ====================  ======================  ================
-VDD    135.708, 140.364, 142.764            75.84 to 131.97       Queue stack             7, 0, 0
-VSS    135.132, 141.036, 142.188            75.84 to 131.97       Queue stack             7, 1, 0
-VSS    156.828, 162.588                     36.04 to 47.12        ``clkbuf_leaf_2_...``   7, 11
-VSS    124.428, 129.756                     36.04 to 47.12        ``clkbuf_leaf_0_...``   15, 18
+VDD    135.804, 140.364, 142.716            75.84 to 131.97       Queue stack             12, 0, 0
+VSS    134.940, 141.084, 142.284            75.84 to 131.97       Queue stack             9, 2, 2
+VSS    156.828, 161.340                     36.04 to 47.12        ``clkbuf_leaf_2_...``   18, 32
+VSS    123.660, 130.284                     36.04 to 47.12        ``clkbuf_leaf_0_...``   41, 34
 =====  ===================================  ====================  ======================  ================
 
-Over the stack VDD then has four M5 straps, 2.3 to 2.4 um apart, and VSS five, 1.2 to 2.4 um apart. No strap is added elsewhere, since no other node of either rail exceeds 1.85%.
+Over the stack VDD then has four M5 straps, 2.2 to 2.4 um apart, and VSS five, 1.2 to 2.4 um apart. No strap is added elsewhere, since no other node of either rail exceeds 1.85%.
 
 15.4 Vias
 ~~~~~~~~~
@@ -831,7 +834,8 @@ lowest and highest layers meet the net's own shapes there. Over the stack that i
 a stripe of the net, one M5-M6 via at each M6 strap of the net, and the grid's stacked chain to M8 at each M8 strap
 of the net, whose M6 and M7 pads are its own. On the hot rows it is the M2-M5 chain at each rail of the net and the
 M5-M6 via at the two M6 straps. The plan step gives 557 vias: 108 VDD and 114 VSS M4-M5 vias at the stripes, 38 M5-M6
-vias, 15 chains to M8 of three vias each (9 VDD, 6 VSS) and 84 M2-M5 chains of three vias each. A new shape on a supply shape of the other net stops the script.
+vias, 15 chains to M8 of three vias each (9 VDD, 6 VSS) and 84 M2-M5 chains of three vias each. A chain on a pin
+stripe lies wholly on it (design review, section 5, PG-3). A new shape on a supply shape of the other net stops the script.
 
 15.5 Expected drop
 ~~~~~~~~~~~~~~~~~~
@@ -863,33 +867,38 @@ expected at these figures.
 15.6 Displaced wires and their reroute
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A signal net is displaced when any of its shapes on a layer comes within that layer's spacing of a new shape. On
-release 2.0's database 119 signal nets have M5 wires over the stack. None of them is a port net: the stream pins'
-wires end at their skid buffers near the north edge, and the streams cross the stack nowhere. The plan step counts 63
-displaced nets, none a clock net and none a port net. By layer, 16 nets are displaced on M3, 30 on M4, 16 on M5, 3 on
-M6 and 3 on M7; the M3 and M4 ones lie on the hot rows, where each rail chain takes a pad on both layers.
+A signal net is displaced when any of its shapes comes within the spacing of a new shape on the same layer: the
+layer's spacing at the new shape's width and length (0.072 um beside a strap on M4 to M7), and at least 0.040 um,
+which covers the end-to-end rule and the cut-class spacing that the layers do not report. On release 2.0's database
+119 signal nets have M5 wires over the stack. None of them is a port net: the stream pins' wires end at their skid
+buffers near the north edge, and the streams cross the stack nowhere. The plan step counts 123 displaced nets, none a
+port net. By layer, 32 nets are displaced on M2, 29 on M3, 55 on M4, 31 on M5, 4 on M6 and 1 on M7, most of them on
+the hot rows, where each rail chain takes a pad on M2, M3 and M4 beside the cells' pins. Two are clock leaf nets
+(``clknet_leaf_5__09188_`` and ``clknet_leaf_6__09189_``), in the hot rows, which no site within 1.0 um avoids.
 
 Each displaced net loses its whole wire and is routed again by the incremental global route and the detailed router,
 with release 2.0's routing layers and adjustments. The router may also move nearby wires of other nets. The layout
-must end with no router or antenna violation, or the script stops.
+must end with no router or antenna violation and with every displaced net routed, or the script stops. Nets whose
+wires the router changed besides the displaced ones are listed in the ECO's report.
 
 15.7 Timing and hold
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 keeps +38.9 ps of setup at SS at 800 ps and +5.5 ps of hold at FF. Only the 63 rerouted nets change
-length, none on the clock, so the clock arrivals stay and each path changes by its own wires' detour. A detour of a few
-microns costs a few picoseconds, well inside the setup margin. Hold at FF has the least room: a rerouted net that is
-shorter than before can take up to a few picoseconds from a path with 5.5 ps. The routed timing of each mode at each
-corner is read before sign-off. If a hold path misses at FF, the net is given a detour on the router's own layers,
-and no cell is added.
+Release 2.0 keeps +38.9 ps of setup at SS at 800 ps and +5.5 ps of hold at FF. Only the rerouted nets change length.
+The two clock leaf nets move their registers' arrival by their wires' change only, and each data path changes by its
+own wires' detour. A detour of a few microns costs a few picoseconds, well inside the setup margin. Hold at FF has
+the least room: a rerouted net that is shorter than before, or a leaf net that is longer, can take a few picoseconds
+from a path with 5.5 ps. The routed timing of each mode at each corner is read before sign-off. The router takes no
+target for a detour, so a hold miss at FF is met by moving the strap that displaced the net to another site, or by
+keeping the net out of the displaced set, and no cell is added.
 
 15.8 Frozen parts and the abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's configurations hold the base layers (every cell, fill included, in its place), the pins, the pins' order
-and the outline to release 2.0's final database. They list as changed the metal and via layers that the new supply
-shapes use (M2 to M8 and V2 to V7) and any layer that the rerouted wires change, as the frozen check reports them
-after the first build. M9 does not change. The abstract's M1 to M4, M6 to M8 obstructions cover the die and M5's
+The ECO's configurations hold the netlist, the clock tree, the base layers (every cell, fill included, in its place),
+the pins, the pins' order and the outline to release 2.0's final database. They list as changed the metal and via
+layers that the new supply shapes use (M2 to M8 and V2 to V7) and the rerouted wires' layers (M2 to M7 and V1 to
+V6). M1 carries no routing in release 2.0, and M9 does not change. The abstract's M1 to M4, M6 to M8 obstructions cover the die and M5's
 follows only the pins, and the pins do not move, so the LEF stays equal to release 2.0's.
 
 15.9 Closure order

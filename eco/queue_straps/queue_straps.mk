@@ -9,7 +9,8 @@ QUEUE_STRAPS      = $(call run_layout_in,.,eco/queue_straps/straps.tcl,$(LOGS)/q
                         FLOW_DIR=$(BUILD) START=$(RELEASE_DATABASE) STEP=$(1) $(if $(2),PLANT=$(2)))
 
 INPUTS_queue_straps := $(RELEASE_DATABASE) eco/queue_straps/straps.tcl eco/queue_straps/settings.tcl \
-                       flow/settings/place.tcl flow/settings/route.tcl flow/scan_chains.tcl $(SETTINGS)
+                       flow/settings/place.tcl flow/settings/route.tcl flow/settings/scan.tcl flow/settings/floorplan.tcl \
+                       flow/scan_chains.tcl $(SETTINGS)
 
 $(RELEASE_DATABASE): FORCE
 	@$(MAKE) --no-print-directory $@ VARIANT=full

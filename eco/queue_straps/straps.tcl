@@ -5,6 +5,7 @@
 source flow/load.tcl
 source_settings place
 source_settings route
+source_settings scan
 source flow/scan_chains.tcl
 source eco/queue_straps/settings.tcl
 
@@ -108,6 +109,7 @@ foreach net $supply_nets {
 array set supply {}
 foreach name $supply_nets {
     set supply($name,vias) {}
+    set patches($name) [dict create]
     foreach swire [[$block findNet $name] getSWires] {
         foreach sbox [$swire getWires] {
             if {[$sbox isVia]} {
@@ -116,7 +118,13 @@ foreach name $supply_nets {
                 lappend supply($name,vias) [list $via {*}[$sbox getViaXY]]
                 continue
             }
-            lappend supply($name,[[$sbox getTechLayer] getName]) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            set layer [[$sbox getTechLayer] getName]
+            lappend supply($name,$layer) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            # Patches fill a via chain's inner pads to one rectangle, which the layer's rule asks for.
+            if {[$sbox getDX] <= [dbu 1.0] && [$sbox getDY] <= [dbu 1.0]} {
+                set center [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+                dict lappend patches($name) $center [list $layer [expr {[$sbox getDX] / 2}] [expr {[$sbox getDY] / 2}]]
+            }
         }
     }
 }
@@ -265,8 +273,9 @@ proc layer_number {name} {
 # chain is copied whole where its lowest and highest layers meet the net's own shapes at the new place; its inner
 # pads are its own.
 proc new_vias {area center} {
-    global strap_layer pin_layer partial
+    global strap_layer pin_layer partial patches
     set partial {}
+    set chain_patches [dict create]
     lassign $area net x0 y0 x1 y1
     set chains [dict create]
     foreach strap [tall_straps $net [list $x0 $y0 $x1 $y1]] {
@@ -277,6 +286,9 @@ proc new_vias {area center} {
             set place [list [expr {$x + $shift}] $y]
             if {![dict exists $chains $place] || $master ni [dict get $chains $place]} {
                 dict lappend chains $place $master
+            }
+            if {[dict exists $patches($net) [list $x $y]] && ![dict exists $chain_patches $place]} {
+                dict set chain_patches $place [dict get $patches($net) [list $x $y]]
             }
         }
     }
@@ -305,6 +317,13 @@ proc new_vias {area center} {
         if {$lands} {
             foreach master $masters {
                 lappend vias [list $master $x $y]
+            }
+            if {[dict exists $chain_patches $place]} {
+                foreach patch [dict get $chain_patches $place] {
+                    lassign $patch layer half_x half_y
+                    lappend vias [list patch $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
+                        [expr {$x + $half_x}] [expr {$y + $half_y}]]
+                }
             }
         }
     }
@@ -419,6 +438,9 @@ proc clock_net {name} {
 
 # Shapes of a placed via {master x y}, one for each of its layers
 proc via_shapes {via} {
+    if {[lindex $via 0] eq "patch"} {
+        return [list [lrange $via 1 end]]
+    }
     lassign $via master x y
     lmap box [$master getBoxes] {
         list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
@@ -596,7 +618,9 @@ foreach place $places {
             lappend new_shapes [list $net {*}$shape]
         }
         dict lappend new_vias_of $net $via
-        incr via_count
+        if {[lindex $via 0] ne "patch"} {
+            incr via_count
+        }
     }
 }
 foreach net $supply_nets {
@@ -642,6 +666,10 @@ foreach place $places {
 set masters [dict create]
 dict for {net vias} $new_vias_of {
     foreach via $vias {
+        if {[lindex $via 0] eq "patch"} {
+            dict incr masters "$net patch [lindex $via 1]"
+            continue
+        }
         dict incr masters "$net [[lindex $via 0] getName]"
     }
 }
@@ -672,6 +700,10 @@ foreach net $supply_nets {
     }
     if {[dict exists $new_vias_of $net]} {
         foreach via [dict get $new_vias_of $net] {
+            if {[lindex $via 0] eq "patch"} {
+                odb::dbSBox_create $swire [$tech findLayer [lindex $via 1]] {*}[lrange $via 2 end] STRIPE
+                continue
+            }
             lassign $via master x y
             odb::dbSBox_create $swire $master $x $y STRIPE
         }
@@ -697,7 +729,8 @@ proc wire_signature {net} {
     if {$wire eq "NULL"} {
         return ""
     }
-    $wire getData
+    set box [$wire getBBox]
+    list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 set before [dict create]
@@ -745,6 +778,10 @@ puts $report "straps_vss [dict get $count VSS]"
 set masters [dict create]
 dict for {net vias} $new_vias_of {
     foreach via $vias {
+        if {[lindex $via 0] eq "patch"} {
+            dict incr masters "$net patch [lindex $via 1]"
+            continue
+        }
         dict incr masters "$net [[lindex $via 0] getName]"
     }
 }
@@ -779,8 +816,13 @@ write_checked_chains $block $final/scan_chains.txt
 # ------------------------------------------------------------------
 
 # A full global route of the saved layout, with the new straps as obstructions, gives the band's congestion in the
-# report that the layout's own global route writes. Nothing of it is saved.
+# report that the layout's own global route writes. The router counts no demand for nets that have wires, so the
+# signal wires are taken out of this session first. Nothing of it is saved.
 source_settings floorplan
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+}
 set reports $flow_dir/reports
 file delete $reports/congestion.rpt
 with_output_to_variable route_log {
