@@ -585,3 +585,14 @@ PG-10  The reach rule holds: over the stripes (x =     None      The empty loop 
 PG-2 and PG-3 change the script's plan and must be fixed before the first build, and PG-8 and PG-9 add checks to the
 script. PG-4 to PG-6 change the wording of section 15 and the frozen tables. PG-1, PG-7 and PG-10 show with their
 figures that the rest of section 15 holds.
+
+After the review, and before the first build, the script was changed for PG-2, PG-3 and PG-10, and section 15 and
+the frozen tables for PG-4 to PG-6. The plan step then gave 3 VDD and 7 VSS straps, 557 vias and 123 displaced nets,
+two of them clock leaf nets in the hot rows that no site within 1.0 um avoids, and the VDD strap at x = 142.716 um.
+For PG-8 the build lists the nets whose wires the router changed besides the displaced ones and stops if a displaced
+net is left without a wire; it does not stop on the others, because the router may move a neighbour's wire, and the
+first build listed three, one of them the clock leaf net ``clknet_leaf_3__09202_`` (run R40). For PG-9 the short
+check was left at overlap, and no spacing test between the supplies was added; the sign-off DRC and the router's
+report stand for it. The first build then met two faults that the review had not named: the copied via chains lacked
+the grid's own patch rectangles on M3 and M6, which the rect-only rule asks for (198 and then 30 router violations),
+and the frozen check's layer list names the layers held unchanged, not those changed (run R40).

@@ -896,9 +896,9 @@ keeping the net out of the displaced set, and no cell is added.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO's configurations hold the netlist, the clock tree, the base layers (every cell, fill included, in its place),
-the pins, the pins' order and the outline to release 2.0's final database. They list as changed the metal and via
-layers that the new supply shapes use (M2 to M8 and V2 to V7) and the rerouted wires' layers (M2 to M7 and V1 to
-V6). M1 carries no routing in release 2.0, and M9 does not change. The abstract's M1 to M4, M6 to M8 obstructions cover the die and M5's
+the pins, the pins' order and the outline to release 2.0's final database, and with them every layer that the ECO
+leaves: V0, V8, M9, V9 and Pad. The new supply shapes change M2 to M8 and V2 to V7, and the rerouted wires M2 to M7
+and V1 to V6, with M1 in the pads of their pin vias (run R40). The abstract's M1 to M4, M6 to M8 obstructions cover the die and M5's
 follows only the pins, and the pins do not move, so the LEF stays equal to release 2.0's.
 
 15.9 Closure order

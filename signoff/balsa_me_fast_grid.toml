@@ -19,13 +19,14 @@ gds   = "build/grid/final/balsa_me.gds"
 figure = "ir_drop_pct"
 max    = 2.0
 
-# Release 2.0's final layout is the start. Only metal and via layers change: the new supply straps and vias use M2
-# to M8 and V2 to V7, and the rerouted signal nets M2 to M7 and V1 to V6.
+# Release 2.0's final layout is the start. Everything that the table names must stay as it was there, layers
+# included, so the layers listed are those that the ECO leaves: the new supply straps and vias change M2 to M8 and
+# V2 to V7, and the rerouted signal nets M1 to M7 and V1 to V6 (M1 in their pin vias' pads).
 [frozen]
 start  = "build/flow/final/balsa_me.def"
 keep   = ["netlist", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M2", "M3", "M4", "M5", "M6", "M7", "M8", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
-reason = "a metal-only ECO adds supply straps and vias and reroutes the signal nets that they displace"
+layers = ["V0", "V8", "M9", "V9", "Pad"]
+reason = "a metal-only ECO adds supply straps and vias on M2 to M8 and reroutes the signal nets that they displace"
 
 # ------------------------------------------------------------------
 # Modes

@@ -40,3 +40,15 @@ queue-straps-self-test: $(RELEASE_DATABASE)
 	         echo "queue-straps self-test: the planted short failed for another reason"; exit 1; }
 	@grep -o "queue straps: [0-9]* shorts between the supplies" $(LOGS)/queue_straps_short.log
 	@echo "queue-straps self-test: PASS"
+
+# The queue stack's supply straps on M4 to M6, before and after the ECO
+.PHONY: queue-straps-pictures
+queue-straps-pictures: $(BUILD)/stack_release_2.0.png $(BUILD)/stack.png
+$(BUILD)/stack_release_2.0.png: $(BUILD_full)/final/$(TOP).def eco/queue_straps/picture.tcl
+	@echo "picture    -> $@"
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/queue_straps/picture.tcl \
+	    > $(LOGS)/picture_stack_release.log 2>&1 || { tail -n 30 $(LOGS)/picture_stack_release.log; exit 1; }
+$(BUILD)/stack.png: $(FINAL)/$(TOP).def eco/queue_straps/picture.tcl
+	@echo "picture    -> $@"
+	@DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/queue_straps/picture.tcl \
+	    > $(LOGS)/picture_stack.log 2>&1 || { tail -n 30 $(LOGS)/picture_stack.log; exit 1; }
