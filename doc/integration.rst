@@ -395,3 +395,50 @@ APB3                  2.0 ns    +2,702.5         +10.3
 The views to take are those of section 12's table, all new: ``balsa_me.lef``, ``balsa_me.gds``, ``balsa_me.v``,
 ``balsa_me_slow.lib`` and ``balsa_me_fast.lib``, ``balsa_me.slow.spef``, ``balsa_me.typical.spef`` and
 ``balsa_me.fast.spef``, and ``balsa_me.func.sdc`` and ``balsa_me.shift.sdc``. There are no fast-grade constraints.
+
+
+14. Power-grid ECO, release 2.2
+-------------------------------
+
+Release 2.2 is release 2.0's full-size macro with more supply metal over the queue macros and on two rows of the
+array, added as a metal-only ECO (specification section 15). Cells, their places, the fill, the outline, the pins
+and the netlist are those of release 2.0, and the macro keeps both grades. Its views come from
+``make VARIANT=grid handoff`` in ``build/grid/final/``, with release 2.0's file names.
+
+The block's own static drop now leaves the parent more than a point of the 3% limit on each rail. The figures are
+sign-off's with ideal supplies at the 11 M9 straps of each net and the locked SRAM figures of each grade (run R40).
+
+====================  =================  ===================  ============================
+Grade and rail        Block's drop       Left to the parent   Release 2.0 left (section 7)
+====================  =================  ===================  ============================
+Fast grade, VDD       1.79% (12.5 mV)    1.21% (8.5 mV)       0.14% (1.0 mV)
+Fast grade, VSS       1.83% (12.8 mV)    1.17% (8.2 mV)       1.00% (7.0 mV)
+Standard grade, VDD   1.61% (11.3 mV)    1.39% (9.7 mV)       0.42% (2.9 mV)
+Standard grade, VSS   1.65% (11.5 mV)    1.35% (9.5 mV)       1.20% (8.4 mV)
+====================  =================  ===================  ============================
+
+The worst nodes are no longer at the queue macros' pins (1.70% on VDD and 1.30% on VSS at the fast grade in the
+estimate of run R39) but among cells that the ECO did not touch, a clock buffer at (152.60, 47.79) um on VDD and a
+register at (101.33, 75.06) um on VSS. Power is unchanged: 51.83 mW at the fast grade and 46.75 mW at the standard
+grade, with the SRAM shares of section 7.
+
+The table says which views differ from release 2.0's, compared file by file after the build of run R40.
+
+=================================================  ======  =============================================
+View                                               Status  Note
+=================================================  ======  =============================================
+``balsa_me.lef``                                   Equal   Byte for byte: outline, pins and obstructions
+``balsa_me.v`` and the scan chain list             Equal   The netlist does not change
+``balsa_me.func.sdc``, ``balsa_me.shift.sdc``      Equal   Standard grade
+``balsa_me_fast.func.sdc``, ``.shift.sdc``         Equal   Fast grade
+``balsa_me.gds``, ``balsa_me.def``                 New     Supply straps and vias on M2 to M8, and 118
+                                                           rerouted signal nets
+``balsa_me.slow.spef``, ``.typical.spef``,         New     The rerouted nets' parasitics
+``.fast.spef``
+``balsa_me_slow.lib``, ``balsa_me_fast.lib``       New     Timing values move with the parasitics
+=================================================  ======  =============================================
+
+A parent that holds release 2.0 changes nothing in its floorplan, pins, netlist or constraints. It takes the new
+GDS for its merge, the new SPEF or Liberty views for its timing and its own IR analysis with the block's new grid.
+Setup keeps +38.9 ps at 800 ps and +127.9 ps at 889 ps at SS, and hold +6.2 ps at FF (run R40), so the port slack of
+section 12 holds within a picosecond.

@@ -59,3 +59,33 @@ balsa_me_fast,setup_slack_ns,0.038904
 balsa_me_fast,synth_cells,32914
 balsa_me_fast,timed_endpoints,34900
 balsa_me_fast,wire_length_um,358020
+balsa_me_fast_grid,bench_block_cycles,10836
+balsa_me_fast_grid,bench_repeated_search_cycles,0
+balsa_me_fast_grid,cell_area_um2,6160.65
+balsa_me_fast_grid,core_area_um2,37807.1
+balsa_me_fast_grid,die_area_um2,38842.9
+balsa_me_fast_grid,excepted_endpoints,280
+balsa_me_fast_grid,exceptions,14
+balsa_me_fast_grid,hold_slack_ns,0.006159
+balsa_me_fast_grid,max_delays_ns,10.8
+balsa_me_fast_grid,period_ns,0.8
+balsa_me_fast_grid,power_mw,51.8252
+balsa_me_fast_grid,setup_slack_ns,0.038897
+balsa_me_fast_grid,synth_cells,32914
+balsa_me_fast_grid,timed_endpoints,34900
+balsa_me_fast_grid,wire_length_um,358024
+balsa_me_grid,bench_block_cycles,10836
+balsa_me_grid,bench_repeated_search_cycles,0
+balsa_me_grid,cell_area_um2,6160.65
+balsa_me_grid,core_area_um2,37807.1
+balsa_me_grid,die_area_um2,38842.9
+balsa_me_grid,excepted_endpoints,280
+balsa_me_grid,exceptions,14
+balsa_me_grid,hold_slack_ns,0.006159
+balsa_me_grid,max_delays_ns,10.889
+balsa_me_grid,period_ns,0.889
+balsa_me_grid,power_mw,46.7457
+balsa_me_grid,setup_slack_ns,0.127897
+balsa_me_grid,synth_cells,32914
+balsa_me_grid,timed_endpoints,34900
+balsa_me_grid,wire_length_um,358024

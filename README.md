@@ -7,7 +7,9 @@ plus lambda times the distance from a predictor leaves on a 64-bit result port. 
 and blocks searched against a lost reference are searched again against acknowledged long-term slots. The block is
 one hard macro, `balsa_me`, in ASAP7, with 16 candidate columns, eight 256x128 window SRAMs and two 64x64 block-queue
 SRAMs. Release 2.0 runs its core clock at 1.25 GHz in the fast grade and at 1.125 GHz in the standard grade, from one
-layout. Release 2.1 adds `balsa_me_compact`, the same design at the standard grade in 70.6% of the die area.
+layout. Release 2.1 adds `balsa_me_compact`, the same design at the standard grade in 70.6% of the die area. Release
+2.2 is release 2.0 with more supply metal over the queue macros, added as a metal-only ECO, so that the block's own IR
+drop leaves the parent more than a point of the 3% limit on each rail.
 
 <img src="runs/routed.png" alt="Routed layout of release 2.0" width="480">
 
@@ -18,56 +20,63 @@ macros in the centre gap and the network band below the bank row.
 
 The table gives each target of the specification against the figures measured on the products of the head, one
 column for each product, with the run that made each figure. The runs are recorded in [runs/runs.rst](runs/runs.rst).
-Release 2.0's two columns are one layout timed at each grade, and release 2.1's column is the compact derivative's own
-layout.
+Release 2.2's two columns are one layout timed at each grade, and release 2.1's column is the compact derivative's own
+layout. Release 2.0's figures are in the release history below.
 
-| Target | Limit | Release 2.0, fast grade (`balsa_me_fast`) | Release 2.0, standard grade (`balsa_me`) | Release 2.1, compact, standard grade (`balsa_me_compact`) |
+| Target | Limit | Release 2.2, fast grade (`balsa_me_fast_grid`) | Release 2.2, standard grade (`balsa_me_grid`) | Release 2.1, compact, standard grade (`balsa_me_compact`) |
 | --- | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +38.9 ps at 800 ps (R28) | +127.9 ps at 889 ps (R28) | +65.6 ps at 889 ps (R36) |
-| APB clock | 5.0 ns, asynchronous | met (R28) | met (R28) | met (R36) |
-| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +20.7, +12.1, +5.5 ps (R28) | +20.7, +12.1, +5.5 ps (R28) | +17.1, +11.2, +8.6 ps (R36) |
-| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R28) | met (R28) | met (R36) |
-| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 261.9 ps, 28.0 ps, port registers 14.7 ps off (R28) | the same layout (R28) | 248.0 ps, 24.1 ps, port registers 9.1 ps off (R36) |
-| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 290.4 and 25.4 ps at SS, 192.0 and 19.0 ps at FF (R28) | the same layout (R28) | 277.4 and 29.9 ps at SS, 178.0 and 21.8 ps at FF (R36) |
-| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 45.83%, release 1.1's outline (R28) | the same layout (R28) | 65.23%, die 27,432.3 um2 against 65% and at most 27,530 um2 (R36) |
-| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order | equal to release 1.1's (R28) | the same layout (R28) | release 2.0's edges and order on each edge, own pin-order check (R36) |
-| SLVT share of the final netlist | at most 28% of cells | 2.1%, 808 of 38,714 (R28) | the same layout (R28) | 1.1%, 436 of 39,014 (R36) |
-| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R28) | the same layout (R28) | 38 clock gates, gating report passes (R36) |
-| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R28) | the same layout (R28) | routed so, DRC 0 on the sampled windows, LVS clean (R36) |
-| Static IR drop, VDD and VSS | 3% per rail | 2.86%, 2.00% (R28) | 2.58%, 1.80% (R28) | 1.56%, 1.14% (R36) |
-| Power on the workload at TT | none set | 51.82 mW at 1.25 GHz (R28) | 46.75 mW at 1.125 GHz (R28) | 46.66 mW at 1.125 GHz (R36) |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R28) | the same layout (R28) | 0 on M2 to M7 (R36) |
-| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R28) | 10,836 (R28) | 10,836 (R36) |
-| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R28) | 0 cycles (R28) | 0 cycles (R36) |
-| Size | about 33,000 cells, the specification's planned size | 32,914 at synthesis, 38,714 routed (R28) | the same layout (R28) | 32,914 at synthesis, release 2.0's netlist, 39,014 routed (R36) |
-| Testbench | every run passes on the RTL | 12 of 12 runs; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R28) | the same RTL and bench (R28) | 12 of 12; 99.5%, 99.4%; 90%, 95% (R36) |
-| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R28) | the same layout (R28) | proved, scan held off; gate simulation passes (R36) |
+| Static IR drop, VDD and VSS | 3% per rail; release 2.2's goal 2.0% | 1.79%, 1.83% (R41) | 1.61%, 1.65% (R41) | 1.56%, 1.14% (R36) |
+| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +38.9 ps at 800 ps (R41) | +127.9 ps at 889 ps (R41) | +65.6 ps at 889 ps (R36) |
+| APB clock | 5.0 ns, asynchronous | met (R41) | met (R41) | met (R36) |
+| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +20.7, +12.1, +6.2 ps (R41) | +20.7, +12.1, +6.2 ps (R41) | +17.1, +11.2, +8.6 ps (R36) |
+| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R41) | met (R41) | met (R36) |
+| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 261.9 ps, 28.0 ps, port registers 14.7 ps off (R41) | the same layout (R41) | 248.0 ps, 24.1 ps, port registers 9.1 ps off (R36) |
+| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 290.4 and 25.4 ps at SS, 192.0 and 19.0 ps at FF (R41) | the same layout (R41) | 277.4 and 29.9 ps at SS, 178.0 and 21.8 ps at FF (R36) |
+| Metal-only change (frozen check against release 2.0) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | 0 cells added, removed, resized or moved; 118 nets rerouted (R41) | the same layout (R41) | not an ECO |
+| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 45.83%, release 1.1's outline (R41) | the same layout (R41) | 65.23%, die 27,432.3 um2 against 65% and at most 27,530 um2 (R36) |
+| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order | equal to release 1.1's, LEF byte for byte release 2.0's (R40) | the same layout (R41) | release 2.0's edges and order on each edge, own pin-order check (R36) |
+| SLVT share of the final netlist | at most 28% of cells | 2.1%, 808 of 38,714 (R41) | the same layout (R41) | 1.1%, 436 of 39,014 (R36) |
+| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R41) | the same layout (R41) | 38 clock gates, gating report passes (R36) |
+| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R41) | the same layout (R41) | routed so, DRC 0 on the sampled windows, LVS clean (R36) |
+| Power on the workload at TT | none set | 51.83 mW at 1.25 GHz (R41) | 46.75 mW at 1.125 GHz (R41) | 46.66 mW at 1.125 GHz (R36) |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R41) | the same layout (R41) | 0 on M2 to M7 (R36) |
+| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R41) | 10,836 (R41) | 10,836 (R36) |
+| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R41) | 0 cycles (R41) | 0 cycles (R36) |
+| Size | about 33,000 cells, the specification's planned size | 32,914 at synthesis, 38,714 routed (R41) | the same layout (R41) | 32,914 at synthesis, release 2.0's netlist, 39,014 routed (R36) |
+| Testbench | every run passes on the RTL | 12 of 12 runs; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R41) | the same RTL and bench (R41) | 12 of 12; 99.5%, 99.4%; 90%, 95% (R36) |
+| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R41) | the same layout (R41) | proved, scan held off; gate simulation passes (R36) |
 
 Timing of paths through the SRAM macros, the power and the IR drop rest on the SRAMs' typical-only views and are
 estimates. Flat timing across a hierarchy does not arise, because the block is one level.
 
 ## Status and open items
 
-Release 2.0 is signed off at both grades (runs R28, R29 and R31), on the locked outline and the pins of release 1.1.
-Release 2.1's compact derivative is signed off (runs R36, R37 and R38) at 65.23% starting utilization, so the area
-goal is met in the first outline. [signoff/pending](signoff/pending) is empty, so no check of any of the three
-configurations is open. Release 2.0 stays as it was, because its layout built at the head equals the one built at
-202dc3f (run R32).
+Release 2.2 is signed off at both grades with its own goal of at most 2.0% drop per rail (runs R41 and R42), and
+`make signoff` builds and signs off all five configurations from a clean clone (run R43). Release 2.0 stays signed off
+and buildable at the head (runs R28 and R43), and so does release 2.1's compact derivative (runs R36 and R43).
+[signoff/pending](signoff/pending) is empty, so no check of any of the five configurations is open.
 
 Open items and known weaknesses:
 
 - The compact derivative's zero overflow in the network band rests on a global-route adjustment of 0.20 on M2 to M5,
   against 0.25 in release 2.0. The detailed router finished without violations, but the band under the centre gap
   has less routing margin than release 2.0's.
-- Hold at FF is +5.5 ps for release 2.0 and +8.6 ps for the derivative. A parent that times the block flat can read
-  hold inside it a few picoseconds worse than the block alone, so the parent's flat timing must be checked at FF.
+- Hold at FF is +6.2 ps for release 2.2, +5.5 ps for release 2.0 and +8.6 ps for the derivative. A parent that times
+  the block flat can read hold inside it a few picoseconds worse than the block alone, so the parent's flat timing
+  must be checked at FF.
+- Release 2.2's drops, 1.79% on VDD and 1.83% on VSS at the fast grade, now arise among cells that the ECO did not
+  touch, so a lower figure would need straps over the logic as well. The ECO rerouted two clock leaf nets that its
+  hot-row straps displace, and the router changed three nets besides those displaced, one of them a clock leaf net
+  (run R40). The ECO's short check tests overlap only; spacing between the supplies rests on the router's report and
+  sign-off DRC.
+- The frozen check's `layers` key names the layers held unchanged, so the ECO's configurations list the layers that it
+  leaves (V0, V8, M9, V9 and Pad) and give those it changes in their comment.
 - The derivative and release 2.0 both name their module and macro `balsa_me`, so one chip takes one of them.
 - Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL) with no
   killing test, as in releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the
   specified port behaviour can fail it.
-- The VDD drop of the fast grade, 2.86%, leaves 0.14 points of the 3% limit, and the parent 1.0 mV on VDD at that
-  grade (integration notes, section 7). The worst node is a queue macro's supply pin. A grid of the queue macros' own
-  raised the drop (run R27), and denser core straps were not tried.
+- Release 2.0's VDD drop at the fast grade, 2.86%, still leaves the parent 0.14 points of the 3% limit (integration
+  notes, section 7). Release 2.2 is its cure, and a chip that keeps release 2.0 keeps that margin.
 - The bench runs at the standard grade's period (`design.json`) in every check but the fast grade's power run. The
   bench counts cycles and the gate simulation has no cell delays, so the period changes neither, but only the power
   workload toggles the clock at 0.8 ns in the fast configuration.
@@ -94,10 +103,12 @@ Each product is signed off by a configuration of its own and held to its own loc
 | Release 2.0, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_fast.toml` | `signoff/balsa_me_fast.limits.toml` | `build/flow` |
 | Release 2.0, standard grade | 889 ps, 1.125 GHz | `signoff/balsa_me.toml` | `signoff/balsa_me.limits.toml` | `build/flow`, the same layout |
 | Release 2.1, compact derivative | 889 ps, 1.125 GHz | `signoff/balsa_me_compact.toml` | `signoff/balsa_me_compact.limits.toml` | `build/compact` |
+| Release 2.2, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_fast_grid.toml` | `signoff/balsa_me_fast.limits.toml` | `build/grid` |
+| Release 2.2, standard grade | 889 ps, 1.125 GHz | `signoff/balsa_me_grid.toml` | `signoff/balsa_me.limits.toml` | `build/grid`, the same layout |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
-mutants checks of the fast grade and the lock and design checks of the standard grade, whose RTL and bench are the
-same. Synthesis and the layout flow then run at 800 ps through detailed placement and stop on an unconstrained
+mutants checks of the fast grade and the lock and design checks of the standard grade and of both grades of release
+2.2, whose RTL and bench are the same. Synthesis and the layout flow then run at 800 ps through detailed placement and stop on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The placed netlist is proved
 equivalent to the RTL, the sign-off command's early check of both configurations runs on the placed DEF, and the
 project's floorplan, scan-target, SLVT, four-state, clock-gating and bound-assertion checks run with their
@@ -110,13 +121,17 @@ routing and the final database. Each view has a target of its own (`make gds`, `
 and `sdc`), `make check-views` reads them back, and the integration notes list the files in section 10.
 `make VARIANT=compact` runs the same targets for the compact derivative, in `build/compact`, with the standard grade's
 constraints only. Its settings in `flow/settings/compact` are laid over release 2.0's, and its pin table is written
-from release 2.0's by `make pin-plan`. The integration notes give its views in section 13.
+from release 2.0's by `make pin-plan`. The integration notes give its views in section 13. `make VARIANT=grid handoff`
+builds release 2.0's final database and runs the power-grid ECO of eco/queue_straps on a copy of it in `build/grid`
+(`make VARIANT=grid queue-straps-plan` prints its straps, vias and displaced nets without building), and the
+integration notes give its views in section 14.
 
-`make signoff` builds a clean clone to the views, release 2.0 and the derivative side by side (8 and 6 threads), runs
-the whole sign-off of all three configurations, and then on each layout every own check (`make own-checks`) and the
-ECO scripts' self-test on the layout's own database (`make eco-self-test`). The own checks are the floorplan, SLVT,
+`make signoff` builds a clean clone to the views, release 2.0 and the derivative side by side (8 and 6 threads) and
+then release 2.2's ECO, runs the whole sign-off of all five configurations, and then on each layout every own check
+(`make own-checks`), the functional ECO scripts' self-test on release 2.0's database (`make eco-self-test`) and the
+power-grid ECO's self-test with a planted short (`make queue-straps-self-test`). The own checks are the floorplan, SLVT,
 four-state, scan shift, the clock report over every sink at SS and FF, view read-back, clock gating, bound assertions,
-the drop-in LEF comparison of release 2.0 (`make check-lef`), the pin-order comparison of the derivative and the
+the drop-in LEF comparison of release 2.0 and 2.2 (`make check-lef`), the pin-order comparison of the derivative and the
 network-band congestion report. The ECO scripts of eco/ take a change as `make eco-layout CHANGE=NAME`, with the
 change's patches in eco/NAME, on the routed database of the head.
 
@@ -131,10 +146,10 @@ change's patches in eco/NAME, on the routed database of the head.
 | tests/ | Generated test vectors and own-check cases (tests/cases), with the abstracts of releases 1.1 and 2.0 |
 | constraints/ | SDC of the functional and shift modes, for both grades |
 | flow/ | Layout stages and their settings, with the pin table of release 1.1, and the compact derivative's settings in flow/settings/compact |
-| eco/ | Functional ECO scripts and make targets, and the record of release 1.1 (eco/repeated_search) |
+| eco/ | Functional ECO scripts and make targets, the record of release 1.1 (eco/repeated_search) and release 2.2's power-grid ECO (eco/queue_straps) |
 | scripts/ | Own checks |
 | tools/ | Tool commands, synthesis script and tool versions |
-| signoff/ | Sign-off configurations of both grades and of the compact derivative, locked limits and pending list |
+| signoff/ | Sign-off configurations of both grades of releases 2.0 and 2.2 and of the compact derivative, locked limits and pending list |
 | doc/ | Specification, interface specification, design review and integration notes |
 | runs/ | Run table, run records and the layout picture |
 
@@ -146,6 +161,17 @@ Yosys and Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 
 Each release is rebuilt from its commit. The run table in [runs/runs.rst](runs/runs.rst) names the record of every
 run.
+
+### Release 2.2
+
+Release 2.2 is a metal-only ECO on release 2.0's final database, in eco/queue_straps. It adds three VDD and three VSS
+M5 straps over the queue macros, each with vias to the macros' M4 stripes, the M6 straps and the M8 straps, and four
+VSS strap segments on the two rows of the hottest VSS nodes, and reroutes the 123 signal nets that they displace.
+Its plan is the specification's section 15, reviewed in the design review's section 5 before the first build. The
+drop estimates of run R39 chose the chains to M8, and the first build and sign-off (run R40) met every limit and the
+2.0% goal, and failed only the frozen table's layer list, which names held layers. Its figures are those of the
+table above, and the integration notes' section 14 gives the views that change (GDS, DEF, SPEF and Liberty) and those
+that do not (LEF, netlist and SDC).
 
 ### Release 2.1
 
@@ -167,7 +193,9 @@ both grades, and one functional SDC takes the core period from `CORE_PERIOD`, wh
 is the specification's section 13, its review the design review's section 3, and the integration notes' section 12
 gives what the parent takes. The first layout (run R25) met 800 ps but moved 376 pins, the second (runs R26 and R27)
 kept the pins but its grid of the queue macros' own raised the IR drop over the limit, and the third (run R28), on the
-grid of release 1.1, passed with no RTL change. Its figures are those of the table above. Both release runs passed
+grid of release 1.1, passed with no RTL change. It gave setup +38.9 ps at 800 ps and +127.9 ps at 889 ps, hold +5.5 ps
+at FF, IR drop 2.86% and 2.00% at the fast grade and 2.58% and 1.80% at the standard grade, and 51.82 and 46.75 mW
+(run R28); its other figures are release 2.2's in the table above. Both release runs passed
 (run R29), and `make signoff` on a clean clone passed with the record 17 of 17 for each configuration (run R31).
 
 ### Release 1.1
