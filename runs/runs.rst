@@ -60,6 +60,12 @@ R36    f7857ec          Compact: recorded sign-off   +65.6      0       +8.6    
 R37    88bba3a          Compact: release run         +65.6      0       +8.6     0         0           39014  6,191 cells
 R38    57e87bc (v2.1)   make signoff, clean clone,   +65.6      0       +8.6     0         0           39014  6,191 cells
                         three configurations
+R39    5ba74b2          Drop estimates of the ECO    -          -       -        -         -           38714  6,161 cells
+                        plan, IR check only
+R40    caeb6b0          Power-grid ECO: first build  +38.9      0       +6.2     0         0           38714  6,161 cells
+                        and whole sign-off
+R41    ad17f56          Power-grid ECO: recorded     +38.9      0       +6.2     0         0           38714  6,161 cells
+                        sign-off, both grades
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
@@ -75,9 +81,11 @@ r24_make_signoff.rst, and for release 2.0 in r25_fast_first_layout.rst, r26_fast
 r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst, r30_release_1.1_rebuild.rst and
 r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst, r33_compact_placement.rst,
 r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signoff.rst, r37_compact_release.rst
-and r38_make_signoff.rst. From R25 to R32, WNS is at
+and r38_make_signoff.rst, and for release 2.2 in r39_grid_estimates.rst, r40_grid_first_build.rst and
+r41_grid_recorded_signoff.rst. From R25 to R32, WNS is at
 the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
-889 ps, and R33's WNS is after the clock tree. From
+889 ps, and R33's WNS is after the clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the
+standard grade's slack 89 ps more, and their overflow is that of a global route of the finished layout. From
 R13 on, the flow's routed figures come from the sign-off extraction, one mode at one
 corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-
 off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's
