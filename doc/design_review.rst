@@ -8,7 +8,8 @@ was a requirement missing on the window source. No flow or simulation was run fo
 
 A third review, in section 3, worked the speed grade of release 2.0 through the specification, section 13,
 before its first layout. A fourth review, in section 4, worked the compact derivative of release 2.1 through the
-specification, section 14.
+specification, section 14. A fifth review, in section 5, worked the power-grid ECO of release 2.2 through the
+specification, section 15, before the ECO's first build.
 
 The second review gave no severities, so SR-1 to SR-6 are graded here on the scale of the first. A case is high where
 the engine hangs or returns a wrong result without an error, and medium otherwise. Every fix is now part of the

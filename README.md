@@ -164,13 +164,14 @@ run.
 
 ### Release 2.2
 
-Release 2.2 is a metal-only ECO on release 2.0's final database, in eco/queue_straps. It adds three VDD and three VSS
+Release 2.2 is commit 12c1124, a metal-only ECO on release 2.0's final database, in eco/queue_straps. It adds three VDD and three VSS
 M5 straps over the queue macros, each with vias to the macros' M4 stripes, the M6 straps and the M8 straps, and four
 VSS strap segments on the two rows of the hottest VSS nodes, and reroutes the 123 signal nets that they displace.
 Its plan is the specification's section 15, reviewed in the design review's section 5 before the first build. The
 drop estimates of run R39 chose the chains to M8, and the first build and sign-off (run R40) met every limit and the
-2.0% goal, and failed only the frozen table's layer list, which names held layers. Its figures are those of the
-table above, and the integration notes' section 14 gives the views that change (GDS, DEF, SPEF and Liberty) and those
+2.0% goal, and failed only the frozen table's layer list, which names held layers. The recorded sign-off (run R41)
+and the release runs (run R42, 30 checks each, the record 17 of 17) passed at both grades. Its figures are those of
+the table above, and the integration notes' section 14 gives the views that change (GDS, DEF, SPEF and Liberty) and those
 that do not (LEF, netlist and SDC).
 
 ### Release 2.1
