@@ -70,6 +70,21 @@ R42    12c1124 (v2.2)   Power-grid ECO: release      +38.9      0       +6.2    
                         runs, both grades
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
+The power-grid ECO's runs add the frozen check's figures against release 2.0's final layout and the drop on each rail
+at each grade. Release 2.0's row gives the drop before the ECO.
+
+=====  ==========================  ===============  ========  =========  =========  =========  =========
+Run    Layout                      Cells added,     Nets      VDD fast   VSS fast   VDD std.   VSS std.
+                                   removed,         rerouted
+                                   resized, moved
+=====  ==========================  ===============  ========  =========  =========  =========  =========
+R28    Release 2.0                 -                -         2.86%      2.00%      2.58%      1.80%
+R39    Estimate, no reroute        -                -         1.79%      1.83%      1.61%      1.64%
+R40    First build                 0, 0, 0, 0       118       1.79%      1.83%      1.61%      1.65%
+R41    Recorded sign-off           0, 0, 0, 0       118       1.79%      1.83%      1.61%      1.65%
+R42    Release runs                0, 0, 0, 0       118       1.79%      1.83%      1.61%      1.65%
+=====  ==========================  ===============  ========  =========  =========  =========  =========
+
 From R5 on, WNS is routed and extracted at SS and hold is the worse of SS and FF, both from the layout flow; overflow
 is the global route's over the die and the network band, and the DRC count is the router's. For R6 to R10 every
 figure is the sign-off command's, from its own extraction, and the DRC count is the deck's on its sampled windows.
