@@ -68,6 +68,8 @@ R41    ad17f56          Power-grid ECO: recorded     +38.9      0       +6.2    
                         sign-off, both grades
 R42    12c1124 (v2.2)   Power-grid ECO: release      +38.9      0       +6.2     0         0           38714  6,161 cells
                         runs, both grades
+R43    a721093          make signoff, clean clone,   +38.9      0       +6.2     0         0           38714  6,161 cells
+                        five configurations
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 The power-grid ECO's runs add the frozen check's figures against release 2.0's final layout and the drop on each rail
@@ -99,7 +101,7 @@ r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst, r30_release_
 r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst, r33_compact_placement.rst,
 r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signoff.rst, r37_compact_release.rst
 and r38_make_signoff.rst, and for release 2.2 in r39_grid_estimates.rst, r40_grid_first_build.rst and
-r41_grid_recorded_signoff.rst and r42_grid_release.rst. From R25 to R32, WNS is at
+r41_grid_recorded_signoff.rst, r42_grid_release.rst and r43_make_signoff.rst. From R25 to R32, WNS is at
 the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
 889 ps, and R33's WNS is after the clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the
 standard grade's slack 89 ps more, and their overflow is that of a global route of the finished layout. From
