@@ -14,17 +14,24 @@ TOP           := $(shell tclsh scripts/design.tcl top)
 # full-size macro's netlist, with settings in flow/settings/compact and a build folder of its own. Each keeps its
 # own thread count, since a layout repeats exactly only at a fixed count, and both fit the machine side by side.
 # Release 2.2 is a metal-only ECO of the power grid on release 2.0's final layout (eco/queue_straps), signed off at
-# both grades; it keeps release 2.0's layout settings.
-VARIANTS        := full compact grid
-THREADS_full    := 8
-THREADS_compact := 6
-THREADS_grid    := 8
-BUILD_full      := build/flow
-BUILD_compact   := build/compact
-BUILD_grid      := build/grid
-CONFIGS_full    := $(TOP)_fast $(TOP)
-CONFIGS_compact := $(TOP)_compact
-CONFIGS_grid    := $(TOP)_fast_grid $(TOP)_grid
+# both grades; it keeps release 2.0's layout settings. Release 2.3 closes the compact derivative's outline and pins at
+# the fast grade's period, with settings in flow/settings/compact_fast laid over the derivative's.
+VARIANTS             := full compact compact_fast grid
+THREADS_full         := 8
+THREADS_compact      := 6
+THREADS_compact_fast := 6
+THREADS_grid         := 8
+BUILD_full           := build/flow
+BUILD_compact        := build/compact
+BUILD_compact_fast   := build/compact_fast
+BUILD_grid           := build/grid
+CONFIGS_full         := $(TOP)_fast $(TOP)
+CONFIGS_compact      := $(TOP)_compact
+CONFIGS_compact_fast := $(TOP)_compact_fast
+CONFIGS_grid         := $(TOP)_fast_grid $(TOP)_grid
+
+# The variant whose settings a variant's own are laid over, beside the full-size macro's, which every variant reads
+LAYOUT_BASE_compact_fast := compact
 
 VARIANT ?= full
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
@@ -36,7 +43,8 @@ BUILD         := $(BUILD_$(VARIANT))
 CONFIGS       := $(CONFIGS_$(VARIANT))
 CHECKS        := $(if $(filter full,$(VARIANT)),build/checks,$(BUILD)/checks)
 LAYOUT_VARIANT   := $(if $(filter grid,$(VARIANT)),full,$(VARIANT))
-VARIANT_SETTINGS := $(if $(filter-out full,$(LAYOUT_VARIANT)),$(sort $(wildcard flow/settings/$(LAYOUT_VARIANT)/*)))
+VARIANT_SETTINGS := $(if $(filter-out full,$(LAYOUT_VARIANT)),$(sort $(wildcard \
+                        $(foreach dir,$(LAYOUT_BASE_$(LAYOUT_VARIANT)) $(LAYOUT_VARIANT),flow/settings/$(dir)/*))))
 export CORE_PERIOD LAYOUT_VARIANT
 
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
@@ -292,9 +300,9 @@ $(FINAL)/$(TOP)_%.lib: $(BUILD)/final.odb $(FINAL)/$(TOP).%.spef flow/write_libe
 	$(call run_layout,write_liberty,$*)
 
 # Each mode at each grade: balsa_me.MODE.sdc at the standard grade's period, balsa_me_fast.MODE.sdc at the fast one's.
-# The compact derivative has the standard grade only.
+# The compact derivative has the standard grade only, and its release at the fast grade the fast grade only.
 SDC_INPUTS := $(BUILD)/final.odb flow/write_sdc.tcl flow/settings/timing.tcl $(VARIANT_SETTINGS)
-SDC_NAMES  := $(if $(filter compact,$(VARIANT)),$(TOP),$(TOP) $(TOP)_fast)
+SDC_NAMES  := $(if $(filter compact,$(VARIANT)),$(TOP),$(if $(filter compact_fast,$(VARIANT)),$(TOP)_fast,$(TOP) $(TOP)_fast))
 sdc: $(foreach name,$(SDC_NAMES),$(FINAL)/$(name).func.sdc $(FINAL)/$(name).shift.sdc)
 $(FINAL)/$(TOP).%.sdc: $(SDC_INPUTS) constraints/%.sdc
 	$(call run_layout,write_sdc,$*-standard)
@@ -383,15 +391,20 @@ bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_standard --only lock,design
 	signoff run signoff/$(TOP)_fast_grid.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_fast_grid --only lock,design
 	signoff run signoff/$(TOP)_grid.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_grid --only lock,design
+	signoff run signoff/$(TOP)_compact.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_compact --only lock,design
+	signoff run signoff/$(TOP)_compact_fast.toml -j $(THREADS) --out $(SIGNOFF_DIR)/bench_compact_fast --only lock,design
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
     gating-report gating-report-self-test assertions assertions-self-test check-lef-self-test \
-    congestion-report-self-test check-pin-order-self-test ci-compact
+    congestion-report-self-test check-pin-order-self-test ci-compact ci-compact-fast
 
-# The compact derivative through placement: its equivalence with the full-size netlist, its early check on the
-# placed DEF and its floorplan and scan targets
+# The compact derivative through placement at each of its periods: its equivalence with the full-size netlist, its
+# early check on the placed DEF and its floorplan, scan and SLVT targets
 ci-compact:
 	$(MAKE) -k VARIANT=compact timing equivalence early check-floorplan check-slvt
+
+ci-compact-fast:
+	$(MAKE) -k VARIANT=compact_fast timing equivalence early check-floorplan check-slvt
 
 # ------------------------------------------------------------------
 # Sign-off from a clean checkout
@@ -399,17 +412,20 @@ ci-compact:
 
 # The project's own checks of what sign-off does not measure. An empty list fails, since a check that can't run
 # is no pass. The full-size macro's abstract, release 2.0's and the power-grid ECO's, is held to release 1.1's, and
-# the derivative's pins to the order of release 2.0.
+# the derivative's pins to the order of release 2.0. The derivative at the fast grade is held to release 2.1's
+# abstract and pin order.
 OWN_CHECKS := check-floorplan check-slvt four-state scan-shift clock-report check-views gating-report assertions \
-              congestion-report $(if $(filter compact,$(VARIANT)),check-pin-order,check-lef)
+              congestion-report $(if $(filter compact,$(VARIANT)),check-pin-order,check-lef) \
+              $(if $(filter compact_fast,$(VARIANT)),check-pin-order)
 
 own-checks:
 	@$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS),echo "own-checks: no check is listed in OWN_CHECKS"; exit 1)
 
 # A clone of the last commit is built from synthesis to the hand-off views, the full-size macro and the compact
-# derivative side by side, and then the power-grid ECO on the full-size macro's final layout. The sign-off command
-# runs on each layout at each of its grades, the project's own checks on each layout, the functional ECO's
-# self-test on the full-size macro and the power-grid ECO's on its own layout, each even when another fails.
+# derivative side by side, and then the compact derivative at the fast grade beside the power-grid ECO on the
+# full-size macro's final layout. The sign-off command runs on each layout at each of its grades, the project's own
+# checks on each layout, the functional ECO's self-test on the full-size macro and the power-grid ECO's on its own
+# layout, each even when another fails. Two layouts run at a time, so that their threads fit the machine.
 CHECKOUT := $(BUILD_full)/checkout
 
 signoff:
@@ -417,13 +433,13 @@ signoff:
 	git clone -q . $(CHECKOUT)
 	$(MAKE) -C $(CHECKOUT) synth
 	$(MAKE) -C $(CHECKOUT) -j 2 -O layout-full layout-compact
-	$(MAKE) -C $(CHECKOUT) layout-grid
+	$(MAKE) -C $(CHECKOUT) -j 2 -O layout-compact_fast layout-grid
 	status=0; \
 	$(MAKE) -C $(CHECKOUT) -j 2 -O -k signoff-full signoff-compact || status=1; \
-	$(MAKE) -C $(CHECKOUT) -k signoff-grid || status=1; \
+	$(MAKE) -C $(CHECKOUT) -j 2 -O -k signoff-compact_fast signoff-grid || status=1; \
 	exit $$status
 
-.PHONY: $(addprefix layout-,$(VARIANTS)) $(addprefix signoff-,$(VARIANTS)) pin-plan ci-compact
+.PHONY: $(addprefix layout-,$(VARIANTS)) $(addprefix signoff-,$(VARIANTS)) pin-plan ci-compact ci-compact-fast
 
 $(addprefix layout-,$(VARIANTS)): layout-%:
 	$(MAKE) -j 1 VARIANT=$* handoff pictures

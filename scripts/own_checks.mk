@@ -2,14 +2,14 @@
 # own_checks.mk  Abstract, pin order and band congestion checks
 # ------------------------------------------------------------------
 
-LEF_REFERENCE     = tests/cases/release_1.1/$(TOP).lef
-PIN_REFERENCE     = tests/cases/release_2.0/$(TOP).lef
+LEF_REFERENCE     = tests/cases/$(if $(filter compact_fast,$(VARIANT)),release_2.1,release_1.1)/$(TOP).lef
+PIN_REFERENCE     = tests/cases/$(if $(filter compact_fast,$(VARIANT)),release_2.1,release_2.0)/$(TOP).lef
 CONGESTION_REPORT = $(BUILD)/reports/network_band_congestion.rpt
 
 .PHONY: check-lef check-lef-self-test check-pin-order check-pin-order-self-test congestion-report \
         congestion-report-self-test
 
-# Abstract against release 1.1
+# Abstract against release 1.1, and the compact derivative's at the fast grade against release 2.1
 # The layout is not rebuilt here, so a missing LEF fails the check.
 check-lef:
 	@tclsh scripts/compare_lef.tcl $(LEF_REFERENCE) $(FINAL)/$(TOP).lef
@@ -17,7 +17,7 @@ check-lef:
 check-lef-self-test:
 	@tclsh scripts/compare_lef.tcl --self-test $(LEF_REFERENCE) $(CHECKS)/lef_self_test
 
-# Pin edges and order against release 2.0
+# Pin edges and order against release 2.0, and the compact derivative's at the fast grade against release 2.1
 # The derivative's pins keep release 2.0's edge and order, so that the parent's buses keep theirs. A missing LEF
 # fails the check.
 check-pin-order:
