@@ -276,6 +276,17 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py
 	    || { tail -n 30 $(LOGS)/gds.log; exit 1; }
 	@tail -n 1 $(LOGS)/gds.log
 
+# A routed layout read at another core period: the setup endpoints under READ_MARGIN (ps) at READ_PERIOD (ps) in
+# functional mode at SS, by register and band, in $(BUILD)/reports/reading_PERIOD
+READ_PERIOD ?= 800
+READ_MARGIN ?= 0
+export READ_PERIOD READ_MARGIN
+
+.PHONY: reading
+reading: $(BUILD)/final.odb $(FINAL)/$(TOP).spef flow/read_endpoints.tcl
+	$(call run_layout,read_endpoints,func-slow)
+	@cat $(BUILD)/reports/reading_$(READ_PERIOD)/summary.txt
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
