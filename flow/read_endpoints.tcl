@@ -43,9 +43,32 @@ proc band_of {y} {
     return "lower half below the banks"
 }
 
+# The worst path to a pin: the clock's arrival at the launching and at the capturing register (ps), and the count
+# and delay (ps) of the hold buffers on it, read from the timer's full report.
+proc path_parts {pin} {
+    with_output_to_variable text {
+        report_checks -path_delay max -to $pin -format full -digits 1 -no_line_splits
+    }
+    set clocks {}
+    set hold_cells 0
+    set hold_delay 0.0
+    foreach line [split $text \n] {
+        if {[regexp {^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+clock network delay} $line -> delay time]} {
+            lappend clocks $delay
+        } elseif {[regexp {\s(-?[\d.]+)\s+-?[\d.]+ [\^v] hold\d+/} $line -> delay]} {
+            incr hold_cells
+            set hold_delay [expr {$hold_delay + $delay}]
+        }
+    }
+    if {[llength $clocks] != 2} {
+        error "the report of the path to $pin shows [llength $clocks] clock network delays, not 2"
+    }
+    list {*}$clocks $hold_cells $hold_delay
+}
+
 set endpoints [view_endpoints max $margin]
 set list [open $out_dir/endpoints.txt w]
-puts $list "# endpoint slack_ps x_um y_um band register"
+puts $list "# endpoint slack_ps x_um y_um band register launch_clock_ps capture_clock_ps hold_buffers hold_buffer_ps"
 set groups {}
 set bands {}
 foreach {pin slack} [lsort -stride 2 -index 1 -real $endpoints] {
@@ -62,8 +85,10 @@ foreach {pin slack} [lsort -stride 2 -index 1 -real $endpoints] {
         set band [band_of $ly]
         set register [regsub -all {\[\d+\]} [regsub {\$_.*$} $inst_name {}] {}]
     }
-    puts $list [format "%s %.1f %.2f %.2f {%s} %s" $pin $slack_ps $x $y $band $register]
-    dict lappend groups $register [list $slack_ps $x $y]
+    lassign [path_parts $pin] launch capture hold_cells hold_delay
+    puts $list [format "%s %.1f %.2f %.2f {%s} %s %.1f %.1f %d %.1f" $pin $slack_ps $x $y $band $register \
+        $launch $capture $hold_cells $hold_delay]
+    dict lappend groups $register [list $slack_ps $x $y [expr {$launch - $capture}] $hold_delay]
     dict lappend bands $band $slack_ps
 }
 close $list
@@ -71,17 +96,20 @@ close $list
 set summary [open $out_dir/summary.txt w]
 puts $summary [format "period_ps %s  margin_ps %s  endpoints %d  worst_ps %.1f  tns_ps %.1f" $::env(READ_PERIOD) \
     $margin [dict size $endpoints] [worst_slack -max] [total_negative_slack -max]]
-puts $summary "# register endpoints worst_ps x_min x_max y_min y_max"
+puts $summary "# register endpoints worst_ps x_min x_max y_min y_max mean_launch_minus_capture_ps mean_hold_buffer_ps"
 set rows {}
 dict for {register items} $groups {
     set worst [tcl::mathfunc::min {*}[lmap item $items { lindex $item 0 }]]
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
-    lappend rows [list $register [llength $items] $worst [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
-        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    set count [llength $items]
+    set skew [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 3 }]] / $count}]
+    set hold [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 4 }]] / $count}]
+    lappend rows [list $register $count $worst [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] $skew $hold]
 }
 foreach row [lsort -index 2 -real $rows] {
-    puts $summary [format "%s %d %.1f %.1f %.1f %.1f %.1f" {*}$row]
+    puts $summary [format "%s %d %.1f %.1f %.1f %.1f %.1f %.1f %.1f" {*}$row]
 }
 puts $summary "# band endpoints worst_ps"
 dict for {band slacks} $bands {
