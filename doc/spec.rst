@@ -909,3 +909,161 @@ each build the frozen report, the router's report, the routed timing at every vi
 rails are read before the next change. If 2.0% is missed on a rail after three different, well-founded attempts,
 the item stands as open with its best figure and cause, and the release goes on from the best layout that meets every
 locked limit.
+
+
+16. Compact derivative at the fast grade
+----------------------------------------
+
+16.1 Targets
+~~~~~~~~~~~~
+
+Release 2.3 adds ``balsa_me_compact_fast``: the compact derivative of section 14 closed at the fast grade's 800 ps
+at SS, so that a parent floorplanned for release 2.1's compact macro takes it in the same place. It keeps every
+limit of the fast grade (section 13: the port budgets, the 27 ps setup and 8 ps hold uncertainty, the APB and shift
+clocks, SRAM power of 2.78 and 1.12 mW in the drop analysis, signals on M1 to M7, a static drop of at most 3% per
+rail, the throughput goal) with the compact derivative's outline goal, a die of at most 27,530 um2. Like release
+2.2, it keeps a static drop of at most 2.0% on each rail, so that the parent keeps at least a point of the limit.
+The own checks hold it to the targets of section 14: starting utilization of at least 65%, SLVT in at most 28% of
+cells, clock insertion of at most 350 ps and skew of at most 80 ps over every sink at SS and FF, and no global-route
+overflow on any layer in the network band.
+
+The outline, 203.202 x 135.0 um, and every signal pin's shape, layer and place are release 2.1's, and the abstract
+is held to release 2.1's by the LEF comparison (``make VARIANT=compact_fast check-lef``), as release 2.0's is held to
+release 1.1's, and the pins' order by the pin-order comparison. Releases 2.0, 2.1 and 2.2 stay as they are.
+
+16.2 Release 2.1's layout at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's routed database, rebuilt byte for byte at the head, was timed in functional mode at SS with the fast
+grade's constraints on its extracted parasitics (``make VARIANT=compact reading``, run R44). 171 endpoints fail; the
+worst slack is -23.7 ps and the total -1,346 ps. The table groups the endpoints under 20 ps by register, with the
+mean difference between the clock's arrival at the launching and at the capturing register, and the mean delay of
+hold buffers on each endpoint's worst path.
+
+=======================================  =========  =======  ===============  ==========  =========  ============
+Register                                 Under 20   Failing  Worst at 800 ps  Launch      Hold       Place (um)
+                                         ps                                   less        buffers
+                                                                              capture
+=======================================  =========  =======  ===============  ==========  =========  ============
+Window skid, second entry (skid_data)    97         74       -23.7 ps         45.8 ps     76.6 ps    x 90 to 100,
+                                                                                                     y 100 to 126
+Window skid, output entry (out_data)     88         66       -22.0 ps         49.9 ps     52.0 ps    x 88 to 101,
+                                                                                                     y 66 to 128
+SAD column accumulators                  7          3        -10.6 ps         33.4 ps     0          south band
+Cost select: minimum gate, raster,       17         17       -9.6 ps          43 to       0          x 185 to 192,
+minimum cost, result valid                                                    116 ps                 y 2 to 9
+Search control entry (``res_ready``)     2          2        -7.8 ps          45.3 ps     0          x 145, y 39
+Window writer: place state and write     29         9        -6.9 ps          35 to 41    0          x 87 to 100,
+address                                                                       ps                     y 52 to 88
+Others, within 20 ps but passing         23         0        +1.6 ps          --          0          --
+=======================================  =========  =======  ===============  ==========  =========  ============
+
+Three findings decide the plan.
+
+* The two window skid classes hold 140 of the 171 failing endpoints. Their registers stand in the centre gap and the
+  bank row beside the north pins. Their data input is a multiplexer of the window pins and the skid's own state, and
+  the hold repair of release 2.1, which judged setup at 889 ps, put its buffers on the multiplexer's output, the
+  register's own input, where they serve the pins' hold and also lie on every internal path: 52 to 77 ps on the
+  worst paths. On the pins' side the same buffers cost nothing that is needed, since the window pins have 303 ps
+  inside the block at 800 ps (section 13.2) and their route to the skid is short.
+* On the same paths the launching registers of the window writer are clocked 46 to 50 ps later than the skid
+  registers. The skid registers are port registers, which the tree keeps near the mean arrival (9.1 ps from it in
+  release 2.1), while the writer's registers sit on later branches. The skew is in the tree of section 14.6 and
+  stays; the repair has to meet it.
+* The other classes lie 2 to 11 ps short, in the south band and at the east end, on cells that are mostly LVT. Sizing
+  and SLVT close them, as they did for the same classes of release 2.0 at 800 ps (run R28).
+
+16.3 What stays
+~~~~~~~~~~~~~~~
+
+The floorplan of section 14 stays whole: the outline and core (199.962 x 132.84 um, 65.23% starting utilization),
+8 um bank channels, the 34.2 um centre gap with the queue stack against pair 2, the network and south bands, the pin
+table of release 2.1 (``flow/settings/compact/pins.txt``) and the grid of section 14.5 with M5 pairs every 3.6 um. The
+layout starts from release 2.0's synthesized netlist, which was synthesized for 800 ps (section 13) and which release
+2.0 closed at 800 ps, so the design is the same gate netlist up to scan stitching and layout repair, and equivalence
+proves the placed netlist against it. The settings of ``flow/settings/compact_fast`` are laid over the compact
+derivative's, so a value that the new variant does not set is release 2.1's.
+
+16.4 What changes
+~~~~~~~~~~~~~~~~~
+
+The layout is built at 800 ps from the floorplan on, so every repair judges setup at the fast grade's period:
+
+* Repair targets. Global placement, the clock tree, the global route and the routed ECO repair to 800 ps with their
+  margins of release 2.0 and 2.1 (setup 10 ps after the tree, 5 ps at the global route, 2 ps in the ECO). Hold repair
+  then places buffers only where the setup slack at 800 ps allows, which on the skid classes is the pins' side of
+  the multiplexer. The 52 to 77 ps of hold buffers on their internal paths is more than their 24 ps shortfall and the
+  10 ps margin together.
+* Threshold voltages. LVT stays the base and SLVT comes only from the repairs (section 13.4). Release 2.1 holds 1.1%
+  SLVT cells (436 of 39,014) and release 2.0 at 800 ps 2.1%. The 171 failing endpoints' cones hold a few thousand
+  cells, so even if every cell on them went to SLVT the share would stay under 10%, well inside 28%, and the SLVT check
+  holds it to the limit on the placed netlist.
+* Placement density. It stays 0.55. At 0.60 and at 0.50 the band overflowed (run R33), and 0.50 cost 44 ps of setup.
+* Route adjustments. They stay 0.20 on M2 to M5 and 0.10 on M6 and M7 (section 14.8). The repairs' cells at 800 ps
+  fall mostly in the centre gap above the band (16.5).
+* Hold margins. Hold repair keeps 10 ps after the tree and at the global route and 6 ps in the routed ECO, as in
+  section 14.7. Release 2.1 kept +8.6 ps at FF. At 800 ps the hold buffers that move off the skid's internal paths
+  must still meet the pins' hold: the pins' side has the setup room for them, so the FF figure should stay near
+  release 2.1's, and at least the 6 ps that a parent timing the block flat needs.
+
+16.5 Congestion budget under the centre gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1's global route the die's usage is at most 32.9% on any layer (M4) and no gcell edge of the network
+band overflows, at a reservation of 20% on M2 to M5; at 25% two edges overflowed by one track each (run R33). The
+band's margin is therefore less than one track at its worst edge, under the centre gap, where the aligned row's
+256 bits fan out to the columns.
+
+The cells that 800 ps adds go where the failing endpoints are. 140 of the 171 are the skid registers at y = 66 to
+128 um, in the centre gap and the bank row, above the band (y = 25.9 to 49.9 um). Release 2.0 closed 800 ps with
+38,713 cells and 6,160.6 um2 of cells before the route; release 2.1 at 889 ps with 39,014 cells and 6,191.1 um2. The
+same netlist at 800 ps is thus not expected to need more than about 1% more cell area than release 2.1, some 60 um2.
+Even if all of it fell in the band, whose area is 24 um by 200 um, it would raise the band's cell density by 1.3
+points, against the 0.50 to 0.60 span that R33 tried. The route's demand in the band is set by the aligned row and the
+block rows, which do not change. The global route's report of the band is read after the tree, and the detailed
+route starts only with no overflow in the band and anywhere else.
+
+16.6 Drop at the fast grade's power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's drop on the 3.6 um M5 grid is 1.56% on VDD and 1.14% on VSS at 46.66 mW at TT and 1.125 GHz, with
+the standard grade's SRAM figures, 22.0 mW for the ten macros (run R36). The fast grade draws about 11% more in the
+cells (release 2.0: 51.83 against 46.75 mW, runs R28 and R41), and its SRAM figures are 24.48 mW. Static drop
+follows the current, so the estimate is (1.111 x 46.66 + 24.48) / (46.66 + 22.0) = 1.11 times release 2.1's:
+
+=======  ====================  ====================  =========
+Rail     Release 2.1, 889 ps   Estimate, 800 ps      Goal
+=======  ====================  ====================  =========
+VDD      1.56%                 1.73%                 2.0%
+VSS      1.14%                 1.27%                 2.0%
+=======  ====================  ====================  =========
+
+The worst node stays a queue macro's supply pin. The grid is not changed; if a rail's drop passes 2.0%, the remedy is
+that of section 15, straps over the queue stack.
+
+16.7 Clock
+~~~~~~~~~~
+
+The tree of section 14.6 stays. In release 2.1 the mean arrival at SS is 248.0 ps and skew 24.1 ps (sign-off), and the
+own report over every sink gives 277.4 ps of insertion and 29.9 ps of skew at SS (run R36), inside 350 and 80 ps. The
+tree is built from the same placement settings, and repair cells do not load it, so its figures should stay within a
+few picoseconds. Sign-off holds the port registers within 5% of the period of the mean, 40 ps at 800 ps; release 2.1
+keeps them within 9.1 ps.
+
+16.8 Closure order
+~~~~~~~~~~~~~~~~~~
+
+The layout is judged at placement and at the global route before any detailed route: the worst paths by class, the
+hold buffers on the skid's paths, the band's congestion report and the placement picture. Three attempts are
+planned, each aimed at a cause of section 16.2:
+
+1. The derivative's settings at 800 ps, as in 16.4. This alone answers the skid's hold buffers and the classes
+   that sizing closes.
+2. If the skid classes still miss because the tree clocks the writer's registers late, the skid's registers are
+   clocked later by buffers on their leaf nets after the tree, within the 40 ps that the port registers may stand from
+   the mean, since the window pins have room to spare (section 13.2).
+3. If the band overflows, placement density and the route's reservation are set from the congestion report, in the
+   span that run R33 measured.
+
+A target that three such attempts miss stays in ``signoff/pending`` with its best figure and its cause, and the
+release goes on.
