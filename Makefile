@@ -276,16 +276,20 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/merge_gds.py
 	    || { tail -n 30 $(LOGS)/gds.log; exit 1; }
 	@tail -n 1 $(LOGS)/gds.log
 
-# A routed layout read at another core period: the setup endpoints under READ_MARGIN (ps) at READ_PERIOD (ps) in
-# functional mode at SS, by register and band, in $(BUILD)/reports/reading_PERIOD
+# A layout read at another core period: the endpoints under READ_MARGIN (ps) at READ_PERIOD (ps) in the view
+# READ_VIEW (func-slow, or a fast view for hold), by register and band, in $(BUILD)/reports/reading_PERIOD[_STAGE_VIEW].
+# READ_STAGE is final, on extracted parasitics, or a stage's database (cts, global_route) on estimated wires.
 READ_PERIOD ?= 800
 READ_MARGIN ?= 0
-export READ_PERIOD READ_MARGIN
+READ_STAGE  ?= final
+READ_VIEW   ?= func-slow
+export READ_PERIOD READ_MARGIN READ_STAGE READ_VIEW
+READING     := $(BUILD)/reports/reading_$(READ_PERIOD)$(if $(filter-out final-func-slow,$(READ_STAGE)-$(READ_VIEW)),_$(READ_STAGE)_$(subst -,_,$(READ_VIEW)))
 
 .PHONY: reading
-reading: $(BUILD)/final.odb $(FINAL)/$(TOP).spef flow/read_endpoints.tcl
-	$(call run_layout,read_endpoints,func-slow)
-	@cat $(BUILD)/reports/reading_$(READ_PERIOD)/summary.txt
+reading: $(if $(filter final,$(READ_STAGE)),$(BUILD)/final.odb $(FINAL)/$(TOP).spef,$(BUILD)/$(READ_STAGE).odb)
+	$(call run_layout,read_endpoints,$(READ_STAGE)-$(READ_VIEW))
+	@cat $(READING)/summary.txt
 
 # ------------------------------------------------------------------
 # Hand-off views

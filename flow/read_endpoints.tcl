@@ -2,13 +2,16 @@
 # read_endpoints.tcl  Setup endpoints of a routed layout at another core period
 # ------------------------------------------------------------------
 
-# The final layout of the flow's folder is timed in functional mode at the slow corner, on the parasitics that the
-# sign-off command's extractor gives, at the core period READ_PERIOD (ps) in place of the layout's own. Every endpoint
-# with less than READ_MARGIN (ps) of setup slack is listed with its place, and grouped by register (the instance
-# name without its bit indices) and by band of the floorplan. The reading goes to reports/reading_PERIOD.
+# A layout of the flow's folder is timed at the core period READ_PERIOD (ps) in place of its own, in the view that
+# READ_VIEW names (func-slow for setup, func-fast or shift-fast for hold). READ_STAGE names the database: the final
+# one on the parasitics that the sign-off command's extractor gives, or a stage's (cts, global_route) on wires
+# estimated from the placement. Every endpoint with less than READ_MARGIN (ps) of slack is listed with its place,
+# and grouped by register (the instance name without its bit indices) and by band of the floorplan. The reading
+# goes to reports/reading_PERIOD, or reading_PERIOD_STAGE_VIEW for another stage or view.
 
 source flow/load.tcl
 source_settings place
+source_settings cts
 source_settings timing
 source flow/stage_report.tcl
 
@@ -19,10 +22,31 @@ foreach name {READ_PERIOD READ_MARGIN} {
 }
 set ::env(CORE_PERIOD) $::env(READ_PERIOD)
 set margin $::env(READ_MARGIN)
+set stage [expr {[info exists ::env(READ_STAGE)] && $::env(READ_STAGE) ne "" ? $::env(READ_STAGE) : "final"}]
+set view [expr {[info exists ::env(READ_VIEW)] && $::env(READ_VIEW) ne "" ? $::env(READ_VIEW) : "func-slow"}]
+if {![regexp {^(func|shift)-(slow|fast)$} $view -> mode corner]} {
+    error "READ_VIEW $view is not MODE-CORNER"
+}
+set side [expr {$corner eq "slow" ? "max" : "min"}]
 set out_dir $flow_dir/reports/reading_$::env(READ_PERIOD)
+if {$stage ne "final" || $view ne "func-slow"} {
+    append out_dir _${stage}_[string map {- _} $view]
+}
 file mkdir $out_dir
 
-open_view $flow_dir/final.odb $flow_dir/final/$top.spef func slow
+if {$stage eq "final"} {
+    open_view $flow_dir/final.odb $flow_dir/final/$top.spef $mode $corner
+} else {
+    set ::clock_tree_built 1
+    read_timing_libraries $corner
+    read_db $flow_dir/$stage.odb
+    set sdc_file constraints/$mode.sdc
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -46,8 +70,9 @@ proc band_of {y} {
 # The worst path to a pin: the clock's arrival at the launching and at the capturing register (ps), and the count
 # and delay (ps) of the hold buffers on it, read from the timer's full report.
 proc path_parts {pin} {
+    global side
     with_output_to_variable text {
-        report_checks -path_delay max -to $pin -format full -digits 1 -no_line_splits
+        report_checks -path_delay $side -to $pin -format full -digits 1 -no_line_splits
     }
     set clocks {}
     set hold_cells 0
@@ -66,7 +91,7 @@ proc path_parts {pin} {
     list {*}$clocks $hold_cells $hold_delay
 }
 
-set endpoints [view_endpoints max $margin]
+set endpoints [view_endpoints $side $margin]
 set list [open $out_dir/endpoints.txt w]
 puts $list "# endpoint slack_ps x_um y_um band register launch_clock_ps capture_clock_ps hold_buffers hold_buffer_ps"
 set groups {}
@@ -94,8 +119,8 @@ foreach {pin slack} [lsort -stride 2 -index 1 -real $endpoints] {
 close $list
 
 set summary [open $out_dir/summary.txt w]
-puts $summary [format "period_ps %s  margin_ps %s  endpoints %d  worst_ps %.1f  tns_ps %.1f" $::env(READ_PERIOD) \
-    $margin [dict size $endpoints] [worst_slack -max] [total_negative_slack -max]]
+puts $summary [format "stage %s  view %s  period_ps %s  margin_ps %s  endpoints %d  worst_ps %.1f  tns_ps %.1f" \
+    $stage $view $::env(READ_PERIOD) $margin [dict size $endpoints] [worst_slack -$side] [total_negative_slack -$side]]
 puts $summary "# register endpoints worst_ps x_min x_max y_min y_max mean_launch_minus_capture_ps mean_hold_buffer_ps"
 set rows {}
 dict for {register items} $groups {
@@ -117,6 +142,11 @@ dict for {band slacks} $bands {
 }
 close $summary
 
-report_checks -path_delay max -group_path_count $report_paths -sort_by_slack -fields {fanout cap slew} -digits 1 \
-    > $out_dir/setup_paths.rpt
+report_checks -path_delay $side -group_path_count $report_paths -sort_by_slack -fields {fanout cap slew} -digits 1 \
+    > $out_dir/paths.rpt
+
+# The window pins' own paths to the skid registers, whose inputs also take the skid's state
+report_checks -path_delay $side -from [get_ports {win_data* win_valid win_col* win_row* win_slot*}] \
+    -to [get_pins u_win_skid.*/D] -format end -group_path_count 20 -digits 1 \
+    > $out_dir/window_pins.rpt
 puts "reading: [dict size $endpoints] endpoints under $margin ps at $::env(READ_PERIOD) ps, in $out_dir"

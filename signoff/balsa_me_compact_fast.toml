@@ -16,10 +16,15 @@ gds   = "build/compact_fast/final/balsa_me.gds"
 # Targets
 # ------------------------------------------------------------------
 
-# The layout leaves the parent at least 1 point of the 3% drop limit on each rail.
+# The layout leaves the parent at least 1 point of the 3% drop limit on each rail, and 6 ps of hold, which a parent
+# that times the block flat can read worse inside it.
 [[goal]]
 figure = "ir_drop_pct"
 max    = 2.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
 
 # ------------------------------------------------------------------
 # Modes

@@ -25,3 +25,6 @@ set tree_max_slew     60
 # Repair after the tree (ps)
 set setup_margin      10
 set hold_margin       10
+
+# Further options of the hold repairs after the tree and on global routes
+set hold_repair_options {}
