@@ -382,8 +382,10 @@ check-floorplan: $(PLACED_DEF) $(START_DEF)
 	@$(call check_layout,$(START_DEF),$(START_RULES),)
 	@$(call check_layout,$(PLACED_DEF),$(PLACED_RULES),)
 
+# The final netlist is read too once the layout writes it, since the repairs after placement add SLVT cells.
 check-slvt: $(SYNTH_NETLIST) $(PLACED_NETLIST)
-	tclsh scripts/check_slvt.tcl $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	tclsh scripts/check_slvt.tcl $(SYNTH_NETLIST) $(PLACED_NETLIST) \
+	    $(filter-out $(PLACED_NETLIST),$(wildcard $(BUILD)/final/$(TOP).v))
 
 plant_fault = DEF=$(1) RULES="$(2)" FAULT=$(3) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
                     > $(LOGS)/check_floorplan_$(3).log 2>&1; \

@@ -9,7 +9,8 @@ was a requirement missing on the window source. No flow or simulation was run fo
 A third review, in section 3, worked the speed grade of release 2.0 through the specification, section 13,
 before its first layout. A fourth review, in section 4, worked the compact derivative of release 2.1 through the
 specification, section 14. A fifth review, in section 5, worked the power-grid ECO of release 2.2 through the
-specification, section 15, before the ECO's first build.
+specification, section 15, before the ECO's first build. A sixth review, in section 6, worked the compact derivative
+at the fast grade of release 2.3 through the specification, section 16, before its first layout at 800 ps.
 
 The second review gave no severities, so SR-1 to SR-6 are graded here on the scale of the first. A case is high where
 the engine hangs or returns a wrong result without an error, and medium otherwise. Every fix is now part of the
@@ -597,3 +598,91 @@ check was left at overlap, and no spacing test between the supplies was added; t
 report stand for it. The first build then met two faults that the review had not named: the copied via chains lacked
 the grid's own patch rectangles on M3 and M6, which the rect-only rule asks for (198 and then 30 router violations),
 and the frozen check's layer list names the layers held unchanged, not those changed (run R40).
+
+
+6. Review of the compact derivative at the fast grade
+-----------------------------------------------------
+
+Release 2.3 closes the compact derivative of release 2.1 at the fast grade's 800 ps, specification section 16. The
+review was given the requirements and section 16, with sections 13 and 14 that it builds on, and read the variant's
+settings and sign-off configuration, the stage scripts, the locked limits, release 2.1's routed reports and run
+records R28 and R33 to R36, and the reading of release 2.1's layout at 800 ps (run R44, at margins of 0 and 20 ps).
+No layout, timing or sign-off run was made for it, and it was made before the first layout at 800 ps. The figures
+below were recomputed from those reports. The repair command's choice of buffer sites was not read from its source.
+
+The table gives each case with its figures, its severity on the scale of section 3, the fix and the run or check that
+covers it.
+
+=====  ==============================================  ========  ========================================  ==================================
+Item   Failing case                                    Severity  Fix                                       Covered by
+=====  ==============================================  ========  ========================================  ==================================
+CF-1   The cause of the skid failures is inferred.     High      The reading of release 2.1 is extended    Run R44's second reading: hold at
+       The reading times setup at SS only, so it                 to hold at FF and to the window pins'     FF and the window pins' setup at
+       does not show which hold check needed the                 own paths to the skid's inputs, and       800 ps.
+       buffers on the skid registers' inputs (four               section 16.2 states which check the
+       buffers and 96.1 ps on ``skid_data[46]``), nor            buffers serve and the pins' room.
+       the window pins' setup room at 800 ps, which
+       section 13.2 gives as +0.8 ps in release 1.1's
+       layout. At 889 ps the inputs still had about
+       161 ps, and the repair chose them anyway.
+CF-2   The hold repairs after the tree and on global   High      The hold repairs of the variant keep 30   Attempt 1, read at the tree and at
+       routes take a hold margin only, so they may               ps of setup slack where they place a      the global route: hold buffers on
+       spend all setup slack. Without its buffers                buffer, which covers the 24 ps lost from  the skid's worst paths and the
+       ``skid_data[46]`` would have +72 ps and                   the tree to the route in release 2.1.     skid classes' slack.
+       ``out_data[105]`` +31 ps at 800 ps, room for
+       one to three buffers again. In release 2.1
+       setup fell by 23.6 ps from the tree to the
+       first global route, and the routed ECO does
+       not remove buffers.
+CF-3   The 46 to 50 ps by which the launch is later    Medium    Section 16.2 gives nominal arrivals and   The clock report at SS and FF.
+       than the capture is mostly the 5% derate.                 the net penalty, and attempt 2 is sized
+       The worst path's arrivals are 264.9 and 244.1             from them.
+       ps nominal, 20.8 ps apart, and the net
+       penalty after the common-path credit is 26.5
+       ps. Every class shows the same pattern, so it
+       is not special to the skid. Attempt 2 would
+       need about 36 ps nominal.
+CF-4   Attempt 2 moves the failure to paths that no    High      Attempt 2 is bounded to 35 ps from the    The reading of paths from the skid
+       reading lists. A later skid clock costs the               mean, and before it is chosen the setup   registers, the clock report and
+       same on every path that the skid launches,                of paths from the skid registers and the  sign-off timing.
+       and each of the 145 window input pins needs               window pins' hold at FF are read.
+       about 23 ps more hold delay at FF. The plan
+       allows 40 ps from the mean where sections 9
+       and 13.1 keep the port registers within 35.
+CF-5   Nothing fails if hold at FF falls below the     High      The variant's sign-off configuration has  The variant's sign-off run.
+       6 ps that section 16.4 promises. Release 2.0              a goal of at least 6 ps of hold.
+       signed off at +5.5 ps with the same ECO, and
+       at 800 ps the ECO's setup repair acts after
+       its hold repair.
+CF-6   The congestion budget of about 60 um2 has no    Medium    Section 16.5 sets out what is measured:   Attempt 1's global-route stage,
+       basis. In release 2.1 the repair on global                the cells that each repair adds, and      which stops on any overflow.
+       routes alone added 1,228 cells and 121.8 um2,             the band's overflow after each of the
+       and run R33's overflow appeared only after                two global routes.
+       that repair. Hold buffers land in the band
+       too.
+CF-7   The three attempts are not three for each       Medium    Section 16.8 lists the attempts for each  Attempts at the global route.
+       target, and attempt 3 has no known passing                target. The lever for congestion is
+       setting: at a 25% reservation every density               padding of the cells under the centre
+       of run R33 overflowed, and only 0.55 at 20%               gap, read at the global route only.
+       passed, which is attempt 1's own setting.
+CF-8   The cost select's minimum gate (-9.6 ps) is     Medium    Its path is read in attempt 1. If the     Attempt 1's routed timing.
+       the RTL's RVT clock-gate cell, which the                  enable logic cannot gain the 10 ps, the
+       repairs may not swap, so sizing acts only on              gate is placed nearer its leaf.
+       its enable logic.
+CF-9   Section 16.8 judges the classes at placement    Medium    ``make reading`` reads a stage's          Attempt 1, read at the tree and at
+       and at the global route, but the reading                  database with estimated wires             the global route.
+       opens only the final database, and hold                   (``READ_STAGE``) and hold views
+       buffers exist only from the tree on.                      (``READ_VIEW``).
+CF-10  The SLVT check reads the placed netlist,        Low       The check also reads the final netlist    The own checks of the variant.
+       before the repairs that add SLVT.                         once the layout writes it.
+CF-11  Global placement repairs no timing; 52 to 77    Low       Section 16 is corrected.                  None.
+       ps are class means and the worst path
+       carries 96.1 ps; the overflow arises after
+       the repair on global routes; the FF clock
+       figures are missing.
+=====  ==============================================  ========  ========================================  ==================================
+
+CF-1, CF-2, CF-4 and CF-5 change the plan or the configuration before the first layout, CF-6 to CF-9 change how
+attempts are judged, and CF-3, CF-10 and CF-11 correct figures and wording. The review found the endpoint counts of
+section 16.2, the drop estimate (the same scaling reproduces release 2.0's fast-grade drop from its standard one), the
+clock margins, the starting utilization, the pin and abstract comparisons and the period of every stage sound.

@@ -958,20 +958,26 @@ address                                                                       ps
 Others, within 20 ps but passing         23         0        +1.6 ps          --          0          --
 =======================================  =========  =======  ===============  ==========  =========  ============
 
-Three findings decide the plan.
+The launch and capture figures are derated arrivals, the launch late and the capture early. Three findings decide
+the plan.
 
 * The two window skid classes hold 140 of the 171 failing endpoints. Their registers stand in the centre gap and the
-  bank row beside the north pins. Their data input is a multiplexer of the window pins and the skid's own state, and
-  the hold repair of release 2.1, which judged setup at 889 ps, put its buffers on the multiplexer's output, the
-  register's own input, where they serve the pins' hold and also lie on every internal path: 52 to 77 ps on the
-  worst paths. On the pins' side the same buffers cost nothing that is needed, since the window pins have 303 ps
-  inside the block at 800 ps (section 13.2) and their route to the skid is short.
-* On the same paths the launching registers of the window writer are clocked 46 to 50 ps later than the skid
-  registers. The skid registers are port registers, which the tree keeps near the mean arrival (9.1 ps from it in
-  release 2.1), while the writer's registers sit on later branches. The skew is in the tree of section 14.6 and
-  stays; the repair has to meet it.
-* The other classes lie 2 to 11 ps short, in the south band and at the east end, on cells that are mostly LVT. Sizing
-  and SLVT close them, as they did for the same classes of release 2.0 at 800 ps (run R28).
+  bank row beside the north pins. Their data input is a multiplexer of the window pins and the skid's own state. The
+  hold repair of release 2.1 put its buffers on the multiplexer's output, the register's own input, where they lie
+  on every internal path as well: 81.8 and 55.6 ps on average on the failing endpoints' worst paths, and four
+  buffers of 96.1 ps on the worst. The same reading at FF shows what they serve: the window pins' hold to the skid
+  inputs is +16.5 ps at FF with them and would fail without them. The pins' own paths to the skid inputs keep +43.9
+  ps of setup at 800 ps with the buffers on them, so the buffers can move to the pins' side of the multiplexer and
+  leave the internal paths, which would then gain more than their 24 ps shortfall.
+* On the worst path the clock reaches the window writer's launching register at 264.9 ps and the skid register at
+  244.1 ps nominal, 20.8 ps apart, and after the common-path credit the path loses 26.5 ps to the clock. Every class
+  shows a similar pattern, since the derates alone part the two arrivals by about 25 ps. The skid registers are port
+  registers, which the tree keeps near the mean arrival (9.1 ps from it in release 2.1). The skew is in the tree of
+  section 14.6 and stays, and the repair has to meet it.
+* The other classes lie 2 to 11 ps short, in the south band and at the east end, on cells that are mostly LVT.
+  Sizing and SLVT close them, as they did for the same classes of release 2.0 at 800 ps (run R28). The cost select's
+  minimum gate is the exception: its endpoint is the enable of the RTL's RVT clock-gate cell, which the repairs do
+  not swap, so only its enable logic can be sized.
 
 16.3 What stays
 ~~~~~~~~~~~~~~~
@@ -989,11 +995,12 @@ derivative's, so a value that the new variant does not set is release 2.1's.
 
 The layout is built at 800 ps from the floorplan on, so every repair judges setup at the fast grade's period:
 
-* Repair targets. Global placement, the clock tree, the global route and the routed ECO repair to 800 ps with their
-  margins of release 2.0 and 2.1 (setup 10 ps after the tree, 5 ps at the global route, 2 ps in the ECO). Hold repair
-  then places buffers only where the setup slack at 800 ps allows, which on the skid classes is the pins' side of
-  the multiplexer. The 52 to 77 ps of hold buffers on their internal paths is more than their 24 ps shortfall and the
-  10 ps margin together.
+* Repair targets. The repairs after the tree, on global routes and in the routed ECO aim at 800 ps with their margins
+  of release 2.0 and 2.1 (setup 10 ps after the tree, 5 ps at the global route, 2 ps in the ECO). Global placement is
+  timing-driven but repairs only slew and load. The hold repairs after the tree and on global routes place a buffer
+  only where 30 ps of setup slack stays, which covers the 24 ps that release 2.1 lost from the tree to the first
+  global route (+67.9 to +44.3 ps). On the skid classes that leaves the pins' side of the multiplexer, and the 55.6
+  to 81.8 ps of hold buffers on their internal paths is more than their 24 ps shortfall and the margins together.
 * Threshold voltages. LVT stays the base and SLVT comes only from the repairs (section 13.4). Release 2.1 holds 1.1%
   SLVT cells (436 of 39,014) and release 2.0 at 800 ps 2.1%. The 171 failing endpoints' cones hold a few thousand
   cells, so even if every cell on them went to SLVT the share would stay under 10%, well inside 28%, and the SLVT check
@@ -1002,26 +1009,28 @@ The layout is built at 800 ps from the floorplan on, so every repair judges setu
 * Route adjustments. They stay 0.20 on M2 to M5 and 0.10 on M6 and M7 (section 14.8). The repairs' cells at 800 ps
   fall mostly in the centre gap above the band (16.5).
 * Hold margins. Hold repair keeps 10 ps after the tree and at the global route and 6 ps in the routed ECO, as in
-  section 14.7. Release 2.1 kept +8.6 ps at FF. At 800 ps the hold buffers that move off the skid's internal paths
-  must still meet the pins' hold: the pins' side has the setup room for them, so the FF figure should stay near
-  release 2.1's, and at least the 6 ps that a parent timing the block flat needs.
+  section 14.7. Release 2.1 kept +8.6 ps at FF, on ``scan_in[6]`` to a column register's scan input, which the skid
+  change does not touch. At 800 ps the ECO's setup repair acts after its hold repair and may take hold back, so the
+  sign-off configuration holds the layout to the 6 ps that a parent timing the block flat needs, by a goal of at
+  least 6 ps of hold.
 
 16.5 Congestion budget under the centre gap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 2.1's global route the die's usage is at most 32.9% on any layer (M4) and no gcell edge of the network
-band overflows, at a reservation of 20% on M2 to M5; at 25% two edges overflowed by one track each (run R33). The
-band's margin is therefore less than one track at its worst edge, under the centre gap, where the aligned row's
-256 bits fan out to the columns.
+band overflows, at a reservation of 20% on M2 to M5. At 25% every density that run R33 tried overflowed by a track
+at one to four edges, and so did 6 um channels. The overflow arose in each case after the repair on global routes,
+never in the first route. The band's margin is therefore less than one track at its worst edge, under the centre
+gap, where the aligned row's 256 bits fan out to the columns.
 
-The cells that 800 ps adds go where the failing endpoints are. 140 of the 171 are the skid registers at y = 66 to
-128 um, in the centre gap and the bank row, above the band (y = 25.9 to 49.9 um). Release 2.0 closed 800 ps with
-38,713 cells and 6,160.6 um2 of cells before the route; release 2.1 at 889 ps with 39,014 cells and 6,191.1 um2. The
-same netlist at 800 ps is thus not expected to need more than about 1% more cell area than release 2.1, some 60 um2.
-Even if all of it fell in the band, whose area is 24 um by 200 um, it would raise the band's cell density by 1.3
-points, against the 0.50 to 0.60 span that R33 tried. The route's demand in the band is set by the aligned row and the
-block rows, which do not change. The global route's report of the band is read after the tree, and the detailed
-route starts only with no overflow in the band and anywhere else.
+The repairs add cells where endpoints fail. In release 2.1 the repair on global routes alone added 1,228 cells and
+121.8 um2 (37,784 to 39,012 cells), mostly hold buffers, and at 800 ps the setup repairs add sizing and buffers on the
+171 failing endpoints' cones as well. 140 of those endpoints are the skid registers at y = 66 to 128 um, above the
+band (y = 25.9 to 49.9 um), but the hold buffers land wherever hold is short, the band included: the aligned-row
+register and the SAD groups' window and block registers are among release 2.1's hold endpoints at FF. The budget is
+therefore measured, not estimated: each attempt reports the cells and area that each repair adds and the band's
+overflow after both global routes, and the global-route stage stops on any overflow. The detailed route starts only
+with none.
 
 16.6 Drop at the fast grade's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1045,7 +1054,8 @@ that of section 15, straps over the queue stack.
 ~~~~~~~~~~
 
 The tree of section 14.6 stays. In release 2.1 the mean arrival at SS is 248.0 ps and skew 24.1 ps (sign-off), and the
-own report over every sink gives 277.4 ps of insertion and 29.9 ps of skew at SS (run R36), inside 350 and 80 ps. The
+own report over every sink gives 277.4 ps of insertion and 29.9 ps of skew at SS and 178.0 and 21.8 ps at FF (run
+R36), inside 350 and 80 ps. The
 tree is built from the same placement settings, and repair cells do not load it, so its figures should stay within a
 few picoseconds. Sign-off holds the port registers within 5% of the period of the mean, 40 ps at 800 ps; release 2.1
 keeps them within 9.1 ps.
@@ -1053,17 +1063,22 @@ keeps them within 9.1 ps.
 16.8 Closure order
 ~~~~~~~~~~~~~~~~~~
 
-The layout is judged at placement and at the global route before any detailed route: the worst paths by class, the
-hold buffers on the skid's paths, the band's congestion report and the placement picture. Three attempts are
-planned, each aimed at a cause of section 16.2:
+The layout is judged after the tree and at the global route before any detailed route, with ``make reading`` on each
+stage's database (``READ_STAGE``) at SS for setup and at FF for hold: the worst paths by class, the hold buffers on
+the skid's paths, the band's congestion report and the placement picture. The attempts for each target, each aimed
+at a cause of section 16.2, are these.
 
-1. The derivative's settings at 800 ps, as in 16.4. This alone answers the skid's hold buffers and the classes
-   that sizing closes.
-2. If the skid classes still miss because the tree clocks the writer's registers late, the skid's registers are
-   clocked later by buffers on their leaf nets after the tree, within the 40 ps that the port registers may stand from
-   the mean, since the window pins have room to spare (section 13.2).
-3. If the band overflows, placement density and the route's reservation are set from the congestion report, in the
-   span that run R33 measured.
+* Setup at 800 ps. (1) The derivative's settings at 800 ps with the hold repairs' setup margin of section 16.4.
+  (2) If the skid classes still miss on the clock, their registers are clocked later by buffers on their leaf nets
+  after the tree, at most 35 ps from the mean arrival, as sections 9 and 13.1 keep port registers. About 36 ps nominal
+  would be needed for the whole 24 ps and the margin, so this attempt only shares the load, and the setup of paths
+  that the skid registers launch and the window pins' hold at FF are read before it is chosen. (3) For the cost
+  select's gate and other classes that sizing leaves, the gate is placed nearer its leaf.
+* Hold at FF. (1) The margins of section 16.4. (2) The ECO's hold margin raised for the variant. (3) The ECO's hold
+  repair run again after its setup repair.
+* Band overflow. (1) Density 0.55 and a 20% reservation. (2) Padding of the cells under the centre gap, read at the
+  global route only. (3) Density set from the congestion map's hot edges.
+* Drop of at most 2.0%. (1) The 3.6 um grid. (2) and (3) Straps over the queue stack as in section 15.
 
 A target that three such attempts miss stays in ``signoff/pending`` with its best figure and its cause, and the
 release goes on.

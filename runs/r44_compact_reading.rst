@@ -35,6 +35,20 @@ SAD column accumulators                        3         7         -10.6     33.
 ``u_win_writer`` (place state, write address)  9         29        -6.9      35 to 41    0
 =============================================  ========  ========  ========  ==========  ===========
 
-The reading decided specification section 16: the layout is built at 800 ps from the floorplan on, so that hold
-repair judges setup at the fast grade's period. Hold at FF and the congestion report are those of release 2.1 and
-were not read again here. The reading times one view (func at SS); shift mode and the fast corner were not read.
+The design review (section 6, CF-1) asked which check the skid's hold buffers serve. A second reading at commit
+3a26063 timed the same database at FF for hold (``READ_VIEW=func-fast``, 15 ps margin) and listed the window pins'
+own paths to the skid's inputs in both views:
+
+.. code-block:: text
+
+   setup, SS, 800 ps:  u_win_skid.out_data[116]$_DFFE_PP_/D  required 988.8  actual 945.0  slack 43.9 (MET)
+   hold, FF:           u_win_skid.skid_data[1]$_DFFE_PP_/D   required 188.2  actual 204.7  slack 16.5 (MET)
+
+The window pins reach the skid's inputs through the same buffers, with +16.5 ps of hold at FF and +43.9 ps of setup
+at 800 ps, so the buffers serve the pins' hold and the pins' side has room for them. The worst hold endpoints at FF
+are a column's row sum (+8.6 ps), the APB bridge's core registers and the window writer's column places. 1,025
+endpoints lie under 15 ps at FF.
+
+The readings decided specification section 16: the layout is built at 800 ps from the floorplan on, and its hold
+repairs keep setup slack where they place buffers. The congestion report is release 2.1's and was not read again.
+Shift mode was not read.
