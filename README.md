@@ -103,18 +103,20 @@ Each product is signed off by a configuration of its own and held to its own loc
 | Release 2.0, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_fast.toml` | `signoff/balsa_me_fast.limits.toml` | `build/flow` |
 | Release 2.0, standard grade | 889 ps, 1.125 GHz | `signoff/balsa_me.toml` | `signoff/balsa_me.limits.toml` | `build/flow`, the same layout |
 | Release 2.1, compact derivative | 889 ps, 1.125 GHz | `signoff/balsa_me_compact.toml` | `signoff/balsa_me_compact.limits.toml` | `build/compact` |
+| Release 2.3, compact derivative, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_compact_fast.toml` | `signoff/balsa_me_compact_fast.limits.toml` | `build/compact_fast` |
 | Release 2.2, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_fast_grid.toml` | `signoff/balsa_me_fast.limits.toml` | `build/grid` |
 | Release 2.2, standard grade | 889 ps, 1.125 GHz | `signoff/balsa_me_grid.toml` | `signoff/balsa_me.limits.toml` | `build/grid`, the same layout |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
-mutants checks of the fast grade and the lock and design checks of the standard grade and of both grades of release
-2.2, whose RTL and bench are the same. Synthesis and the layout flow then run at 800 ps through detailed placement and stop on an unconstrained
+mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of release
+2.2 and of both compact derivatives, whose RTL and bench are the same. Synthesis and the layout flow then run at 800 ps through detailed placement and stop on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The placed netlist is proved
 equivalent to the RTL, the sign-off command's early check of both configurations runs on the placed DEF, and the
 project's floorplan, scan-target, SLVT, four-state, clock-gating and bound-assertion checks run with their
 self-tests, as do the self-tests of the drop-in, congestion and pin-order checks. Last, `make ci-compact` builds the
 compact derivative at 889 ps through detailed placement and runs its equivalence, early, floorplan, scan-target and
-SLVT checks.
+SLVT checks, and `make ci-compact-fast` does the same for release 2.3's layout at 800 ps. Both fit CI's time, since
+each placement takes a few minutes.
 
 `make handoff` builds the layout to the hand-off views in `build/flow/final/`, with the ECO stage between detailed
 routing and the final database. Each view has a target of its own (`make gds`, `lef`, `liberty`, `netlist`, `spef`
@@ -124,15 +126,21 @@ constraints only. Its settings in `flow/settings/compact` are laid over release 
 from release 2.0's by `make pin-plan`. The integration notes give its views in section 13. `make VARIANT=grid handoff`
 builds release 2.0's final database and runs the power-grid ECO of eco/queue_straps on a copy of it in `build/grid`
 (`make VARIANT=grid queue-straps-plan` prints its straps, vias and displaced nets without building), and the
-integration notes give its views in section 14.
+integration notes give its views in section 14. `make VARIANT=compact_fast` builds release 2.3, the compact derivative
+at 800 ps, in `build/compact_fast`, with the fast grade's constraints only. Its settings in
+`flow/settings/compact_fast` are laid over the derivative's, its abstract and pin order are held to release 2.1's
+(`tests/cases/release_2.1`), and the integration notes give its views in section 15. `make VARIANT=NAME reading`
+times a layout at another core period (`READ_PERIOD`, ps) and lists its endpoints by register and band, at the final
+stage or another (`READ_STAGE`) and for setup or hold (`READ_VIEW`).
 
-`make signoff` builds a clean clone to the views, release 2.0 and the derivative side by side (8 and 6 threads) and
-then release 2.2's ECO, runs the whole sign-off of all five configurations, and then on each layout every own check
+`make signoff` builds a clean clone to the views, release 2.0 and the derivative side by side (8 and 6 threads), then
+release 2.3's layout beside release 2.2's ECO (6 and 8 threads), runs the whole sign-off of all six configurations,
+two layouts at a time, and then on each layout every own check
 (`make own-checks`), the functional ECO scripts' self-test on release 2.0's database (`make eco-self-test`) and the
 power-grid ECO's self-test with a planted short (`make queue-straps-self-test`). The own checks are the floorplan, SLVT,
 four-state, scan shift, the clock report over every sink at SS and FF, view read-back, clock gating, bound assertions,
-the drop-in LEF comparison of release 2.0 and 2.2 (`make check-lef`), the pin-order comparison of the derivative and the
-network-band congestion report. The ECO scripts of eco/ take a change as `make eco-layout CHANGE=NAME`, with the
+the drop-in LEF comparison of release 2.0 and 2.2 against release 1.1 and of release 2.3 against release 2.1
+(`make check-lef`), the pin-order comparison of both derivatives and the network-band congestion report. The ECO scripts of eco/ take a change as `make eco-layout CHANGE=NAME`, with the
 change's patches in eco/NAME, on the routed database of the head.
 
 ## Contents
