@@ -29,6 +29,21 @@ balsa_me_compact,setup_slack_ns,0.065603
 balsa_me_compact,synth_cells,32914
 balsa_me_compact,timed_endpoints,34900
 balsa_me_compact,wire_length_um,359347
+balsa_me_compact_fast,bench_block_cycles,10836
+balsa_me_compact_fast,bench_repeated_search_cycles,0
+balsa_me_compact_fast,cell_area_um2,6180.14
+balsa_me_compact_fast,core_area_um2,26563
+balsa_me_compact_fast,die_area_um2,27432.3
+balsa_me_compact_fast,excepted_endpoints,280
+balsa_me_compact_fast,exceptions,14
+balsa_me_compact_fast,hold_slack_ns,0.008191
+balsa_me_compact_fast,max_delays_ns,10.8
+balsa_me_compact_fast,period_ns,0.8
+balsa_me_compact_fast,power_mw,51.828
+balsa_me_compact_fast,setup_slack_ns,0.035784
+balsa_me_compact_fast,synth_cells,32914
+balsa_me_compact_fast,timed_endpoints,34900
+balsa_me_compact_fast,wire_length_um,351948
 balsa_me_eco,bench_block_cycles,10836
 balsa_me_eco,bench_repeated_search_cycles,0
 balsa_me_eco,cell_area_um2,6156.68
