@@ -6,7 +6,8 @@ tree, power grid, scan and firmware must provide for it, and which of the hand-o
 ports and registers are given in the Balsa-ME interface specification. Release 2.0 has two grades of one layout: the
 fast grade with the core clock at 1.25 GHz (800 ps) and the standard grade at 1.125 GHz (889 ps). Figures come from
 the layout of release 2.0, run R28 of the run records, unless another run is named. Section 12 gives what changed
-from release 1.1.
+from release 1.1. Sections 13 to 15 give the compact derivative of release 2.1, the power-grid ECO of release 2.2
+and the compact derivative at the fast grade of release 2.3.
 
 
 1. Outline and placement
@@ -442,3 +443,67 @@ A parent that holds release 2.0 changes nothing in its floorplan, pins, netlist 
 GDS for its merge, the new SPEF or Liberty views for its timing and its own IR analysis with the block's new grid.
 Setup keeps +38.9 ps at 800 ps and +127.9 ps at 889 ps at SS, and hold +6.2 ps at FF (run R40), so the port slack of
 section 12 holds within a picosecond.
+
+
+15. Compact derivative at the fast grade, release 2.3
+-----------------------------------------------------
+
+Release 2.3 is the compact derivative of release 2.1 closed at the fast grade's 800 ps at SS (specification section
+16). The outline, 203.202 x 135.0 um, the supply straps on M9 and every signal pin are those of release 2.1, so a parent
+floorplanned for release 2.1 places it where it stands. Its views come from ``make VARIANT=compact_fast handoff`` in
+``build/compact_fast/final/``, with release 2.1's file names, and its module and macro are ``balsa_me`` as in every
+release. The table says which views a parent of release 2.1 takes again, compared file by file after the build of run
+R45.
+
+=====================================  ============  ======================================================
+View                                   Take again    Note
+=====================================  ============  ======================================================
+``balsa_me.lef``                       No            byte for byte release 2.1's (``make VARIANT=compact_fast
+                                                     check-lef``, run R46)
+``balsa_me.gds``, ``balsa_me.def``     Yes           a new layout in the same outline
+``balsa_me.v``                         Yes           a new netlist from the same synthesized one, with
+                                                     other repairs and its 12 scan chains stitched anew
+``balsa_me_slow.lib``,                 Yes           new timing models
+``balsa_me_fast.lib``
+``balsa_me.*.spef``                    Yes           extracted from the new layout
+``balsa_me_fast.func.sdc``,            New           the fast grade's constraints at 800 ps, in place of
+``balsa_me_fast.shift.sdc``                          release 2.1's ``balsa_me.func.sdc`` and
+                                                     ``balsa_me.shift.sdc`` at 889 ps
+=====================================  ============  ======================================================
+
+The table gives the sign-off figures of run R46 and what they leave the parent. The drop is static, with ideal
+supplies at the block's 9 VDD and 10 VSS M9 straps and the fast grade's SRAM figures.
+
+==================================================  =====================================================
+Item                                                Value
+==================================================  =====================================================
+Static IR drop of the block                         1.73% on VDD (12.1 mV), 1.27% on VSS (8.9 mV), both at
+                                                    a queue macro's supply pin
+Share of the 3% left to the parent                  1.27% on VDD (8.9 mV), 1.73% on VSS (12.1 mV)
+Power on the workload run at TT, 1.25 GHz           51.83 mW, 34.07 mW of it counted for the ten SRAMs
+SRAM power counted                                  24.48 mW assumed by the specification, plus 9.59 mW
+                                                    from the SRAMs' Liberty views
+Clock mean arrival at the registers, SS / TT / FF   248.3 / 190.4 / 159.8 ps
+Clock skew, port registers off the mean             21.9 ps, 7.3 ps
+Setup slack at SS, hold slack at SS / TT / FF       +35.8 ps; +21.5 / +14.6 / +8.2 ps
+==================================================  =====================================================
+
+The mean arrival is within 0.3 ps of release 2.1's at each corner, so a parent balanced to release 2.1 keeps its
+clock. Over every sink the project's clock report gives an insertion of 281.7 ps and a skew of 22.7 ps at SS, and
+177.9 and 14.6 ps at FF. A parent that puts in its own SRAM figures must take the 34.07 mW out of the block's power
+first, as section 7 says for release 2.0.
+
+The table gives the block's own slack against each port budget at 800 ps, from the view read-back of run R46 (setup
+at SS, hold at FF, in ps), for the worst port of each group.
+
+====================  ========  ================  ===============  ===============
+Group                 Budget    Inside at 800 ps  Setup slack, SS  Hold slack, FF
+====================  ========  ================  ===============  ===============
+Window stream         470 ps    303 ps            +38.6            +10.8
+Current-block stream  330 ps    443 ps            +145.2           +13.8
+Result                400 ps    373 ps            +43.7            +25.6
+APB3                  2.0 ns    2,973 ps          +2,675.4         +9.4
+====================  ========  ================  ===============  ===============
+
+A parent of release 2.1 that moves to the fast grade changes its clock to 800 ps, reads the new constraints and
+timing views, and takes the new GDS, netlist and parasitics. Its floorplan, pins, supply straps and keep-outs stay.
