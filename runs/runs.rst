@@ -70,6 +70,14 @@ R42    12c1124 (v2.2)   Power-grid ECO: release      +38.9      0       +6.2    
                         runs, both grades
 R43    a721093          make signoff, clean clone,   +38.9      0       +6.2     0         0           38714  6,161 cells
                         five configurations
+R44    afe1740          Release 2.1's layout read    -23.7      -1346   +8.6     -         -           39014  6,191 cells
+                        at 800 ps
+R45    deeee9a          Compact at 800 ps: global    +31.4      0       +8.2     0         0           38881  6,180 cells
+                        routes, routed layout
+R46    047d033          Compact at 800 ps: recorded  +35.8      0       +8.2     0         0           38881  6,180 cells
+                        sign-off
+R47    111ae0a (v2.3)   Compact at 800 ps: release   +35.8      0       +8.2     0         0           38881  6,180 cells
+                        run
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 The power-grid ECO's runs add the frozen check's figures against release 2.0's final layout and the drop on each rail
@@ -101,10 +109,13 @@ r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst, r30_release_
 r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst, r33_compact_placement.rst,
 r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signoff.rst, r37_compact_release.rst
 and r38_make_signoff.rst, and for release 2.2 in r39_grid_estimates.rst, r40_grid_first_build.rst and
-r41_grid_recorded_signoff.rst, r42_grid_release.rst and r43_make_signoff.rst. From R25 to R32, WNS is at
+r41_grid_recorded_signoff.rst, r42_grid_release.rst and r43_make_signoff.rst, and for release 2.3 in
+r44_compact_reading.rst, r45_compact_fast_layout.rst, r46_compact_fast_recorded_signoff.rst and
+r47_compact_fast_release.rst. From R25 to R32, WNS is at
 the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
 889 ps, and R33's WNS is after the clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the
-standard grade's slack 89 ps more, and their overflow is that of a global route of the finished layout. From
+standard grade's slack 89 ps more, and their overflow is that of a global route of the finished layout. Release 2.3's
+runs (R44 on) are at 800 ps; R44 times release 2.1's routed layout at that period. From
 R13 on, the flow's routed figures come from the sign-off extraction, one mode at one
 corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-
 off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's

@@ -9,7 +9,9 @@ one hard macro, `balsa_me`, in ASAP7, with 16 candidate columns, eight 256x128 w
 SRAMs. Release 2.0 runs its core clock at 1.25 GHz in the fast grade and at 1.125 GHz in the standard grade, from one
 layout. Release 2.1 adds `balsa_me_compact`, the same design at the standard grade in 70.6% of the die area. Release
 2.2 is release 2.0 with more supply metal over the queue macros, added as a metal-only ECO, so that the block's own IR
-drop leaves the parent more than a point of the 3% limit on each rail.
+drop leaves the parent more than a point of the 3% limit on each rail. Release 2.3 adds `balsa_me_compact_fast`, the
+compact derivative closed at the fast grade with release 2.1's outline and pins, so that a parent floorplanned for
+release 2.1 takes it in the same place.
 
 <img src="runs/routed.png" alt="Routed layout of release 2.0" width="480">
 
@@ -20,50 +22,56 @@ macros in the centre gap and the network band below the bank row.
 
 The table gives each target of the specification against the figures measured on the products of the head, one
 column for each product, with the run that made each figure. The runs are recorded in [runs/runs.rst](runs/runs.rst).
-Release 2.2's two columns are one layout timed at each grade, and release 2.1's column is the compact derivative's own
-layout. Release 2.0's figures are in the release history below.
+Release 2.2's two columns are one layout timed at each grade, and the columns of releases 2.1 and 2.3 are the compact
+derivatives' own layouts. Release 2.0's figures are in the release history below.
 
-| Target | Limit | Release 2.2, fast grade (`balsa_me_fast_grid`) | Release 2.2, standard grade (`balsa_me_grid`) | Release 2.1, compact, standard grade (`balsa_me_compact`) |
-| --- | --- | --- | --- | --- |
-| Static IR drop, VDD and VSS | 3% per rail; release 2.2's goal 2.0% | 1.79%, 1.83% (R41) | 1.61%, 1.65% (R41) | 1.56%, 1.14% (R36) |
-| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +38.9 ps at 800 ps (R41) | +127.9 ps at 889 ps (R41) | +65.6 ps at 889 ps (R36) |
-| APB clock | 5.0 ns, asynchronous | met (R41) | met (R41) | met (R36) |
-| Hold at SS, TT and FF, both modes | uncertainty 8 ps | +20.7, +12.1, +6.2 ps (R41) | +20.7, +12.1, +6.2 ps (R41) | +17.1, +11.2, +8.6 ps (R36) |
-| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R41) | met (R41) | met (R36) |
-| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 261.9 ps, 28.0 ps, port registers 14.7 ps off (R41) | the same layout (R41) | 248.0 ps, 24.1 ps, port registers 9.1 ps off (R36) |
-| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 290.4 and 25.4 ps at SS, 192.0 and 19.0 ps at FF (R41) | the same layout (R41) | 277.4 and 29.9 ps at SS, 178.0 and 21.8 ps at FF (R36) |
-| Metal-only change (frozen check against release 2.0) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | 0 cells added, removed, resized or moved; 118 nets rerouted (R41) | the same layout (R41) | not an ECO |
-| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 45.83%, release 1.1's outline (R41) | the same layout (R41) | 65.23%, die 27,432.3 um2 against 65% and at most 27,530 um2 (R36) |
-| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order | equal to release 1.1's, LEF byte for byte release 2.0's (R40) | the same layout (R41) | release 2.0's edges and order on each edge, own pin-order check (R36) |
-| SLVT share of the final netlist | at most 28% of cells | 2.1%, 808 of 38,714 (R41) | the same layout (R41) | 1.1%, 436 of 39,014 (R36) |
-| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R41) | the same layout (R41) | 38 clock gates, gating report passes (R36) |
-| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R41) | the same layout (R41) | routed so, DRC 0 on the sampled windows, LVS clean (R36) |
-| Power on the workload at TT | none set | 51.83 mW at 1.25 GHz (R41) | 46.75 mW at 1.125 GHz (R41) | 46.66 mW at 1.125 GHz (R36) |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R41) | the same layout (R41) | 0 on M2 to M7 (R36) |
-| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R41) | 10,836 (R41) | 10,836 (R36) |
-| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R41) | 0 cycles (R41) | 0 cycles (R36) |
-| Size | about 33,000 cells, the specification's planned size | 32,914 at synthesis, 38,714 routed (R41) | the same layout (R41) | 32,914 at synthesis, release 2.0's netlist, 39,014 routed (R36) |
-| Testbench | every run passes on the RTL | 12 of 12 runs; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R41) | the same RTL and bench (R41) | 12 of 12; 99.5%, 99.4%; 90%, 95% (R36) |
-| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R41) | the same layout (R41) | proved, scan held off; gate simulation passes (R36) |
+| Target | Limit | Release 2.3, compact, fast grade (`balsa_me_compact_fast`) | Release 2.2, fast grade (`balsa_me_fast_grid`) | Release 2.2, standard grade (`balsa_me_grid`) | Release 2.1, compact, standard grade (`balsa_me_compact`) |
+| --- | --- | --- | --- | --- | --- |
+| Static IR drop, VDD and VSS | 3% per rail; releases 2.2's and 2.3's goal 2.0% | 1.73%, 1.27% (R46) | 1.79%, 1.83% (R41) | 1.61%, 1.65% (R41) | 1.56%, 1.14% (R36) |
+| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +35.8 ps at 800 ps (R46) | +38.9 ps at 800 ps (R41) | +127.9 ps at 889 ps (R41) | +65.6 ps at 889 ps (R36) |
+| APB clock | 5.0 ns, asynchronous | met (R46) | met (R41) | met (R41) | met (R36) |
+| Hold at SS, TT and FF, both modes | uncertainty 8 ps; release 2.3's goal 6 ps | +21.5, +14.6, +8.2 ps (R46) | +20.7, +12.1, +6.2 ps (R41) | +20.7, +12.1, +6.2 ps (R41) | +17.1, +11.2, +8.6 ps (R36) |
+| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R46) | met (R41) | met (R41) | met (R36) |
+| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 248.3 ps, 21.9 ps, port registers 7.3 ps off (R46) | 261.9 ps, 28.0 ps, port registers 14.7 ps off (R41) | the same layout (R41) | 248.0 ps, 24.1 ps, port registers 9.1 ps off (R36) |
+| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 281.7 and 22.7 ps at SS, 177.9 and 14.6 ps at FF (R46) | 290.4 and 25.4 ps at SS, 192.0 and 19.0 ps at FF (R41) | the same layout (R41) | 277.4 and 29.9 ps at SS, 178.0 and 21.8 ps at FF (R36) |
+| Metal-only change (frozen check against release 2.0) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | not an ECO | 0 cells added, removed, resized or moved; 118 nets rerouted (R41) | the same layout (R41) | not an ECO |
+| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 65.23%, release 2.1's outline, die 27,432.3 um2 (R46) | 45.83%, release 1.1's outline (R41) | the same layout (R41) | 65.23%, die 27,432.3 um2 against 65% and at most 27,530 um2 (R36) |
+| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order; release 2.3: those of release 2.1 | equal to release 2.1's, LEF byte for byte release 2.1's (R46) | equal to release 1.1's, LEF byte for byte release 2.0's (R40) | the same layout (R41) | release 2.0's edges and order on each edge, own pin-order check (R36) |
+| SLVT share of the final netlist | at most 28% of cells | 1.5%, 588 of 38,881 (R46) | 2.1%, 808 of 38,714 (R41) | the same layout (R41) | 1.1%, 436 of 39,014 (R36) |
+| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R46) | 38 clock gates, gating report passes (R41) | the same layout (R41) | 38 clock gates, gating report passes (R36) |
+| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R46) | routed so, DRC 0 on the sampled windows, LVS clean (R41) | the same layout (R41) | routed so, DRC 0 on the sampled windows, LVS clean (R36) |
+| Power on the workload at TT | none set | 51.83 mW at 1.25 GHz (R46) | 51.83 mW at 1.25 GHz (R41) | 46.75 mW at 1.125 GHz (R41) | 46.66 mW at 1.125 GHz (R36) |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R46) | 0 on M2 to M7 (R41) | the same layout (R41) | 0 on M2 to M7 (R36) |
+| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R46) | 10,836 (R41) | 10,836 (R41) | 10,836 (R36) |
+| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R46) | 0 cycles (R41) | 0 cycles (R41) | 0 cycles (R36) |
+| Size | about 33,000 cells, the specification's planned size | 32,914 at synthesis, release 2.0's netlist, 38,881 routed (R46) | 32,914 at synthesis, 38,714 routed (R41) | the same layout (R41) | 32,914 at synthesis, release 2.0's netlist, 39,014 routed (R36) |
+| Testbench | every run passes on the RTL | 12 of 12; 99.5%, 99.4%; 90%, 95% (R46) | 12 of 12 runs; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R41) | the same RTL and bench (R41) | 12 of 12; 99.5%, 99.4%; 90%, 95% (R36) |
+| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R46) | proved, scan held off; gate simulation passes (R41) | the same layout (R41) | proved, scan held off; gate simulation passes (R36) |
 
 Timing of paths through the SRAM macros, the power and the IR drop rest on the SRAMs' typical-only views and are
 estimates. Flat timing across a hierarchy does not arise, because the block is one level.
 
 ## Status and open items
 
-Release 2.2 is signed off at both grades with its own goal of at most 2.0% drop per rail (runs R41 and R42), and
-`make signoff` builds and signs off all five configurations from a clean clone (run R43). Release 2.0 stays signed off
-and buildable at the head (runs R28 and R43), and so does release 2.1's compact derivative (runs R36 and R43).
-[signoff/pending](signoff/pending) is empty, so no check of any of the five configurations is open.
+Release 2.3, the compact derivative at the fast grade, is signed off with its goals of at most 2.0% drop per rail and
+at least 6 ps of hold (runs R46 and R47). Release 2.2 is signed off at both grades (runs R41 and R42). Release 2.0 stays
+signed off and buildable at the head (runs R28 and R43), and so does release 2.1's compact derivative (runs R36 and
+R43). [signoff/pending](signoff/pending) is empty, so no check of any of the six configurations is open.
 
 Open items and known weaknesses:
 
 - The compact derivative's zero overflow in the network band rests on a global-route adjustment of 0.20 on M2 to M5,
   against 0.25 in release 2.0. The detailed router finished without violations, but the band under the centre gap
-  has less routing margin than release 2.0's.
-- Hold at FF is +6.2 ps for release 2.2, +5.5 ps for release 2.0 and +8.6 ps for the derivative. A parent that times
-  the block flat can read hold inside it a few picoseconds worse than the block alone, so the parent's flat timing
-  must be checked at FF.
+  has less routing margin than release 2.0's. Release 2.3 reserves only 10% of M4, since at 20% one M6 edge at the
+  queue stack's corner overflowed by a track in the first global route (run R45). Its detailed route was clean, but
+  M4 keeps less room for the detailed router there than in the other products.
+- Hold at FF is +6.2 ps for release 2.2, +5.5 ps for release 2.0, +8.6 ps for the derivative and +8.2 ps for release
+  2.3. A parent that times the block flat can read hold inside it a few picoseconds worse than the block alone, so the
+  parent's flat timing must be checked at FF. Only release 2.3's configuration holds hold to 6 ps by a goal.
+- Release 2.3's layout closed on its first placement at 800 ps, so the second and third attempts planned in the
+  specification's section 16.8 (later skid clocks, gate placement, more hold margin, cell padding) were not tried.
+  The skid registers' paths keep some hold buffers on their internal side (14.5 and 21.6 ps on average on their
+  worst paths, run R45), which their slack of +38 ps and more absorbs.
 - Release 2.2's drops, 1.79% on VDD and 1.83% on VSS at the fast grade, now arise among cells that the ECO did not
   touch, so a lower figure would need straps over the logic as well. The ECO rerouted two clock leaf nets that its
   hot-row straps displace, and the router changed three nets besides those displaced, one of them a clock leaf net
@@ -71,7 +79,7 @@ Open items and known weaknesses:
   sign-off DRC.
 - The frozen check's `layers` key names the layers held unchanged, so the ECO's configurations list the layers that it
   leaves (V0, V8, M9, V9 and Pad) and give those it changes in their comment.
-- The derivative and release 2.0 both name their module and macro `balsa_me`, so one chip takes one of them.
+- Release 2.0 and both derivatives name their module and macro `balsa_me`, so one chip takes one of them.
 - Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL) with no
   killing test, as in releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the
   specified port behaviour can fail it.
@@ -157,7 +165,7 @@ change's patches in eco/NAME, on the routed database of the head.
 | eco/ | Functional ECO scripts and make targets, the record of release 1.1 (eco/repeated_search) and release 2.2's power-grid ECO (eco/queue_straps) |
 | scripts/ | Own checks |
 | tools/ | Tool commands, synthesis script and tool versions |
-| signoff/ | Sign-off configurations of both grades of releases 2.0 and 2.2 and of the compact derivative, locked limits and pending list |
+| signoff/ | Sign-off configurations of both grades of releases 2.0 and 2.2 and of the compact derivative at each grade, locked limits and pending list |
 | doc/ | Specification, interface specification, design review and integration notes |
 | runs/ | Run table, run records and the layout picture |
 
@@ -169,6 +177,19 @@ Yosys and Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_H
 
 Each release is rebuilt from its commit. The run table in [runs/runs.rst](runs/runs.rst) names the record of every
 run.
+
+### Release 2.3
+
+Release 2.3 is commit 111ae0a. It adds `balsa_me_compact_fast`, the compact derivative of release 2.1 closed at the
+fast grade's 800 ps in release 2.1's outline, with its pins, supply straps and abstract (the LEF is byte for byte
+release 2.1's), laid out from release 2.0's synthesized netlist with the settings of `flow/settings/compact_fast`
+over the derivative's. Its plan is the specification's section 16, written from release 2.1's layout read at 800 ps
+(run R44: 171 failing endpoints, worst -23.7 ps, mostly the window skid, whose paths carried the window pins' hold
+buffers), and reviewed in the design review's section 6 before the first layout. Built at 800 ps with the hold repairs
+keeping 30 ps of setup, the layout met timing at its first placement, and one M6 track of overflow at the queue
+stack's corner was cleared by reserving 10% of M4 in place of 20% (run R45). The recorded sign-off (run R46) and the
+release run (run R47, 29 checks, the record 17 of 17) passed. Its figures are those of the table above, and the
+integration notes' section 15 gives the views that a parent of release 2.1 takes again.
 
 ### Release 2.2
 
