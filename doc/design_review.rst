@@ -686,3 +686,14 @@ CF-1, CF-2, CF-4 and CF-5 change the plan or the configuration before the first 
 attempts are judged, and CF-3, CF-10 and CF-11 correct figures and wording. The review found the endpoint counts of
 section 16.2, the drop estimate (the same scaling reproduces release 2.0's fast-grade drop from its standard one), the
 clock margins, the starting utilization, the pin and abstract comparisons and the period of every stage sound.
+
+After the review, and before the first layout at 800 ps, the reading of release 2.1 was extended for CF-1 and CF-9
+(run R44: the window pins keep +16.5 ps of hold at FF through the skid's buffers and +43.9 ps of setup at 800 ps),
+the hold repairs of the variant were given a setup margin of 30 ps for CF-2, the configuration a goal of 6 ps of hold
+for CF-5, and the SLVT check the final netlist for CF-10, and section 16 was corrected for CF-3, CF-4 and CF-6 to
+CF-11. The first layout met timing at its first placement: the skid's worst paths kept 14.5 and 21.6 ps of hold
+buffers on average against 52.0 and 76.6 ps before, the cost select's gate had +42.0 ps, and setup was +32.9 ps
+after the tree and +15.6 ps on global routes (run R45). It met one fault that the review had not named, a
+one-track M6 overflow at the queue stack's corner in the first global route, which the review's congestion case
+(CF-6) had placed after the repair instead. Hold at FF signed off at +8.2 ps against the goal of 6 ps (run R46).
+Attempt 2 of section 16.8, which CF-3 and CF-4 bound, was not needed and not tried.
