@@ -159,15 +159,15 @@ change's patches in eco/NAME, on the routed database of the head.
 | models/ | Behavioural models of the two SRAM macros |
 | model/ | Bit-exact reference model and its vector generator |
 | tb/ | Self-checking top-level testbench and its bound assertions, as locked |
-| tests/ | Generated test vectors and own-check cases (tests/cases), with the abstracts of releases 1.1 and 2.0 |
+| tests/ | Generated test vectors and own-check cases (tests/cases), with the abstracts of releases 1.1, 2.0 and 2.1 |
 | constraints/ | SDC of the functional and shift modes, for both grades |
-| flow/ | Layout stages and their settings, with the pin table of release 1.1, and the compact derivative's settings in flow/settings/compact |
+| flow/ | Layout stages and their settings, with the pin table of release 1.1, the compact derivative's settings in flow/settings/compact and those at the fast grade in flow/settings/compact_fast |
 | eco/ | Functional ECO scripts and make targets, the record of release 1.1 (eco/repeated_search) and release 2.2's power-grid ECO (eco/queue_straps) |
 | scripts/ | Own checks |
 | tools/ | Tool commands, synthesis script and tool versions |
 | signoff/ | Sign-off configurations of both grades of releases 2.0 and 2.2 and of the compact derivative at each grade, locked limits and pending list |
 | doc/ | Specification, interface specification, design review and integration notes |
-| runs/ | Run table, run records and the layout picture |
+| runs/ | Run table, run records and the layout pictures |
 
 Required tools: the sign-off command `signoff` (the project's sign-off, and only SIGNOFF PASS is signed off), the
 synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
