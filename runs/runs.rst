@@ -78,6 +78,8 @@ R46    047d033          Compact at 800 ps: recorded  +35.8      0       +8.2    
                         sign-off
 R47    111ae0a (v2.3)   Compact at 800 ps: release   +35.8      0       +8.2     0         0           38881  6,180 cells
                         run
+R48    fdb4626          make signoff, clean clone,   +35.8      0       +8.2     0         0           38881  6,180 cells
+                        six configurations
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 The power-grid ECO's runs add the frozen check's figures against release 2.0's final layout and the drop on each rail
@@ -110,8 +112,8 @@ r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst, r33_comp
 r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signoff.rst, r37_compact_release.rst
 and r38_make_signoff.rst, and for release 2.2 in r39_grid_estimates.rst, r40_grid_first_build.rst and
 r41_grid_recorded_signoff.rst, r42_grid_release.rst and r43_make_signoff.rst, and for release 2.3 in
-r44_compact_reading.rst, r45_compact_fast_layout.rst, r46_compact_fast_recorded_signoff.rst and
-r47_compact_fast_release.rst. From R25 to R32, WNS is at
+r44_compact_reading.rst, r45_compact_fast_layout.rst, r46_compact_fast_recorded_signoff.rst,
+r47_compact_fast_release.rst and r48_make_signoff.rst. From R25 to R32, WNS is at
 the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
 889 ps, and R33's WNS is after the clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the
 standard grade's slack 89 ps more, and their overflow is that of a global route of the finished layout. Release 2.3's

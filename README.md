@@ -54,9 +54,10 @@ estimates. Flat timing across a hierarchy does not arise, because the block is o
 ## Status and open items
 
 Release 2.3, the compact derivative at the fast grade, is signed off with its goals of at most 2.0% drop per rail and
-at least 6 ps of hold (runs R46 and R47). Release 2.2 is signed off at both grades (runs R41 and R42). Release 2.0 stays
-signed off and buildable at the head (runs R28 and R43), and so does release 2.1's compact derivative (runs R36 and
-R43). [signoff/pending](signoff/pending) is empty, so no check of any of the six configurations is open.
+at least 6 ps of hold (runs R46 and R47), and `make signoff` builds and signs off all six configurations from a clean
+clone in 82 min, with every layout's final DEF equal to its recorded one (run R48). Release 2.2 is signed off at both
+grades (runs R41 and R42), and releases 2.0 and 2.1 stay signed off and buildable at the head (runs R28, R36 and
+R48). [signoff/pending](signoff/pending) is empty, so no check of any of the six configurations is open.
 
 Open items and known weaknesses:
 
@@ -188,8 +189,10 @@ over the derivative's. Its plan is the specification's section 16, written from 
 buffers), and reviewed in the design review's section 6 before the first layout. Built at 800 ps with the hold repairs
 keeping 30 ps of setup, the layout met timing at its first placement, and one M6 track of overflow at the queue
 stack's corner was cleared by reserving 10% of M4 in place of 20% (run R45). The recorded sign-off (run R46) and the
-release run (run R47, 29 checks, the record 17 of 17) passed. Its figures are those of the table above, and the
-integration notes' section 15 gives the views that a parent of release 2.1 takes again.
+release run (run R47, 29 checks, the record 17 of 17) passed, and `make signoff` on a clean clone rebuilt all four
+layouts byte for byte and passed all six configurations, every own check and both ECO self-tests in 82 min (run R48).
+Its figures are those of the table above, and the integration notes' section 15 gives the views that a parent of
+release 2.1 takes again.
 
 ### Release 2.2
 
