@@ -16,8 +16,10 @@ stopped on one overflowing edge:
 The edge lies at the south-west corner of queue macro 1 (x = 110.342 um, y = 49.92 um). Eight of the eleven nets on
 it are the bank read select's AND-OR stages, which take banks 0 and 1 at x = 58 to 71 um and banks 2 and 3 at x = 127
 to 139 um, along the top of the network band. The macro blocks M2 and M4 above y = 49.92 um, so in the gcell row that
-straddles its edge only M6 carries them east. Three global routes from the tree's database, in a scratch tree with
-one setting changed each, were read before any change was committed:
+straddles its edge only M6 carries them east. Three global routes from the tree's database were read before any
+change was committed. Each ran the committed global-route stage in a scratch worktree with one line of the route
+settings changed, started by a shell script that is not kept in the repository. The last row is the setting that
+was then committed and rebuilt through make.
 
 ==========================================  ===========================  ===========================  ===========
 Route reservation                           First route                  Route after repair           Setup, GR
