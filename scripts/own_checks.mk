@@ -7,7 +7,7 @@ PIN_REFERENCE     = tests/cases/$(if $(filter compact_fast,$(VARIANT)),release_2
 CONGESTION_REPORT = $(BUILD)/reports/network_band_congestion.rpt
 
 .PHONY: check-lef check-lef-self-test check-pin-order check-pin-order-self-test congestion-report \
-        congestion-report-self-test
+        congestion-report-self-test keep-congestion-report
 
 # Abstract against release 1.1, and the compact derivative's at the fast grade against release 2.1
 # The layout is not rebuilt here, so a missing LEF fails the check.
@@ -32,4 +32,26 @@ congestion-report:
 
 # CI stops before the global route, so the self-test plants its faults into the committed report of run R17.
 congestion-report-self-test:
-	@tclsh scripts/check_congestion.tcl --self-test runs/network_band_congestion.rpt $(CHECKS)/congestion_self_test
+	@tclsh scripts/check_congestion.tcl --self-test runs/network_band_congestion_release_1.0.rpt \
+	    $(CHECKS)/congestion_self_test
+
+# The band's congestion report is a hand-off deliverable of each product. This copies the variant's report to runs/,
+# headed by a line that names its writer, the product, the run (RUN=Rnn) and the commit of this checkout, and only
+# from a layout whose final DEF is the recorded one (runs R28, R36, R40 and R45). Run it in the clean checkout that
+# built the layout.
+RELEASE_full            := 2.0
+RELEASE_compact         := 2.1
+RELEASE_grid            := 2.2
+RELEASE_compact_fast    := 2.3
+RECORDED_DEF_full         := 8380767af5a3134e902e
+RECORDED_DEF_compact      := 36b480aeae512053fc80
+RECORDED_DEF_grid         := 6ca692af1bfcfa30289e
+RECORDED_DEF_compact_fast := 90c099a1d93cc9d646f3
+CONGESTION_WRITER := $(if $(filter grid,$(VARIANT)),eco/queue_straps/straps.tcl,flow/global_route.tcl)
+CONGESTION_ROUTE  := $(if $(filter grid,$(VARIANT)),a global route of the finished layout with the new straps as \
+                       obstructions,the global route that detailed routing followed)
+
+keep-congestion-report:
+	@tclsh scripts/keep_congestion_report.tcl $(CONGESTION_REPORT) $(FINAL)/$(TOP).def \
+	    "$(RECORDED_DEF_$(VARIANT))" $(CONGESTION_WRITER) "$(CONGESTION_ROUTE)" "release $(RELEASE_$(VARIANT))" \
+	    "$(RUN)" runs/network_band_congestion_release_$(RELEASE_$(VARIANT)).rpt
