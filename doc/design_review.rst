@@ -694,6 +694,11 @@ for CF-5, and the SLVT check the final netlist for CF-10, and section 16 was cor
 CF-11. The first layout met timing at its first placement: the skid's worst paths kept 14.5 and 21.6 ps of hold
 buffers on average against 52.0 and 76.6 ps before, the cost select's gate had +42.0 ps, and setup was +32.9 ps
 after the tree and +15.6 ps on global routes (run R45). It met one fault that the review had not named, a
-one-track M6 overflow at the queue stack's corner in the first global route, which the review's congestion case
-(CF-6) had placed after the repair instead. Hold at FF signed off at +8.2 ps against the goal of 6 ps (run R46).
-Attempt 2 of section 16.8, which CF-3 and CF-4 bound, was not needed and not tried.
+one-track M6 overflow at queue macro 1's south-west corner in the first global route, on the bank read select's
+wires along the band's top edge, which the review's congestion case (CF-6) had placed after the repair instead. Of
+three trial global routes, only 10% of M4 held back in place of 20% cleared it, and the variant takes that setting;
+the band's planned attempts 2 and 3 were not tried (section 16.8). The band's zero overflow is then measured with
+less of M4 held back than in release 2.1 (an M4 resource of 450,626 against 403,290), so the room on M4 at that corner
+rests on the detailed router's clean result (run R45) and on sign-off, not on the global route's margin (section
+16.5). Hold at FF signed off at +8.2 ps against the goal of 6 ps (run R46). Attempt 2 of section 16.8 for setup,
+which CF-3 and CF-4 bound, was not needed and not tried.

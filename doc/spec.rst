@@ -1006,8 +1006,16 @@ The layout is built at 800 ps from the floorplan on, so every repair judges setu
   cells, so even if every cell on them went to SLVT the share would stay under 10%, well inside 28%, and the SLVT check
   holds it to the limit on the placed netlist.
 * Placement density. It stays 0.55. At 0.60 and at 0.50 the band overflowed (run R33), and 0.50 cost 44 ps of setup.
-* Route adjustments. They stay 0.20 on M2 to M5 and 0.10 on M6 and M7 (section 14.8). The repairs' cells at 800 ps
-  fall mostly in the centre gap above the band (16.5).
+* Route adjustments. The global route holds back 20% of the tracks on M2, M3 and M5, 10% on M4 and 10% on M6 and M7
+  for the detailed router (``flow/settings/compact_fast/route.tcl``), where release 2.1 holds back 20% on M2 to M5
+  (section 14.8) and release 2.0 25%. The plan kept release 2.1's 20% on M4. At that setting the first global route
+  at 800 ps overflowed by one M6 track at one gcell edge, (110.58, 49.59) to (111.15, 50.16) um, at the south-west
+  corner of queue macro 1, whose edge lies at x = 110.342 um and y = 49.92 um (run R45). Eight of the eleven nets on
+  that edge are stages of the bank read select's AND-OR tree, which join banks 0 and 1 (x = 58 to 71 um) to banks 2
+  and 3 (x = 127 to 139 um) along the top of the network band. The macro blocks M2 and M4 above y = 49.92 um, so in
+  the gcell row that straddles its edge only M6 carries them east. With 10% held back on M4, the horizontal demand
+  stays below the macro's edge and both global routes are clean. Section 16.5 gives what that costs and section 16.8
+  the trial routes that chose it.
 * Hold margins. Hold repair keeps 10 ps after the tree and at the global route and 6 ps in the routed ECO, as in
   section 14.7. Release 2.1 kept +8.6 ps at FF, on ``scan_in[6]`` to a column register's scan input, which the skid
   change does not touch. At 800 ps the ECO's setup repair acts after its hold repair and may take hold back, so the
@@ -1031,6 +1039,19 @@ register and the SAD groups' window and block registers are among release 2.1's 
 therefore measured, not estimated: each attempt reports the cells and area that each repair adds and the band's
 overflow after both global routes, and the global-route stage stops on any overflow. The detailed route starts only
 with none.
+
+As built (run R45), the repair on global routes added 809 cells and 77.1 um2 (38,072 to 38,881 cells), and the band's
+congestion report of the route that the detailed router followed shows no overflow on M2 to M7, in the band or over
+the die (``runs/network_band_congestion_release_2.3.rpt``, kept by run R49). That zero is measured with 10% of M4
+held back, against 20% in release 2.1 and 25% in release 2.0, so the global router counts more M4 capacity than in
+release 2.1: an M4 resource of 450,626 in release 2.3's report against 403,290 in release 2.1's
+(``runs/network_band_congestion_release_2.1.rpt``), and an M4 usage of 29.60% against 32.90%. The global route's
+margin therefore does not show that M4 has as much room as in release 2.1. The evidence that M4 has room at the queue
+stack's corner is the detailed router's result, 0 violations and 0 antenna violations (run R45), and sign-off
+(runs R46 and R47). Sign-off's DRC runs the deck on a sample of windows: in run R47 it ran on 59 of the die's 294,
+and none of them lies within 13 um of that corner. Three more draws of the DRC check alone (``--seed`` 1, 2 and 3,
+run R49) each ran on 59 windows and found no violation, and the third draw holds a window, (105.8, 47.6) to (116.7,
+58.5) um, over the corner's edge.
 
 16.6 Drop at the fast grade's power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1078,6 +1099,27 @@ at a cause of section 16.2, are these.
   repair run again after its setup repair.
 * Band overflow. (1) Density 0.55 and a 20% reservation. (2) Padding of the cells under the centre gap, read at the
   global route only. (3) Density set from the congestion map's hot edges.
+
+The planned band attempts were aimed at an overflow inside the band after the repair on global routes, as in run R33.
+Attempt 1 instead overflowed in the first global route, by one M6 track at queue macro 1's south-west corner on the
+band's top edge (section 16.4). Three global routes from the tree's database were then read, each with one line of
+the route settings changed (run R45; they ran in a scratch worktree from a script that is not kept):
+
+==========================================  ===========================  ===========================  ===========
+Route reservation                           First route                  Route after repair           Setup, GR
+==========================================  ===========================  ===========================  ===========
+M2 to M5 20%, M6 and M7 10% (attempt 1)     1 edge, M6, (110.6, 49.6)    not reached                  -
+M6 and M7 5%                                1 edge, the same capacity    not reached                  -
+M2 to M5 15%                                0                            1 edge, (112.3, 38.2)        -
+M4 10%, M2, M3 and M5 20%, M6 and M7 10%    0                            0                            +15.6 ps
+==========================================  ===========================  ===========================  ===========
+
+A smaller reserve on M6 left the edge's capacity at 11 tracks, so the edge is set by the macro's corner, not by the
+reservation, and a smaller reserve on all of M2 to M5 moved the overflow into the band after the repair. The last
+row was committed and the layout rebuilt from the floorplan, and its detailed route was clean (run R45). Attempts 2
+and 3 of the band, padding under the centre gap and density from the hot edges, were not tried: they act on cell
+density in the band, and the edge's capacity is set by the macro, not by the cells near it. Nor were attempts 2 and 3
+of setup and hold tried, since attempt 1 met both. Section 16.5 gives what the smaller M4 reserve costs.
 * Drop of at most 2.0%. (1) The 3.6 um grid. (2) and (3) Straps over the queue stack as in section 15.
 
 A target that three such attempts miss stays in ``signoff/pending`` with its best figure and its cause, and the
