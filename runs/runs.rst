@@ -80,6 +80,9 @@ R47    111ae0a (v2.3)   Compact at 800 ps: release   +35.8      0       +8.2    
                         run
 R48    fdb4626          make signoff, clean clone,   +35.8      0       +8.2     0         0           38881  6,180 cells
                         six configurations
+R49    d32fa53          Four layouts rebuilt from a  -          -       -        0         0           -      -
+                        clean clone, congestion
+                        reports kept
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 The power-grid ECO's runs add the frozen check's figures against release 2.0's final layout and the drop on each rail
@@ -113,11 +116,13 @@ r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signof
 and r38_make_signoff.rst, and for release 2.2 in r39_grid_estimates.rst, r40_grid_first_build.rst and
 r41_grid_recorded_signoff.rst, r42_grid_release.rst and r43_make_signoff.rst, and for release 2.3 in
 r44_compact_reading.rst, r45_compact_fast_layout.rst, r46_compact_fast_recorded_signoff.rst,
-r47_compact_fast_release.rst and r48_make_signoff.rst. From R25 to R32, WNS is at
+r47_compact_fast_release.rst and r48_make_signoff.rst, and for the network band's congestion reports of every
+release in r49_congestion_reports.rst. From R25 to R32, WNS is at
 the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
 889 ps, and R33's WNS is after the clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the
 standard grade's slack 89 ps more, and their overflow is that of a global route of the finished layout. Release 2.3's
-runs (R44 on) are at 800 ps; R44 times release 2.1's routed layout at that period. From
+runs (R44 on) are at 800 ps; R44 times release 2.1's routed layout at that period. R49's overflow is that of the
+four layouts' committed congestion reports, and its DRC count that of three further DRC draws on release 2.3. From
 R13 on, the flow's routed figures come from the sign-off extraction, one mode at one
 corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-
 off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's

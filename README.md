@@ -41,7 +41,7 @@ derivatives' own layouts. Release 2.0's figures are in the release history below
 | Clock gating | every register group with an enable | 38 clock gates, gating report passes (R46) | 38 clock gates, gating report passes (R41) | the same layout (R41) | 38 clock gates, gating report passes (R36) |
 | Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R46) | routed so, DRC 0 on the sampled windows, LVS clean (R41) | the same layout (R41) | routed so, DRC 0 on the sampled windows, LVS clean (R36) |
 | Power on the workload at TT | none set | 51.83 mW at 1.25 GHz (R46) | 51.83 mW at 1.25 GHz (R41) | 46.75 mW at 1.125 GHz (R41) | 46.66 mW at 1.125 GHz (R36) |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R46) | 0 on M2 to M7 (R41) | the same layout (R41) | 0 on M2 to M7 (R36) |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R46), [report](runs/network_band_congestion_release_2.3.rpt) (R49) | 0 on M2 to M7 (R41), [report](runs/network_band_congestion_release_2.2.rpt) (R49) | the same layout (R41) | 0 on M2 to M7 (R36), [report](runs/network_band_congestion_release_2.1.rpt) (R49) |
 | Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R46) | 10,836 (R41) | 10,836 (R41) | 10,836 (R36) |
 | Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R46) | 0 cycles (R41) | 0 cycles (R41) | 0 cycles (R36) |
 | Size | about 33,000 cells, the specification's planned size | 32,914 at synthesis, release 2.0's netlist, 38,881 routed (R46) | 32,914 at synthesis, 38,714 routed (R41) | the same layout (R41) | 32,914 at synthesis, release 2.0's netlist, 39,014 routed (R36) |
@@ -51,26 +51,44 @@ derivatives' own layouts. Release 2.0's figures are in the release history below
 Timing of paths through the SRAM macros, the power and the IR drop rest on the SRAMs' typical-only views and are
 estimates. Flat timing across a hierarchy does not arise, because the block is one level.
 
+The network band's congestion report of each released layout is committed as the flow wrote it, for the layout whose
+final DEF is the recorded one (run R49): release 2.0's in
+[runs/network_band_congestion_release_2.0.rpt](runs/network_band_congestion_release_2.0.rpt), release 2.1's in
+[runs/network_band_congestion_release_2.1.rpt](runs/network_band_congestion_release_2.1.rpt), release 2.2's, from its
+own congestion check, in [runs/network_band_congestion_release_2.2.rpt](runs/network_band_congestion_release_2.2.rpt),
+and release 2.3's in [runs/network_band_congestion_release_2.3.rpt](runs/network_band_congestion_release_2.3.rpt).
+Release 1.0's (run R17) is [runs/network_band_congestion_release_1.0.rpt](runs/network_band_congestion_release_1.0.rpt).
+
 ## Status and open items
 
 Release 2.3, the compact derivative at the fast grade, is signed off with its goals of at most 2.0% drop per rail and
 at least 6 ps of hold (runs R46 and R47), and `make signoff` builds and signs off all six configurations from a clean
 clone in 82 min, with every layout's final DEF equal to its recorded one (run R48). Release 2.2 is signed off at both
 grades (runs R41 and R42), and releases 2.0 and 2.1 stay signed off and buildable at the head (runs R28, R36 and
-R48). [signoff/pending](signoff/pending) is empty, so no check of any of the six configurations is open.
+R48). [signoff/pending](signoff/pending) is empty, so no check of any of the six configurations is open. The table's
+figures come from the recorded sign-off runs R36 (commit f7857ec), R41 (commit ad17f56) and R46 (commit 047d033).
+`make signoff` at commit fdb4626 (run R48) gave the same verdicts on layouts whose final DEFs equal those runs', and a
+clean clone of commit d32fa53 rebuilt all four layouts with the same final DEFs and wrote the congestion reports
+committed under runs/ (run R49).
 
 Open items and known weaknesses:
 
 - The compact derivative's zero overflow in the network band rests on a global-route adjustment of 0.20 on M2 to M5,
   against 0.25 in release 2.0. The detailed router finished without violations, but the band under the centre gap
-  has less routing margin than release 2.0's. Release 2.3 reserves only 10% of M4, since at 20% one M6 edge at the
-  queue stack's corner overflowed by a track in the first global route (run R45). Its detailed route was clean, but
-  M4 keeps less room for the detailed router there than in the other products.
+  has less routing margin than release 2.0's.
+- Release 2.3 holds back only 10% of M4 for the detailed router, against 20% in release 2.1 and 25% in release 2.0,
+  since at 20% one M6 edge at queue macro 1's south-west corner, on the bank read select's wires, overflowed by a
+  track in the first global route (run R45). Its zero band overflow is measured at that setting, with an M4 resource
+  of 450,626 against 403,290 in release 2.1's report, so the global route's margin does not show that M4 has room at
+  that corner. The evidence is the detailed router's result (0 violations, run R45) and sign-off (runs R46 and R47),
+  whose sampled DRC windows in run R47 miss the corner; one of three further DRC draws covers it, with no violation
+  (run R49). The band's planned attempts 2 and 3 (cell padding, density from the hot edges) were not tried
+  (specification, sections 16.4, 16.5 and 16.8).
 - Hold at FF is +6.2 ps for release 2.2, +5.5 ps for release 2.0, +8.6 ps for the derivative and +8.2 ps for release
   2.3. A parent that times the block flat can read hold inside it a few picoseconds worse than the block alone, so the
   parent's flat timing must be checked at FF. Only release 2.3's configuration holds hold to 6 ps by a goal.
 - Release 2.3's layout closed on its first placement at 800 ps, so the second and third attempts planned in the
-  specification's section 16.8 (later skid clocks, gate placement, more hold margin, cell padding) were not tried.
+  specification's section 16.8 (later skid clocks, gate placement, more hold margin) were not tried.
   The skid registers' paths keep some hold buffers on their internal side (14.5 and 21.6 ps on average on their
   worst paths, run R45), which their slack of +38 ps and more absorbs.
 - Release 2.2's drops, 1.79% on VDD and 1.83% on VSS at the fast grade, now arise among cells that the ECO did not
@@ -117,40 +135,45 @@ Each product is signed off by a configuration of its own and held to its own loc
 | Release 2.2, standard grade | 889 ps, 1.125 GHz | `signoff/balsa_me_grid.toml` | `signoff/balsa_me.limits.toml` | `build/grid`, the same layout |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
-mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of release
-2.2 and of both compact derivatives, whose RTL and bench are the same. Synthesis and the layout flow then run at 800 ps through detailed placement and stop on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The placed netlist is proved
-equivalent to the RTL, the sign-off command's early check of both configurations runs on the placed DEF, and the
-project's floorplan, scan-target, SLVT, four-state, clock-gating and bound-assertion checks run with their
-self-tests, as do the self-tests of the drop-in, congestion and pin-order checks. Last, `make ci-compact` builds the
-compact derivative at 889 ps through detailed placement and runs its equivalence, early, floorplan, scan-target and
-SLVT checks, and `make ci-compact-fast` does the same for release 2.3's layout at 800 ps. Both fit CI's time, since
-each placement takes a few minutes.
+mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of release 2.2 and
+of both compact derivatives, whose RTL and bench are the same. Synthesis and the layout flow then run at 800 ps through
+detailed placement and stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply. The placed netlist is proved equivalent to the RTL, the sign-off command's early check of both
+configurations runs on the placed DEF, and the project's floorplan, scan-target, SLVT, four-state, clock-gating and
+bound-assertion checks run with their self-tests, as do the self-tests of the drop-in, congestion and pin-order checks.
+Last, `make ci-compact` builds the compact derivative at 889 ps through detailed placement and runs its equivalence,
+early, floorplan, scan-target and SLVT checks, and `make ci-compact-fast` does the same for release 2.3's layout at 800
+ps. Both fit CI's time, since each placement takes a few minutes.
 
 `make handoff` builds the layout to the hand-off views in `build/flow/final/`, with the ECO stage between detailed
-routing and the final database. Each view has a target of its own (`make gds`, `lef`, `liberty`, `netlist`, `spef`
-and `sdc`), `make check-views` reads them back, and the integration notes list the files in section 10.
+routing and the final database. Each view has a target of its own (`make gds`, `lef`, `liberty`, `netlist`, `spef` and
+`sdc`), `make check-views` reads them back, and the integration notes list the files in section 10.
 `make VARIANT=compact` runs the same targets for the compact derivative, in `build/compact`, with the standard grade's
-constraints only. Its settings in `flow/settings/compact` are laid over release 2.0's, and its pin table is written
-from release 2.0's by `make pin-plan`. The integration notes give its views in section 13. `make VARIANT=grid handoff`
-builds release 2.0's final database and runs the power-grid ECO of eco/queue_straps on a copy of it in `build/grid`
-(`make VARIANT=grid queue-straps-plan` prints its straps, vias and displaced nets without building), and the
-integration notes give its views in section 14. `make VARIANT=compact_fast` builds release 2.3, the compact derivative
-at 800 ps, in `build/compact_fast`, with the fast grade's constraints only. Its settings in
-`flow/settings/compact_fast` are laid over the derivative's, its abstract and pin order are held to release 2.1's
-(`tests/cases/release_2.1`), and the integration notes give its views in section 15. `make VARIANT=NAME reading`
-times a layout at another core period (`READ_PERIOD`, ps) and lists its endpoints by register and band, at the final
-stage or another (`READ_STAGE`) and for setup or hold (`READ_VIEW`).
+constraints only. Its settings in `flow/settings/compact` are laid over release 2.0's, and its pin table is written from
+release 2.0's by `make pin-plan`. The integration notes give its views in section 13. `make VARIANT=grid handoff` builds
+release 2.0's final database and runs the power-grid ECO of eco/queue_straps on a copy of it in `build/grid`
+(`make VARIANT=grid queue-straps-plan` prints its straps, vias and displaced nets without building), and the integration
+notes give its views in section 14. `make VARIANT=compact_fast` builds release 2.3, the compact derivative at 800 ps, in
+`build/compact_fast`, with the fast grade's constraints only. Its settings in `flow/settings/compact_fast` are laid over
+the derivative's, its abstract and pin order are held to release 2.1's (`tests/cases/release_2.1`), and the integration
+notes give its views in section 15. `make VARIANT=NAME reading` times a layout at another core period (`READ_PERIOD`,
+ps) and lists its endpoints by register and band, at the final stage or another (`READ_STAGE`) and for setup or hold
+(`READ_VIEW`).
 
 `make signoff` builds a clean clone to the views, release 2.0 and the derivative side by side (8 and 6 threads), then
-release 2.3's layout beside release 2.2's ECO (6 and 8 threads), runs the whole sign-off of all six configurations,
-two layouts at a time, and then on each layout every own check
-(`make own-checks`), the functional ECO scripts' self-test on release 2.0's database (`make eco-self-test`) and the
-power-grid ECO's self-test with a planted short (`make queue-straps-self-test`). The own checks are the floorplan, SLVT,
-four-state, scan shift, the clock report over every sink at SS and FF, view read-back, clock gating, bound assertions,
-the drop-in LEF comparison of release 2.0 and 2.2 against release 1.1 and of release 2.3 against release 2.1
-(`make check-lef`), the pin-order comparison of both derivatives and the network-band congestion report. The ECO scripts of eco/ take a change as `make eco-layout CHANGE=NAME`, with the
-change's patches in eco/NAME, on the routed database of the head.
+release 2.3's layout beside release 2.2's ECO (6 and 8 threads), runs the whole sign-off of all six configurations, two
+layouts at a time, and then on each layout every own check (`make own-checks`), the functional ECO scripts' self-test on
+release 2.0's database (`make eco-self-test`) and the power-grid ECO's self-test with a planted short
+(`make queue-straps-self-test`). The own checks are the floorplan, SLVT, four-state, scan shift, the clock report over
+every sink at SS and FF, view read-back, clock gating, bound assertions, the drop-in LEF comparison of release 2.0 and
+2.2 against release 1.1 and of release 2.3 against release 2.1 (`make check-lef`), the pin-order comparison of both
+derivatives and the network-band congestion report. The ECO scripts of eco/ take a change as
+`make eco-layout CHANGE=NAME`, with the change's patches in eco/NAME, on the routed database of the head.
+
+`make VARIANT=NAME keep-congestion-report RUN=Rnn` copies a product's network-band congestion report to
+`runs/network_band_congestion_release_X.rpt`, headed by a line that names the script that wrote it, the product's final
+DEF, the run and the commit. It refuses a checkout with uncommitted changes and a final DEF whose SHA-256 is not the
+recorded one, so it is run in the clean checkout that built the layout.
 
 ## Contents
 
@@ -164,11 +187,11 @@ change's patches in eco/NAME, on the routed database of the head.
 | constraints/ | SDC of the functional and shift modes, for both grades |
 | flow/ | Layout stages and their settings, with the pin table of release 1.1, the compact derivative's settings in flow/settings/compact and those at the fast grade in flow/settings/compact_fast |
 | eco/ | Functional ECO scripts and make targets, the record of release 1.1 (eco/repeated_search) and release 2.2's power-grid ECO (eco/queue_straps) |
-| scripts/ | Own checks |
+| scripts/ | Own checks and the generator of the committed congestion reports |
 | tools/ | Tool commands, synthesis script and tool versions |
 | signoff/ | Sign-off configurations of both grades of releases 2.0 and 2.2 and of the compact derivative at each grade, locked limits and pending list |
 | doc/ | Specification, interface specification, design review and integration notes |
-| runs/ | Run table, run records and the layout pictures |
+| runs/ | Run table, run records, the layout pictures and the network band's congestion report of each release (runs/network_band_congestion_release_*.rpt) |
 
 Required tools: the sign-off command `signoff` (the project's sign-off, and only SIGNOFF PASS is signed off), the
 synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
@@ -196,14 +219,14 @@ release 2.1 takes again.
 
 ### Release 2.2
 
-Release 2.2 is commit 12c1124, a metal-only ECO on release 2.0's final database, in eco/queue_straps. It adds three VDD and three VSS
-M5 straps over the queue macros, each with vias to the macros' M4 stripes, the M6 straps and the M8 straps, and four
-VSS strap segments on the two rows of the hottest VSS nodes, and reroutes the 123 signal nets that they displace.
-Its plan is the specification's section 15, reviewed in the design review's section 5 before the first build. The
-drop estimates of run R39 chose the chains to M8, and the first build and sign-off (run R40) met every limit and the
-2.0% goal, and failed only the frozen table's layer list, which names held layers. The recorded sign-off (run R41)
-and the release runs (run R42, 30 checks each, the record 17 of 17) passed at both grades. Its figures are those of
-the table above, and the integration notes' section 14 gives the views that change (GDS, DEF, SPEF and Liberty) and those
+Release 2.2 is commit 12c1124, a metal-only ECO on release 2.0's final database, in eco/queue_straps. It adds three VDD
+and three VSS M5 straps over the queue macros, each with vias to the macros' M4 stripes, the M6 straps and the M8
+straps, and four VSS strap segments on the two rows of the hottest VSS nodes, and reroutes the 123 signal nets that they
+displace. Its plan is the specification's section 15, reviewed in the design review's section 5 before the first build.
+The drop estimates of run R39 chose the chains to M8, and the first build and sign-off (run R40) met every limit and the
+2.0% goal, and failed only the frozen table's layer list, which names held layers. The recorded sign-off (run R41) and
+the release runs (run R42, 30 checks each, the record 17 of 17) passed at both grades. Its figures are those of the
+table above, and the integration notes' section 14 gives the views that change (GDS, DEF, SPEF and Liberty) and those
 that do not (LEF, netlist and SDC).
 
 ### Release 2.1
