@@ -1099,6 +1099,10 @@ at a cause of section 16.2, are these.
   repair run again after its setup repair.
 * Band overflow. (1) Density 0.55 and a 20% reservation. (2) Padding of the cells under the centre gap, read at the
   global route only. (3) Density set from the congestion map's hot edges.
+* Drop of at most 2.0%. (1) The 3.6 um grid. (2) and (3) Straps over the queue stack as in section 15.
+
+A target that three such attempts miss stays in ``signoff/pending`` with its best figure and its cause, and the
+release goes on.
 
 The planned band attempts were aimed at an overflow inside the band after the repair on global routes, as in run R33.
 Attempt 1 instead overflowed in the first global route, by one M6 track at queue macro 1's south-west corner on the
@@ -1120,7 +1124,4 @@ row was committed and the layout rebuilt from the floorplan, and its detailed ro
 and 3 of the band, padding under the centre gap and density from the hot edges, were not tried: they act on cell
 density in the band, and the edge's capacity is set by the macro, not by the cells near it. Nor were attempts 2 and 3
 of setup and hold tried, since attempt 1 met both. Section 16.5 gives what the smaller M4 reserve costs.
-* Drop of at most 2.0%. (1) The 3.6 um grid. (2) and (3) Straps over the queue stack as in section 15.
 
-A target that three such attempts miss stays in ``signoff/pending`` with its best figure and its cause, and the
-release goes on.

@@ -50,8 +50,8 @@ LEF             every layer from M1 to M9 and the implant layers blocked  M1 to 
                 over the whole outline, the pins and the M9 supply pins   gap of one spacing round each pin (456 rectangles), M8
                 included                                                  blocked whole, M9 left to the 22 supply straps
 SPEF            one file from the finish stage                            one file for each sign-off corner, from a stage of its own
-Liberty         written from func.sdc, so ``scan_en`` (held at 0) had    written from the routed stages' constraints, in which
-                no arc                                                    ``scan_en`` is free and bounded; it has setup arcs to both
+Liberty         written from func.sdc, so ``scan_en`` (held at 0)         written from the routed stages' constraints, in which
+                had no arc                                                ``scan_en`` is free and bounded; it has setup arcs to both
                                                                           clocks
 =============== ========================================================= =========================================================
 

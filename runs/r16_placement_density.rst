@@ -19,21 +19,21 @@ Because the worst internal paths lie in the packed region, one change was judged
 every other setting and the netlist unchanged (commit 6898ac6 with the one setting changed, built from synthesis to
 GDS on 4 threads in its own build folder). Its figures against those of the R8/R9 layout follow.
 
-==========================================  ===================  ===================
-Figure                                      Density 0.60 (R9)    Density 0.50
-==========================================  ===================  ===================
-Setup WNS at SS, global route (flow)        +32.2 ps             +81.3 ps
-Setup WNS at SS, routed (flow)              +29.7 ps             +88.0 ps
-Setup WNS at SS (sign-off, func)            +35.4 ps             +84.3 ps
-Setup WNS at FF (sign-off, func)            +200.5 ps            +222.0 ps
-Hold at SS / TT / FF (sign-off)             +26.7 / +15.5 / +9.1 +27.8 / +17.4 / +9.7
-Network-band overflow, M2 to M7             0                    0
-Network-band usage, busiest layer (M4)      18.5%                21.0%
-IR drop VDD / VSS (sign-off)                2.63% / 1.80%        2.57% / 1.94%
-Worst VDD drop in the array band            1.67%                1.49%
-Routed cells / cell area                    38,553 / 6,086.7 um2 39,247 / 6,138.1 um2
-Router and antenna violations               0 / 0                0 / 0
-==========================================  ===================  ===================
+==========================================  =====================  =====================
+Figure                                      Density 0.60 (R9)      Density 0.50
+==========================================  =====================  =====================
+Setup WNS at SS, global route (flow)        +32.2 ps               +81.3 ps
+Setup WNS at SS, routed (flow)              +29.7 ps               +88.0 ps
+Setup WNS at SS (sign-off, func)            +35.4 ps               +84.3 ps
+Setup WNS at FF (sign-off, func)            +200.5 ps              +222.0 ps
+Hold at SS / TT / FF (sign-off)             +26.7 / +15.5 / +9.1   +27.8 / +17.4 / +9.7
+Network-band overflow, M2 to M7             0                      0
+Network-band usage, busiest layer (M4)      18.5%                  21.0%
+IR drop VDD / VSS (sign-off)                2.63% / 1.80%          2.57% / 1.94%
+Worst VDD drop in the array band            1.67%                  1.49%
+Routed cells / cell area                    38,553 / 6,086.7 um2   39,247 / 6,138.1 um2
+Router and antenna violations               0 / 0                  0 / 0
+==========================================  =====================  =====================
 
 The sign-off figures of the 0.50 layout come from ``signoff run --only slack,ir,electrical`` (electrical passed 13 of
 13, slack 36 of 36, ir 2 of 2, 9 minutes on 4 cores). The worst VDD point did not move (the queue macros), and the
