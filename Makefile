@@ -413,7 +413,7 @@ bench:
 
 ci: bench timing equivalence early check-floorplan check-slvt self-test picture four-state four-state-self-test \
     gating-report gating-report-self-test assertions assertions-self-test check-lef-self-test \
-    congestion-report-self-test check-pin-order-self-test ci-compact ci-compact-fast
+    congestion-report-self-test check-pin-order-self-test check-docs check-docs-self-test ci-compact ci-compact-fast
 
 # The compact derivative through placement at each of its periods: its equivalence with the full-size netlist, its
 # early check on the placed DEF and its floorplan, scan and SLVT targets

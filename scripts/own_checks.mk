@@ -7,7 +7,7 @@ PIN_REFERENCE     = tests/cases/$(if $(filter compact_fast,$(VARIANT)),release_2
 CONGESTION_REPORT = $(BUILD)/reports/network_band_congestion.rpt
 
 .PHONY: check-lef check-lef-self-test check-pin-order check-pin-order-self-test congestion-report \
-        congestion-report-self-test keep-congestion-report
+        congestion-report-self-test keep-congestion-report check-docs check-docs-self-test
 
 # Abstract against release 1.1, and the compact derivative's at the fast grade against release 2.1
 # The layout is not rebuilt here, so a missing LEF fails the check.
@@ -55,3 +55,15 @@ keep-congestion-report:
 	@tclsh scripts/keep_congestion_report.tcl $(CONGESTION_REPORT) $(FINAL)/$(TOP).def \
 	    "$(RECORDED_DEF_$(VARIANT))" $(CONGESTION_WRITER) "$(CONGESTION_ROUTE)" "release $(RELEASE_$(VARIANT))" \
 	    "$(RUN)" runs/network_band_congestion_release_$(RELEASE_$(VARIANT)).rpt
+
+# Documents: every committed reStructuredText file is parsed by the distribution's docutils (python3-docutils) as a
+# renderer would, and the check fails on a message at warning level or above and on a bullet line joined to the
+# paragraph above it. Outside a git checkout the file list is empty, and an empty list fails.
+DOC_PYTHON ?= /usr/bin/python3
+
+check-docs:
+	@files=$$(git ls-files '*.rst' 2>/dev/null); $(DOC_PYTHON) scripts/check_docs.py $$files
+
+# The self-test plants each fault into copies of the specification.
+check-docs-self-test:
+	@$(DOC_PYTHON) scripts/check_docs.py --self-test doc/spec.rst $(CHECKS)/docs_self_test
