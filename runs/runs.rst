@@ -83,6 +83,8 @@ R48    fdb4626          make signoff, clean clone,   +35.8      0       +8.2    
 R49    d32fa53          Four layouts rebuilt from a  -          -       -        0         0           -      -
                         clean clone, congestion
                         reports kept
+R50    a1650a4          Document check: 3 faults at  -          -       -        -         -           -      -
+                        6ea3aa6, none at the head
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 The power-grid ECO's runs add the frozen check's figures against release 2.0's final layout and the drop on each rail
@@ -106,25 +108,23 @@ figure is the sign-off command's, from its own extraction, and the DRC count is 
 
 The records of the runs follow in r1_first_synthesis.rst, r2_placed.rst, r3_ci_placed.rst, r4_bench_apb_reset.rst,
 r5_first_routed.rst, r6_first_signoff.rst, r7_second_signoff.rst, r8_third_signoff.rst, r9_recorded_signoff.rst,
-r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst,
-r15_views.rst, r16_placement_density.rst, r17_recorded_signoff.rst, r18_make_signoff.rst,
-r19_release_make_signoff.rst, r20_release.rst, r21_edge_transfer_test.rst, r22_eco.rst, r23_eco_release.rst and
-r24_make_signoff.rst, and for release 2.0 in r25_fast_first_layout.rst, r26_fast_release_pins.rst,
-r27_queue_grid.rst, r28_fast_recorded_signoff.rst, r29_release.rst, r30_release_1.1_rebuild.rst and
-r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst, r33_compact_placement.rst,
-r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signoff.rst, r37_compact_release.rst
-and r38_make_signoff.rst, and for release 2.2 in r39_grid_estimates.rst, r40_grid_first_build.rst and
-r41_grid_recorded_signoff.rst, r42_grid_release.rst and r43_make_signoff.rst, and for release 2.3 in
-r44_compact_reading.rst, r45_compact_fast_layout.rst, r46_compact_fast_recorded_signoff.rst,
-r47_compact_fast_release.rst and r48_make_signoff.rst, and for the network band's congestion reports of every
-release in r49_congestion_reports.rst. From R25 to R32, WNS is at
-the fast grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at
-889 ps, and R33's WNS is after the clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the
-standard grade's slack 89 ps more, and their overflow is that of a global route of the finished layout. Release 2.3's
-runs (R44 on) are at 800 ps; R44 times release 2.1's routed layout at that period. R49's overflow is that of the
-four layouts' committed congestion reports, and its DRC count that of three further DRC draws on release 2.3. From
-R13 on, the flow's routed figures come from the sign-off extraction, one mode at one
-corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-
-off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's
-routed database. Its report is r22_eco_report.txt, written by eco/write_report.py, and its routed layout
-routed_eco.png.
+r10_make_signoff.rst, r11_clock_gating.rst, r12_bench_weaknesses.rst, r13_correlation.rst, r14_eco.rst, r15_views.rst,
+r16_placement_density.rst, r17_recorded_signoff.rst, r18_make_signoff.rst, r19_release_make_signoff.rst,
+r20_release.rst, r21_edge_transfer_test.rst, r22_eco.rst, r23_eco_release.rst and r24_make_signoff.rst, and for release
+2.0 in r25_fast_first_layout.rst, r26_fast_release_pins.rst, r27_queue_grid.rst, r28_fast_recorded_signoff.rst,
+r29_release.rst, r30_release_1.1_rebuild.rst and r31_make_signoff.rst, and for release 2.1 in r32_release_2.0_equal.rst,
+r33_compact_placement.rst, r34_compact_first_signoff.rst, r35_compact_grid.rst, r36_compact_recorded_signoff.rst,
+r37_compact_release.rst and r38_make_signoff.rst, and for release 2.2 in r39_grid_estimates.rst,
+r40_grid_first_build.rst and r41_grid_recorded_signoff.rst, r42_grid_release.rst and r43_make_signoff.rst, and for
+release 2.3 in r44_compact_reading.rst, r45_compact_fast_layout.rst, r46_compact_fast_recorded_signoff.rst,
+r47_compact_fast_release.rst and r48_make_signoff.rst, and for the network band's congestion reports of every release in
+r49_congestion_reports.rst, and for the document check in r50_document_check.rst. From R25 to R32, WNS is at the fast
+grade's 800 ps, and the standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at 889 ps, and
+R33's WNS is after the clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the standard grade's
+slack 89 ps more, and their overflow is that of a global route of the finished layout. Release 2.3's runs (R44 on) are
+at 800 ps; R44 times release 2.1's routed layout at that period. R49's overflow is that of the four layouts' committed
+congestion reports, and its DRC count that of three further DRC draws on release 2.3. From R13 on, the flow's routed
+figures come from the sign-off extraction, one mode at one corner a session, and agree with the sign-off command's
+within 0.5 ps (R13). runs/signoff.csv is written by the sign-off command's ``--record`` option (run R17), not by hand.
+The ECO of release 1.1 (R22) is built from release 1.0's routed database. Its report is r22_eco_report.txt, written by
+eco/write_report.py, and its routed layout routed_eco.png.

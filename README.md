@@ -69,7 +69,8 @@ R48). [signoff/pending](signoff/pending) is empty, so no check of any of the six
 figures come from the recorded sign-off runs R36 (commit f7857ec), R41 (commit ad17f56) and R46 (commit 047d033).
 `make signoff` at commit fdb4626 (run R48) gave the same verdicts on layouts whose final DEFs equal those runs', and a
 clean clone of commit d32fa53 rebuilt all four layouts with the same final DEFs and wrote the congestion reports
-committed under runs/ (run R49).
+committed under runs/ (run R49). The commits after d32fa53, up to a1650a4 and then run R50's record, change only
+documents, run records, the document check and CI (run R50), so those final DEFs and sign-off runs stand at the head.
 
 Open items and known weaknesses:
 
@@ -118,6 +119,8 @@ Open items and known weaknesses:
   vias to the cells' pins.
 - The hand-off timing models carry the block's derates in their setup and hold arcs but not in their clock-to-output
   arcs, so the parent must time the block with the 5% OCV derates on (run R15, integration notes).
+- The document check parses the reStructuredText files only, not README.md, and finds only "* " and "- " bullet lines
+  joined to a paragraph, not numbered ones (run R50).
 - The error counters (48 bits) and the window writer's row counters and place states (104 bits) are not gated,
   because the gating report cannot prove one load enable for registers whose load condition reads the register itself.
 
@@ -141,6 +144,9 @@ detailed placement and stop on an unconstrained endpoint, a constraint that matc
 unconnected supply. The placed netlist is proved equivalent to the RTL, the sign-off command's early check of both
 configurations runs on the placed DEF, and the project's floorplan, scan-target, SLVT, four-state, clock-gating and
 bound-assertion checks run with their self-tests, as do the self-tests of the drop-in, congestion and pin-order checks.
+The document check (`make check-docs`) parses every committed reStructuredText file with the distribution's docutils
+and fails on a message at warning level or above or on a bullet line joined to the paragraph above it; its self-test
+(`make check-docs-self-test`) plants four faults into copies of the specification (run R50).
 Last, `make ci-compact` builds the compact derivative at 889 ps through detailed placement and runs its equivalence,
 early, floorplan, scan-target and SLVT checks, and `make ci-compact-fast` does the same for release 2.3's layout at 800
 ps. Both fit CI's time, since each placement takes a few minutes.
@@ -187,7 +193,7 @@ recorded one, so it is run in the clean checkout that built the layout.
 | constraints/ | SDC of the functional and shift modes, for both grades |
 | flow/ | Layout stages and their settings, with the pin table of release 1.1, the compact derivative's settings in flow/settings/compact and those at the fast grade in flow/settings/compact_fast |
 | eco/ | Functional ECO scripts and make targets, the record of release 1.1 (eco/repeated_search) and release 2.2's power-grid ECO (eco/queue_straps) |
-| scripts/ | Own checks and the generator of the committed congestion reports |
+| scripts/ | Own checks, the document check and the generator of the committed congestion reports |
 | tools/ | Tool commands, synthesis script and tool versions |
 | signoff/ | Sign-off configurations of both grades of releases 2.0 and 2.2 and of the compact derivative at each grade, locked limits and pending list |
 | doc/ | Specification, interface specification, design review and integration notes |
@@ -195,7 +201,8 @@ recorded one, so it is run in the clean checkout that built the layout.
 
 Required tools: the sign-off command `signoff` (the project's sign-off, and only SIGNOFF PASS is signed off), the
 synthesis, layout, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD, KLayout,
-Yosys and Verilator, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Yosys and Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the distribution's
+python3-docutils, which `.ci/run` installs, for the document check.
 
 ## Release history
 
