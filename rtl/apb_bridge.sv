@@ -4,6 +4,7 @@
 module apb_bridge (
   input  logic        apb_clk,
   input  logic        apb_rst,
+  input  logic        apb_port_reset,
   input  logic        scan_en,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
@@ -30,6 +31,8 @@ module apb_bridge (
   localparam logic [1:0] RESPOND = 2'd3;
 
   logic [1:0]  state;
+  logic        pready;
+  logic        pslverr;
   logic        request;
   logic [11:0] hold_addr;
   logic [31:0] hold_wdata;
@@ -105,15 +108,15 @@ module apb_bridge (
     if (apb_rst) begin
       state       <= IDLE;
       request     <= 1'b0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
+      pready      <= 1'b0;
+      pslverr     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (apb_psel) begin
             if (core_reset_seen) begin
-              apb_pready  <= 1'b1;
-              apb_pslverr <= 1'b1;
+              pready      <= 1'b1;
+              pslverr     <= 1'b1;
               state       <= RESPOND;
             end else if (acknowledge_seen) begin
               state <= DRAIN;
@@ -125,8 +128,8 @@ module apb_bridge (
         end
         DRAIN: begin
           if (core_reset_seen) begin
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
+            pready      <= 1'b1;
+            pslverr     <= 1'b1;
             state       <= RESPOND;
           end else if (!acknowledge_seen) begin
             request <= 1'b1;
@@ -136,26 +139,31 @@ module apb_bridge (
         WAIT: begin
           if (core_reset_seen) begin
             request     <= 1'b0;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= 1'b1;
+            pready      <= 1'b1;
+            pslverr     <= 1'b1;
             state       <= RESPOND;
           end else if (acknowledge_seen) begin
             request     <= 1'b0;
-            apb_pready  <= 1'b1;
-            apb_pslverr <= response_error;
+            pready      <= 1'b1;
+            pslverr     <= response_error;
             state       <= RESPOND;
           end
         end
         default: begin
           if (apb_penable) begin
-            apb_pready  <= 1'b0;
-            apb_pslverr <= 1'b0;
+            pready      <= 1'b0;
+            pslverr     <= 1'b0;
             state       <= IDLE;
           end
         end
       endcase
     end
   end
+
+  // The response registers hold through the cycle in which the reset is first
+  // asserted, so the reset closes the port itself.
+  assign apb_pready  = pready && !apb_port_reset;
+  assign apb_pslverr = pslverr && !apb_port_reset;
 
   // Read data, loaded with the response and cleared when the transfer ends
   clock_gate u_read_data_gate (

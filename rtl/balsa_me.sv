@@ -49,14 +49,17 @@ module balsa_me (
   // ------------------------------------------------------------------
 
   logic rst;
+  logic port_reset;
   logic apb_rst;
+  logic apb_port_reset;
 
   reset_sync #(
     .HOLD_CYCLES(32)
   ) u_core_reset (
     .clk        (clk),
     .reset_n_raw(rst_n),
-    .reset      (rst)
+    .reset      (rst),
+    .port_reset (port_reset)
   );
 
   reset_sync #(
@@ -64,7 +67,8 @@ module balsa_me (
   ) u_apb_reset (
     .clk        (apb_clk),
     .reset_n_raw(apb_rst_n),
-    .reset      (apb_rst)
+    .reset      (apb_rst),
+    .port_reset (apb_port_reset)
   );
 
   // ------------------------------------------------------------------
@@ -73,37 +77,51 @@ module balsa_me (
 
   logic         window_beat_valid;
   logic         window_beat_ready;
-  logic [143:0] window_beat;
+  logic [144:0] window_beat;
+  logic         window_stale;
+  logic [3:0]   slot_valid;
+  logic         inval_event;
+  logic [3:0]   inval_mask;
   logic         block_beat_valid;
   logic         block_beat_ready;
   logic [128:0] block_beat;
 
+  // A beat that arrives for an invalid slot, or whose slot is invalidated
+  // while it waits here, carries a mark and is discarded at the ring.
+  assign window_stale = !slot_valid[win_slot];
+
   skid_buffer #(
-    .WIDTH(144)
+    .WIDTH  (145),
+    .MARKS  (1'b1),
+    .KEY_LSB(128)
   ) u_win_skid (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .in_valid (win_valid),
-    .in_ready (win_ready),
-    .in_data  ({win_row, win_col, win_slot, win_data}),
-    .out_valid(window_beat_valid),
-    .out_ready(window_beat_ready),
-    .out_data (window_beat)
+    .clk       (clk),
+    .rst       (rst),
+    .port_reset(port_reset),
+    .scan_en   (scan_en),
+    .in_valid  (win_valid),
+    .in_ready  (win_ready),
+    .in_data   ({window_stale, win_row, win_col, win_slot, win_data}),
+    .mark_keys (inval_mask & {4{inval_event}}),
+    .out_valid (window_beat_valid),
+    .out_ready (window_beat_ready),
+    .out_data  (window_beat)
   );
 
   skid_buffer #(
     .WIDTH(129)
   ) u_cur_skid (
-    .clk      (clk),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .in_valid (cur_valid),
-    .in_ready (cur_ready),
-    .in_data  ({cur_desc, cur_data}),
-    .out_valid(block_beat_valid),
-    .out_ready(block_beat_ready),
-    .out_data (block_beat)
+    .clk       (clk),
+    .rst       (rst),
+    .port_reset(port_reset),
+    .scan_en   (scan_en),
+    .in_valid  (cur_valid),
+    .in_ready  (cur_ready),
+    .in_data   ({cur_desc, cur_data}),
+    .mark_keys (4'd0),
+    .out_valid (block_beat_valid),
+    .out_ready (block_beat_ready),
+    .out_data  (block_beat)
   );
 
   // ------------------------------------------------------------------
@@ -122,11 +140,8 @@ module balsa_me (
   logic        lost_write;
   logic [15:0] lost_frame;
   logic [75:0] slot_state;
-  logic [3:0]  slot_valid;
   logic [3:0]  slot_acknowledged;
   logic [3:0]  slot_long_term;
-  logic        inval_event;
-  logic [3:0]  inval_mask;
   logic [2:0]  entries_held;
   logic        search_running;
   logic        drop_pulse;
@@ -134,25 +149,26 @@ module balsa_me (
   logic        framing_pulse;
 
   apb_bridge u_apb_bridge (
-    .apb_clk    (apb_clk),
-    .apb_rst    (apb_rst),
-    .scan_en    (scan_en),
-    .apb_paddr  (apb_paddr),
-    .apb_psel   (apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite (apb_pwrite),
-    .apb_pwdata (apb_pwdata),
-    .apb_prdata (apb_prdata),
-    .apb_pready (apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .clk        (clk),
-    .rst        (rst),
-    .core_access(core_access),
-    .core_write (core_write),
-    .core_addr  (core_addr),
-    .core_wdata (core_wdata),
-    .core_rdata (core_rdata),
-    .core_error (core_error)
+    .apb_clk       (apb_clk),
+    .apb_rst       (apb_rst),
+    .apb_port_reset(apb_port_reset),
+    .scan_en       (scan_en),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .clk           (clk),
+    .rst           (rst),
+    .core_access   (core_access),
+    .core_write    (core_write),
+    .core_addr     (core_addr),
+    .core_wdata    (core_wdata),
+    .core_rdata    (core_rdata),
+    .core_error    (core_error)
   );
 
   core_regs u_core_regs (
@@ -468,6 +484,7 @@ module balsa_me (
   cost_select u_cost_select (
     .clk            (clk),
     .rst            (rst),
+    .port_reset     (port_reset),
     .scan_en        (scan_en),
     .block_start    (block_start),
     .start_tag      (start_tag),

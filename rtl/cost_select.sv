@@ -5,6 +5,7 @@
 module cost_select (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_reset,
   input  logic        scan_en,
 
   input  logic        block_start,
@@ -327,9 +328,13 @@ module cost_select (
   // ------------------------------------------------------------------
 
   logic        result_clk;
+  logic        result_valid;
   logic        no_reference;
   logic [62:0] result_word;
 
+  // The port closes as the reset is asserted, a cycle before the register
+  // clears, so no result transfers at an edge at which the core is in reset.
+  assign res_valid    = result_valid && !port_reset;
   assign transfer     = res_valid && res_ready;
   assign result_load  = finished && !discard && (!res_valid || res_ready);
   assign no_reference = (searched == 4'd0);
@@ -359,11 +364,11 @@ module cost_select (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      res_valid <= 1'b0;
+      result_valid <= 1'b0;
     end else if (result_load) begin
-      res_valid <= 1'b1;
+      result_valid <= 1'b1;
     end else if (transfer || withdraw) begin
-      res_valid <= 1'b0;
+      result_valid <= 1'b0;
     end
   end
 

@@ -6,7 +6,8 @@ module reset_sync #(
 ) (
   input  logic clk,
   input  logic reset_n_raw,
-  output logic reset
+  output logic reset,
+  output logic port_reset
 );
 
   localparam int COUNT_BITS = $clog2(HOLD_CYCLES + 1);
@@ -30,7 +31,10 @@ module reset_sync #(
     end
   end
 
-  // The reset leaves from the second stage so that the domain takes it at the third edge after the pin falls.
-  assign reset = !released || (hold_count != COUNT_BITS'(HOLD_CYCLES));
+  // The domain enters reset at the second edge after the pin falls, when the second stage takes it, and the registers
+  // clear at the next edge. The ports close on the second stage alone, which keeps them off the reset's fan-out tree.
+  // It releases them first, while the registers that they gate are still clear.
+  assign reset      = !released || (hold_count != COUNT_BITS'(HOLD_CYCLES));
+  assign port_reset = !released;
 
 endmodule

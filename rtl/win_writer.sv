@@ -7,7 +7,7 @@ module win_writer (
   input  logic         scan_en,
   input  logic         beat_valid,
   output logic         beat_ready,
-  input  logic [143:0] beat,
+  input  logic [144:0] beat,
   input  logic [3:0]   slot_valid,
   input  logic         inval_event,
   input  logic [3:0]   inval_mask,
@@ -112,6 +112,7 @@ module win_writer (
   logic [5:0]                   beat_row;
   logic [7:0]                   beat_column;
   logic [1:0]                   beat_slot;
+  logic                         beat_stale;
   logic                         row_zero;
   logic [3:0]                   own;
   logic [3:0][7:0]              gap;
@@ -135,13 +136,14 @@ module win_writer (
   assign beat_row    = beat[143:138];
   assign beat_column = beat[137:130];
   assign beat_slot   = beat[129:128];
+  assign beat_stale  = beat[144];
   assign row_zero    = beat_row == 6'd0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       own[s]         = beat_slot == 2'(s);
       gap[s]         = beat_column - newest_column[s];
-      discard[s]     = !slot_valid[s] || (inval_event && inval_mask[s]);
+      discard[s]     = beat_stale || !slot_valid[s] || (inval_event && inval_mask[s]);
       first_start[s] = !has_newest[s] && row_zero;
       continues[s]   = has_newest[s] && gap[s] == 8'd0 && newest_filling[s] && beat_row == next_row[s];
       next_start[s]  = has_newest[s] && gap[s] != 8'd0 && !gap[s][7] && row_zero;
@@ -176,6 +178,30 @@ module win_writer (
   end
 
   assign beat_ready = ready[beat_slot];
+
+  // Head beat waiting for ring places
+  // Only a wait on current permission counts, and only once it has lasted a
+  // few cycles, since the registered permission trails the ring and queue.
+  logic [3:0] place_wait;
+  logic [1:0] place_wait_count;
+  logic       place_stalled;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      place_wait[s] = own[s] && next_start[s] && !discard[s] && !search_busy[s] && recent_start[s] == 2'b00 &&
+                      !start_permitted[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !beat_valid || place_wait == 4'd0) begin
+      place_wait_count <= 2'd0;
+    end else if (place_wait_count != 2'd3) begin
+      place_wait_count <= place_wait_count + 2'd1;
+    end
+  end
+
+  assign place_stalled = place_wait_count == 2'd3;
 
   // Target place
   // Place distances come from the registered newest place alone, so the late
@@ -398,6 +424,14 @@ module win_writer (
   logic [PLACES-1:0][1:0] query_states;
   logic [4:0]             held;
   logic [4:0]             passed;
+  logic                   head_start;
+  logic                   other_stalled;
+
+  // A start of the queried slot at the head of the stream has decided the
+  // columns below it, and a stalled beat of another slot holds back the
+  // queried slot's own beats, so both count before the beat is written.
+  assign head_start    = beat_valid && own[query_slot] && starts[query_slot] && !discard[query_slot];
+  assign other_stalled = place_stalled && beat_slot != query_slot;
 
   assign query_columns = place_column[query_slot];
   assign query_states  = place_state[query_slot];
@@ -405,6 +439,7 @@ module win_writer (
   always_comb begin
     logic [7:0] wanted;
     logic [7:0] lead;
+    logic [7:0] ahead;
     for (int j = 0; j < 5; j++) begin
       wanted                 = query_centre + 8'(j) - 8'd2;
       lead                   = wanted - newest_column[query_slot];
@@ -416,12 +451,13 @@ module win_writer (
           supply_place[4*j +: 4] = supply_place[4*j +: 4] | 4'(p);
         end
       end
-      passed[j] = has_newest[query_slot] && lead[7];
+      ahead                  = wanted - beat_column;
+      passed[j]              = (has_newest[query_slot] && lead[7]) || (head_start && ahead[7]);
     end
   end
 
   assign supply_ready = &held;
-  assign supply_never = |(~held & passed);
+  assign supply_never = |(~held & passed) || (!supply_ready && other_stalled);
 
   // ------------------------------------------------------------------
   // Ring invariant
