@@ -122,11 +122,13 @@ counted twice.
 ---------
 
 Both resets are active low and asynchronous to everything outside the block. Each enters a two-stage synchronizer of
-its own clock and no other logic, and every flip-flop has a synchronous reset or none. A domain takes its reset at the
-second rising edge of its clock after the pin falls, so each reset must be held low for at least three rising edges
-of its own clock, with the clock running. The core domain's internal reset is held for 32 more core cycles after
-``rst_n`` rises, so that the APB side always sees a core reset. Each reset may be asserted alone. The interface
-specification, section 11, gives what each does at the ports.
+its own clock and no other logic, and every flip-flop has a synchronous reset or none. A domain enters reset at the
+second rising edge of its clock after the pin falls, when its ports close, and its registers clear at the next edge,
+so each reset must be held low for at least three rising edges of its own clock, with the clock running. The core
+domain's internal reset is held for 32 more core cycles after ``rst_n`` rises, so that the APB side always sees a core
+reset. At power-up, ``rst_n`` rises only after ``apb_rst_n`` has been low for three rising edges of a running
+``apb_clk``. Each reset may be asserted alone after that. The interface specification, section 11, gives what each
+does at the ports.
 
 
 6. Scan

@@ -21,16 +21,16 @@ rst_n          in    1      async    Core reset, active low
 apb_clk        in    1               APB clock, 200 MHz, asynchronous to ``clk``
 apb_rst_n      in    1      async    APB reset, active low
 win_valid      in    1      clk      Window beat valid
-win_ready      out   1      clk      Window beat ready, driven from a register
+win_ready      out   1      clk      Window beat ready, driven from a register and the reset
 win_data       in    128    clk      Sixteen pixels of one row of one window column
 win_slot       in    2      clk      Reference slot, 0 to 3
 win_col        in    8      clk      Window column number, wraps from 255 to 0
 win_row        in    6      clk      Row of the column, 0 to 47
 cur_valid      in    1      clk      Current-block beat valid
-cur_ready      out   1      clk      Current-block beat ready, driven from a register
+cur_ready      out   1      clk      Current-block beat ready, driven from a register and the reset
 cur_data       in    128    clk      Descriptor, or sixteen pixels of one block row
 cur_desc       in    1      clk      1 on a descriptor beat, 0 on a row beat
-res_valid      out   1      clk      Result valid, driven from a register
+res_valid      out   1      clk      Result valid, driven from a register and the reset
 res_ready      in    1      clk      Result ready, acts in its own cycle
 res_data       out   64     clk      Result word, driven from a register
 apb_paddr      in    12     apb_clk  Byte address
@@ -68,7 +68,8 @@ when the result is withdrawn by an invalidation (section 9.4) or the core domain
 The APB port is an APB3 slave. An access has a setup phase with ``apb_psel`` and an access phase with ``apb_psel``
 and ``apb_penable``, and it ends at the ``apb_clk`` edge at which ``apb_pready`` is 1. ``apb_prdata`` and
 ``apb_pslverr`` are valid at that edge. Every access is carried out in the core domain and answered from there, so
-every access has wait states.
+every access has wait states, except one that ends with an error while the APB side sees the core domain in reset
+(section 11.1).
 
 
 3. Current-block stream
@@ -92,6 +93,9 @@ Bits       Field     Description
 [47:40]    lambda    Weight of the vector distance, unsigned, 0 to 255
 [127:48]             Ignored
 =========  ========  =====================================================================================
+
+Each descriptor's centre is newer than the previous descriptor's, or equal to it while the previous block still holds
+its entry.
 
 3.2 Queue
 ~~~~~~~~~
@@ -135,7 +139,8 @@ The window source must meet the following rules.
   that waits (section 4.3) holds back every beat behind it. The source must not send a column of one slot that has to
   wait for a ring place while a queued block still needs an unsent column of another slot, or the stream and the
   search wait for each other. Sending each column number for every valid slot before a later column number of any
-  slot meets this rule.
+  slot meets this rule when a slot made valid starts its new frame at or below the column number that the other slots
+  send next.
 * After firmware sets a slot valid, the source sends the new frame from a column that starts at row 0 (section 9.1).
 
 4.3 Ring and waiting beats
@@ -144,7 +149,7 @@ The window source must meet the following rules.
 Each slot keeps the last ten columns it has taken in a ring, which holds the five columns that the queued blocks need
 and up to five ahead of them. A beat that continues the slot's newest column with the next row, or that starts a newer
 column at row 0, is written into the ring. A beat that starts the next column takes the place of the oldest column in
-the ring, and it waits until that place is free. A place is free when it is empty or holds a lost column, or when its
+the ring, and it waits until that place is free. Two column starts of one slot are taken at least three cycles apart. A place is free when it is empty or holds a lost column, or when its
 column h meets both of these conditions:
 
 * h is below L - 1, that is (L - 1 - h) mod 256 lies in 1 to 127, where L is the centre column of the newest accepted
@@ -158,24 +163,33 @@ search reads the slot's bank pair in every cycle. Beats are taken strictly in or
 behind a waiting beat. While a beat waits, ``win_ready`` falls once the two-beat input buffer is full. A beat is never
 dropped for waiting.
 
-Beats for a slot that is not valid are taken and discarded, and they are not counted as errors.
+Beats for a slot that is not valid are taken and discarded, and they are not counted as errors. So is a beat that
+transferred while its slot was not valid, or whose slot was invalidated while the beat waited in the input buffer, even
+if the slot is valid again when the beat leaves the buffer.
 
 4.4 Supply of a search
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A search of a slot for a block with centre C is judged when the search reaches that slot. The three outcomes are
-listed below.
+A search of a slot for a block with centre C is judged when the search reaches that slot, and again in each cycle
+while it waits. The three outcomes are listed below. The first beat is the oldest beat in the input buffer, which the
+beats behind it cannot pass, so what it decides counts before it is written.
 
 =========  ========================================================  ======================================
 Outcome    Condition                                                 Result
 =========  ========================================================  ======================================
 Ready      Columns C - 2 to C + 2 are all held and completely        The slot is searched
            written
-Never      A needed column is not held complete and is not newer     The slot is left out for this block,
-           than the slot's newest column (it is the newest and       and its bit in ``searched`` is 0
-           lost, or it is older and gone or lost)
-Wait       Otherwise (a needed column is newer than the newest, or   The search waits for the stream
-           is the newest and still filling, or the ring is empty)
+Never      A needed column is not held complete, and it is not       The slot is left out for this block,
+           newer than the slot's newest column (it is older and      and its bit in ``searched`` is 0
+           gone or lost), or it is older than the column that a
+           first beat of the slot starts (the beat skips it or
+           makes it lost, section 10.1). Or the first beat is a
+           beat of another slot that waits for a ring place
+           (section 4.3), which holds back this slot's beats.
+Wait       Otherwise (a needed column is newer than the newest and   The search waits for the stream
+           than any column that a first beat of the slot starts,
+           or is the newest and still filling, or the ring is
+           empty)
 =========  ========================================================  ======================================
 
 
@@ -289,9 +303,9 @@ later access.
 
 The fields of the registers are listed below.
 
-============  =======  ============  =====================================================================
+============  =======  ============  ==============================================================================
 Register      Bits     Field         Description
-============  =======  ============  =====================================================================
+============  =======  ============  ==============================================================================
 SLOT0..3      [15:0]   frame         Frame number of the reference held in the slot
 SLOT0..3      [16]     valid         The slot can be searched
 SLOT0..3      [17]     long_term     The slot holds a long-term reference
@@ -299,11 +313,11 @@ SLOT0..3      [18]     acknowledged  The frame is acknowledged, so a lost-frame 
 LOST_FRAME    [15:0]   frame         Frame number F of the last report
 STATUS        [3:0]    valid         Valid flags of slots 0 to 3
 STATUS        [6:4]    entries       Queue entries held, 0 to 4
-STATUS        [8]      searching     A search is running
+STATUS        [8]      searching     A block's search has started and not ended, waits for window columns included
 WIN_ERRORS    [15:0]   dropped       Window beats dropped, saturating at 65,535
 WIN_ERRORS    [31:16]  lost          Window columns marked lost, saturating at 65,535
 CUR_ERRORS    [15:0]   framing       Framing errors of the current-block stream, saturating at 65,535
-============  =======  ============  =====================================================================
+============  =======  ============  ==============================================================================
 
 A SLOT write takes all four fields at once. A write that changes valid from 1 to 0 raises the invalidation of that
 slot (section 9.2). A write that changes valid from 0 to 1 makes the slot valid with an empty ring, and beats are
@@ -340,10 +354,11 @@ and ``cur_ready`` falls once four entries are held and the input buffer is full.
 Each slot has a frame number, a valid flag, a long-term flag and an acknowledged flag, all 0 after a core reset.
 Firmware sets them through SLOT0 to SLOT3.
 
-Firmware sets a slot valid only after the beats of the frame it held before have ended, and before the beats of the
-new frame begin. Beats of an invalid slot are discarded and a newly valid slot starts with an empty ring, so no pixel
-of the old frame is ever searched under the new frame number. A queued block whose first needed column is older than
-the first column sent after the slot became valid is searched without that slot.
+Firmware sets a slot valid only after the beats of the frame it held before have ended, and before the beats of the new
+frame begin. Beats of an invalid slot are discarded, those that wait in the input buffer included (section 4.3), and a
+newly valid slot starts with an empty ring, so no pixel of the old frame is ever searched under the new frame number. A
+queued block whose first needed column is older than the first column sent after the slot became valid is searched
+without that slot.
 
 9.2 Invalidation events
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +445,8 @@ in WIN_ERRORS.lost. A lost column is never searched, and a block that needs it l
 A new column that is d column numbers above the newest, with d greater than 1, leaves the d - 1 skipped column
 numbers absent. It replaces d places of the ring, and the columns held in the passed-over places are gone. A gap of
 ten or more empties the whole ring first. In both cases the beat waits until every place that it replaces is free, as
-section 4.3 defines. A block that needs a skipped column leaves the slot out.
+section 4.3 defines. A block that needs a skipped column, or the column that the beat marks lost, leaves the slot out
+from the cycle in which the beat is the first beat in the input buffer, before it is written (section 4.4).
 
 10.2 Current-block stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,8 +460,9 @@ that arrives while no block is loading is dropped and counted. Neither stream ca
 ----------
 
 Each reset pin enters a two-stage synchronizer of its own clock, and every flip-flop has a synchronous reset or none.
-A domain therefore takes its reset at the second rising edge of its own clock after the pin falls, and the ports show
-the reset values below from the third edge on. Until then the domain runs on.
+A domain therefore enters reset at the second rising edge of its own clock after the pin falls. Its ports show the
+reset values below from that edge on, so no transfer is taken at a later edge while the reset lasts, and its registers
+take their reset values at the next edge. Until the second edge the domain runs on.
 
 11.1 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~~
@@ -458,17 +475,18 @@ An APB access that reaches the core domain while it is in reset, or that waits t
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect. The APB domain keeps running. It learns of the start and
 end of the core reset through a synchronizer, and the 32-cycle hold makes sure that it sees every core reset. An
 access that overlaps the end of the core reset either completes normally or ends with ``apb_pslverr`` = 1 and no
-effect. Which of the two occurs is free. Firmware that waits for the core domain reads ID until the read ends without
-error.
+effect. Which of the two occurs is free. This covers every access whose setup phase ends before the fourth rising
+edge of ``apb_clk`` after ``win_ready`` and ``cur_ready`` rise. A later access completes normally. Firmware that waits
+for the core domain reads ID until the read ends without error.
 
-In the first core cycle after the internal reset ends, ``win_ready`` and ``cur_ready`` are 1, and a beat can transfer
-on either stream at the end of that cycle.
+``win_ready`` and ``cur_ready`` rise at the 35th rising edge of ``clk`` after ``rst_n`` rises (the 36th when ``rst_n``
+rises close to an edge), and a beat can transfer on either stream at the next edge.
 
 11.2 APB reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-While the APB domain is in reset, the APB side returns to idle and ``apb_pready`` and ``apb_pslverr`` are 0. The core domain
-keeps searching with its slot table, and its registers keep their values. An access in flight when the APB reset
+While the APB domain is in reset, the APB side returns to idle and ``apb_pready`` and ``apb_pslverr`` are 0. The core
+domain keeps searching with its slot table, and its registers keep their values. An access in flight when the APB reset
 begins gets no response. It takes effect in the core domain if the core side had already taken it, and is dropped
 otherwise. An access may begin in the first ``apb_clk`` cycle after ``apb_rst_n`` rises, and it completes normally.
 
@@ -487,7 +505,12 @@ Window beat and search read          Never on one bank pair in the same cycle. B
                                      is free, and it never changes a result, because a search starts only on complete
                                      columns and a beat never replaces a column that a queued block needs.
 Window beat and invalidation         The ring of the slot is emptied at the invalidation edge, and the pixels of a
-                                     beat for that slot never reach a search.
+                                     beat for that slot never reach a search, nor do those of a beat that waits in the
+                                     input buffer at that edge.
+Window beat and supply of a search   A first beat in the input buffer that starts a column of the searched slot
+                                     counts from the cycle in which it becomes the first beat. A first beat of another
+                                     slot counts once it has waited three cycles for a ring place, so a shorter wait
+                                     never leaves a slot out.
 Two register writes                  Never meet. Accesses reach the core domain one at a time in bus order, so a SLOT
                                      write and a LOST_FRAME write each have their own invalidation edge.
 Invalidation and search start        The start decision at the invalidation edge uses the cleared flags, so no search
@@ -498,7 +521,7 @@ SLOT write of valid and search       Free. A search that reaches the slot at the
 Descriptor and invalidation          A descriptor accepted at the invalidation edge counts as accepted after it. Its
                                      slot set is its request mask, and a slot of I in it is left out when the search
                                      reaches it. A descriptor passes through the two-beat input buffer before it is
-                                     accepted, so for one that transfers in the last few cycles before the edge the
+                                     accepted, so for one that transfers in the last two cycles before the edge the
                                      order is free.
 Queue load and re-queue              Independent. A re-queue keeps the block's entry and loads nothing, and loading
                                      goes on at the same edge.

@@ -102,8 +102,10 @@ Scan                  South, west half                   25    Shift-mode       
 
 The north edge carries 277 pins and the south edge 176. The budget of a stream applies to its ready as well, because
 the ready travels the same distance back. Budgets count from the mean clock arrival at the registers. Each output
-leaves from a register near its pin. Each stream input enters a two-entry skid buffer near its pin, so that its ready
-can come from a register. The second entry takes the one beat that still transfers after the buffer's output stops.
+leaves from a register near its pin, and the two readies, ``res_valid``, ``apb_pready`` and ``apb_pslverr`` then pass
+one gate that closes them as their domain enters reset. Each stream input enters a two-entry skid buffer near its pin,
+so that its ready can come from a register. The second entry takes the one beat that still transfers after the
+buffer's output stops.
 
 ``res_ready`` is the one input that acts in its own cycle. It drives the load enable of the result register and the
 release of the queue entry through a few gates next to the pin, because a registered ready would transfer a result
@@ -186,7 +188,8 @@ Unit                   Function
 ``apb_bridge``         APB3 slave on ``apb_clk``, which passes each access to the core domain by a request and
                        acknowledge handshake
 ``core_regs``          The registers, in the core domain behind the bridge
-``skid_buffer``        Two-entry input buffer of each stream, with its ready from a register
+``skid_buffer``        Two-entry input buffer of each stream, with its ready from a register, and in the window
+                       stream a discard mark on each entry for a slot that is invalid or invalidated
 Wrappers               ``sram_sp_256x128``, ``sram_1r1w_64x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``
 =====================  =========================================================================================
 
@@ -260,19 +263,23 @@ conditions are given in the interface specification, sections 4, 9, 10 and 12.
    dropped until one starts a column at row 0.
 3. Window reads. A block's search of a slot starts only when the slot's ring holds the five columns that the block
    needs, completely written. A slot whose ring can no longer supply them is left out for that block, and the result's
-   ``searched`` mask shows it. Otherwise the search waits for the stream. The window source streams every column of
+   ``searched`` mask shows it. So is a slot whose needed column the first beat in the input buffer skips or marks
+   lost, and a slot whose beats stand behind a first beat of another slot that waits for a ring place. Otherwise the
+   search waits for the stream. The window source streams every column of
    every valid slot, whatever the request masks say, because a re-queue can move a block to a slot that no block
    requested.
 4. Window writes. Let L be the centre column of the newest accepted descriptor. A new column waits until each place
    it replaces is empty or lost, or holds a column below L - 1 that no block holding a queue entry needs in any slot.
    Before the first descriptor after a core reset, new columns fill only empty places. Column numbers are compared
-   modulo 256.
+   modulo 256. The columns that a waiting new column skips, and the column that it marks lost, count for the searches
+   from the cycle in which it is the first beat in the input buffer (rule 3).
 5. Lost frame. A LOST_FRAME write of F invalidates every valid and unacknowledged slot whose frame number is F or
    later, compared modulo 2^16. A SLOT write that clears a valid flag invalidates that slot. The invalidation is one
    registered event that clears the valid flags, empties the rings, steers the search start decision, cancels the
    affected searches and withdraws the waiting result at one clock edge. A result that transfers at that edge
-   transfers before the invalidation. Beats of an invalid slot are discarded, and firmware sets a slot valid again
-   only after the old frame's beats have ended and before the new frame's begin.
+   transfers before the invalidation. Beats of an invalid slot are discarded, those that wait in the input buffer at
+   the invalidation edge included, and firmware sets a slot valid again only after the old frame's beats have ended
+   and before the new frame's begin.
 6. Cancel and re-queue. Each block carries a slot set, at first its request mask. When an invalidation hits the set,
    the set becomes the slots that are valid, acknowledged and long-term, any search of the block that has begun is
    cancelled and restarts from its first pass, and the result has ``requeued`` set. The set is replaced at each
@@ -286,11 +293,13 @@ conditions are given in the interface specification, sections 4, 9, 10 and 12.
    at its transfer edge.
 8. Queue entries. A block keeps its queue entry until its result transfers, so a re-queued block is searched from its
    own pixels.
-9. Core reset alone. While the core domain is in reset, ``win_ready``, ``cur_ready`` and ``res_valid`` are 0. An APB
+9. Core reset alone. The core domain enters reset at the second rising edge of ``clk`` after ``rst_n`` falls. From
+   that edge until the reset ends, ``win_ready``, ``cur_ready`` and ``res_valid`` are 0, so no transfer is taken. An APB
    access that reaches the core domain in reset, or waits there when the reset begins, ends with ``apb_pslverr`` and
    has no effect. Queue, ring, slot and counter state are cleared.
-10. APB reset alone. The core domain keeps searching with its current slot table. The handshake returns to idle on
-    both sides. An access in flight gets no bus response, and it is completed in the core domain if the core side had
+10. APB reset alone. The APB domain enters reset at the second rising edge of ``apb_clk`` after ``apb_rst_n`` falls,
+    and from that edge ``apb_pready`` and ``apb_pslverr`` are 0. The core domain keeps searching with its current slot
+    table. The handshake returns to idle on both sides. An access in flight gets no bus response, and it is completed in the core domain if the core side had
     already taken it and dropped otherwise.
 11. Framing. A descriptor inside a block, or a row beat without a descriptor, is counted in CUR_ERRORS and the partial
     block is dropped. The engine never hangs on a malformed stream. A window stream that stalls on a beat that can

@@ -138,7 +138,10 @@ error without raising the request. The core domain's internal reset lasts at lea
 it, and the core side sees the request fall two core cycles later. The request is therefore low before every core
 reset ends, and the flag is set in the first cycle after it, as with the mutant. Only an APB clock slower than about
 9 ns, which the specification does not allow, would let a request outlast the reset, and the real design would then
-wait for the request to fall rather than serve it, which no specified run can reach.
+wait for the request to fall rather than serve it, which no specified run can reach. This reason rests on the
+power-up order of the integration notes, section 5. If the core domain left reset before the APB domain had taken its
+first reset, a request that the APB side's power-up state holds high when the core domain leaves reset would be
+served by the mutant and not by the design.
 
 Not simulated on the mutated netlist. The runs of ``test=core_reset`` and ``test=random``, which reset the core in
 mid-traffic with APB accesses in flight, pass with the mutant in the sign-off check. It stays open because the check's
