@@ -1071,9 +1071,10 @@ module balsa_me_tb;
   bit         apb_chain       = 1'b0;
   bit         apb_chained     = 1'b0;
 
-  // In test=edges the master drives just after each APB edge, from reset on,
-  // because a drive at the edge itself is seen by the bridge at that edge or
-  // the next, depending on the simulator's order of processes.
+  // In test=edges and test=reset_edge the master drives just after each APB
+  // edge, from reset on, because a drive at the edge itself is seen by the
+  // bridge at that edge or the next, depending on the simulator's order of
+  // processes.
   real        apb_skew        = 0.0;
   longint     skew_ps         = 0;
   longint     setup_edge      = 0;
@@ -2863,6 +2864,539 @@ module balsa_me_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Helpers: hand-placed window columns and bounded result waits
+  // ----------------------------------------------------------------
+
+  int win_ready_high = -1;
+
+  always @(posedge clk)
+    if (win_ready)
+      win_ready_high = cycle;
+
+  function automatic void manual_column(int s, int column, int first_row, int last_row, int gen);
+    for (int r = first_row; r <= last_row; r++)
+      manual_beat(s, column, r, window_beat(gen, column, r));
+  endfunction
+
+  // Columns first to last of slots 0 and 1, one beat of each slot by turns
+  function automatic void manual_pairs(int first, int last);
+    for (int c = first; c <= last; c++)
+      for (int r = 0; r < 48; r++)
+        for (int s = 0; s < 2; s++)
+          manual_beat(s, c, r, window_beat(slot_gen[s], c, r));
+  endfunction
+
+  function automatic bit window_held();
+    return win_manual.size() != 0 || win_valid;
+  endfunction
+
+  // A hang is reported with the window port's state and the error counts.
+  task automatic result_within(int id, int limit, string what, output bit arrived);
+    int          start;
+    logic [31:0] errors;
+    start   = cycle;
+    arrived = 1'b1;
+    while (blk_state[id] != DONE) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        apb_read(ADDR_WIN_ERRORS, errors);
+        fail($sformatf("%s: no result for tag %0d within %0d cycles; win_ready 0 since cycle %0d, %0d window beats unsent, WIN_ERRORS 0x%08h",
+                       what, blk_tag[id], limit, win_ready_high + 1, win_manual.size(), errors));
+        arrived = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_result(int id, int limit, string what);
+    bit arrived;
+    result_within(id, limit, what, arrived);
+    if (!arrived)
+      finish_run();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: window gaps over needed columns
+  // ----------------------------------------------------------------
+
+  // Slot 0 jumps from column a + 4 to a + 15 while a block with centre a + 4
+  // needs a + 5 and a + 6 of it. Slot 1 goes on from a + 7 behind that start,
+  // which waits for its places until a descriptor with a newer centre.
+  task automatic gap_past_needed(int a, int gen);
+    int    id;
+    int    later;
+    bit    arrived;
+    string what;
+    what = $sformatf("gap of 11 after column %0d", (a + 4) & 255);
+    fw_slot(0, 100, 1'b1, 1'b1, 1'b1, gen);
+    fw_slot(1, 200, 1'b1, 1'b1, 1'b1, gen + 1);
+    manual_pairs(a, a + 4);
+    manual_column(1, a + 5, 0, 47, slot_gen[1]);
+    manual_column(1, a + 6, 0, 47, slot_gen[1]);
+    manual_column(0, a + 15, 0, 47, slot_gen[0]);
+    for (int c = a + 7; c <= a + 11; c++)
+      manual_column(1, c, 0, 47, slot_gen[1]);
+    id = planted_block(a + 4, 4'h3, 1, 0, 8);
+    blk_expect[id] = 4'h2;
+    send(id);
+    result_within(id, 40000, what, arrived);
+    if (!arrived) begin
+      win_manual.delete();
+      return;
+    end
+
+    // a + 3 and a + 4 are not below L - 1, so the start still waits
+    wait_cycles(200);
+    if (!window_held())
+      fail($sformatf("%s: column %0d of slot 0 was written while its places held needed columns", what,
+                     (a + 15) & 255));
+    later = planted_block(a + 9, 4'h3, 1, 0, 8);
+    blk_expect[later] = 4'h2;
+    send(later);
+    wait_result(later, 20000, {what, ", later block"});
+    wait_manual(2000, what);
+    check_errors(0, 0, 0, what);
+  endtask
+
+  // Slot 0 leaves column a + 4 after row 5 for a + 12, whose places hold a to
+  // a + 2, so the start marks a + 4 lost once those places are free.
+  task automatic gap_cuts_newest(int a, int centre, int gen);
+    int    id;
+    int    later;
+    bit    arrived;
+    string what;
+    what = $sformatf("gap of 8 from unfinished column %0d, centre %0d", (a + 4) & 255, centre & 255);
+    fw_slot(0, 100, 1'b1, 1'b1, 1'b1, gen);
+    fw_slot(1, 200, 1'b1, 1'b1, 1'b1, gen + 1);
+    manual_pairs(a, a + 3);
+    for (int c = a + 4; c <= a + 6; c++)
+      manual_column(1, c, 0, 47, slot_gen[1]);
+    manual_column(0, a + 4, 0, 5, slot_gen[0]);
+    manual_column(0, a + 12, 0, 47, slot_gen[0]);
+    manual_column(1, a + 7, 0, 47, slot_gen[1]);
+    id = planted_block(centre, 4'h3, 1, 0, 8);
+    blk_expect[id] = 4'h2;
+    send(id);
+    result_within(id, 20000, what, arrived);
+    if (!arrived) begin
+      win_manual.delete();
+      return;
+    end
+    if (!window_held())
+      fail($sformatf("%s: column %0d of slot 0 was written while its places held needed columns", what,
+                     (a + 12) & 255));
+
+    // With centre a + 2, a + 1 and a + 2 stay at or above L - 1 until a newer descriptor
+    if (centre - a < 4) begin
+      wait_cycles(200);
+      if (!window_held())
+        fail($sformatf("%s: column %0d of slot 0 was written over columns at or above L - 1", what,
+                       (a + 12) & 255));
+      later = planted_block(a + 5, 4'h3, 1, 0, 8);
+      blk_expect[later] = 4'h2;
+      send(later);
+      wait_result(later, 20000, {what, ", later block"});
+    end
+    wait_manual(2000, what);
+    check_errors(0, 1, 0, what);
+  endtask
+
+  // A case that hangs leaves its beats to the core reset before the next one.
+  task automatic run_window_gap();
+    cur_run = 1'b1;
+    gap_past_needed(37, 301);
+    core_reset(40, 1'b0);
+    wait_core_ready("core reset before the next gap");
+    gap_cuts_newest(250, 252, 311);
+    core_reset(40, 1'b0);
+    wait_core_ready("core reset before the next gap");
+    gap_cuts_newest(120, 124, 321);
+    core_reset(40, 1'b0);
+    wait_core_ready("core reset before the next gap");
+    gap_past_needed(246, 331);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: slot set valid while a queued block asks for it
+  // ----------------------------------------------------------------
+
+  // Slot 1's column a + 11 waits for the place of a + 1, which blocks Y, Z and X
+  // need, and slot 0's new frame stands behind it. X's search of slot 0 can
+  // then never be supplied, so it must be left out instead of waiting.
+  task automatic run_new_slot();
+    int a;
+    int taken;
+    int y;
+    int z;
+    int x;
+    int w;
+    a       = 60;
+    cur_run = 1'b1;
+    fw_slot(1, 200, 1'b1, 1'b1, 1'b1, 341);
+    res_mode = 2;
+    taken    = win_taken;
+    for (int c = a; c <= a + 10; c++)
+      manual_column(1, c, 0, 47, slot_gen[1]);
+    manual_column(1, a + 11, 0, 1, slot_gen[1]);
+
+    // before the first descriptor only empty places are free
+    wait_cycles(10 * 48 + 200);
+    if (win_taken - taken != 10 * 48 + 2 || win_ready)
+      fail($sformatf("new slot: %0d beats taken before the first descriptor, expected the ten columns and two rows of column %0d",
+                     win_taken - taken, (a + 10) & 255));
+
+    y = planted_block(a + 3, 4'h2, 1, 0, 8);
+    z = new_block(a + 3, 4'h0, 0, 0, 4);
+    x = new_block(a + 3, 4'h1, 0, 0, 4);
+    blk_expect[y] = 4'h2;
+    blk_expect[z] = 0;
+    blk_expect[x] = 0;
+    send(y);
+    send(z);
+    send(x);
+    wait_presented(y, 20000, "new slot: Y");
+    wait_manual(4000, "new slot: column a + 11 row 0");
+    wait_cycles(100);
+    if (win_ready)
+      fail($sformatf("new slot: column %0d of slot 1 did not wait for the place of column %0d", (a + 11) & 255,
+                     (a + 1) & 255));
+    apb_expect(ADDR_STATUS, 32'h0000_0032, 32'h0000_01FF, "new slot: Y at the port, Z finished, X not started");
+
+    // slot 0's new frame stands behind the waiting start of slot 1
+    fw_slot(0, 100, 1'b1, 1'b1, 1'b1, 342);
+    for (int c = a + 1; c <= a + 8; c++)
+      manual_column(0, c, 0, 47, slot_gen[0]);
+    manual_column(1, a + 11, 2, 47, slot_gen[1]);
+    res_mode = 0;
+    wait_result(y, 2000, "new slot: Y");
+    wait_result(z, 2000, "new slot: Z");
+    wait_result(x, 40000, "new slot: X, slot 0 set valid behind a waiting start of slot 1");
+
+    w = planted_block(a + 5, 4'h3, 0, 0, 8);
+    blk_expect[w] = 4'h3;
+    send(w);
+    wait_result(w, 20000, "new slot: block after X");
+    wait_manual(4000, "new slot: slot 0's new frame");
+    check_errors(0, 0, 0, "new slot");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: beat held in the input buffer across a change of its slot's frame
+  // ----------------------------------------------------------------
+
+  // Block P's search of slot 0 holds row 0 of slot 0's column a + 5 at the
+  // head of the stream, and row 0 of slot 1's old frame waits behind it. Slot 1
+  // is set valid for a new frame before that beat reaches the ring, and block
+  // Q, a copy of the new frame at dx -32, dy -16, must find SAD 0 there.
+  task automatic stale_case(int a, bit old_while_valid, int gen);
+    int           p;
+    int           q;
+    int           old_edge;
+    int           clear_setup;
+    int           clear_done;
+    int           set_setup;
+    int           set_done;
+    logic [127:0] old_row;
+    logic [31:0]  dx;
+    logic [31:0]  dy;
+    string        what;
+    what = old_while_valid ? "stale beat, taken while valid" : "stale beat, taken while invalid";
+    fw_slot(0, 100, 1'b1, 1'b1, 1'b1, gen);
+    fw_slot(1, 200, 1'b1, 1'b1, 1'b1, gen + 1);
+    manual_pairs(a, a + 4);
+    wait_manual(2000, what);
+    p = planted_block(a + 2, 4'h1, 0, 0, 8);
+    blk_expect[p] = 4'h1;
+    send(p);
+    wait_state(p, LOADED, 2000, what);
+    wait_cycles(100);
+
+    old_row     = window_beat(slot_gen[1], a + 5, 0);
+    clear_setup = -1;
+    clear_done  = -1;
+    if (!old_while_valid) begin
+      fw_slot(1, 200, 1'b0, 1'b1, 1'b1, 0);
+      clear_setup = apb_setup_cycle;
+      clear_done  = cycle;
+    end
+    manual_beat(0, a + 5, 0, window_beat(slot_gen[0], a + 5, 0));
+    manual_beat(1, a + 5, 0, old_row);
+    wait_manual(200, {what, ": row 0 of column a + 5"});
+    old_edge = win_last_taken;
+    if (old_while_valid) begin
+      fw_slot(1, 200, 1'b0, 1'b1, 1'b1, 0);
+      clear_setup = apb_setup_cycle;
+      clear_done  = cycle;
+    end
+    fw_slot(1, 201, 1'b1, 1'b1, 1'b1, gen + 2);
+    set_setup = apb_setup_cycle;
+    set_done  = cycle;
+
+    // steps as planned
+    if (!old_while_valid && !(old_edge > clear_done && old_edge < set_setup))
+      fail($sformatf("%s: old beat taken at cycle %0d, not between the clear's end (%0d) and the new frame's write (%0d)",
+                     what, old_edge, clear_done, set_setup));
+    if (old_while_valid && old_edge >= clear_setup)
+      fail($sformatf("%s: old beat taken at cycle %0d, not before the clear's setup phase at %0d", what, old_edge,
+                     clear_setup));
+    if (win_ready_high != old_edge)
+      fail($sformatf("%s: win_ready high at cycle %0d after the old beat at %0d, so it may have left the input buffer before the new frame's write ended at %0d",
+                     what, win_ready_high, old_edge, set_done));
+    if (blk_present_cycle[p] >= 0)
+      fail($sformatf("%s: block P's result came at cycle %0d, before the new frame's write ended at %0d", what,
+                     blk_present_cycle[p], set_done));
+
+    manual_column(0, a + 5, 1, 47, slot_gen[0]);
+    for (int c = a + 5; c <= a + 9; c++)
+      manual_column(1, c, 0, 47, slot_gen[1]);
+    q = new_block(a + 7, 4'h2, -32, -16, 0);
+    plant(q, slot_gen[1], -32, -16, 0);
+    blk_expect[q] = 4'h2;
+    send(q);
+    wait_result(p, 8000, {what, ", block P"});
+    wait_result(q, 20000, {what, ", block Q"});
+    dx = {{25{blk_result[q][16]}}, blk_result[q][16:10]};
+    dy = {{26{blk_result[q][22]}}, blk_result[q][22:17]};
+    if (blk_result[q][56:41] != 0 || $signed(dx) != -32 || $signed(dy) != -16)
+      fail($sformatf("%s: block Q, a copy of slot 1's new frame at dx -32 dy -16, returned SAD %0d at dx %0d dy %0d",
+                     what, blk_result[q][56:41], $signed(dx), $signed(dy)));
+    wait_manual(2000, what);
+    check_errors(0, 0, 0, what);
+  endtask
+
+  task automatic run_stale_beat();
+    cur_run = 1'b1;
+    stale_case(80, 1'b0, 351);
+    core_reset(40, 1'b0);
+    wait_core_ready("core reset between the stale beat forms");
+    stale_case(250, 1'b1, 361);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: reset entry and release at the port edges
+  // ----------------------------------------------------------------
+
+  // Edges are counted from the last change of the reset pin, the first edge after it being 1.
+  bit    entry_watch      = 1'b0;
+  int    entry_edges      = 0;
+  int    entry_fault_edge = -1;
+  string entry_fault      = "";
+  int    entry_transfers  = 0;
+  int    release_edges    = 0;
+  int    win_rise_edge    = -1;
+  int    cur_rise_edge    = -1;
+  bit    win_rise_taken   = 1'b0;
+  bit    cur_rise_taken   = 1'b0;
+
+  always @(posedge clk) begin
+    if (entry_watch && !rst_n) begin
+      entry_edges++;
+      if (entry_edges <= 2 && ((win_valid && win_ready) || (cur_valid && cur_ready) || (res_valid && res_ready)))
+        entry_transfers++;
+      if (entry_edges >= 3 && entry_fault_edge < 0 && (win_ready || cur_ready || res_valid)) begin
+        entry_fault_edge = entry_edges;
+        entry_fault      = $sformatf("win_ready %b cur_ready %b res_valid %b (res_ready %b)", win_ready, cur_ready,
+                                     res_valid, res_ready);
+      end
+    end else if (entry_watch && entry_edges > 0) begin
+      release_edges++;
+      if (win_rise_edge < 0 && win_ready) begin
+        win_rise_edge  = release_edges - 1;
+        win_rise_taken = win_valid;
+      end
+      if (cur_rise_edge < 0 && cur_ready) begin
+        cur_rise_edge  = release_edges - 1;
+        cur_rise_taken = cur_valid;
+      end
+    end
+  end
+
+  bit apb_entry_watch = 1'b0;
+  int apb_entry_edges = 0;
+  int apb_entry_fault = -1;
+  bit apb_entry_early = 1'b0;
+  bit apb_fault_ready = 1'b0;
+  bit apb_fault_error = 1'b0;
+
+  // The copies taken at the falling edge are what each rising edge samples.
+  always @(posedge apb_clk) begin
+    if (apb_entry_watch && !apb_rst_n) begin
+      apb_entry_edges++;
+      if (apb_entry_edges <= 2 && apb_ready_seen)
+        apb_entry_early = 1'b1;
+      if (apb_entry_edges >= 3 && apb_entry_fault < 0 && (apb_ready_seen || apb_error_seen)) begin
+        apb_entry_fault = apb_entry_edges;
+        apb_fault_ready = apb_ready_seen;
+        apb_fault_error = apb_error_seen;
+      end
+    end
+  end
+
+  // One core reset: a result waits at the port, both input streams offer a
+  // beat at every edge, and rst_n falls and rises at the given phases after
+  // a clk edge. res_ready rises for the third edge after the fall, so a port
+  // still live there would transfer the result. Returns the rows taken after
+  // the release, which CUR_ERRORS counts as stray.
+  task automatic entry_trial(real fall_phase, real rise_phase, int low_edges, output int rows_after);
+    int    id;
+    int    rows_before;
+    int    start;
+    int    rise_limit;
+    string what;
+    what = $sformatf("core reset, rst_n fell %0.3f ns and rose %0.3f ns after a clk edge", fall_phase, rise_phase);
+    res_mode = 2;
+    id = new_block(40, 4'h0, 0, 0, 0);
+    blk_expect[id] = 0;
+    send(id);
+    wait_presented(id, 2000, what);
+    flood_slot   = 0;
+    flood_slots  = 1;
+    flood_column = 0;
+    flood_step   = 1;
+    flood_row    = 0;
+    flood_index  = 0;
+    flood_count  = 160;
+    send_queue.push_back(-160);
+    wait_cycles(20);
+
+    // fall
+    @(posedge clk);
+    #(fall_phase);
+    rst_n            = 1'b0;
+    core_reset_fall  = cycle;
+    core_reset_rise  = -1;
+    entry_edges      = 0;
+    entry_fault_edge = -1;
+    entry_transfers  = 0;
+    release_edges    = 0;
+    win_rise_edge    = -1;
+    cur_rise_edge    = -1;
+    entry_watch      = 1'b1;
+    ready_from       = cycle + 1;
+    res_mode         = 4;
+    if (!(win_valid && win_ready && cur_valid && cur_ready && res_valid))
+      fail($sformatf("%s: ports not all live at the fall (win %b%b cur %b%b res_valid %b), so the trial shows nothing",
+                     what, win_valid, win_ready, cur_valid, cur_ready, res_valid));
+    repeat (low_edges) @(posedge clk);
+
+    // rise
+    #(rise_phase);
+    rst_n           = 1'b1;
+    core_reset_rise = cycle;
+    rows_before     = cur_taken_count;
+    for (int i = 0; i < board.size(); i++)
+      blk_state[board[i]] = DROPPED;
+    board.delete();
+    loaded_pending = 0;
+    cur_loading    = -1;
+    centre_known   = 1'b0;
+    start = cycle;
+    while (win_rise_edge < 0 || cur_rise_edge < 0) begin
+      @(posedge clk);
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: win_ready and cur_ready not back within 200 edges of the rise", what));
+        finish_run();
+      end
+    end
+    entry_watch = 1'b0;
+    res_mode    = 0;
+
+    if (entry_fault_edge >= 0)
+      fail($sformatf("%s: %s at edge %0d after the fall, and no port may be live from the third edge on", what,
+                     entry_fault, entry_fault_edge));
+
+    // A rise within 30 ps of the next edge may be seen one edge later.
+    rise_limit = (period_ns - rise_phase < 0.030) ? 36 : 35;
+    if (win_rise_edge < 35 || win_rise_edge > rise_limit || cur_rise_edge != win_rise_edge)
+      fail($sformatf("%s: win_ready rose at edge %0d and cur_ready at edge %0d after the rise, expected %s", what,
+                     win_rise_edge, cur_rise_edge, (rise_limit == 35) ? "35" : "35 or 36"));
+    if (!win_rise_taken || !cur_rise_taken)
+      fail($sformatf("%s: the beats offered did not transfer at the first edge with ready (window %b, block %b)", what,
+                     win_rise_taken, cur_rise_taken));
+    $display("%s: transfers at %0d of the first two edges, readies rose at edge %0d", what, entry_transfers,
+             win_rise_edge);
+
+    while (flood_index < flood_count || win_valid || cur_busy || cur_valid)
+      @(posedge clk);
+    flood_count = 0;
+    flood_index = 0;
+    rows_after  = cur_taken_count - rows_before;
+    wait_core_ready("reset entry trial");
+  endtask
+
+  // One APB reset whose fall lies offset ns after the setup edge of an ID
+  // read. Every trial ends with a read in the first apb_clk cycle after the rise.
+  task automatic apb_entry_trial(real offset, inout int early, inout int cut);
+    logic [31:0] data;
+    int          status;
+    apb_entry_edges = 0;
+    apb_entry_fault = -1;
+    apb_entry_early = 1'b0;
+
+    // Both branches must wait for the same edge, and a wait that starts at an
+    // edge may or may not see that edge, depending on the simulator.
+    @(negedge apb_clk);
+    fork
+      apb_access(1'b0, ADDR_ID, '0, data, status);
+      begin
+        @(posedge apb_clk);
+        #(offset);
+        apb_rst_n       = 1'b0;
+        apb_entry_watch = 1'b1;
+        repeat (6) @(posedge apb_clk);
+        #(1.7);
+        apb_rst_n       = 1'b1;
+        apb_entry_watch = 1'b0;
+      end
+    join
+    if (status == 2)
+      cut++;
+    if (apb_entry_early)
+      early++;
+    if (apb_entry_fault >= 0)
+      fail($sformatf("APB reset, apb_rst_n fell %0.2f ns after the setup edge of a read: apb_pready %b apb_pslverr %b at apb_clk edge %0d after the fall",
+                     offset, apb_fault_ready, apb_fault_error, apb_entry_fault));
+    apb_access(1'b0, ADDR_ID, '0, data, status);
+    if (status != 0 || data != ID_VALUE)
+      fail($sformatf("APB reset, fall %0.2f ns after the setup edge: first read after the rise ended with status %0d data 0x%08h",
+                     offset, status, data));
+  endtask
+
+  task automatic run_reset_edge();
+    real fall_phase [5];
+    real rise_phase [5];
+    int  rows;
+    int  early;
+    int  cut;
+    fall_phase[0] = 0.050;
+    fall_phase[1] = 0.200;
+    fall_phase[2] = 0.440;
+    fall_phase[3] = 0.610;
+    fall_phase[4] = 0.830;
+    rise_phase[0] = 0.130;
+    rise_phase[1] = 0.310;
+    rise_phase[2] = 0.520;
+    rise_phase[3] = 0.700;
+    rise_phase[4] = 0.870;
+    cur_run         = 1'b1;
+    cur_gap_percent = 0;
+    rows            = 0;
+    for (int t = 0; t < 5; t++)
+      entry_trial(fall_phase[t], rise_phase[t], 8 + 3 * t, rows);
+    check_errors(0, 0, rows, "after the last core reset");
+
+    // APB: the fall swept across the read in steps that are not a multiple of either clock period
+    early = 0;
+    cut   = 0;
+    for (int t = 0; t < 60; t++)
+      apb_entry_trial(0.37 + 0.85 * t, early, cut);
+    $display("reset edge: 60 APB trials, %0d cut by the reset, %0d with a response at the first or second edge",
+             cut, early);
+    if (early == 0)
+      fail("APB reset sweep never met a response at the first or second edge after the fall");
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
 
@@ -2894,7 +3428,7 @@ module balsa_me_tb;
       "cases":        cycle_limit = 400000;
       default:        cycle_limit = 300000;
     endcase
-    if (test_name == "edges") begin
+    if (test_name == "edges" || test_name == "reset_edge") begin
       apb_skew = 0.1;
       skew_ps  = 100;
     end
@@ -2912,6 +3446,10 @@ module balsa_me_tb;
       "malformed":    run_malformed();
       "random":       run_random();
       "edges":        run_edges();
+      "window_gap":   run_window_gap();
+      "new_slot":     run_new_slot();
+      "stale_beat":   run_stale_beat();
+      "reset_edge":   run_reset_edge();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
