@@ -678,12 +678,16 @@ gating-report-self-test:
 # Own check: bound assertions of internal design rules
 # ------------------------------------------------------------------
 
-# The bench with tb/balsa_me_assertions.sv bound into the RTL, for every run that sign-off runs. The assertions state
-# the generation rule of the candidate pipeline, the column groups' clock gate closed in reset and the supply query
-# centre held outside IDLE. Sign-off's design check refuses a bench that reaches inside the design, so they run here.
+# The bench with tb/balsa_me_assertions.sv bound into the RTL, for every run that sign-off runs, the extra bench's runs
+# included. The assertions state the generation rule of the candidate pipeline, the column groups' clock gate closed in
+# reset and the supply query centre held outside IDLE. Sign-off's design check refuses a bench that reaches inside the
+# design, so they run here.
 ASSERTIONS     := $(CHECKS)/assertions
-ASSERTION_RUNS  = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+test=", "").replace(" +seed=", "_seed") \
-                      for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+ASSERTION_RUNS  = $(shell $(PYTHON) -c 'import json, tomllib; \
+                      runs = json.load(open("design.json"))["bench"]["plusargs"] \
+                          + [r for b in tomllib.load(open("signoff/$(TOP)_fast.toml", "rb")).get("extra_bench", []) \
+                             for r in b["plusargs"]]; \
+                      print(" ".join(a.replace("+test=", "").replace(" +seed=", "_seed") for a in runs))')
 
 .PHONY: assertions assertions-self-test
 

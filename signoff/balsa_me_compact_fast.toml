@@ -64,6 +64,17 @@ stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow after synthesis"
 
 # ------------------------------------------------------------------
+# Repair tests
+# ------------------------------------------------------------------
+
+# The design's bench holds twelve runs, the most that the bench check takes, so the four tests of the window-stream
+# and reset repairs run as a second set of the same bench, which coverage and mutants run and must pass.
+[[extra_bench]]
+top      = "balsa_me_tb"
+files    = ["tb/balsa_me_tb.sv"]
+plusargs = ["+test=window_gap", "+test=new_slot", "+test=stale_beat", "+test=reset_edge"]
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
