@@ -509,3 +509,24 @@ APB3                  2.0 ns    2,973 ps          +2,675.4         +9.4
 
 A parent of release 2.1 that moves to the fast grade changes its clock to 800 ps, reads the new constraints and
 timing views, and takes the new GDS, netlist and parasitics. Its floorplan, pins, supply straps and keep-outs stay.
+
+
+16. Repaired RTL at the head
+----------------------------
+
+The RTL after release 2.3 repairs four faults that every released product has. A parent sees them only at the ports,
+as the interface specification states them:
+
+* A search no longer waits for a window column that the first beat in the input buffer has skipped or marked lost,
+  or for a slot whose beats stand behind a beat of another slot that waits for a ring place. The block leaves that
+  slot out of the result's ``searched`` mask instead of hanging (sections 4.4 and 10.1).
+* A window beat that waits in the input buffer while firmware clears and sets its slot's valid flag is discarded, so
+  no pixel of an old frame reaches a search of the new one (sections 4.3 and 9.1).
+* ``win_ready``, ``cur_ready``, ``res_valid``, ``apb_pready`` and ``apb_pslverr`` are 0 from the second rising edge of
+  their clock after the reset pin falls, so no transfer is taken while a domain is in reset (section 11). Each is
+  now an AND of its register and the second stage of the domain's reset synchronizer.
+
+The ports, pins, registers and the ID value are unchanged, and the DMA and firmware rules of section 8 stand, with
+the power-up order of section 5 and the centre order of the interface specification, section 3.1. The head's
+layouts of the four products are built from this RTL (run R52), but they are not released: the views of releases 2.0
+to 2.3, built at their own commits, are those that sections 12 to 15 give, and they do not carry the repair.

@@ -10,6 +10,14 @@ listed below with their old numbers. The old survivor 93 was not drawn again, be
 its own clock gate, and the new survivor 11 was drawn in its place. The proof that the check attempts for each
 survivor did not finish within its time limit, so none of them was set aside, and each stays open.
 
+The repair of run R51 changed the RTL again. The draw on the RTL of commit 5d8677b catches 27 of the 30 drawn over
+all modules and 19 of the 20 in control logic, which the check reports as 90% and 95%, both with the design's twelve
+runs alone and with the four repair tests of the extra bench (runs R51 and R52). Its survivors are 11, 15 and 93 as
+before, and 30, which makes the same change as survivor 28 of the earlier draw: bit 1 of ``state`` is inverted in
+the CLAIM term of ``search_busy``, so the term matches RELEASE, which the RELEASE term already covers. The table and
+the sections below keep the numbers of the earlier draw, and the section on survivors 27 and 92 (28 and 93 in that
+draw) covers survivor 30.
+
 ==========  ==========  ===================================================================================
 Survivor    Old number  Change
 ==========  ==========  ===================================================================================

@@ -16,34 +16,34 @@ balsa_me,timed_endpoints,34900
 balsa_me,wire_length_um,358020
 balsa_me_compact,bench_block_cycles,10836
 balsa_me_compact,bench_repeated_search_cycles,0
-balsa_me_compact,cell_area_um2,6191.06
+balsa_me_compact,cell_area_um2,6193.6
 balsa_me_compact,core_area_um2,26563
 balsa_me_compact,die_area_um2,27432.3
 balsa_me_compact,excepted_endpoints,280
 balsa_me_compact,exceptions,14
-balsa_me_compact,hold_slack_ns,0.008636
+balsa_me_compact,hold_slack_ns,0.008168
 balsa_me_compact,max_delays_ns,10.889
 balsa_me_compact,period_ns,0.889
-balsa_me_compact,power_mw,46.6564
-balsa_me_compact,setup_slack_ns,0.065603
-balsa_me_compact,synth_cells,32914
-balsa_me_compact,timed_endpoints,34900
-balsa_me_compact,wire_length_um,359347
+balsa_me_compact,power_mw,46.6244
+balsa_me_compact,setup_slack_ns,0.07
+balsa_me_compact,synth_cells,32840
+balsa_me_compact,timed_endpoints,34916
+balsa_me_compact,wire_length_um,360922
 balsa_me_compact_fast,bench_block_cycles,10836
 balsa_me_compact_fast,bench_repeated_search_cycles,0
-balsa_me_compact_fast,cell_area_um2,6180.14
+balsa_me_compact_fast,cell_area_um2,6198.06
 balsa_me_compact_fast,core_area_um2,26563
 balsa_me_compact_fast,die_area_um2,27432.3
 balsa_me_compact_fast,excepted_endpoints,280
 balsa_me_compact_fast,exceptions,14
-balsa_me_compact_fast,hold_slack_ns,0.008191
+balsa_me_compact_fast,hold_slack_ns,0.007984
 balsa_me_compact_fast,max_delays_ns,10.8
 balsa_me_compact_fast,period_ns,0.8
-balsa_me_compact_fast,power_mw,51.828
-balsa_me_compact_fast,setup_slack_ns,0.035784
-balsa_me_compact_fast,synth_cells,32914
-balsa_me_compact_fast,timed_endpoints,34900
-balsa_me_compact_fast,wire_length_um,351948
+balsa_me_compact_fast,power_mw,51.899
+balsa_me_compact_fast,setup_slack_ns,0.04379
+balsa_me_compact_fast,synth_cells,32840
+balsa_me_compact_fast,timed_endpoints,34916
+balsa_me_compact_fast,wire_length_um,361549
 balsa_me_eco,bench_block_cycles,10836
 balsa_me_eco,bench_repeated_search_cycles,0
 balsa_me_eco,cell_area_um2,6156.68
@@ -61,19 +61,19 @@ balsa_me_eco,timed_endpoints,34900
 balsa_me_eco,wire_length_um,373224
 balsa_me_fast,bench_block_cycles,10836
 balsa_me_fast,bench_repeated_search_cycles,0
-balsa_me_fast,cell_area_um2,6160.65
+balsa_me_fast,cell_area_um2,6196.15
 balsa_me_fast,core_area_um2,37807.1
 balsa_me_fast,die_area_um2,38842.9
 balsa_me_fast,excepted_endpoints,280
 balsa_me_fast,exceptions,14
-balsa_me_fast,hold_slack_ns,0.005542
+balsa_me_fast,hold_slack_ns,0.006221
 balsa_me_fast,max_delays_ns,10.8
 balsa_me_fast,period_ns,0.8
-balsa_me_fast,power_mw,51.8245
-balsa_me_fast,setup_slack_ns,0.038904
-balsa_me_fast,synth_cells,32914
-balsa_me_fast,timed_endpoints,34900
-balsa_me_fast,wire_length_um,358020
+balsa_me_fast,power_mw,51.8601
+balsa_me_fast,setup_slack_ns,0.038376
+balsa_me_fast,synth_cells,32840
+balsa_me_fast,timed_endpoints,34916
+balsa_me_fast,wire_length_um,365126
 balsa_me_fast_grid,bench_block_cycles,10836
 balsa_me_fast_grid,bench_repeated_search_cycles,0
 balsa_me_fast_grid,cell_area_um2,6160.65

@@ -11,7 +11,10 @@ layout. Release 2.1 adds `balsa_me_compact`, the same design at the standard gra
 2.2 is release 2.0 with more supply metal over the queue macros, added as a metal-only ECO, so that the block's own IR
 drop leaves the parent more than a point of the 3% limit on each rail. Release 2.3 adds `balsa_me_compact_fast`, the
 compact derivative closed at the fast grade with release 2.1's outline and pins, so that a parent floorplanned for
-release 2.1 takes it in the same place.
+release 2.1 takes it in the same place. The RTL at the head repairs four faults of every released product (the
+window stream could hang on gaps, lost columns and newly valid slots, an old frame's beat could be written into a new
+frame, and a transfer could be taken at an edge at which a domain was in reset), and its layouts are not yet all
+signed off, as the status below gives.
 
 <img src="runs/routed.png" alt="Routed layout of release 2.0" width="480">
 
@@ -20,8 +23,9 @@ macros in the centre gap and the network band below the bank row.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the figures measured on the products of the head, one
-column for each product, with the run that made each figure. The runs are recorded in [runs/runs.rst](runs/runs.rst).
+The table gives each target of the specification against the figures measured on the released products at their
+release commits, one column for each product, with the run that made each figure. The layouts of the head's repaired
+RTL are given in the status below (run R52). The runs are recorded in [runs/runs.rst](runs/runs.rst).
 Release 2.2's two columns are one layout timed at each grade, and the columns of releases 2.1 and 2.3 are the compact
 derivatives' own layouts. Release 2.0's figures are in the release history below.
 
@@ -61,19 +65,40 @@ Release 1.0's (run R17) is [runs/network_band_congestion_release_1.0.rpt](runs/n
 
 ## Status and open items
 
-Release 2.3, the compact derivative at the fast grade, is signed off with its goals of at most 2.0% drop per rail and
-at least 6 ps of hold (runs R46 and R47), and `make signoff` builds and signs off all six configurations from a clean
-clone in 82 min, with every layout's final DEF equal to its recorded one (run R48). Release 2.2 is signed off at both
-grades (runs R41 and R42), and releases 2.0 and 2.1 stay signed off and buildable at the head (runs R28, R36 and
-R48). [signoff/pending](signoff/pending) is empty, so no check of any of the six configurations is open. The table's
-figures come from the recorded sign-off runs R36 (commit f7857ec), R41 (commit ad17f56) and R46 (commit 047d033).
-`make signoff` at commit fdb4626 (run R48) gave the same verdicts on layouts whose final DEFs equal those runs', and a
-clean clone of commit d32fa53 rebuilt all four layouts with the same final DEFs and wrote the congestion reports
-committed under runs/ (run R49). The commits after d32fa53, up to a1650a4 and then run R50's record, change only
-documents, run records, the document check and CI (run R50), so those final DEFs and sign-off runs stand at the head.
+Releases 2.0 to 2.3 are signed off at their own commits (runs R28 to R31, R36 to R38, R41 and R42, R46 to R48), and
+each is rebuilt by checking out its commit. The table's figures are theirs. The head carries the repaired RTL of run
+R51 (commit 5d8677b), whose four new tests fail on the RTL of release 2.3 and pass on the repair, with every earlier
+test passing unchanged. Its layouts of the four products (run R52) stand as follows:
+
+| Layout at the head (run R52) | Sign-off | Own checks |
+| --- | --- | --- |
+| Compact derivative at the fast grade (`balsa_me_compact_fast`) | SIGNOFF PASS, recorded, goals met | all pass |
+| Compact derivative (`balsa_me_compact`) | SIGNOFF PASS, recorded | all pass |
+| Full-size macro, fast grade (`balsa_me_fast`) | SIGNOFF PASS, recorded | all pass but the view read-back, 3.1 ps apart on `scan_in[10]` against 3 ps |
+| Full-size macro, standard grade (`balsa_me`) | not run whole, record not updated | as the fast grade, one layout |
+| Power-grid ECO, both grades (`balsa_me_grid`, `balsa_me_fast_grid`) | not run, record not updated | not run |
+
+So no release with the repair is made yet, and `make signoff` was not run at the head. It would fail the view
+read-back of the full-size layout and the record check of the three configurations whose runs/signoff.csv rows are
+still those of release 2.0 and 2.2. [signoff/pending](signoff/pending) is empty, because no check of the sign-off
+command is open in a run that was made.
 
 Open items and known weaknesses:
 
+- The full-size layout of the head fails the project's view read-back: `scan_in[10]`'s hold slack from the fast
+  Liberty model is 3.1 ps better than its routed slack, against 3 ps allowed (run R52). The post-clock-tree repair
+  replaced the port buffer at the pin with an inverter pair 48 um away, so the parent's driver sees 8.5 fF of wire
+  that the model leaves out. The flow must keep a buffer at every input pin through its repairs, which changes every
+  layout, and the four layouts, their recorded sign-off and `make signoff` must then be run again.
+- The design's bench holds twelve runs, the most that the sign-off command's bench check takes, so the four repair
+  tests run as its extra bench. The coverage and mutants checks run them and fail if one fails, and `make assertions`
+  runs them, but the bench check does not, and a release run counts only the twelve.
+- A search that waits for a slot whose beats stand behind a beat of another slot, stalled three cycles on a ring
+  place, leaves that slot out, even where the place would have been freed by an older block's result. Under the
+  source rules of the interface specification, section 4.2, this arises only when a slot is made valid, a descriptor
+  is accepted or a block is re-queued after such a beat was sent. The repair tests cover the gaps, the new slot and
+  the stale beats at a few inputs each, not a block that needs both slots of the stalled beat, a late descriptor or a
+  re-queue, and not the three-cycle filter at its boundary (run R51).
 - The compact derivative's zero overflow in the network band rests on a global-route adjustment of 0.20 on M2 to M5,
   against 0.25 in release 2.0. The detailed router finished without violations, but the band under the centre gap
   has less routing margin than release 2.0's.
@@ -100,8 +125,8 @@ Open items and known weaknesses:
 - The frozen check's `layers` key names the layers held unchanged, so the ECO's configurations list the layers that it
   leaves (V0, V8, M9, V9 and Pad) and give those it changes in their comment.
 - Release 2.0 and both derivatives name their module and macro `balsa_me`, so one chip takes one of them.
-- Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL) with no
-  killing test, as in releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the
+- Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL, and 11,
+  15, 30 and 93 on the repaired RTL, where 30 makes 28's change) with no killing test, as in releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the
   specified port behaviour can fail it.
 - Release 2.0's VDD drop at the fast grade, 2.86%, still leaves the parent 0.14 points of the 3% limit (integration
   notes, section 7). Release 2.2 is its cure, and a chip that keeps release 2.0 keeps that margin.
@@ -139,7 +164,8 @@ Each product is signed off by a configuration of its own and held to its own loc
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
 mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of release 2.2 and
-of both compact derivatives, whose RTL and bench are the same. Synthesis and the layout flow then run at 800 ps through
+of both compact derivatives, whose RTL and bench are the same. The bench's twelve runs are those of `design.json`, and
+each configuration adds the four repair tests as an extra bench, which the coverage and mutants checks run. Synthesis and the layout flow then run at 800 ps through
 detailed placement and stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply. The placed netlist is proved equivalent to the RTL, the sign-off command's early check of both
 configurations runs on the placed DEF, and the project's floorplan, scan-target, SLVT, four-state, clock-gating and
@@ -188,7 +214,7 @@ recorded one, so it is run in the clean checkout that built the layout.
 | rtl/ | SystemVerilog RTL, one module per file |
 | models/ | Behavioural models of the two SRAM macros |
 | model/ | Bit-exact reference model and its vector generator |
-| tb/ | Self-checking top-level testbench and its bound assertions, as locked |
+| tb/ | Self-checking top-level testbench and its bound assertions |
 | tests/ | Generated test vectors and own-check cases (tests/cases), with the abstracts of releases 1.1, 2.0 and 2.1 |
 | constraints/ | SDC of the functional and shift modes, for both grades |
 | flow/ | Layout stages and their settings, with the pin table of release 1.1, the compact derivative's settings in flow/settings/compact and those at the fast grade in flow/settings/compact_fast |
