@@ -79,9 +79,9 @@ test passing unchanged. Its layouts of the four products (run R52) stand as foll
 | Power-grid ECO, both grades (`balsa_me_grid`, `balsa_me_fast_grid`) | not run, record not updated | not run |
 
 So no release with the repair is made yet, and `make signoff` was not run at the head. It would fail the view
-read-back of the full-size layout and the record check of the three configurations whose runs/signoff.csv rows are
-still those of release 2.0 and 2.2. [signoff/pending](signoff/pending) is empty, because no check of the sign-off
-command is open in a run that was made.
+read-back of the full-size layout, and the three configurations that were not run keep the runs/signoff.csv rows of
+releases 2.0 and 2.2, which their record check may refuse. [signoff/pending](signoff/pending) is empty, since every
+sign-off run that was made at the head passed.
 
 Open items and known weaknesses:
 
