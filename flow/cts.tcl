@@ -132,6 +132,17 @@ report_stage cts_built $corners
 # Repair
 # ------------------------------------------------------------------
 
+# Each data input keeps the buffer that stands at its pin, so that no repair leaves a long port wire, which the
+# block's timing model cannot show to the parent's driver.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$net getName] in {clk apb_clk}} continue
+    lappend port_nets [$net getName]
+}
+set_dont_touch [get_nets $port_nets]
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
