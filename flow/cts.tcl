@@ -148,6 +148,28 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
+
+# Where the settings give a padded box (um), the cells whose centres lie in it are legalized once more with
+# padded_sites sites of padding on each side, which thins rows that the global route finds full, and the padding
+# is then taken off.
+if {[info exists padded_box]} {
+    lassign $padded_box box_x0 box_y0 box_x1 box_y1
+    set padded {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set bbox [$inst getBBox]
+        set x [ord::dbu_to_microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+        if {$x >= $box_x0 && $x <= $box_x1 && $y >= $box_y0 && $y <= $box_y1} {
+            lappend padded [$inst getName]
+        }
+    }
+    puts "Padded legalization: [llength $padded] cells in ($box_x0, $box_y0) to ($box_x1, $box_y1) um"
+    set_placement_padding -instances [get_cells $padded] -left $padded_sites -right $padded_sites
+    detailed_placement
+    check_placement -verbose
+    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 global_connect
 check_supplies $block
 
