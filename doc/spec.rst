@@ -919,6 +919,17 @@ rails are read before the next change. If 2.0% is missed on a rail after three d
 the item stands as open with its best figure and cause, and the release goes on from the best layout that meets every
 locked limit.
 
+15.10 On release 2.4's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4 runs the same script on the new full-size layout, whose clock tree puts its leaf buffers elsewhere. Its
+worst VSS nodes at the fast grade away from the stack are ``clkbuf_leaf_7_clk_trunk_4`` at (130.95, 123.66) um, 2.18%,
+and ``clkbuf_leaf_38_clk_trunk_4`` at (129.87, 100.44) um, 1.92%, both west of the stack (run R53). With release 2.2's
+settings the stack's straps took the second to 1.81% and left the first at 2.10%, since release 2.2's hot cells now
+stand elsewhere. The settings therefore name the first alone: hot-row straps beside the second left the router four
+violations on M3, at pins beside their vias, and the next worst nodes, 1.84% and 1.81%, are under the goal. The
+stack's straps, the vias and the rules of sections 15.3 to 15.8 are unchanged.
+
 
 16. Compact derivative at the fast grade
 ----------------------------------------

@@ -18,11 +18,15 @@ set strap_clearance 0.3
 set strap_window    0.4
 
 # Hot cells
-# The cells at the two worst VSS nodes of release 2.0's fast grade away from the stack (run R28, 2.00% and 1.94%),
-# both clock leaf buffers, and the net whose rails get a strap either side of them
+# The cells at the worst VSS nodes of the full-size layout's fast grade away from the stack, and the net whose rails
+# get a strap either side of them. Release 2.4 names the clock leaf buffer at the one node that the stack's straps
+# leave over 2.0% (run R53: 2.18% without the ECO, 2.10% with the stack's straps and release 2.2's hot rows, which lie
+# elsewhere on this layout). The next two, 1.84% and 1.81% with those straps, are under the goal, and hot-row straps
+# beside the second worst, clkbuf_leaf_38_clk_trunk_4, left the router 4 violations on M3 at pins beside their vias.
+# Release 2.2 named clkbuf_leaf_2_clk_trunk_4 and clkbuf_leaf_0_clk_trunk_4, the worst of release 2.0's layout (run
+# R28, 2.00% and 1.94%).
 set hot_cells {
-    clkbuf_leaf_2_clk_trunk_4  VSS
-    clkbuf_leaf_0_clk_trunk_4  VSS
+    clkbuf_leaf_7_clk_trunk_4   VSS
 }
 
 # A hot row's strap takes the site that displaces the fewest wires within hot_window of the midpoint between two
