@@ -7,7 +7,8 @@ ports and registers are given in the Balsa-ME interface specification. Release 2
 fast grade with the core clock at 1.25 GHz (800 ps) and the standard grade at 1.125 GHz (889 ps). Figures come from
 the layout of release 2.0, run R28 of the run records, unless another run is named. Section 12 gives what changed
 from release 1.1. Sections 13 to 15 give the compact derivative of release 2.1, the power-grid ECO of release 2.2
-and the compact derivative at the fast grade of release 2.3.
+and the compact derivative at the fast grade of release 2.3, and section 16 gives release 2.4, which lays out all
+four products again from repaired RTL.
 
 
 1. Outline and placement
@@ -511,11 +512,11 @@ A parent of release 2.1 that moves to the fast grade changes its clock to 800 ps
 timing views, and takes the new GDS, netlist and parasitics. Its floorplan, pins, supply straps and keep-outs stay.
 
 
-16. Repaired RTL at the head
-----------------------------
+16. Release 2.4, the repaired RTL
+---------------------------------
 
-The RTL after release 2.3 repairs four faults that every released product has. A parent sees them only at the ports,
-as the interface specification states them:
+Release 2.4 lays out the four products of releases 2.0 to 2.3 again from RTL that repairs four faults that each of
+them has. A parent sees the repair only at the ports, as the interface specification states them:
 
 * A search no longer waits for a window column that the first beat in the input buffer has skipped or marked lost,
   or for a slot whose beats stand behind a beat of another slot that waits for a ring place. The block leaves that
@@ -527,6 +528,49 @@ as the interface specification states them:
   now an AND of its register and the second stage of the domain's reset synchronizer.
 
 The ports, pins, registers and the ID value are unchanged, and the DMA and firmware rules of section 8 stand, with
-the power-up order of section 5 and the centre order of the interface specification, section 3.1. The head's
-layouts of the four products are built from this RTL (run R52), but they are not released: the views of releases 2.0
-to 2.3, built at their own commits, are those that sections 12 to 15 give, and they do not carry the repair.
+the power-up order of section 5 and the centre order of the interface specification, section 3.1.
+
+Each product keeps its outline, pins, supply straps, keep-outs, grades and file names, and its views come from the
+targets of sections 12 to 15: ``make handoff`` for the full-size macro, ``make VARIANT=compact handoff``,
+``make VARIANT=grid handoff`` and ``make VARIANT=compact_fast handoff``. The power-grid ECO of section 14 runs on the
+new full-size layout, with its hot-row straps beside that layout's worst VSS node (specification, section 15.10). The
+table says which views a parent of the earlier release of the same product takes again. The LEFs were compared byte
+for byte with the earlier releases' after the builds of run R53.
+
+=====================================  ============  ======================================================
+View                                   Take again    Note
+=====================================  ============  ======================================================
+``balsa_me.lef``                       No            byte for byte release 2.0's for the full-size macro and
+                                                     its ECO, and release 2.1's for both compact derivatives
+``balsa_me.gds``, ``balsa_me.def``     Yes           new layouts in the same outlines
+``balsa_me.v`` and the scan chain      Yes           a new netlist from the repaired RTL, with its 12 scan
+list                                                 chains stitched anew
+``balsa_me_slow.lib``,                 Yes           new timing models
+``balsa_me_fast.lib``
+``balsa_me.*.spef``                    Yes           extracted from the new layouts
+``*.func.sdc``, ``*.shift.sdc``        Yes           written again for the new netlist, from constraint files
+                                                     unchanged since release 2.3
+=====================================  ============  ======================================================
+
+The table gives the sign-off figures of run R53 for each configuration (setup at SS, hold at SS, TT and FF, static
+drop with ideal supplies at the block's M9 straps, power on the workload at TT, and the mean clock arrival at the
+registers at SS).
+
+=========================  ======  =========  =====================  =============  ========  ==========
+Configuration              Period  Setup      Hold SS, TT, FF        Drop VDD, VSS  Power     Clock mean
+=========================  ======  =========  =====================  =============  ========  ==========
+``balsa_me_fast``          800 ps  +24.4 ps   +24.3, +14.5, +7.7 ps  2.86%, 2.18%   51.85 mW  261.7 ps
+``balsa_me``               889 ps  +113.4 ps  +24.3, +14.5, +7.7 ps  2.58%, 1.97%   46.77 mW  261.7 ps
+``balsa_me_fast_grid``     800 ps  +24.4 ps   +24.3, +14.5, +7.7 ps  1.77%, 1.84%   51.85 mW  261.7 ps
+``balsa_me_grid``          889 ps  +113.4 ps  +24.3, +14.5, +7.7 ps  1.59%, 1.66%   46.77 mW  261.7 ps
+``balsa_me_compact``       889 ps  +73.3 ps   +19.4, +12.2, +7.2 ps  1.56%, 1.15%   46.65 mW  243.7 ps
+``balsa_me_compact_fast``  800 ps  +36.1 ps   +17.6, +11.3, +7.7 ps  1.73%, 1.27%   51.91 mW  246.2 ps
+=========================  ======  =========  =====================  =============  ========  ==========
+
+The mean clock arrival moves by at most 4.3 ps from each product's earlier release, so a parent balanced to that release
+keeps its clock. Hold at FF is +7.2 to +7.7 ps in every configuration, against +5.5 to +8.6 ps in releases 2.0 to 2.3,
+and the parent's flat timing must still be checked at FF (section 9). The window, current-block and result ports keep
+their budgets of section 4. The five gated outputs now start at the reset synchronizer's second stage as well as at
+their registers, and the view read-back holds the models' slack at every port to the routed timing within 3 ps (run
+R53). A parent of an earlier release takes the new GDS, netlist, parasitics, timing models and constraints, and keeps
+its floorplan, pins, supply straps and keep-outs.

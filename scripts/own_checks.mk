@@ -37,16 +37,20 @@ congestion-report-self-test:
 
 # The band's congestion report is a hand-off deliverable of each product. This copies the variant's report to runs/,
 # headed by a line that names its writer, the product, the run (RUN=Rnn) and the commit of this checkout, and only
-# from a layout whose final DEF is the recorded one (runs R28, R36, R40 and R45). Run it in the clean checkout that
-# built the layout.
-RELEASE_full            := 2.0
-RELEASE_compact         := 2.1
-RELEASE_grid            := 2.2
-RELEASE_compact_fast    := 2.3
-RECORDED_DEF_full         := 8380767af5a3134e902e
-RECORDED_DEF_compact      := 36b480aeae512053fc80
-RECORDED_DEF_grid         := 6ca692af1bfcfa30289e
-RECORDED_DEF_compact_fast := 90c099a1d93cc9d646f3
+# from a layout whose final DEF is the recorded one (run R53, release 2.4). Run it in the clean checkout that built the
+# layout. The reports of releases 2.0 to 2.3 stay in runs/ under their release's name.
+RELEASE_full              := 2.4, full-size
+RELEASE_compact           := 2.4, compact
+RELEASE_grid              := 2.4, power-grid ECO
+RELEASE_compact_fast      := 2.4, compact at the fast grade
+REPORT_full               := release_2.4_full
+REPORT_compact            := release_2.4_compact
+REPORT_grid               := release_2.4_grid
+REPORT_compact_fast       := release_2.4_compact_fast
+RECORDED_DEF_full         := af16a60ee08858badf79
+RECORDED_DEF_compact      := 5ed8c3ffea00d457bb77
+RECORDED_DEF_grid         := 25d3f118cf83b992eac1
+RECORDED_DEF_compact_fast := 4f3f33a5e91f69bf40d4
 CONGESTION_WRITER := $(if $(filter grid,$(VARIANT)),eco/queue_straps/straps.tcl,flow/global_route.tcl)
 CONGESTION_ROUTE  := $(if $(filter grid,$(VARIANT)),a global route of the finished layout with the new straps as \
                        obstructions,the global route that detailed routing followed)
@@ -54,7 +58,7 @@ CONGESTION_ROUTE  := $(if $(filter grid,$(VARIANT)),a global route of the finish
 keep-congestion-report:
 	@tclsh scripts/keep_congestion_report.tcl $(CONGESTION_REPORT) $(FINAL)/$(TOP).def \
 	    "$(RECORDED_DEF_$(VARIANT))" $(CONGESTION_WRITER) "$(CONGESTION_ROUTE)" "release $(RELEASE_$(VARIANT))" \
-	    "$(RUN)" runs/network_band_congestion_release_$(RELEASE_$(VARIANT)).rpt
+	    "$(RUN)" runs/network_band_congestion_$(REPORT_$(VARIANT)).rpt
 
 # Documents: every committed reStructuredText file is parsed by the distribution's docutils (python3-docutils) as a
 # renderer would, and the check fails on a message at warning level or above and on a bullet line joined to the

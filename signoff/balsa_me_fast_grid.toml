@@ -19,7 +19,7 @@ gds   = "build/grid/final/balsa_me.gds"
 figure = "ir_drop_pct"
 max    = 2.0
 
-# Release 2.0's final layout is the start. Everything that the table names must stay as it was there, layers
+# The full-size macro's final layout is the start. Everything that the table names must stay as it was there, layers
 # included, so the layers listed are those that the ECO leaves: the new supply straps and vias change M2 to M8 and
 # V2 to V7, and the rerouted signal nets M1 to M7 and V1 to V6 (M1 in their pin vias' pads).
 [frozen]

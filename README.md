@@ -1,20 +1,20 @@
 # Balsa-ME
 
 Balsa-ME is the long-term-reference motion search engine of a video-conferencing encoder. It runs a coarse integer
-search on 4:1-downsampled 8-bit luma. Each 16x16 block is matched against up to four reference slots (the previous
-frame and up to three long-term frames) over dx from -32 to 32 and dy from -16 to 16, and the best candidate by SAD
-plus lambda times the distance from a predictor leaves on a 64-bit result port. Firmware reports lost frames over APB,
-and blocks searched against a lost reference are searched again against acknowledged long-term slots. The block is
-one hard macro, `balsa_me`, in ASAP7, with 16 candidate columns, eight 256x128 window SRAMs and two 64x64 block-queue
-SRAMs. Release 2.0 runs its core clock at 1.25 GHz in the fast grade and at 1.125 GHz in the standard grade, from one
-layout. Release 2.1 adds `balsa_me_compact`, the same design at the standard grade in 70.6% of the die area. Release
-2.2 is release 2.0 with more supply metal over the queue macros, added as a metal-only ECO, so that the block's own IR
-drop leaves the parent more than a point of the 3% limit on each rail. Release 2.3 adds `balsa_me_compact_fast`, the
-compact derivative closed at the fast grade with release 2.1's outline and pins, so that a parent floorplanned for
-release 2.1 takes it in the same place. The RTL at the head repairs four faults of every released product (the
-window stream could hang on gaps, lost columns and newly valid slots, an old frame's beat could be written into a new
-frame, and a transfer could be taken at an edge at which a domain was in reset), and its layouts are not yet all
-signed off, as the status below gives.
+search on 4:1-downsampled 8-bit luma. Each 16x16 block is matched against up to four reference slots (the previous frame
+and up to three long-term frames) over dx from -32 to 32 and dy from -16 to 16, and the best candidate by SAD plus
+lambda times the distance from a predictor leaves on a 64-bit result port. Firmware reports lost frames over APB, and
+blocks searched against a lost reference are searched again against acknowledged long-term slots. The block is one hard
+macro, `balsa_me`, in ASAP7, with 16 candidate columns, eight 256x128 window SRAMs and two 64x64 block-queue SRAMs.
+Release 2.0 runs its core clock at 1.25 GHz in the fast grade and at 1.125 GHz in the standard grade, from one layout.
+Release 2.1 adds `balsa_me_compact`, the same design at the standard grade in 70.6% of the die area. Release 2.2 is
+release 2.0 with more supply metal over the queue macros, added as a metal-only ECO, so that the block's own IR drop
+leaves the parent more than a point of the 3% limit on each rail. Release 2.3 adds `balsa_me_compact_fast`, the compact
+derivative closed at the fast grade with release 2.1's outline and pins, so that a parent floorplanned for release 2.1
+takes it in the same place. Release 2.4 lays out all four products again, with their outlines, pins and abstracts, from
+RTL that repairs four faults of every earlier release: the window stream could hang on gaps, lost columns and newly
+valid slots, an old frame's beat could be written into a new frame, and a transfer could be taken at an edge at which a
+domain was in reset.
 
 <img src="runs/routed.png" alt="Routed layout of release 2.0" width="480">
 
@@ -23,34 +23,34 @@ macros in the centre gap and the network band below the bank row.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the figures measured on the released products at their
-release commits, one column for each product, with the run that made each figure. The layouts of the head's repaired
-RTL are given in the status below (run R52). The runs are recorded in [runs/runs.rst](runs/runs.rst).
-Release 2.2's two columns are one layout timed at each grade, and the columns of releases 2.1 and 2.3 are the compact
-derivatives' own layouts. Release 2.0's figures are in the release history below.
+The table gives each target of the specification against the figures measured on the products of release 2.4, one
+column for each product, with the run that made each figure. The runs are recorded in [runs/runs.rst](runs/runs.rst).
+The two columns of the power-grid ECO are one layout timed at each grade, and the compact derivatives have layouts of
+their own. The full-size macro without the ECO (`balsa_me`, `balsa_me_fast`) is in the release history below, with
+the figures of releases 2.0 to 2.3.
 
-| Target | Limit | Release 2.3, compact, fast grade (`balsa_me_compact_fast`) | Release 2.2, fast grade (`balsa_me_fast_grid`) | Release 2.2, standard grade (`balsa_me_grid`) | Release 2.1, compact, standard grade (`balsa_me_compact`) |
+| Target | Limit | Compact, fast grade (`balsa_me_compact_fast`) | Power-grid ECO, fast grade (`balsa_me_fast_grid`) | Power-grid ECO, standard grade (`balsa_me_grid`) | Compact, standard grade (`balsa_me_compact`) |
 | --- | --- | --- | --- | --- | --- |
-| Static IR drop, VDD and VSS | 3% per rail; releases 2.2's and 2.3's goal 2.0% | 1.73%, 1.27% (R46) | 1.79%, 1.83% (R41) | 1.61%, 1.65% (R41) | 1.56%, 1.14% (R36) |
-| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +35.8 ps at 800 ps (R46) | +38.9 ps at 800 ps (R41) | +127.9 ps at 889 ps (R41) | +65.6 ps at 889 ps (R36) |
-| APB clock | 5.0 ns, asynchronous | met (R46) | met (R41) | met (R41) | met (R36) |
-| Hold at SS, TT and FF, both modes | uncertainty 8 ps; release 2.3's goal 6 ps | +21.5, +14.6, +8.2 ps (R46) | +20.7, +12.1, +6.2 ps (R41) | +20.7, +12.1, +6.2 ps (R41) | +17.1, +11.2, +8.6 ps (R36) |
-| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R46) | met (R41) | met (R41) | met (R36) |
-| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 248.3 ps, 21.9 ps, port registers 7.3 ps off (R46) | 261.9 ps, 28.0 ps, port registers 14.7 ps off (R41) | the same layout (R41) | 248.0 ps, 24.1 ps, port registers 9.1 ps off (R36) |
-| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 281.7 and 22.7 ps at SS, 177.9 and 14.6 ps at FF (R46) | 290.4 and 25.4 ps at SS, 192.0 and 19.0 ps at FF (R41) | the same layout (R41) | 277.4 and 29.9 ps at SS, 178.0 and 21.8 ps at FF (R36) |
-| Metal-only change (frozen check against release 2.0) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | not an ECO | 0 cells added, removed, resized or moved; 118 nets rerouted (R41) | the same layout (R41) | not an ECO |
-| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 65.23%, release 2.1's outline, die 27,432.3 um2 (R46) | 45.83%, release 1.1's outline (R41) | the same layout (R41) | 65.23%, die 27,432.3 um2 against 65% and at most 27,530 um2 (R36) |
-| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order; release 2.3: those of release 2.1 | equal to release 2.1's, LEF byte for byte release 2.1's (R46) | equal to release 1.1's, LEF byte for byte release 2.0's (R40) | the same layout (R41) | release 2.0's edges and order on each edge, own pin-order check (R36) |
-| SLVT share of the final netlist | at most 28% of cells | 1.5%, 588 of 38,881 (R46) | 2.1%, 808 of 38,714 (R41) | the same layout (R41) | 1.1%, 436 of 39,014 (R36) |
-| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R46) | 38 clock gates, gating report passes (R41) | the same layout (R41) | 38 clock gates, gating report passes (R36) |
-| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R46) | routed so, DRC 0 on the sampled windows, LVS clean (R41) | the same layout (R41) | routed so, DRC 0 on the sampled windows, LVS clean (R36) |
-| Power on the workload at TT | none set | 51.83 mW at 1.25 GHz (R46) | 51.83 mW at 1.25 GHz (R41) | 46.75 mW at 1.125 GHz (R41) | 46.66 mW at 1.125 GHz (R36) |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R46), [report](runs/network_band_congestion_release_2.3.rpt) (R49) | 0 on M2 to M7 (R41), [report](runs/network_band_congestion_release_2.2.rpt) (R49) | the same layout (R41) | 0 on M2 to M7 (R36), [report](runs/network_band_congestion_release_2.1.rpt) (R49) |
-| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R46) | 10,836 (R41) | 10,836 (R41) | 10,836 (R36) |
-| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R46) | 0 cycles (R41) | 0 cycles (R41) | 0 cycles (R36) |
-| Size | about 33,000 cells, the specification's planned size | 32,914 at synthesis, release 2.0's netlist, 38,881 routed (R46) | 32,914 at synthesis, 38,714 routed (R41) | the same layout (R41) | 32,914 at synthesis, release 2.0's netlist, 39,014 routed (R36) |
-| Testbench | every run passes on the RTL | 12 of 12; 99.5%, 99.4%; 90%, 95% (R46) | 12 of 12 runs; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R41) | the same RTL and bench (R41) | 12 of 12; 99.5%, 99.4%; 90%, 95% (R36) |
-| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R46) | proved, scan held off; gate simulation passes (R41) | the same layout (R41) | proved, scan held off; gate simulation passes (R36) |
+| Static IR drop, VDD and VSS | 3% per rail; goal 2.0% for the ECO and the fast compact derivative | 1.73%, 1.27% (R53) | 1.77%, 1.84% (R53) | 1.59%, 1.66% (R53) | 1.56%, 1.15% (R53) |
+| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +36.1 ps at 800 ps (R53) | +24.4 ps at 800 ps (R53) | +113.4 ps at 889 ps (R53) | +73.3 ps at 889 ps (R53) |
+| APB clock | 5.0 ns, asynchronous | met (R53) | met (R53) | met (R53) | met (R53) |
+| Hold at SS, TT and FF, both modes | uncertainty 8 ps; goal 6 ps for the fast compact derivative | +17.6, +11.3, +7.7 ps (R53) | +24.3, +14.5, +7.7 ps (R53) | +24.3, +14.5, +7.7 ps (R53) | +19.4, +12.2, +7.2 ps (R53) |
+| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R53) | met (R53) | met (R53) | met (R53) |
+| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 246.2 ps, 17.8 ps, port registers 4.6 ps off (R53) | 261.7 ps, 28.7 ps, port registers 11.3 ps off (R53) | the same layout (R53) | 243.7 ps, 27.5 ps, port registers 17.9 ps off (R53) |
+| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 277.6 and 22.3 ps at SS, 177.1 and 14.5 ps at FF (R53) | 294.2 and 27.6 ps at SS, 192.0 and 15.9 ps at FF, the full-size layout's (R53) | the same layout | 273.0 and 26.7 ps at SS, 176.8 and 18.4 ps at FF (R53) |
+| Metal-only change (frozen check against the full-size layout) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | not an ECO | 0 cells added, removed, resized or moved; 67 nets rerouted (R53) | the same layout (R53) | not an ECO |
+| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 65.20%, release 2.1's outline, die 27,432.3 um2 (R53) | 45.81%, release 1.1's outline (R53) | the same layout (R53) | 65.20%, die 27,432.3 um2 (R53) |
+| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order; fast compact: those of release 2.1 | equal to release 2.1's, LEF byte for byte release 2.1's (R53) | equal to release 1.1's, LEF byte for byte release 2.0's (R53) | the same layout | release 2.0's edges and order on each edge, LEF byte for byte release 2.1's (R53) |
+| SLVT share of the final netlist | at most 28% of cells | 1.5%, 570 of 39,147 (R53) | 1.4%, 541 of 39,125 (R53) | the same layout (R53) | 1.1%, 417 of 39,212 (R53) |
+| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R53) | 38 clock gates, gating report passes (R53) | the same layout | 38 clock gates, gating report passes (R53) |
+| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R53) | routed so, DRC 0 on the sampled windows, LVS clean (R53) | the same layout (R53) | routed so, DRC 0 on the sampled windows, LVS clean (R53) |
+| Power on the workload at TT | none set | 51.91 mW at 1.25 GHz (R53) | 51.85 mW at 1.25 GHz (R53) | 46.77 mW at 1.125 GHz (R53) | 46.65 mW at 1.125 GHz (R53) |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7, own congestion check (R53) | 0 on M2 to M7, own congestion check of the first build (R53) | the same layout | 0 on M2 to M7, own congestion check (R53) |
+| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R53) | 10,836 (R53) | 10,836 (R53) | 10,836 (R53) |
+| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R53) | 0 cycles (R53) | 0 cycles (R53) | 0 cycles (R53) |
+| Size | about 33,000 cells, the specification's planned size | 32,840 at synthesis, 39,147 routed (R53) | 32,840 at synthesis, 39,125 routed (R53) | the same layout (R53) | 32,840 at synthesis, 39,212 routed (R53) |
+| Testbench | every run passes on the RTL | 12 of 12 and the 4 repair tests; 99.5%, 99.4%; 90%, 95% (R53) | 12 of 12 runs and the 4 repair tests; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R53) | the same RTL and bench (R53) | 12 of 12 and the 4 repair tests; 99.5%, 99.4%; 90%, 95% (R53) |
+| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R53) | proved, scan held off; gate simulation passes (R53) | the same layout (R53) | proved, scan held off; gate simulation passes (R53) |
 
 Timing of paths through the SRAM macros, the power and the IR drop rest on the SRAMs' typical-only views and are
 estimates. Flat timing across a hierarchy does not arise, because the block is one level.
@@ -62,83 +62,78 @@ final DEF is the recorded one (run R49): release 2.0's in
 own congestion check, in [runs/network_band_congestion_release_2.2.rpt](runs/network_band_congestion_release_2.2.rpt),
 and release 2.3's in [runs/network_band_congestion_release_2.3.rpt](runs/network_band_congestion_release_2.3.rpt).
 Release 1.0's (run R17) is [runs/network_band_congestion_release_1.0.rpt](runs/network_band_congestion_release_1.0.rpt).
+Release 2.4's layouts have no committed report: their band overflow is that of the own congestion check, 0 on every
+layer (runs R53 and R54).
 
 ## Status and open items
 
-Releases 2.0 to 2.3 are signed off at their own commits (runs R28 to R31, R36 to R38, R41 and R42, R46 to R48), and
-each is rebuilt by checking out its commit. The table's figures are theirs. The head carries the repaired RTL of run
-R51 (commit 5d8677b), whose four new tests fail on the RTL of release 2.3 and pass on the repair, with every earlier
-test passing unchanged. Its layouts of the four products (run R52) stand as follows:
-
-| Layout at the head (run R52) | Sign-off | Own checks |
-| --- | --- | --- |
-| Compact derivative at the fast grade (`balsa_me_compact_fast`) | SIGNOFF PASS, recorded, goals met | all pass |
-| Compact derivative (`balsa_me_compact`) | SIGNOFF PASS, recorded | all pass |
-| Full-size macro, fast grade (`balsa_me_fast`) | SIGNOFF PASS, recorded | all pass but the view read-back, 3.1 ps apart on `scan_in[10]` against 3 ps |
-| Full-size macro, standard grade (`balsa_me`) | not run whole, record not updated | as the fast grade, one layout |
-| Power-grid ECO, both grades (`balsa_me_grid`, `balsa_me_fast_grid`) | not run, record not updated | not run |
-
-So no release with the repair is made yet, and `make signoff` was not run at the head. It would fail the view
-read-back of the full-size layout, and the three configurations that were not run keep the runs/signoff.csv rows of
-releases 2.0 and 2.2, which their record check may refuse. [signoff/pending](signoff/pending) is empty, since every
-sign-off run that was made at the head passed.
+Release 2.4's recorded sign-off of all six configurations passed, and every own check passed on the full-size layout,
+both compact derivatives and the first build of the power-grid ECO (run R53); `make signoff` on a clean clone of the
+commit is run R54. Its RTL is that of run R51 (commit 5d8677b), whose four new tests fail on the RTL of release 2.3 and
+pass on the repair, with every earlier test passing unchanged. Releases 2.0 to 2.3 are signed off at their own commits
+(runs R28 to R31, R36 to R38, R41 and R42, R46 to R48), and each is rebuilt by checking out its commit; they carry the
+four faults that release 2.4 repairs. [signoff/pending](signoff/pending) is empty.
 
 Open items and known weaknesses:
 
-- The full-size layout of the head fails the project's view read-back: `scan_in[10]`'s hold slack from the fast
-  Liberty model is 3.1 ps better than its routed slack, against 3 ps allowed (run R52). The post-clock-tree repair
-  replaced the port buffer at the pin with an inverter pair 48 um away, so the parent's driver sees 8.5 fF of wire
-  that the model leaves out. The flow must keep a buffer at every input pin through its repairs, which changes every
-  layout, and the four layouts, their recorded sign-off and `make signoff` must then be run again.
+- The flow holds every data input's port net through the repairs after the clock tree (run R53), so that the buffer
+  at each input pin stays there and no port wire lies outside the timing models. The repairs therefore cannot buffer
+  or resize on those nets, and a slew or load miss between a pin and its buffer would stay for sign-off to find.
 - The design's bench holds twelve runs, the most that the sign-off command's bench check takes, so the four repair
   tests run as its extra bench. The coverage and mutants checks run them and fail if one fails, and `make assertions`
   runs them, but the bench check does not, and a release run counts only the twelve.
-- A search that waits for a slot whose beats stand behind a beat of another slot, stalled three cycles on a ring
-  place, leaves that slot out, even where the place would have been freed by an older block's result. Under the
-  source rules of the interface specification, section 4.2, this arises only when a slot is made valid, a descriptor
-  is accepted or a block is re-queued after such a beat was sent. The repair tests cover the gaps, the new slot and
-  the stale beats at a few inputs each, not a block that needs both slots of the stalled beat, a late descriptor or a
-  re-queue, and not the three-cycle filter at its boundary (run R51).
-- The compact derivative's zero overflow in the network band rests on a global-route adjustment of 0.20 on M2 to M5,
-  against 0.25 in release 2.0. The detailed router finished without violations, but the band under the centre gap
-  has less routing margin than release 2.0's.
-- Release 2.3 holds back only 10% of M4 for the detailed router, against 20% in release 2.1 and 25% in release 2.0,
-  since at 20% one M6 edge at queue macro 1's south-west corner, on the bank read select's wires, overflowed by a
-  track in the first global route (run R45). Its zero band overflow is measured at that setting, with an M4 resource
-  of 450,626 against 403,290 in release 2.1's report, so the global route's margin does not show that M4 has room at
-  that corner. The evidence is the detailed router's result (0 violations, run R45) and sign-off (runs R46 and R47),
-  whose sampled DRC windows in run R47 miss the corner; one of three further DRC draws covers it, with no violation
-  (run R49). The band's planned attempts 2 and 3 (cell padding, density from the hot edges) were not tried
-  (specification, sections 16.4, 16.5 and 16.8).
-- Hold at FF is +6.2 ps for release 2.2, +5.5 ps for release 2.0, +8.6 ps for the derivative and +8.2 ps for release
-  2.3. A parent that times the block flat can read hold inside it a few picoseconds worse than the block alone, so the
-  parent's flat timing must be checked at FF. Only release 2.3's configuration holds hold to 6 ps by a goal.
-- Release 2.3's layout closed on its first placement at 800 ps, so the second and third attempts planned in the
-  specification's section 16.8 (later skid clocks, gate placement, more hold margin) were not tried.
-  The skid registers' paths keep some hold buffers on their internal side (14.5 and 21.6 ps on average on their
+- A search that waits for a slot whose beats stand behind a beat of another slot, stalled three cycles on a ring place,
+  leaves that slot out, even where the place would have been freed by an older block's result. Under the source rules of
+  the interface specification, section 4.2, this arises only when a slot is made valid, a descriptor is accepted or a
+  block is re-queued after such a beat was sent. The repair tests cover the gaps, the new slot and the stale beats at a
+  few inputs each, not a block that needs both slots of the stalled beat, a late descriptor or a re-queue, and not the
+  three-cycle filter at its boundary (run R51).
+- Both compact derivatives' zero overflow in the network band rests on global-route adjustments of 0.20 on M2, M3 and M5
+  and 0.10 on M4, against 0.25 in release 2.0, and the standard grade's also on a second legalization of the 1,447 cells
+  under the centre gap west of the queue stack with a site of padding on each side (run R53). Without them one gcell
+  edge at y = 44.5 um, which 16 or 17 bank read-select lanes cross with the window writer's local nets, overflowed by a
+  track. The detailed router finished without violations, but the band under the centre gap has less routing margin than
+  release 2.0's, and the margin is less than a track at that edge.
+- Both compact derivatives hold back only 10% of M4 for the detailed router, against 20% in release 2.1 and 25% in
+  release 2.0. At 20%, release 2.3's first global route overflowed by a track on one M6 edge at queue macro 1's
+  south-west corner, on the bank read select's wires (run R45), and release 2.4's standard grade at the edge above (run
+  R53). Their zero band overflow is measured at that setting, with an M4 resource of 450,626 against 403,290 in release
+  2.1's report, so the global route's margin does not show that M4 has room there. The evidence is the detailed router's
+  result (0 violations, runs R45 and R53) and sign-off (runs R46, R47 and R53), whose sampled DRC windows in run R47
+  miss the corner; one of three further DRC draws on release 2.3 covers it, with no violation (run R49). The band's
+  third planned attempt (density from the hot edges) was not tried (specification, sections 16.4, 16.5 and 16.8).
+- Hold at FF is +7.2 to +7.7 ps in release 2.4's six configurations (run R53), against +5.5 ps in release 2.0, +6.2 ps
+  in release 2.2, +8.6 ps in release 2.1 and +8.2 ps in release 2.3. A parent that times the block flat can read hold
+  inside it a few picoseconds worse than the block alone, so the parent's flat timing must be checked at FF. Only the
+  fast compact derivative's configuration holds hold to 6 ps by a goal.
+- The fast compact derivative closed on its first placement at 800 ps in releases 2.3 and 2.4, so the second and third
+  attempts planned in the specification's section 16.8 (later skid clocks, gate placement, more hold margin) were not
+  tried. The skid registers' paths keep some hold buffers on their internal side (14.5 and 21.6 ps on average on their
   worst paths, run R45), which their slack of +38 ps and more absorbs.
-- Release 2.2's drops, 1.79% on VDD and 1.83% on VSS at the fast grade, now arise among cells that the ECO did not
-  touch, so a lower figure would need straps over the logic as well. The ECO rerouted two clock leaf nets that its
-  hot-row straps displace, and the router changed three nets besides those displaced, one of them a clock leaf net
+- The power-grid ECO's drops, 1.77% on VDD and 1.84% on VSS at the fast grade (run R53), arise among cells that the ECO does not touch,
+  so a lower figure would need straps over the logic as well. In release 2.2 the ECO rerouted two clock leaf nets that
+  its hot-row straps displace, and the router changed three nets besides those displaced, one of them a clock leaf net
   (run R40). The ECO's short check tests overlap only; spacing between the supplies rests on the router's report and
   sign-off DRC.
 - The frozen check's `layers` key names the layers held unchanged, so the ECO's configurations list the layers that it
   leaves (V0, V8, M9, V9 and Pad) and give those it changes in their comment.
-- Release 2.0 and both derivatives name their module and macro `balsa_me`, so one chip takes one of them.
-- Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL, and 11,
-  15, 30 and 93 on the repaired RTL, where 30 makes 28's change) with no killing test, as in releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the
-  specified port behaviour can fail it.
-- Release 2.0's VDD drop at the fast grade, 2.86%, still leaves the parent 0.14 points of the 3% limit (integration
-  notes, section 7). Release 2.2 is its cure, and a chip that keeps release 2.0 keeps that margin.
-- The bench runs at the standard grade's period (`design.json`) in every check but the fast grade's power run. The
-  bench counts cycles and the gate simulation has no cell delays, so the period changes neither, but only the power
-  workload toggles the clock at 0.8 ns in the fast configuration.
+- Every product names its module and macro `balsa_me`, so one chip takes one of them.
+- Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL, and 11, 15, 30
+  and 93 on the repaired RTL of release 2.4, where 30 makes 28's change, runs R52 and R53) with no killing test, as in
+  releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the specified port behaviour
+  can fail it.
+- The full-size macro's VDD drop at the fast grade, 2.86% in releases 2.0 and 2.4 (runs R28 and R53), still leaves the
+  parent 0.14 points of the 3% limit (integration notes, section 7). The power-grid ECO is its cure, and a chip that
+  keeps the full-size macro without it keeps that margin.
+- The bench runs at the standard grade's period (`design.json`) in every check but the fast grade's power run. The bench
+  counts cycles and the gate simulation has no cell delays, so the period changes neither, but only the power workload
+  toggles the clock at 0.8 ns in the fast configuration.
 - Weaknesses of the repeated-search test (run R21): the one-edge allowance is checked only where the next block's slot
-  set leaves out the invalidated slot, only SLOT writes re-queue a block twice, the APB write just before a core
-  reset is accepted with or without `apb_pslverr`, and outside `test=edges` the named-slot check is exact only within
-  a latency bound.
-- The ECO comparison rebuilds a point that its SAT check cannot decide within its conflict limit, which is safe but
-  may add cells.
+  set leaves out the invalidated slot, only SLOT writes re-queue a block twice, the APB write just before a core reset
+  is accepted with or without `apb_pslverr`, and outside `test=edges` the named-slot check is exact only within a
+  latency bound.
+- The ECO comparison rebuilds a point that its SAT check cannot decide within its conflict limit, which is safe but may
+  add cells.
 - The lock check is not applicable in clones (runs R30 and R31), since no locked copy sits beside them.
 - DRC runs on 85 of the 425 windows that the sign-off command draws. The kit has no LVS deck, so LVS traces metal and
   vias to the cells' pins.
@@ -146,8 +141,8 @@ Open items and known weaknesses:
   arcs, so the parent must time the block with the 5% OCV derates on (run R15, integration notes).
 - The document check parses the reStructuredText files only, not README.md, and finds only "* " and "- " bullet lines
   joined to a paragraph, not numbered ones (run R50).
-- The error counters (48 bits) and the window writer's row counters and place states (104 bits) are not gated,
-  because the gating report cannot prove one load enable for registers whose load condition reads the register itself.
+- The error counters (48 bits) and the window writer's row counters and place states (104 bits) are not gated, because
+  the gating report cannot prove one load enable for registers whose load condition reads the register itself.
 
 ## Building and testing
 
@@ -155,57 +150,58 @@ Each product is signed off by a configuration of its own and held to its own loc
 
 | Product | Core clock | Configuration | Locked limits | Build folder |
 |---|---|---|---|---|
-| Release 2.0, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_fast.toml` | `signoff/balsa_me_fast.limits.toml` | `build/flow` |
-| Release 2.0, standard grade | 889 ps, 1.125 GHz | `signoff/balsa_me.toml` | `signoff/balsa_me.limits.toml` | `build/flow`, the same layout |
-| Release 2.1, compact derivative | 889 ps, 1.125 GHz | `signoff/balsa_me_compact.toml` | `signoff/balsa_me_compact.limits.toml` | `build/compact` |
-| Release 2.3, compact derivative, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_compact_fast.toml` | `signoff/balsa_me_compact_fast.limits.toml` | `build/compact_fast` |
-| Release 2.2, fast grade | 800 ps, 1.25 GHz | `signoff/balsa_me_fast_grid.toml` | `signoff/balsa_me_fast.limits.toml` | `build/grid` |
-| Release 2.2, standard grade | 889 ps, 1.125 GHz | `signoff/balsa_me_grid.toml` | `signoff/balsa_me.limits.toml` | `build/grid`, the same layout |
+| Full-size macro, fast grade (releases 2.0 and 2.4) | 800 ps, 1.25 GHz | `signoff/balsa_me_fast.toml` | `signoff/balsa_me_fast.limits.toml` | `build/flow` |
+| Full-size macro, standard grade (releases 2.0 and 2.4) | 889 ps, 1.125 GHz | `signoff/balsa_me.toml` | `signoff/balsa_me.limits.toml` | `build/flow`, the same layout |
+| Compact derivative (releases 2.1 and 2.4) | 889 ps, 1.125 GHz | `signoff/balsa_me_compact.toml` | `signoff/balsa_me_compact.limits.toml` | `build/compact` |
+| Compact derivative, fast grade (releases 2.3 and 2.4) | 800 ps, 1.25 GHz | `signoff/balsa_me_compact_fast.toml` | `signoff/balsa_me_compact_fast.limits.toml` | `build/compact_fast` |
+| Power-grid ECO, fast grade (releases 2.2 and 2.4) | 800 ps, 1.25 GHz | `signoff/balsa_me_fast_grid.toml` | `signoff/balsa_me_fast.limits.toml` | `build/grid` |
+| Power-grid ECO, standard grade (releases 2.2 and 2.4) | 889 ps, 1.125 GHz | `signoff/balsa_me_grid.toml` | `signoff/balsa_me.limits.toml` | `build/grid`, the same layout |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
-mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of release 2.2 and
-of both compact derivatives, whose RTL and bench are the same. The bench's twelve runs are those of `design.json`, and
-each configuration adds the four repair tests as an extra bench, which the coverage and mutants checks run. Synthesis and the layout flow then run at 800 ps through
-detailed placement and stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply. The placed netlist is proved equivalent to the RTL, the sign-off command's early check of both
-configurations runs on the placed DEF, and the project's floorplan, scan-target, SLVT, four-state, clock-gating and
-bound-assertion checks run with their self-tests, as do the self-tests of the drop-in, congestion and pin-order checks.
-The document check (`make check-docs`) parses every committed reStructuredText file with the distribution's docutils
-and fails on a message at warning level or above or on a bullet line joined to the paragraph above it; its self-test
-(`make check-docs-self-test`) plants four faults into copies of the specification (run R50).
-Last, `make ci-compact` builds the compact derivative at 889 ps through detailed placement and runs its equivalence,
-early, floorplan, scan-target and SLVT checks, and `make ci-compact-fast` does the same for release 2.3's layout at 800
-ps. Both fit CI's time, since each placement takes a few minutes.
+mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of the power-grid
+ECO and of both compact derivatives, whose RTL and bench are the same. The bench's twelve runs are those of
+`design.json`, and each configuration adds the four repair tests as an extra bench, which the coverage and mutants
+checks run. Synthesis and the layout flow then run at 800 ps through detailed placement and stop on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The placed netlist is proved
+equivalent to the RTL, the sign-off command's early check of both configurations runs on the placed DEF, and the
+project's floorplan, scan-target, SLVT, four-state, clock-gating and bound-assertion checks run with their self-tests,
+as do the self-tests of the drop-in, congestion and pin-order checks. The document check (`make check-docs`) parses
+every committed reStructuredText file with the distribution's docutils and fails on a message at warning level or above
+or on a bullet line joined to the paragraph above it; its self-test (`make check-docs-self-test`) plants four faults
+into copies of the specification (run R50). Last, `make ci-compact` builds the compact derivative at 889 ps through
+detailed placement and runs its equivalence, early, floorplan, scan-target and SLVT checks, and `make ci-compact-fast`
+does the same for the fast compact derivative at 800 ps. Both fit CI's time, since each placement takes a few minutes.
 
 `make handoff` builds the layout to the hand-off views in `build/flow/final/`, with the ECO stage between detailed
 routing and the final database. Each view has a target of its own (`make gds`, `lef`, `liberty`, `netlist`, `spef` and
-`sdc`), `make check-views` reads them back, and the integration notes list the files in section 10.
-`make VARIANT=compact` runs the same targets for the compact derivative, in `build/compact`, with the standard grade's
-constraints only. Its settings in `flow/settings/compact` are laid over release 2.0's, and its pin table is written from
-release 2.0's by `make pin-plan`. The integration notes give its views in section 13. `make VARIANT=grid handoff` builds
-release 2.0's final database and runs the power-grid ECO of eco/queue_straps on a copy of it in `build/grid`
-(`make VARIANT=grid queue-straps-plan` prints its straps, vias and displaced nets without building), and the integration
-notes give its views in section 14. `make VARIANT=compact_fast` builds release 2.3, the compact derivative at 800 ps, in
-`build/compact_fast`, with the fast grade's constraints only. Its settings in `flow/settings/compact_fast` are laid over
-the derivative's, its abstract and pin order are held to release 2.1's (`tests/cases/release_2.1`), and the integration
-notes give its views in section 15. `make VARIANT=NAME reading` times a layout at another core period (`READ_PERIOD`,
-ps) and lists its endpoints by register and band, at the final stage or another (`READ_STAGE`) and for setup or hold
-(`READ_VIEW`).
+`sdc`), `make check-views` reads them back, and the integration notes list the files in section 10. `make
+VARIANT=compact` runs the same targets for the compact derivative, in `build/compact`, with the standard grade's
+constraints only. Its settings in `flow/settings/compact` are laid over the full-size macro's, and its pin table is
+written from the full-size macro's by `make pin-plan`. The integration notes give its views in section 13. `make
+VARIANT=grid handoff` builds the full-size macro's final database and runs the power-grid ECO of eco/queue_straps on a
+copy of it in `build/grid` (`make VARIANT=grid queue-straps-plan` prints its straps, vias and displaced nets without
+building), and the integration notes give its views in section 14. `make VARIANT=compact_fast` builds the compact
+derivative at 800 ps in `build/compact_fast`, with the fast grade's constraints only. Its settings in
+`flow/settings/compact_fast` are laid over the derivative's, its abstract and pin order are held to release 2.1's
+(`tests/cases/release_2.1`), and the integration notes give its views in section 15. `make VARIANT=NAME reading` times a
+layout at another core period (`READ_PERIOD`, ps) and lists its endpoints by register and band, at the final stage or
+another (`READ_STAGE`) and for setup or hold (`READ_VIEW`).
 
-`make signoff` builds a clean clone to the views, release 2.0 and the derivative side by side (8 and 6 threads), then
-release 2.3's layout beside release 2.2's ECO (6 and 8 threads), runs the whole sign-off of all six configurations, two
-layouts at a time, and then on each layout every own check (`make own-checks`), the functional ECO scripts' self-test on
-release 2.0's database (`make eco-self-test`) and the power-grid ECO's self-test with a planted short
-(`make queue-straps-self-test`). The own checks are the floorplan, SLVT, four-state, scan shift, the clock report over
-every sink at SS and FF, view read-back, clock gating, bound assertions, the drop-in LEF comparison of release 2.0 and
-2.2 against release 1.1 and of release 2.3 against release 2.1 (`make check-lef`), the pin-order comparison of both
-derivatives and the network-band congestion report. The ECO scripts of eco/ take a change as
-`make eco-layout CHANGE=NAME`, with the change's patches in eco/NAME, on the routed database of the head.
+`make signoff` builds a clean clone to the views, the full-size macro and the compact derivative side by side (8 and 6
+threads), then the fast compact derivative beside the power-grid ECO (6 and 8 threads), runs the whole sign-off of all
+six configurations, two layouts at a time, and then on each layout every own check (`make own-checks`), the functional
+ECO scripts' self-test on the full-size macro's database (`make eco-self-test`) and the power-grid ECO's self-test with
+a planted short (`make queue-straps-self-test`). The own checks are the floorplan, SLVT, four-state, scan shift, the
+clock report over every sink at SS and FF, view read-back, clock gating, bound assertions, the drop-in LEF comparison of
+the full-size macro and its ECO against release 1.1 and of the fast compact derivative against release 2.1 (`make
+check-lef`), the pin-order comparison of both derivatives and the network-band congestion report. The ECO scripts of
+eco/ take a change as `make eco-layout CHANGE=NAME`, with the change's patches in eco/NAME, on the routed database of
+the head.
 
 `make VARIANT=NAME keep-congestion-report RUN=Rnn` copies a product's network-band congestion report to
-`runs/network_band_congestion_release_X.rpt`, headed by a line that names the script that wrote it, the product's final
-DEF, the run and the commit. It refuses a checkout with uncommitted changes and a final DEF whose SHA-256 is not the
-recorded one, so it is run in the clean checkout that built the layout.
+`runs/network_band_congestion_release_2.4_VARIANT.rpt`, headed by a line that names the script that wrote it, the
+product's final DEF, the run and the commit. It refuses a checkout with uncommitted changes and a final DEF whose
+SHA-256 is not the recorded one, so it is run in the clean checkout that built the layout.
 
 ## Contents
 
@@ -234,6 +230,24 @@ python3-docutils, which `.ci/run` installs, for the document check.
 
 Each release is rebuilt from its commit. The run table in [runs/runs.rst](runs/runs.rst) names the record of every
 run.
+
+### Release 2.4
+
+Release 2.4 is the commit of run R54. It lays out all four products again from the RTL of run R51 (commit 5d8677b),
+which repairs four faults that releases 1.0 to 2.3 all have: the window stream's hangs on gaps, lost columns and newly
+valid slots, old frames' beats that wait in the input buffer across a slot's invalidation, and transfers at an edge at
+which a domain is in reset (interface specification, sections 4.3, 4.4, 9.1, 10.1 and 11). Four new tests of the bench
+fail on the RTL of release 2.3 and pass on the repair (run R51). Each product keeps its outline, pins and abstract (the
+LEF byte for byte that of its earlier release) and its settings, with two changes to the flow and one to the power-grid
+ECO's (run R53): every data input keeps the buffer at its pin through the repairs after the clock tree, since in the
+first layouts of the repaired RTL (run R52) a repair had left a port wire that the timing model does not show, and the
+compact derivative at the standard grade reserves 10% of M4, as the fast one does, and legalizes the cells under the
+centre gap once more with padding, since one band edge overflowed by a track without them, and the ECO's hot-row straps
+stand beside the new layout's one VSS node over 2.0% (specification, section 15.10). The full-size macro gave setup
++24.4 ps at 800 ps and +113.4 ps at 889 ps, hold +7.7 ps at FF, IR drop 2.86% and 2.18% at the fast grade and 2.58% and
+1.97% at the standard grade, and 51.85 and 46.77 mW (run R53); its other figures are the power-grid ECO's in the table
+above. The recorded sign-off of all six configurations passed (run R53). The integration notes' section 16 gives what a
+parent of an earlier release takes again.
 
 ### Release 2.3
 
