@@ -97,7 +97,7 @@ Power-grid ECO (2.2)   800 ps  +23.9            +24.3, +7.7   39,125  6,193.0   
 
 The compact derivative at the fast grade was built again after commit 75ea671, whose settings it reads but does not
 apply, and its final DEF was the same byte for byte. The routed layouts are pictured in routed_r53_full.png,
-routed_r53_compact.png and routed_r53_compact_fast.png.
+routed_r53_compact.png, routed_r53_compact_fast.png and routed_r53_grid.png (the ECO).
 
 Sign-off
 --------
@@ -148,14 +148,16 @@ Own checks
 ----------
 
 ``make -k VARIANT=NAME own-checks`` passed on both compact derivatives at commit 75ea671, and on the full-size layout
-and the first build of the power-grid ECO (with release 2.2's settings) in a second worktree of that commit, whose
-build started from copies of the full-size and ECO folders and built both again from the clock-tree stage
-(``flow/cts.tcl`` had changed), with final DEFs the same byte for byte as before. Every check passed: floorplan and
-scan targets, SLVT, four-state, scan shift, the clock report at SS and FF, view read-back, clock gating (38 clock
-gates on 8,024 flip-flops), the bound assertions in all sixteen runs, the network band's congestion (0 overflow on
-M2 to M7), the LEF against release 1.1's for the full-size layout and the ECO and against release 2.1's for the fast
-compact derivative, and the pin order against release 2.0's for both derivatives. The own checks of the final ECO
-layout ran in run R54.
+and the first build of the power-grid ECO (with release 2.2's settings) in a second worktree of that commit, whose build
+started from copies of the full-size and ECO folders and built both again from the clock-tree stage (``flow/cts.tcl``
+had changed), with final DEFs the same byte for byte as before. Every check passed: floorplan and scan targets, SLVT,
+four-state, scan shift, the clock report at SS and FF, view read-back, clock gating (38 clock gates on 8,024
+flip-flops), the bound assertions in all sixteen runs, the network band's congestion (0 overflow on M2 to M7), the LEF
+against release 1.1's for the full-size layout and the ECO and against release 2.1's for the fast compact derivative,
+and the pin order against release 2.0's for both derivatives. On the ECO's final layout they passed too, at commit
+fb30128 in this checkout, after the ECO stage was built again from the committed settings with the same final DEF: SLVT
+1.4% (541 cells), clock 294.1 and 27.6 ps at SS and 192.0 and 16.0 ps at FF over every sink, the LEF equal to release
+1.1's and, by ``cmp``, byte for byte release 2.0's, and 0 band overflow.
 
 =====================  ================  =========================  =========================
 Product                SLVT share        Clock at SS: insertion,    Clock at FF: insertion,
