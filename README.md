@@ -37,7 +37,7 @@ the figures of releases 2.0 to 2.3.
 | Hold at SS, TT and FF, both modes | uncertainty 8 ps; goal 6 ps for the fast compact derivative | +17.6, +11.3, +7.7 ps (R53) | +24.3, +14.5, +7.7 ps (R53) | +24.3, +14.5, +7.7 ps (R53) | +19.4, +12.2, +7.2 ps (R53) |
 | Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R53) | met (R53) | met (R53) | met (R53) |
 | Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 246.2 ps, 17.8 ps, port registers 4.6 ps off (R53) | 261.7 ps, 28.7 ps, port registers 11.3 ps off (R53) | the same layout (R53) | 243.7 ps, 27.5 ps, port registers 17.9 ps off (R53) |
-| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 277.6 and 22.3 ps at SS, 177.1 and 14.5 ps at FF (R53) | 294.2 and 27.6 ps at SS, 192.0 and 15.9 ps at FF, the full-size layout's (R53) | the same layout | 273.0 and 26.7 ps at SS, 176.8 and 18.4 ps at FF (R53) |
+| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 277.6 and 22.3 ps at SS, 177.1 and 14.5 ps at FF (R53) | 294.1 and 27.6 ps at SS, 192.0 and 16.0 ps at FF (R53) | the same layout | 273.0 and 26.7 ps at SS, 176.8 and 18.4 ps at FF (R53) |
 | Metal-only change (frozen check against the full-size layout) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | not an ECO | 0 cells added, removed, resized or moved; 67 nets rerouted (R53) | the same layout (R53) | not an ECO |
 | Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 65.20%, release 2.1's outline, die 27,432.3 um2 (R53) | 45.81%, release 1.1's outline (R53) | the same layout (R53) | 65.20%, die 27,432.3 um2 (R53) |
 | Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order; fast compact: those of release 2.1 | equal to release 2.1's, LEF byte for byte release 2.1's (R53) | equal to release 1.1's, LEF byte for byte release 2.0's (R53) | the same layout | release 2.0's edges and order on each edge, LEF byte for byte release 2.1's (R53) |
@@ -45,7 +45,7 @@ the figures of releases 2.0 to 2.3.
 | Clock gating | every register group with an enable | 38 clock gates, gating report passes (R53) | 38 clock gates, gating report passes (R53) | the same layout | 38 clock gates, gating report passes (R53) |
 | Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R53) | routed so, DRC 0 on the sampled windows, LVS clean (R53) | the same layout (R53) | routed so, DRC 0 on the sampled windows, LVS clean (R53) |
 | Power on the workload at TT | none set | 51.91 mW at 1.25 GHz (R53) | 51.85 mW at 1.25 GHz (R53) | 46.77 mW at 1.125 GHz (R53) | 46.65 mW at 1.125 GHz (R53) |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7, own congestion check (R53) | 0 on M2 to M7, own congestion check of the first build (R53) | the same layout | 0 on M2 to M7, own congestion check (R53) |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R53), [report](runs/network_band_congestion_release_2.4_compact_fast.rpt) (R54) | 0 on M2 to M7 (R53), [report](runs/network_band_congestion_release_2.4_grid.rpt) (R54) | the same layout (R53) | 0 on M2 to M7 (R53), [report](runs/network_band_congestion_release_2.4_compact.rpt) (R54) |
 | Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R53) | 10,836 (R53) | 10,836 (R53) | 10,836 (R53) |
 | Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R53) | 0 cycles (R53) | 0 cycles (R53) | 0 cycles (R53) |
 | Size | about 33,000 cells, the specification's planned size | 32,840 at synthesis, 39,147 routed (R53) | 32,840 at synthesis, 39,125 routed (R53) | the same layout (R53) | 32,840 at synthesis, 39,212 routed (R53) |
@@ -62,20 +62,29 @@ final DEF is the recorded one (run R49): release 2.0's in
 own congestion check, in [runs/network_band_congestion_release_2.2.rpt](runs/network_band_congestion_release_2.2.rpt),
 and release 2.3's in [runs/network_band_congestion_release_2.3.rpt](runs/network_band_congestion_release_2.3.rpt).
 Release 1.0's (run R17) is [runs/network_band_congestion_release_1.0.rpt](runs/network_band_congestion_release_1.0.rpt).
-Release 2.4's layouts have no committed report: their band overflow is that of the own congestion check, 0 on every
-layer (runs R53 and R54).
+Release 2.4's reports were kept from the clean clone of run R54, whose final DEFs are the recorded ones:
+[runs/network_band_congestion_release_2.4_full.rpt](runs/network_band_congestion_release_2.4_full.rpt) for the full-size
+macro, [runs/network_band_congestion_release_2.4_compact.rpt](runs/network_band_congestion_release_2.4_compact.rpt),
+[runs/network_band_congestion_release_2.4_grid.rpt](runs/network_band_congestion_release_2.4_grid.rpt) from the ECO's
+own congestion check, and
+[runs/network_band_congestion_release_2.4_compact_fast.rpt](runs/network_band_congestion_release_2.4_compact_fast.rpt).
 
 ## Status and open items
 
-Release 2.4's recorded sign-off of all six configurations passed, and every own check passed on the full-size layout,
-both compact derivatives and the first build of the power-grid ECO (run R53); `make signoff` on a clean clone of the
-commit is run R54. Its RTL is that of run R51 (commit 5d8677b), whose four new tests fail on the RTL of release 2.3 and
-pass on the repair, with every earlier test passing unchanged. Releases 2.0 to 2.3 are signed off at their own commits
-(runs R28 to R31, R36 to R38, R41 and R42, R46 to R48), and each is rebuilt by checking out its commit; they carry the
-four faults that release 2.4 repairs. [signoff/pending](signoff/pending) is empty.
+Release 2.4 is signed off at commit fb30128: the recorded sign-off of all six configurations passed, and every own check
+passed on its four layouts (run R53), and on clean clones of that commit the four layouts were rebuilt byte for byte and
+all six configurations passed with every own check that ran there (run R54). Its RTL is that of run R51 (commit
+5d8677b), whose four new tests fail on the RTL of release 2.3 and pass on the repair, with every earlier test passing
+unchanged. Releases 2.0 to 2.3 are signed off at their own commits (runs R28 to R31, R36 to R38, R41 and R42, R46 to
+R48), and each is rebuilt by checking out its commit; they carry the four faults that release 2.4 repairs.
+[signoff/pending](signoff/pending) is empty.
 
 Open items and known weaknesses:
 
+- Release 2.4's `make signoff` (run R54) was stopped once its first phase had passed, since its second phase would have
+  ended after the session's time; that phase's own make command ran in a second clean clone of the same commit, where
+  the six configurations passed; the ECO's own checks there had not ended when this was written, and passed on the same
+  final DEF at the same commit in run R53. No release run (`signoff run --release`) was made for release 2.4.
 - The flow holds every data input's port net through the repairs after the clock tree (run R53), so that the buffer
   at each input pin stays there and no port wire lies outside the timing models. The repairs therefore cannot buffer
   or resize on those nets, and a slew or load miss between a pin and its buffer would stay for sign-off to find.
@@ -110,11 +119,11 @@ Open items and known weaknesses:
   attempts planned in the specification's section 16.8 (later skid clocks, gate placement, more hold margin) were not
   tried. The skid registers' paths keep some hold buffers on their internal side (14.5 and 21.6 ps on average on their
   worst paths, run R45), which their slack of +38 ps and more absorbs.
-- The power-grid ECO's drops, 1.77% on VDD and 1.84% on VSS at the fast grade (run R53), arise among cells that the ECO does not touch,
-  so a lower figure would need straps over the logic as well. In release 2.2 the ECO rerouted two clock leaf nets that
-  its hot-row straps displace, and the router changed three nets besides those displaced, one of them a clock leaf net
-  (run R40). The ECO's short check tests overlap only; spacing between the supplies rests on the router's report and
-  sign-off DRC.
+- The power-grid ECO's drops, 1.77% on VDD and 1.84% on VSS at the fast grade (run R53), arise among cells that the ECO
+  does not touch, so a lower figure would need straps over the logic as well. In release 2.2 the ECO rerouted two clock
+  leaf nets that its hot-row straps displace, and the router changed three nets besides those displaced, one of them a
+  clock leaf net (run R40). The ECO's short check tests overlap only; spacing between the supplies rests on the router's
+  report and sign-off DRC.
 - The frozen check's `layers` key names the layers held unchanged, so the ECO's configurations list the layers that it
   leaves (V0, V8, M9, V9 and Pad) and give those it changes in their comment.
 - Every product names its module and macro `balsa_me`, so one chip takes one of them.
@@ -233,21 +242,22 @@ run.
 
 ### Release 2.4
 
-Release 2.4 is the commit of run R54. It lays out all four products again from the RTL of run R51 (commit 5d8677b),
-which repairs four faults that releases 1.0 to 2.3 all have: the window stream's hangs on gaps, lost columns and newly
-valid slots, old frames' beats that wait in the input buffer across a slot's invalidation, and transfers at an edge at
-which a domain is in reset (interface specification, sections 4.3, 4.4, 9.1, 10.1 and 11). Four new tests of the bench
-fail on the RTL of release 2.3 and pass on the repair (run R51). Each product keeps its outline, pins and abstract (the
-LEF byte for byte that of its earlier release) and its settings, with two changes to the flow and one to the power-grid
-ECO's (run R53): every data input keeps the buffer at its pin through the repairs after the clock tree, since in the
-first layouts of the repaired RTL (run R52) a repair had left a port wire that the timing model does not show, and the
-compact derivative at the standard grade reserves 10% of M4, as the fast one does, and legalizes the cells under the
-centre gap once more with padding, since one band edge overflowed by a track without them, and the ECO's hot-row straps
-stand beside the new layout's one VSS node over 2.0% (specification, section 15.10). The full-size macro gave setup
-+24.4 ps at 800 ps and +113.4 ps at 889 ps, hold +7.7 ps at FF, IR drop 2.86% and 2.18% at the fast grade and 2.58% and
-1.97% at the standard grade, and 51.85 and 46.77 mW (run R53); its other figures are the power-grid ECO's in the table
-above. The recorded sign-off of all six configurations passed (run R53). The integration notes' section 16 gives what a
-parent of an earlier release takes again.
+Release 2.4 is commit fb30128. It lays out all four products again from the RTL of run R51 (commit 5d8677b), which
+repairs four faults that releases 1.0 to 2.3 all have: the window stream's hangs on gaps, lost columns and newly valid
+slots, old frames' beats that wait in the input buffer across a slot's invalidation, and transfers at an edge at which a
+domain is in reset (interface specification, sections 4.3, 4.4, 9.1, 10.1 and 11). Four new tests of the bench fail on
+the RTL of release 2.3 and pass on the repair (run R51). Each product keeps its outline, pins and abstract (the LEF byte
+for byte that of its earlier release) and its settings, with two changes to the flow and one to the power-grid ECO's
+(run R53): every data input keeps the buffer at its pin through the repairs after the clock tree, since in the first
+layouts of the repaired RTL (run R52) a repair had left a port wire that the timing model does not show, and the compact
+derivative at the standard grade reserves 10% of M4, as the fast one does, and legalizes the cells under the centre gap
+once more with padding, since one band edge overflowed by a track without them, and the ECO's hot-row straps stand
+beside the new layout's one VSS node over 2.0% (specification, section 15.10). The full-size macro gave setup +24.4 ps
+at 800 ps and +113.4 ps at 889 ps, hold +7.7 ps at FF, IR drop 2.86% and 2.18% at the fast grade and 2.58% and 1.97% at
+the standard grade, and 51.85 and 46.77 mW (run R53); its other figures are the power-grid ECO's in the table above. The
+recorded sign-off of all six configurations passed (run R53), and on clean clones of fb30128 the layouts were rebuilt
+byte for byte and all six configurations passed with every own check that ran there (run R54). The integration notes'
+section 16 gives what a parent of an earlier release takes again.
 
 ### Release 2.3
 
