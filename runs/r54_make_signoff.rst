@@ -30,6 +30,8 @@ run gave:
    SIGNOFF PASS balsa_me_grid: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    compare-lef: PASS balsa_me equal to tests/cases/release_2.1/balsa_me.lef ... (fast compact derivative)
    compare-pin-order: PASS 453 signal pins ... (north 277, south 176) (fast compact derivative)
+   compare-lef: PASS balsa_me equal to tests/cases/release_1.1/balsa_me.lef ... (power-grid ECO)
+   queue-straps self-test: PASS
 
 Both clones' final DEFs equal those of run R53 byte for byte:
 
@@ -42,12 +44,12 @@ Power-grid ECO (both grades)         25d3f118cf83b992eac1…             Run R53
 Compact derivative, fast grade       4f3f33a5e91f69bf40d4…             Run R53
 ===================================  ================================  ==================
 
-The record check passed 17 of 17 in each configuration. The ECO's own checks and its self-test were still running in the
-second clone when this record was written; the same checks passed on the same final DEF at the same commit in run R53.
-Every other own check passed on each layout: floorplan and scan targets, SLVT on the synthesized, placed and final
-netlists, four-state, scan shift, the clock report at SS and FF, view read-back, clock gating, the bound assertions, the
-network band's congestion and the abstract and pin-order comparisons. The first log's one ``compare: FAIL`` line is the
-functional ECO self-test's planted change, which the self-test expects to fail. The lock check is not applicable in a
-clone, since no locked copy sits beside it. The network band's congestion reports of the four layouts were kept from the
-first clone (``make VARIANT=NAME keep-congestion-report RUN=R54``) as runs/network_band_congestion_release_2.4_*.rpt.
-The release runs of earlier releases (``signoff run --release``) were not made for release 2.4.
+The record check passed 17 of 17 in each configuration, and the second clone's run ended at 09:07 with exit status 0,
+the ECO's own checks and its self-test (``queue-straps self-test: PASS``) included. Every own check passed on each
+layout: floorplan and scan targets, SLVT on the synthesized, placed and final netlists, four-state, scan shift, the
+clock report at SS and FF, view read-back, clock gating, the bound assertions, the network band's congestion and the
+abstract and pin-order comparisons. The first log's one ``compare: FAIL`` line is the functional ECO self-test's planted
+change, which the self-test expects to fail. The lock check is not applicable in a clone, since no locked copy sits
+beside it. The network band's congestion reports of the four layouts were kept from the first clone (``make VARIANT=NAME
+keep-congestion-report RUN=R54``) as runs/network_band_congestion_release_2.4_*.rpt. The release runs of earlier
+releases (``signoff run --release``) were not made for release 2.4.
