@@ -73,7 +73,7 @@ own congestion check, and
 
 Release 2.4 is signed off at commit fb30128: the recorded sign-off of all six configurations passed, and every own check
 passed on its four layouts (run R53), and on clean clones of that commit the four layouts were rebuilt byte for byte and
-all six configurations passed with every own check that ran there (run R54). Its RTL is that of run R51 (commit
+all six configurations passed with every own check and both ECO self-tests (run R54). Its RTL is that of run R51 (commit
 5d8677b), whose four new tests fail on the RTL of release 2.3 and pass on the repair, with every earlier test passing
 unchanged. Releases 2.0 to 2.3 are signed off at their own commits (runs R28 to R31, R36 to R38, R41 and R42, R46 to
 R48), and each is rebuilt by checking out its commit; they carry the four faults that release 2.4 repairs.
@@ -83,8 +83,8 @@ Open items and known weaknesses:
 
 - Release 2.4's `make signoff` (run R54) was stopped once its first phase had passed, since its second phase would have
   ended after the session's time; that phase's own make command ran in a second clean clone of the same commit, where
-  the six configurations passed; the ECO's own checks there had not ended when this was written, and passed on the same
-  final DEF at the same commit in run R53. No release run (`signoff run --release`) was made for release 2.4.
+  the six configurations, the ECO's own checks and its self-test passed. No release run (`signoff run --release`) was
+  made for release 2.4.
 - The flow holds every data input's port net through the repairs after the clock tree (run R53), so that the buffer
   at each input pin stays there and no port wire lies outside the timing models. The repairs therefore cannot buffer
   or resize on those nets, and a slew or load miss between a pin and its buffer would stay for sign-off to find.
@@ -256,8 +256,8 @@ beside the new layout's one VSS node over 2.0% (specification, section 15.10). T
 at 800 ps and +113.4 ps at 889 ps, hold +7.7 ps at FF, IR drop 2.86% and 2.18% at the fast grade and 2.58% and 1.97% at
 the standard grade, and 51.85 and 46.77 mW (run R53); its other figures are the power-grid ECO's in the table above. The
 recorded sign-off of all six configurations passed (run R53), and on clean clones of fb30128 the layouts were rebuilt
-byte for byte and all six configurations passed with every own check that ran there (run R54). The integration notes'
-section 16 gives what a parent of an earlier release takes again.
+byte for byte and all six configurations passed with every own check and both ECO self-tests (run R54). The integration
+notes' section 16 gives what a parent of an earlier release takes again.
 
 ### Release 2.3
 
