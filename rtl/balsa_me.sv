@@ -227,6 +227,7 @@ module balsa_me (
   logic         supply_never;
   logic [19:0]  supply_place;
   logic [3:0]   entry_live;
+  logic [3:0]   entry_before;
   logic [3:0]   entry_loaded;
   logic [31:0]  entry_centre;
   logic         centre_known;
@@ -246,6 +247,7 @@ module balsa_me (
     .centre_known (centre_known),
     .newest_centre(newest_centre),
     .entry_live   (entry_live),
+    .entry_before (entry_before),
     .entry_centre (entry_centre),
     .write_valid  (write_valid),
     .write_slot   (write_slot),
@@ -385,6 +387,7 @@ module balsa_me (
     .entry_pred_y     (entry_pred_y),
     .entry_lambda     (entry_lambda),
     .entry_requeued   (entry_requeued),
+    .entry_before     (entry_before),
     .requeue          (requeue),
     .requeue_entries  (requeue_entries),
     .requeue_slots    (requeue_slots),

@@ -17,6 +17,7 @@ module search_ctl (
   input  logic [39:0] entry_pred_y,
   input  logic [31:0] entry_lambda,
   input  logic [3:0]  entry_requeued,
+  output logic [3:0]  entry_before,
   output logic        requeue,
   output logic [3:0]  requeue_entries,
   output logic [3:0]  requeue_slots,
@@ -147,6 +148,11 @@ module search_ctl (
         generation <= generation + 3'd1;
       end
     end
+  end
+
+  // Blocks queued ahead of the searched one
+  for (genvar e = 0; e < 4; e++) begin : g_before
+    assign entry_before[e] = entry_live[e] && ((2'(e) - head) < (search_entry - head));
   end
 
   // ------------------------------------------------------------------

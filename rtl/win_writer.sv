@@ -15,6 +15,7 @@ module win_writer (
   input  logic         centre_known,
   input  logic [7:0]   newest_centre,
   input  logic [3:0]   entry_live,
+  input  logic [3:0]   entry_before,
   input  logic [31:0]  entry_centre,
   output logic         write_valid,
   output logic [1:0]   write_slot,
@@ -98,11 +99,17 @@ module win_writer (
   logic [3:0][7:0]             below_base;
   logic [3:0][3:0][7:0]        needed_base;
   logic [3:0]                  entry_live_seen;
+  logic [3:0]                  entry_later_seen;
   logic                        centre_known_seen;
   logic [3:0][PLACES-1:1]      free_by_distance;
   logic [3:0][9:1]             start_allowed;
   logic [3:0]                  older_replaceable;
   logic [3:0]                  newest_replaceable;
+
+  // The same permission with every block ahead of the searched one gone
+  logic [3:0][9:1]             later_allowed;
+  logic [3:0]                  older_later;
+  logic [3:0]                  newest_later;
 
   // ------------------------------------------------------------------
   // Beat classification, per slot
@@ -123,6 +130,7 @@ module win_writer (
   logic [3:0]                   starts;
   logic [3:0]                   wide_gap;
   logic [3:0]                   start_permitted;
+  logic [3:0]                   later_permitted;
   logic [3:0]                   ready;
   logic [3:0]                   take;
   logic [3:0][PLACES-1:0][3:0]  distance;
@@ -156,16 +164,23 @@ module win_writer (
   // A start waits two cycles after a start of the same slot, because the
   // registered permission still describes the ring before that start.
   logic [3:0][15:0]       gap_allowed;
+  logic [3:0][15:0]       gap_later;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       gap_allowed[s] = {6'd0, start_allowed[s], 1'b0};
+      gap_later[s]   = {6'd0, later_allowed[s], 1'b0};
       if (recent_start[s] != 2'b00) begin
         start_permitted[s] = 1'b0;
       end else if (wide_gap[s]) begin
         start_permitted[s] = older_replaceable[s] && (newest_replaceable[s] || (centre_known_seen && newest_filling[s]));
       end else begin
         start_permitted[s] = gap_allowed[s][gap[s][3:0]];
+      end
+      if (wide_gap[s]) begin
+        later_permitted[s] = older_later[s] && (newest_later[s] || (centre_known_seen && newest_filling[s]));
+      end else begin
+        later_permitted[s] = gap_later[s][gap[s][3:0]];
       end
     end
   end
@@ -180,8 +195,10 @@ module win_writer (
   assign beat_ready = ready[beat_slot];
 
   // Head beat waiting for ring places
-  // Only a wait on current permission counts, and only once it has lasted a
-  // few cycles, since the registered permission trails the ring and queue.
+  // Only a wait that would outlast every block ahead of the searched one
+  // counts, since those blocks free their places when their results transfer.
+  // It counts once it has lasted a few cycles, because the registered
+  // permission trails the ring and queue.
   logic [3:0] place_wait;
   logic [1:0] place_wait_count;
   logic       place_stalled;
@@ -189,7 +206,7 @@ module win_writer (
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       place_wait[s] = own[s] && next_start[s] && !discard[s] && !search_busy[s] && recent_start[s] == 2'b00 &&
-                      !start_permitted[s];
+                      !later_permitted[s];
     end
   end
 
@@ -340,6 +357,7 @@ module win_writer (
       end
     end
     entry_live_seen   <= entry_live;
+    entry_later_seen  <= entry_live & ~entry_before;
     centre_known_seen <= centre_known;
   end
 
@@ -357,32 +375,45 @@ module win_writer (
     logic [7:0]        below_distance;
     logic              below;
     logic              needed;
+    logic              needed_later;
     logic              column_free;
+    logic              column_later;
     logic [PLACES-1:1] replaceable;
+    logic [PLACES-1:1] replaceable_later;
     logic              passed_replaceable;
+    logic              passed_later;
     for (int s = 0; s < 4; s++) begin
       for (int k = 0; k < PLACES; k++) begin
         below_distance = below_base[s] + 8'(k);
         below          = below_distance != 8'd0 && !below_distance[7];
         needed         = 1'b0;
+        needed_later   = 1'b0;
         for (int e = 0; e < 4; e++) begin
-          if (entry_live_seen[e] && needed_base[s][e] >= 8'(k) && needed_base[s][e] <= 8'(k + 4)) begin
-            needed = 1'b1;
+          if (needed_base[s][e] >= 8'(k) && needed_base[s][e] <= 8'(k + 4)) begin
+            needed       = needed || entry_live_seen[e];
+            needed_later = needed_later || entry_later_seen[e];
           end
         end
         column_free    = centre_known_seen && below && !needed;
+        column_later   = centre_known_seen && below && !needed_later;
         if (k == 0) begin
           newest_replaceable[s] <= column_free;
+          newest_later[s]       <= column_later;
         end else begin
-          replaceable[k] = free_by_distance[s][k] || column_free;
+          replaceable[k]       = free_by_distance[s][k] || column_free;
+          replaceable_later[k] = free_by_distance[s][k] || column_later;
         end
       end
       // A gap of g replaces the g oldest places
       older_replaceable[s] <= &replaceable[PLACES-1:1];
+      older_later[s]       <= &replaceable_later[PLACES-1:1];
       passed_replaceable    = 1'b1;
+      passed_later          = 1'b1;
       for (int g = 1; g < PLACES; g++) begin
         passed_replaceable  = passed_replaceable && replaceable[PLACES-g];
+        passed_later        = passed_later && replaceable_later[PLACES-g];
         start_allowed[s][g] <= passed_replaceable;
+        later_allowed[s][g] <= passed_later;
       end
     end
   end
@@ -429,7 +460,8 @@ module win_writer (
 
   // A start of the queried slot at the head of the stream has decided the
   // columns below it, and a stalled beat of another slot holds back the
-  // queried slot's own beats, so both count before the beat is written.
+  // queried slot's own beats until the searched block has left, so both
+  // count before the beat is written.
   assign head_start    = beat_valid && own[query_slot] && starts[query_slot] && !discard[query_slot];
   assign other_stalled = place_stalled && beat_slot != query_slot;
 
