@@ -69,12 +69,13 @@ reason = "scan flip-flops and chains are added by the layout flow after synthesi
 # Repair tests
 # ------------------------------------------------------------------
 
-# The design's bench holds twelve runs, the most that the bench check takes, so the four tests of the window-stream
+# The design's bench holds twelve runs, the most that the bench check takes, so the five tests of the window-stream
 # and reset repairs run as a second set of the same bench, which coverage and mutants run and must pass.
 [[extra_bench]]
 top      = "balsa_me_tb"
 files    = ["tb/balsa_me_tb.sv"]
-plusargs = ["+test=window_gap", "+test=new_slot", "+test=stale_beat", "+test=reset_edge"]
+plusargs = ["+test=window_gap", "+test=new_slot", "+test=stale_beat", "+test=reset_edge",
+            "+test=earlier_block"]
 
 # ------------------------------------------------------------------
 # Power

@@ -3397,6 +3397,96 @@ module balsa_me_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Run: ring place held by a result waiting at the port
+  // ----------------------------------------------------------------
+
+  // Y (centre a + 2, slots 0 and 1) waits at the port with res_ready low, so
+  // slot 0's column a + 10 waits for the place of a, and slot 1's columns a + 10
+  // and a + 11, which X (centre a + 9, slot 1) needs, stand behind it. X must
+  // wait for them and be searched once Y transfers, not leave slot 1 out.
+  task automatic earlier_block_case(int a, int gen);
+    int    y;
+    int    x;
+    int    taken;
+    int    start;
+    bit    arrived;
+    string what;
+    what     = $sformatf("earlier block, column %0d", a & 255);
+    res_mode = 2;
+    fw_slot(0, 100, 1'b1, 1'b1, 1'b1, gen);
+    fw_slot(1, 200, 1'b1, 1'b1, 1'b1, gen + 1);
+    y = planted_block(a + 2, 4'h3, 0, 0, 8);
+    x = planted_block(a + 9, 4'h2, 1, 0, 8);
+    blk_expect[y] = 4'h3;
+    blk_expect[x] = 4'h2;
+    send(y);
+    send(x);
+    wait_state(x, LOADED, 2000, what);
+    apb_expect(ADDR_STATUS, 32'h0000_0023, 32'h0000_007F, {what, ": Y and X queued"});
+
+    // lockstep columns, slot 0 first
+    taken = win_taken;
+    for (int c = a; c <= a + 14; c++) begin
+      manual_column(0, c, 0, 47, slot_gen[0]);
+      manual_column(1, c, 0, 47, slot_gen[1]);
+    end
+
+    start = cycle;
+    while (blk_present_cycle[y] < 0) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: result of Y not presented within 20000 cycles, %0d window beats unsent", what,
+                       win_manual.size()));
+        win_manual.delete();
+        return;
+      end
+    end
+    ready_from = blk_present_cycle[y] + 3000;
+    res_mode   = 4;
+
+    // stream held at slot 0's column a + 10
+    wait_cycles(1000);
+    if (win_taken - taken != 10 * 96 + 2 || win_ready)
+      fail($sformatf("%s: %0d beats taken while Y waits at the port (win_ready %b), expected columns %0d to %0d of both slots and two rows of column %0d",
+                     what, win_taken - taken, win_ready, a & 255, (a + 9) & 255, (a + 10) & 255));
+    apb_expect(ADDR_STATUS, 32'h0000_0123, 32'h0000_01FF, {what, ": Y at the port, X waiting for slot 1"});
+    taken = win_taken;
+    wait_cycles(ready_from - 20 - cycle);
+    if (win_taken != taken || blk_state[y] == DONE || blk_present_cycle[x] >= 0)
+      fail($sformatf("%s: before res_ready rose, %0d more beats were taken, Y state %0d, X presented at cycle %0d",
+                     what, win_taken - taken, blk_state[y], blk_present_cycle[x]));
+
+    result_within(x, 20000, {what, ", X after Y's transfer"}, arrived);
+    if (!arrived) begin
+      win_manual.delete();
+      return;
+    end
+    if (blk_result[x][60:57] != 4'h2)
+      fail($sformatf("%s: X gave searched %b no_reference %0d, expected searched 0010 once slot 1's columns %0d and %0d came in",
+                     what, blk_result[x][60:57], blk_result[x][62], (a + 10) & 255, (a + 11) & 255));
+    wait_manual(4000, what);
+    check_errors(0, 0, 0, what);
+    apb_expect(ADDR_STATUS, 32'h0000_0003, 32'h0000_01FF, {what, ": idle at the end"});
+    res_mode = 0;
+  endtask
+
+  // A case that hangs leaves its beats to the core reset before the next one.
+  task automatic run_earlier_block();
+    cur_run = 1'b1;
+    earlier_block_case(20, 401);
+    core_reset(40, 1'b0);
+    wait_core_ready("core reset before the next column");
+    earlier_block_case(120, 411);
+    core_reset(40, 1'b0);
+    wait_core_ready("core reset before the next column");
+    earlier_block_case(246, 421);
+    core_reset(40, 1'b0);
+    wait_core_ready("core reset before the next column");
+    earlier_block_case(252, 431);
+    res_mode = 0;
+  endtask
+
+  // ----------------------------------------------------------------
   // Main
   // ----------------------------------------------------------------
 
@@ -3435,22 +3525,23 @@ module balsa_me_tb;
     load_cases();
     reset_both();
     case (test_name)
-      "workload":     run_workload();
-      "cases":        run_cases();
-      "idle_gap":     run_idle_gap();
-      "backpressure": run_backpressure();
-      "lost_frame":   run_lost_frame();
-      "withdraw":     run_withdraw();
-      "core_reset":   run_core_reset();
-      "apb_reset":    run_apb_reset();
-      "malformed":    run_malformed();
-      "random":       run_random();
-      "edges":        run_edges();
-      "window_gap":   run_window_gap();
-      "new_slot":     run_new_slot();
-      "stale_beat":   run_stale_beat();
-      "reset_edge":   run_reset_edge();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      run_workload();
+      "cases":         run_cases();
+      "idle_gap":      run_idle_gap();
+      "backpressure":  run_backpressure();
+      "lost_frame":    run_lost_frame();
+      "withdraw":      run_withdraw();
+      "core_reset":    run_core_reset();
+      "apb_reset":     run_apb_reset();
+      "malformed":     run_malformed();
+      "random":        run_random();
+      "edges":         run_edges();
+      "window_gap":    run_window_gap();
+      "new_slot":      run_new_slot();
+      "stale_beat":    run_stale_beat();
+      "reset_edge":    run_reset_edge();
+      "earlier_block": run_earlier_block();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
     if (board.size() != 0)
