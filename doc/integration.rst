@@ -518,9 +518,10 @@ timing views, and takes the new GDS, netlist and parasitics. Its floorplan, pins
 Release 2.4 lays out the four products of releases 2.0 to 2.3 again from RTL that repairs four faults that each of
 them has. A parent sees the repair only at the ports, as the interface specification states them:
 
-* A search no longer waits for a window column that the first beat in the input buffer has skipped or marked lost,
-  or for a slot whose beats stand behind a beat of another slot that waits for a ring place. The block leaves that
-  slot out of the result's ``searched`` mask instead of hanging (sections 4.4 and 10.1).
+* A search no longer waits for a window column that the first beat in the input buffer has skipped or marked lost, or
+  for a slot whose beats stand behind a beat of another slot that waits for a ring place and would still wait if every
+  block before this one had left. The block leaves that slot out of the result's ``searched`` mask instead of hanging
+  (sections 4.4 and 10.1).
 * A window beat that waits in the input buffer while firmware clears and sets its slot's valid flag is discarded, so
   no pixel of an old frame reaches a search of the new one (sections 4.3 and 9.1).
 * ``win_ready``, ``cur_ready``, ``res_valid``, ``apb_pready`` and ``apb_pslverr`` are 0 from the second rising edge of

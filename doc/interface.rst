@@ -135,12 +135,12 @@ The window source must meet the following rules.
   block waits for that slot's columns like any other.
 * For each slot it sends the columns in increasing column number, normally each one above the last, and the rows of
   each column in order from 0 to 47.
-* Beats of different slots may interleave in any way. Beats are taken in the order they arrive, however, so a beat
-  that waits (section 4.3) holds back every beat behind it. The source must not send a column of one slot that has to
-  wait for a ring place while a queued block still needs an unsent column of another slot, or the stream and the
-  search wait for each other. Sending each column number for every valid slot before a later column number of any
-  slot meets this rule when a slot made valid starts its new frame at or below the column number that the other slots
-  send next.
+* Beats of different slots may interleave in any way. Beats are taken in the order they arrive, however, so a beat that
+  waits (section 4.3) holds back every beat behind it. The source must not send a column of one slot that has to wait
+  for a ring place while a queued block still needs an unsent column of another slot, unless only blocks before that
+  block need the place, or that block leaves the other slot out (section 4.4). Sending each column number for every
+  valid slot before a later column number of any slot meets this rule when a slot made valid starts its new frame at or
+  below the column number that the other slots send next.
 * After firmware sets a slot valid, the source sends the new frame from a column that starts at row 0 (section 9.1).
 
 4.3 Ring and waiting beats
@@ -185,7 +185,9 @@ Never      A needed column is not held complete, and it is not       The slot is
            first beat of the slot starts (the beat skips it or
            makes it lost, section 10.1). Or the first beat is a
            beat of another slot that waits for a ring place
-           (section 4.3), which holds back this slot's beats.
+           (section 4.3) and would still wait if every block
+           before this one had left, which holds back this
+           slot's beats.
 Wait       Otherwise (a needed column is newer than the newest and   The search waits for the stream
            than any column that a first beat of the slot starts,
            or is the newest and still filling, or the ring is
@@ -509,8 +511,9 @@ Window beat and invalidation         The ring of the slot is emptied at the inva
                                      input buffer at that edge.
 Window beat and supply of a search   A first beat in the input buffer that starts a column of the searched slot
                                      counts from the cycle in which it becomes the first beat. A first beat of another
-                                     slot counts once it has waited three cycles for a ring place, so a shorter wait
-                                     never leaves a slot out.
+                                     slot counts once it has waited three cycles for a ring place that would stay taken
+                                     if every block before the searched one had left, so a shorter wait, or one that
+                                     ends when earlier results transfer, never leaves a slot out.
 Two register writes                  Never meet. Accesses reach the core domain one at a time in bus order, so a SLOT
                                      write and a LOST_FRAME write each have their own invalidation edge.
 Invalidation and search start        The start decision at the invalidation edge uses the cleared flags, so no search

@@ -264,10 +264,10 @@ conditions are given in the interface specification, sections 4, 9, 10 and 12.
 3. Window reads. A block's search of a slot starts only when the slot's ring holds the five columns that the block
    needs, completely written. A slot whose ring can no longer supply them is left out for that block, and the result's
    ``searched`` mask shows it. So is a slot whose needed column the first beat in the input buffer skips or marks
-   lost, and a slot whose beats stand behind a first beat of another slot that waits for a ring place. Otherwise the
-   search waits for the stream. The window source streams every column of
-   every valid slot, whatever the request masks say, because a re-queue can move a block to a slot that no block
-   requested.
+   lost, and a slot whose beats stand behind a first beat of another slot that waits for a ring place and would still
+   wait if every block before this one had left. Otherwise the search waits for the stream. The window source streams
+   every column of every valid slot, whatever the request masks say, because a re-queue can move a block to a slot
+   that no block requested.
 4. Window writes. Let L be the centre column of the newest accepted descriptor. A new column waits until each place
    it replaces is empty or lost, or holds a column below L - 1 that no block holding a queue entry needs in any slot.
    Before the first descriptor after a core reset, new columns fill only empty places. Column numbers are compared

@@ -88,15 +88,12 @@ Open items and known weaknesses:
 - The flow holds every data input's port net through the repairs after the clock tree (run R53), so that the buffer
   at each input pin stays there and no port wire lies outside the timing models. The repairs therefore cannot buffer
   or resize on those nets, and a slew or load miss between a pin and its buffer would stay for sign-off to find.
-- The design's bench holds twelve runs, the most that the sign-off command's bench check takes, so the four repair
-  tests run as its extra bench. The coverage and mutants checks run them and fail if one fails, and `make assertions`
-  runs them, but the bench check does not, and a release run counts only the twelve.
-- A search that waits for a slot whose beats stand behind a beat of another slot, stalled three cycles on a ring place,
-  leaves that slot out, even where the place would have been freed by an older block's result. Under the source rules of
-  the interface specification, section 4.2, this arises only when a slot is made valid, a descriptor is accepted or a
-  block is re-queued after such a beat was sent. The repair tests cover the gaps, the new slot and the stale beats at a
-  few inputs each, not a block that needs both slots of the stalled beat, a late descriptor or a re-queue, and not the
-  three-cycle filter at its boundary (run R51).
+- The design's bench holds twelve runs, the most that the sign-off command's bench check takes, so the five repair tests
+  run as its extra bench. The coverage and mutants checks run them and fail if one fails, and `make assertions` runs
+  them, but the bench check does not, and a release run counts only the twelve.
+- The repair tests drive the gaps, the new slot, the stale beats and a beat that waits only for an earlier block's
+  place at a few inputs each (runs R51 and R55). They do not drive a block that needs both slots of the stalled beat,
+  a stall behind a late descriptor or a re-queue, or the three-cycle filter at its boundary.
 - Both compact derivatives' zero overflow in the network band rests on global-route adjustments of 0.20 on M2, M3 and M5
   and 0.10 on M4, against 0.25 in release 2.0, and the standard grade's also on a second legalization of the 1,447 cells
   under the centre gap west of the queue stack with a site of padding on each side (run R53). Without them one gcell
@@ -169,7 +166,7 @@ Each product is signed off by a configuration of its own and held to its own loc
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
 mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of the power-grid
 ECO and of both compact derivatives, whose RTL and bench are the same. The bench's twelve runs are those of
-`design.json`, and each configuration adds the four repair tests as an extra bench, which the coverage and mutants
+`design.json`, and each configuration adds the five repair tests as an extra bench, which the coverage and mutants
 checks run. Synthesis and the layout flow then run at 800 ps through detailed placement and stop on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. The placed netlist is proved
 equivalent to the RTL, the sign-off command's early check of both configurations runs on the placed DEF, and the
