@@ -930,6 +930,16 @@ stand elsewhere. The settings therefore name the first alone: hot-row straps bes
 violations on M3, at pins beside their vias, and the next worst nodes, 1.84% and 1.81%, are under the goal. The
 stack's straps, the vias and the rules of sections 15.3 to 15.8 are unchanged.
 
+15.11 On release 2.5's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.5's full-size layout, from the mended RTL, has one VSS node over 2.0% at the fast grade away from the stack:
+the window writer's register ``u_win_writer.place_column[127]`` at (101.44, 79.92) um, 2.16% (run R56). Release
+2.4's hot cell now stands at (162.38, 149.99) um, where its two hot-row straps found no VSS shape below them to land
+on. No via joined them to the grid, the ECO routed clean, and the sign-off grid check found VSS in more than one
+piece. The script now stops on any new strap that takes no via, and the settings name the new node's register. With
+it the worst nodes are 1.71% on VDD and 1.74% on VSS (run R56).
+
 
 16. Compact derivative at the fast grade
 ----------------------------------------

@@ -19,14 +19,12 @@ set strap_window    0.4
 
 # Hot cells
 # The cells at the worst VSS nodes of the full-size layout's fast grade away from the stack, and the net whose rails
-# get a strap either side of them. Release 2.4 names the clock leaf buffer at the one node that the stack's straps
-# leave over 2.0% (run R53: 2.18% without the ECO, 2.10% with the stack's straps and release 2.2's hot rows, which lie
-# elsewhere on this layout). The next two, 1.84% and 1.81% with those straps, are under the goal, and hot-row straps
-# beside the second worst, clkbuf_leaf_38_clk_trunk_4, left the router 4 violations on M3 at pins beside their vias.
-# Release 2.2 named clkbuf_leaf_2_clk_trunk_4 and clkbuf_leaf_0_clk_trunk_4, the worst of release 2.0's layout (run
-# R28, 2.00% and 1.94%).
+# get a strap either side of them. Release 2.5 names the window writer's register at the one node over 2.0% (run R56:
+# 2.16% without the ECO). Release 2.4's cell, clkbuf_leaf_7_clk_trunk_4, stands at (162.38, 149.99) um on this
+# layout, where its hot-row straps found nothing of VSS to land on. Release 2.2 named clkbuf_leaf_2_clk_trunk_4 and
+# clkbuf_leaf_0_clk_trunk_4, the worst of release 2.0's layout (run R28, 2.00% and 1.94%).
 set hot_cells {
-    clkbuf_leaf_7_clk_trunk_4   VSS
+    u_win_writer.place_column\[127\]$_DFFE_PP_   VSS
 }
 
 # A hot row's strap takes the site that displaces the fewest wires within hot_window of the midpoint between two

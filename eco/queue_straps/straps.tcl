@@ -610,9 +610,11 @@ if {$plant eq "short"} {
 set new_shapes {}
 set via_count 0
 set new_vias_of [dict create]
+set floating {}
 foreach place $places {
     lassign $place area center
     set net [lindex $area 0]
+    set strap_vias 0
     foreach via [new_vias $area $center] {
         foreach shape [via_shapes $via] {
             lappend new_shapes [list $net {*}$shape]
@@ -620,8 +622,17 @@ foreach place $places {
         dict lappend new_vias_of $net $via
         if {[lindex $via 0] ne "patch"} {
             incr via_count
+            incr strap_vias
         }
     }
+    if {$strap_vias == 0} {
+        lappend floating "$net at x = [um $center]"
+    }
+}
+
+# A strap that no via joins to the grid would stand apart from its net.
+if {[llength $floating]} {
+    error "queue straps: [llength $floating] straps without a via, such as [lrange $floating 0 2]"
 }
 foreach net $supply_nets {
     foreach box [dict get $added $net] {
