@@ -16,19 +16,23 @@ TOP           := $(shell tclsh scripts/design.tcl top)
 # Release 2.2 is a metal-only ECO of the power grid on release 2.0's final layout (eco/queue_straps), signed off at
 # both grades; it keeps release 2.0's layout settings. Release 2.3 closes the compact derivative's outline and pins at
 # the fast grade's period, with settings in flow/settings/compact_fast laid over the derivative's.
-VARIANTS             := full compact compact_fast grid
-THREADS_full         := 8
-THREADS_compact      := 6
-THREADS_compact_fast := 6
-THREADS_grid         := 8
-BUILD_full           := build/flow
-BUILD_compact        := build/compact
-BUILD_compact_fast   := build/compact_fast
-BUILD_grid           := build/grid
-CONFIGS_full         := $(TOP)_fast $(TOP)
-CONFIGS_compact      := $(TOP)_compact
-CONFIGS_compact_fast := $(TOP)_compact_fast
-CONFIGS_grid         := $(TOP)_fast_grid $(TOP)_grid
+VARIANTS                  := full compact compact_fast grid
+THREADS_full              := 8
+THREADS_compact           := 6
+THREADS_compact_fast      := 6
+THREADS_grid              := 8
+BUILD_full                := build/flow
+BUILD_compact             := build/compact
+BUILD_compact_fast        := build/compact_fast
+BUILD_grid                := build/grid
+CONFIGS_full              := $(TOP)_fast $(TOP)
+CONFIGS_compact           := $(TOP)_compact
+CONFIGS_compact_fast      := $(TOP)_compact_fast
+CONFIGS_grid              := $(TOP)_fast_grid $(TOP)_grid
+SIGNOFF_JOBS_full         := 4
+SIGNOFF_JOBS_compact      := 6
+SIGNOFF_JOBS_compact_fast := 6
+SIGNOFF_JOBS_grid         := 4
 
 # The variant whose settings a variant's own are laid over, beside the full-size macro's, which every variant reads
 LAYOUT_BASE_compact_fast := compact
@@ -442,7 +446,8 @@ own-checks:
 # derivative side by side, and then the compact derivative at the fast grade beside the power-grid ECO on the
 # full-size macro's final layout. The sign-off command runs on each layout at each of its grades, the project's own
 # checks on each layout, the functional ECO's self-test on the full-size macro and the power-grid ECO's on its own
-# layout, each even when another fails. Two layouts run at a time, so that their threads fit the machine.
+# layout, each even when another fails. Two layouts run at a time, and a layout's two grades side by side, so that
+# their threads and memory fit the machine.
 CHECKOUT := $(BUILD_full)/checkout
 
 signoff:
@@ -461,11 +466,17 @@ signoff:
 $(addprefix layout-,$(VARIANTS)): layout-%:
 	$(MAKE) -j 1 VARIANT=$* handoff pictures
 
+# A layout's configurations run side by side, each with its share of the layout's threads, and print their logs once
+# all have ended.
 $(addprefix signoff-,$(VARIANTS)): signoff-%:
-	status=0; \
+	status=0; runs=""; \
+	mkdir -p $(BUILD_$*)/signoff; \
 	for config in $(CONFIGS_$*); do \
-	    signoff run signoff/$$config.toml -j $(THREADS_$*) --out $(BUILD_$*)/signoff/$$config || status=1; \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS_$*) --out $(BUILD_$*)/signoff/$$config \
+	        > $(BUILD_$*)/signoff/$$config.log 2>&1 & runs="$$runs $$!"; \
 	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for config in $(CONFIGS_$*); do cat $(BUILD_$*)/signoff/$$config.log; done; \
 	$(MAKE) -j 1 -k VARIANT=$* own-checks $(if $(filter full,$*),eco-self-test) \
 	    $(if $(filter grid,$*),queue-straps-self-test) || status=1; \
 	exit $$status

@@ -195,14 +195,14 @@ another (`READ_STAGE`) and for setup or hold (`READ_VIEW`).
 
 `make signoff` builds a clean clone to the views, the full-size macro and the compact derivative side by side (8 and 6
 threads), then the fast compact derivative beside the power-grid ECO (6 and 8 threads), runs the whole sign-off of all
-six configurations, two layouts at a time, and then on each layout every own check (`make own-checks`), the functional
-ECO scripts' self-test on the full-size macro's database (`make eco-self-test`) and the power-grid ECO's self-test with
-a planted short (`make queue-straps-self-test`). The own checks are the floorplan, SLVT, four-state, scan shift, the
-clock report over every sink at SS and FF, view read-back, clock gating, bound assertions, the drop-in LEF comparison of
-the full-size macro and its ECO against release 1.1 and of the fast compact derivative against release 2.1 (`make
-check-lef`), the pin-order comparison of both derivatives and the network-band congestion report. The ECO scripts of
-eco/ take a change as `make eco-layout CHANGE=NAME`, with the change's patches in eco/NAME, on the routed database of
-the head.
+six configurations, two layouts at a time with a layout's two grades side by side (4 jobs each, 6 for a compact
+derivative), and then on each layout every own check (`make own-checks`), the functional ECO scripts' self-test on the
+full-size macro's database (`make eco-self-test`) and the power-grid ECO's self-test with a planted short (`make
+queue-straps-self-test`). The own checks are the floorplan, SLVT, four-state, scan shift, the clock report over every
+sink at SS and FF, view read-back, clock gating, bound assertions, the drop-in LEF comparison of the full-size macro and
+its ECO against release 1.1 and of the fast compact derivative against release 2.1 (`make check-lef`), the pin-order
+comparison of both derivatives and the network-band congestion report. The ECO scripts of eco/ take a change as `make
+eco-layout CHANGE=NAME`, with the change's patches in eco/NAME, on the routed database of the head.
 
 `make VARIANT=NAME keep-congestion-report RUN=Rnn` copies a product's network-band congestion report to
 `runs/network_band_congestion_release_2.4_VARIANT.rpt`, headed by a line that names the script that wrote it, the
