@@ -575,3 +575,38 @@ their budgets of section 4. The five gated outputs now start at the reset synchr
 their registers, and the view read-back holds the models' slack at every port to the routed timing within 3 ps (run
 R53). A parent of an earlier release takes the new GDS, netlist, parasitics, timing models and constraints, and keeps
 its floorplan, pins, supply straps and keep-outs.
+
+
+17. Release 2.5, the mended stall rule
+--------------------------------------
+
+Release 2.5 lays out the four products of release 2.4 again from RTL that mends one rule of the window supply. A beat
+of another slot that waits for a ring place leaves the searched slot out only where it would still wait if every block
+before the searched one had left (interface specification, sections 4.2, 4.4 and 12). Where only blocks ahead of it
+need the place, the search now waits until their results transfer and then searches the slot. A parent that holds
+``res_ready`` low can therefore see a search wait on such a slot for as long as it holds the earlier result, where
+release 2.4 returned the block without that slot. The ports, pins, registers, the ID value and every other rule of
+release 2.4 are unchanged.
+
+Each product keeps its outline, pins, supply straps, keep-outs, grades and file names, and the views come from the same
+targets as in section 16. The power-grid ECO's hot-row straps stand beside the new layout's one VSS node over 2.0%,
+the window writer's register at (101.44, 79.92) um (specification, section 15.11). The LEFs are byte for byte those of
+release 2.4, as are the constraint files, so a parent of release 2.4 takes the new GDS, DEF, netlist and scan chain
+list, parasitics, timing models and written constraints, and keeps its floorplan, pins, supply straps and keep-outs.
+
+The table gives the sign-off figures of run R56 for each configuration, in the terms of section 16.
+
+=========================  ======  =========  =====================  =============  ========  ==========
+Configuration              Period  Setup      Hold SS, TT, FF        Drop VDD, VSS  Power     Clock mean
+=========================  ======  =========  =====================  =============  ========  ==========
+``balsa_me_fast``          800 ps  +35.2 ps   +19.1, +12.5, +7.5 ps  2.86%, 2.16%   51.93 mW  265.9 ps
+``balsa_me``               889 ps  +124.2 ps  +19.1, +12.5, +7.5 ps  2.58%, 1.95%   46.84 mW  265.9 ps
+``balsa_me_fast_grid``     800 ps  +34.8 ps   +19.2, +12.5, +7.8 ps  1.71%, 1.74%   51.93 mW  265.9 ps
+``balsa_me_grid``          889 ps  +123.8 ps  +19.2, +12.5, +7.8 ps  1.55%, 1.57%   46.84 mW  265.9 ps
+``balsa_me_compact``       889 ps  +83.9 ps   +13.1, +11.4, +8.7 ps  1.56%, 1.15%   46.96 mW  248.8 ps
+``balsa_me_compact_fast``  800 ps  +39.6 ps   +19.3, +13.2, +8.0 ps  1.73%, 1.28%   51.91 mW  240.3 ps
+=========================  ======  =========  =====================  =============  ========  ==========
+
+The mean clock arrival moves by at most 5.9 ps from release 2.4 (the fast compact derivative, 246.2 to 240.3 ps), so a
+parent balanced to release 2.4 keeps its clock. Hold at FF is +7.5 to +8.7 ps in every configuration, and the parent's
+flat timing must still be checked at FF (section 9).

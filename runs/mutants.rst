@@ -18,6 +18,10 @@ the CLAIM term of ``search_busy``, so the term matches RELEASE, which the RELEAS
 the sections below keep the numbers of the earlier draw, and the section on survivors 27 and 92 (28 and 93 in that
 draw) covers survivor 30.
 
+The mend of run R55 (commit 9e46c68) changed the RTL once more. Its draw, with the five repair tests of the extra
+bench, catches the same 27 of 30 and 19 of 20 in every configuration, and its survivors are the same four changes
+under the same numbers, 11, 15, 30 and 93 (run R56).
+
 ==========  ==========  ===================================================================================
 Survivor    Old number  Change
 ==========  ==========  ===================================================================================

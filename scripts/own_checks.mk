@@ -37,20 +37,20 @@ congestion-report-self-test:
 
 # The band's congestion report is a hand-off deliverable of each product. This copies the variant's report to runs/,
 # headed by a line that names its writer, the product, the run (RUN=Rnn) and the commit of this checkout, and only
-# from a layout whose final DEF is the recorded one (run R53, release 2.4). Run it in the clean checkout that built the
-# layout. The reports of releases 2.0 to 2.3 stay in runs/ under their release's name.
-RELEASE_full              := 2.4, full-size
-RELEASE_compact           := 2.4, compact
-RELEASE_grid              := 2.4, power-grid ECO
-RELEASE_compact_fast      := 2.4, compact at the fast grade
-REPORT_full               := release_2.4_full
-REPORT_compact            := release_2.4_compact
-REPORT_grid               := release_2.4_grid
-REPORT_compact_fast       := release_2.4_compact_fast
-RECORDED_DEF_full         := af16a60ee08858badf79
-RECORDED_DEF_compact      := 5ed8c3ffea00d457bb77
-RECORDED_DEF_grid         := 25d3f118cf83b992eac1
-RECORDED_DEF_compact_fast := 4f3f33a5e91f69bf40d4
+# from a layout whose final DEF is the recorded one (run R56, release 2.5). Run it in the clean checkout that built the
+# layout. The reports of releases 2.0 to 2.4 stay in runs/ under their release's name.
+RELEASE_full              := 2.5, full-size
+RELEASE_compact           := 2.5, compact
+RELEASE_grid              := 2.5, power-grid ECO
+RELEASE_compact_fast      := 2.5, compact at the fast grade
+REPORT_full               := release_2.5_full
+REPORT_compact            := release_2.5_compact
+REPORT_grid               := release_2.5_grid
+REPORT_compact_fast       := release_2.5_compact_fast
+RECORDED_DEF_full         := 44228d2e37bdefd8dd6f
+RECORDED_DEF_compact      := aae6632f43f1dfb062ee
+RECORDED_DEF_grid         := 3ba399a739c851b623a4
+RECORDED_DEF_compact_fast := 00b473d8951827ceed6b
 CONGESTION_WRITER := $(if $(filter grid,$(VARIANT)),eco/queue_straps/straps.tcl,flow/global_route.tcl)
 CONGESTION_ROUTE  := $(if $(filter grid,$(VARIANT)),a global route of the finished layout with the new straps as \
                        obstructions,the global route that detailed routing followed)
