@@ -99,6 +99,8 @@ R55    9e7fb32          Repair test: earlier_block   -          -       -       
                         passes on the mend
 R56    734b3b9,ec9b8e6  Release 2.5: four layouts,   +35.2      0       +7.5     0         0           39700  6,254 cells
                         recorded sign-off of six
+R57    7f9ebc8          make signoff, release 2.5,   +35.2      0       +7.5     0         0           39700  6,254 cells
+                        one clean clone
 =====  ===============  ===========================  =========  ======  =======  ========  ==========  =====  ============
 
 The power-grid ECO's runs add the frozen check's figures against release 2.0's final layout and the drop on each rail
@@ -137,14 +139,14 @@ r47_compact_fast_release.rst and r48_make_signoff.rst, and for the network band'
 r49_congestion_reports.rst, and for the document check in r50_document_check.rst, and for the RTL repair in
 r51_repair_tests.rst and r52_repaired_layouts.rst, and for release 2.4 in r53_release_2.4_layouts.rst and
 r54_make_signoff.rst, and for the mended stall rule in r55_earlier_block_test.rst, and for release 2.5 in
-r56_release_2.5_layouts.rst. From R25 to R32, WNS is at the fast grade's 800 ps, and the standard grade's slack is 89 ps
-more. The compact derivative's runs (R33 on) are at 889 ps, and R33's WNS is after the clock tree. Release 2.2's runs
-(R39 on) are at the fast grade's 800 ps, with the standard grade's slack 89 ps more, and their overflow is that of a
-global route of the finished layout. Release 2.3's runs (R44 on) are at 800 ps; R44 times release 2.1's routed layout at
-that period. R52's row gives the compact derivative at the fast grade, at 800 ps, and its record the other layouts.
-R53's, R54's and R56's rows give the full-size macro at 800 ps, and their records the other layouts. R49's overflow is
-that of the four layouts' committed congestion reports, and its DRC count that of three further DRC draws on release
-2.3. From R13 on, the flow's routed figures come from the sign-off extraction, one mode at one corner a session, and
-agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the sign-off command's
-``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's routed database.
-Its report is r22_eco_report.txt, written by eco/write_report.py, and its routed layout routed_eco.png.
+r56_release_2.5_layouts.rst and r57_make_signoff.rst. From R25 to R32, WNS is at the fast grade's 800 ps, and the
+standard grade's slack is 89 ps more. The compact derivative's runs (R33 on) are at 889 ps, and R33's WNS is after the
+clock tree. Release 2.2's runs (R39 on) are at the fast grade's 800 ps, with the standard grade's slack 89 ps more, and
+their overflow is that of a global route of the finished layout. Release 2.3's runs (R44 on) are at 800 ps; R44 times
+release 2.1's routed layout at that period. R52's row gives the compact derivative at the fast grade, at 800 ps, and its
+record the other layouts. R53's, R54's, R56's and R57's rows give the full-size macro at 800 ps, and their records the
+other layouts. R49's overflow is that of the four layouts' committed congestion reports, and its DRC count that of three
+further DRC draws on release 2.3. From R13 on, the flow's routed figures come from the sign-off extraction, one mode at
+one corner a session, and agree with the sign-off command's within 0.5 ps (R13). runs/signoff.csv is written by the
+sign-off command's ``--record`` option (run R17), not by hand. The ECO of release 1.1 (R22) is built from release 1.0's
+routed database. Its report is r22_eco_report.txt, written by eco/write_report.py, and its routed layout routed_eco.png.

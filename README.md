@@ -14,7 +14,8 @@ derivative closed at the fast grade with release 2.1's outline and pins, so that
 takes it in the same place. Release 2.4 lays out all four products again, with their outlines, pins and abstracts, from
 RTL that repairs four faults of every earlier release: the window stream could hang on gaps, lost columns and newly
 valid slots, an old frame's beat could be written into a new frame, and a transfer could be taken at an edge at which a
-domain was in reset.
+domain was in reset. Release 2.5 lays out all four products again from RTL that mends release 2.4's supply rule, so that
+a search no longer leaves out a valid slot whose beats wait only for a place that an earlier block's result holds.
 
 <img src="runs/routed.png" alt="Routed layout of release 2.0" width="480">
 
@@ -23,34 +24,34 @@ macros in the centre gap and the network band below the bank row.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the figures measured on the products of release 2.4, one
+The table gives each target of the specification against the figures measured on the products of release 2.5, one
 column for each product, with the run that made each figure. The runs are recorded in [runs/runs.rst](runs/runs.rst).
 The two columns of the power-grid ECO are one layout timed at each grade, and the compact derivatives have layouts of
 their own. The full-size macro without the ECO (`balsa_me`, `balsa_me_fast`) is in the release history below, with
-the figures of releases 2.0 to 2.3.
+the figures of releases 2.0 to 2.4.
 
 | Target | Limit | Compact, fast grade (`balsa_me_compact_fast`) | Power-grid ECO, fast grade (`balsa_me_fast_grid`) | Power-grid ECO, standard grade (`balsa_me_grid`) | Compact, standard grade (`balsa_me_compact`) |
 | --- | --- | --- | --- | --- | --- |
-| Static IR drop, VDD and VSS | 3% per rail; goal 2.0% for the ECO and the fast compact derivative | 1.73%, 1.27% (R53) | 1.77%, 1.84% (R53) | 1.59%, 1.66% (R53) | 1.56%, 1.15% (R53) |
-| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +36.1 ps at 800 ps (R53) | +24.4 ps at 800 ps (R53) | +113.4 ps at 889 ps (R53) | +73.3 ps at 889 ps (R53) |
-| APB clock | 5.0 ns, asynchronous | met (R53) | met (R53) | met (R53) | met (R53) |
-| Hold at SS, TT and FF, both modes | uncertainty 8 ps; goal 6 ps for the fast compact derivative | +17.6, +11.3, +7.7 ps (R53) | +24.3, +14.5, +7.7 ps (R53) | +24.3, +14.5, +7.7 ps (R53) | +19.4, +12.2, +7.2 ps (R53) |
-| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R53) | met (R53) | met (R53) | met (R53) |
-| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 246.2 ps, 17.8 ps, port registers 4.6 ps off (R53) | 261.7 ps, 28.7 ps, port registers 11.3 ps off (R53) | the same layout (R53) | 243.7 ps, 27.5 ps, port registers 17.9 ps off (R53) |
-| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 277.6 and 22.3 ps at SS, 177.1 and 14.5 ps at FF (R53) | 294.1 and 27.6 ps at SS, 192.0 and 16.0 ps at FF (R53) | the same layout | 273.0 and 26.7 ps at SS, 176.8 and 18.4 ps at FF (R53) |
-| Metal-only change (frozen check against the full-size layout) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | not an ECO | 0 cells added, removed, resized or moved; 67 nets rerouted (R53) | the same layout (R53) | not an ECO |
-| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 65.20%, release 2.1's outline, die 27,432.3 um2 (R53) | 45.81%, release 1.1's outline (R53) | the same layout (R53) | 65.20%, die 27,432.3 um2 (R53) |
-| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order; fast compact: those of release 2.1 | equal to release 2.1's, LEF byte for byte release 2.1's (R53) | equal to release 1.1's, LEF byte for byte release 2.0's (R53) | the same layout | release 2.0's edges and order on each edge, LEF byte for byte release 2.1's (R53) |
-| SLVT share of the final netlist | at most 28% of cells | 1.5%, 570 of 39,147 (R53) | 1.4%, 541 of 39,125 (R53) | the same layout (R53) | 1.1%, 417 of 39,212 (R53) |
-| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R53) | 38 clock gates, gating report passes (R53) | the same layout | 38 clock gates, gating report passes (R53) |
-| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R53) | routed so, DRC 0 on the sampled windows, LVS clean (R53) | the same layout (R53) | routed so, DRC 0 on the sampled windows, LVS clean (R53) |
-| Power on the workload at TT | none set | 51.91 mW at 1.25 GHz (R53) | 51.85 mW at 1.25 GHz (R53) | 46.77 mW at 1.125 GHz (R53) | 46.65 mW at 1.125 GHz (R53) |
-| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R53), [report](runs/network_band_congestion_release_2.4_compact_fast.rpt) (R54) | 0 on M2 to M7 (R53), [report](runs/network_band_congestion_release_2.4_grid.rpt) (R54) | the same layout (R53) | 0 on M2 to M7 (R53), [report](runs/network_band_congestion_release_2.4_compact.rpt) (R54) |
-| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R53) | 10,836 (R53) | 10,836 (R53) | 10,836 (R53) |
-| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R53) | 0 cycles (R53) | 0 cycles (R53) | 0 cycles (R53) |
-| Size | about 33,000 cells, the specification's planned size | 32,840 at synthesis, 39,147 routed (R53) | 32,840 at synthesis, 39,125 routed (R53) | the same layout (R53) | 32,840 at synthesis, 39,212 routed (R53) |
-| Testbench | every run passes on the RTL | 12 of 12 and the 4 repair tests; 99.5%, 99.4%; 90%, 95% (R53) | 12 of 12 runs and the 4 repair tests; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R53) | the same RTL and bench (R53) | 12 of 12 and the 4 repair tests; 99.5%, 99.4%; 90%, 95% (R53) |
-| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R53) | proved, scan held off; gate simulation passes (R53) | the same layout (R53) | proved, scan held off; gate simulation passes (R53) |
+| Static IR drop, VDD and VSS | 3% per rail; goal 2.0% for the ECO and the fast compact derivative | 1.73%, 1.28% (R56) | 1.71%, 1.74% (R56) | 1.55%, 1.57% (R56) | 1.56%, 1.15% (R56) |
+| Core clock at SS, 5% OCV, setup slack routed and extracted | 889 ps (800 ps fast grade), setup uncertainty 27 ps | +39.6 ps at 800 ps (R56) | +34.8 ps at 800 ps (R56) | +123.8 ps at 889 ps (R56) | +83.9 ps at 889 ps (R56) |
+| APB clock | 5.0 ns, asynchronous | met (R56) | met (R56) | met (R56) | met (R56) |
+| Hold at SS, TT and FF, both modes | uncertainty 8 ps; goal 6 ps for the fast compact derivative | +19.3, +13.2, +8.0 ps (R56) | +19.2, +12.5, +7.8 ps (R56) | +19.2, +12.5, +7.8 ps (R56) | +13.1, +11.4, +8.7 ps (R56) |
+| Port budgets (window 470 ps, block 330 ps, result 400 ps, APB 2.0 ns) | from the mean clock arrival | met (R56) | met (R56) | met (R56) | met (R56) |
+| Clock latency and skew at SS, sign-off | 350 ps, 80 ps | 240.3 ps, 27.5 ps, port registers 15.3 ps off (R56) | 265.9 ps, 22.3 ps, port registers 8.0 ps off (R56) | the same layout (R56) | 248.8 ps, 17.9 ps, port registers 6.7 ps off (R56) |
+| Clock over every sink, SRAM clock pins included (own report) | 350 ps, 80 ps | 280.2 and 28.5 ps at SS, 181.0 and 18.3 ps at FF (R56) | 296.7 and 24.5 ps at SS, 193.9 and 19.4 ps at FF (R56) | the same layout | 277.3 and 20.5 ps at SS, 182.3 and 16.5 ps at FF (R56) |
+| Metal-only change (frozen check against the full-size layout) | cells, places, fill, netlist, clock tree, pins, outline, V8 and M9 unchanged | not an ECO | 0 cells added, removed, resized or moved; 69 nets rerouted (R56) | the same layout (R56) | not an ECO |
+| Starting utilization, outline | 46%, rectangle 1.5:1, die at most 38,843 um2; compact: at least 65%, die at most 27,530 um2 | 65.38%, release 2.1's outline, die 27,432.3 um2 (R56) | 45.94%, release 1.1's outline (R56) | the same layout (R56) | 65.38%, die 27,432.3 um2 (R56) |
+| Pins (own LEF and pin-order comparisons) | those of release 1.1; compact: release 2.0's edge and order; fast compact: those of release 2.1 | equal to release 2.1's, LEF byte for byte release 2.1's (R56) | equal to release 1.1's, LEF byte for byte release 2.0's (R56) | the same layout | release 2.0's edges and order on each edge, LEF byte for byte release 2.1's (R56) |
+| SLVT share of the final netlist | at most 28% of cells | 1.6%, 612 of 39,240 (R56) | 4.6%, 1,839 of 39,700 (R56) | the same layout (R56) | 1.7%, 674 of 39,489 (R56) |
+| Clock gating | every register group with an enable | 38 clock gates, gating report passes (R56) | 38 clock gates, gating report passes (R56) | the same layout | 38 clock gates, gating report passes (R56) |
+| Routing layers | signals M1 to M7, M8 and M9 power | routed so, DRC 0 on the sampled windows, LVS clean (R56) | routed so, DRC 0 on the sampled windows, LVS clean (R56) | the same layout (R56) | routed so, DRC 0 on the sampled windows, LVS clean (R56) |
+| Power on the workload at TT | none set | 51.91 mW at 1.25 GHz (R56) | 51.93 mW at 1.25 GHz (R56) | 46.84 mW at 1.125 GHz (R56) | 46.96 mW at 1.125 GHz (R56) |
+| Network-band congestion | zero overflow on every layer | 0 on M2 to M7 (R56), [report](runs/network_band_congestion_release_2.5_compact_fast.rpt) (R57) | 0 on M2 to M7 (R56), [report](runs/network_band_congestion_release_2.5_grid.rpt) (R57) | the same layout (R56) | 0 on M2 to M7 (R56), [report](runs/network_band_congestion_release_2.5_compact.rpt) (R57) |
+| Throughput, 4K30 with four slots | at most 18,382 cycles per block | 10,836 (R56) | 10,836 (R56) | 10,836 (R56) | 10,836 (R56) |
+| Repeated search at the invalidation edge | at most 1 cycle, release 1.1's goal | 0 cycles (R56) | 0 cycles (R56) | 0 cycles (R56) | 0 cycles (R56) |
+| Size | about 33,000 cells, the specification's planned size | 33,052 at synthesis, 39,240 routed (R56) | 33,052 at synthesis, 39,700 routed (R56) | the same layout (R56) | 33,052 at synthesis, 39,489 routed (R56) |
+| Testbench | every run passes on the RTL | 12 of 12 and the 5 repair tests; 99.5%, 99.4%; 90%, 95% (R56) | 12 of 12 runs and the 5 repair tests; coverage 99.5% lines, 99.4% branches; mutants 90%, control 95% (R56) | the same RTL and bench (R56) | 12 of 12 and the 5 repair tests; 99.5%, 99.4%; 90%, 95% (R56) |
+| Equivalence | final netlist equal to the RTL | proved, scan held off; gate simulation passes (R56) | proved, scan held off; gate simulation passes (R56) | the same layout (R56) | proved, scan held off; gate simulation passes (R56) |
 
 Timing of paths through the SRAM macros, the power and the IR drop rest on the SRAMs' typical-only views and are
 estimates. Flat timing across a hierarchy does not arise, because the block is one level.
@@ -68,23 +69,32 @@ macro, [runs/network_band_congestion_release_2.4_compact.rpt](runs/network_band_
 [runs/network_band_congestion_release_2.4_grid.rpt](runs/network_band_congestion_release_2.4_grid.rpt) from the ECO's
 own congestion check, and
 [runs/network_band_congestion_release_2.4_compact_fast.rpt](runs/network_band_congestion_release_2.4_compact_fast.rpt).
+Release 2.5's were kept from the clean clone of run R57, whose final DEFs are those of run R56:
+[runs/network_band_congestion_release_2.5_full.rpt](runs/network_band_congestion_release_2.5_full.rpt),
+[runs/network_band_congestion_release_2.5_compact.rpt](runs/network_band_congestion_release_2.5_compact.rpt),
+[runs/network_band_congestion_release_2.5_grid.rpt](runs/network_band_congestion_release_2.5_grid.rpt) and
+[runs/network_band_congestion_release_2.5_compact_fast.rpt](runs/network_band_congestion_release_2.5_compact_fast.rpt).
 
 ## Status and open items
 
-Release 2.4 is signed off at commit fb30128: the recorded sign-off of all six configurations passed, and every own check
-passed on its four layouts (run R53), and on clean clones of that commit the four layouts were rebuilt byte for byte and
-all six configurations passed with every own check and both ECO self-tests (run R54). Its RTL is that of run R51 (commit
-5d8677b), whose four new tests fail on the RTL of release 2.3 and pass on the repair, with every earlier test passing
-unchanged. Releases 2.0 to 2.3 are signed off at their own commits (runs R28 to R31, R36 to R38, R41 and R42, R46 to
-R48), and each is rebuilt by checking out its commit; they carry the four faults that release 2.4 repairs.
+Release 2.5 is signed off at commit 7f9ebc8: the recorded sign-off of all six configurations passed, and every own check
+passed on its four layouts (run R56), and `make signoff` on a clean clone of that commit rebuilt the four layouts byte
+for byte and passed all six configurations with every own check and both ECO self-tests (run R57). Its RTL is that of
+run R55 (commit 9e46c68), whose new test fails on the RTL of release 2.4 and passes on the mend, with every earlier test
+passing unchanged. Releases 2.0 to 2.4 are signed off at their own commits (runs R28 to R31, R36 to R38, R41 and R42,
+R46 to R48, R53 and R54), and each is rebuilt by checking out its commit. Releases 2.0 to 2.3 carry the four faults
+that release 2.4 repairs, and release 2.4 the supply rule that release 2.5 mends.
 [signoff/pending](signoff/pending) is empty.
 
 Open items and known weaknesses:
 
-- Release 2.4's `make signoff` (run R54) was stopped once its first phase had passed, since its second phase would have
-  ended after the session's time; that phase's own make command ran in a second clean clone of the same commit, where
-  the six configurations, the ECO's own checks and its self-test passed. No release run (`signoff run --release`) was
-  made for release 2.4.
+- No release run (`signoff run --release`) was made for releases 2.4 and 2.5. Release 2.4's `make signoff` (run R54) ran
+  its two phases in two clean clones of the same commit.
+- The power-grid ECO's hot row is named by a cell instance, so each new layout needs the setting read again from the
+  sign-off drop check. Its script now stops on a strap that takes no via, but that check was seen to fail only on the
+  layout of run R56 with release 2.4's setting, not on a planted fault of the ECO's self-test.
+- No mutant of the sign-off command's draw falls in release 2.5's second replacement permission, so the mend rests on
+  `earlier_block` and the bound assertions (runs R55 and R56).
 - The flow holds every data input's port net through the repairs after the clock tree (run R53), so that the buffer
   at each input pin stays there and no port wire lies outside the timing models. The repairs therefore cannot buffer
   or resize on those nets, and a slew or load miss between a pin and its buffer would stay for sign-off to find.
@@ -108,15 +118,15 @@ Open items and known weaknesses:
   result (0 violations, runs R45 and R53) and sign-off (runs R46, R47 and R53), whose sampled DRC windows in run R47
   miss the corner; one of three further DRC draws on release 2.3 covers it, with no violation (run R49). The band's
   third planned attempt (density from the hot edges) was not tried (specification, sections 16.4, 16.5 and 16.8).
-- Hold at FF is +7.2 to +7.7 ps in release 2.4's six configurations (run R53), against +5.5 ps in release 2.0, +6.2 ps
-  in release 2.2, +8.6 ps in release 2.1 and +8.2 ps in release 2.3. A parent that times the block flat can read hold
-  inside it a few picoseconds worse than the block alone, so the parent's flat timing must be checked at FF. Only the
-  fast compact derivative's configuration holds hold to 6 ps by a goal.
-- The fast compact derivative closed on its first placement at 800 ps in releases 2.3 and 2.4, so the second and third
-  attempts planned in the specification's section 16.8 (later skid clocks, gate placement, more hold margin) were not
-  tried. The skid registers' paths keep some hold buffers on their internal side (14.5 and 21.6 ps on average on their
-  worst paths, run R45), which their slack of +38 ps and more absorbs.
-- The power-grid ECO's drops, 1.77% on VDD and 1.84% on VSS at the fast grade (run R53), arise among cells that the ECO
+- Hold at FF is +7.5 to +8.7 ps in release 2.5's six configurations (run R56), against +7.2 to +7.7 ps in release 2.4,
+  +5.5 ps in release 2.0, +6.2 ps in release 2.2, +8.6 ps in release 2.1 and +8.2 ps in release 2.3. A parent that times
+  the block flat can read hold inside it a few picoseconds worse than the block alone, so the parent's flat timing must
+  be checked at FF. Only the fast compact derivative's configuration holds hold to 6 ps by a goal.
+- The fast compact derivative closed on its first placement at 800 ps in releases 2.3, 2.4 and 2.5, so the second and
+  third attempts planned in the specification's section 16.8 (later skid clocks, gate placement, more hold margin) were
+  not tried. The skid registers' paths keep some hold buffers on their internal side (14.5 and 21.6 ps on average on
+  their worst paths, run R45), which their slack of +38 ps and more absorbs.
+- The power-grid ECO's drops, 1.71% on VDD and 1.74% on VSS at the fast grade (run R56), arise among cells that the ECO
   does not touch, so a lower figure would need straps over the logic as well. In release 2.2 the ECO rerouted two clock
   leaf nets that its hot-row straps displace, and the router changed three nets besides those displaced, one of them a
   clock leaf net (run R40). The ECO's short check tests overlap only; spacing between the supplies rests on the router's
@@ -125,12 +135,12 @@ Open items and known weaknesses:
   leaves (V0, V8, M9, V9 and Pad) and give those it changes in their comment.
 - Every product names its module and macro `balsa_me`, so one chip takes one of them.
 - Four mutants survive (numbers 11, 15, 28 and 93 of the sign-off command's draw on the clock-gated RTL, and 11, 15, 30
-  and 93 on the repaired RTL of release 2.4, where 30 makes 28's change, runs R52 and R53) with no killing test, as in
-  releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the specified port behaviour
-  can fail it.
-- The full-size macro's VDD drop at the fast grade, 2.86% in releases 2.0 and 2.4 (runs R28 and R53), still leaves the
-  parent 0.14 points of the 3% limit (integration notes, section 7). The power-grid ECO is its cure, and a chip that
-  keeps the full-size macro without it keeps that margin.
+  and 93 on the RTL of releases 2.4 and 2.5, where 30 makes 28's change, runs R52, R53 and R56) with no killing test, as
+  in releases 1.0 and 1.1. [runs/mutants.rst](runs/mutants.rst) gives for each why no check of the specified port
+  behaviour can fail it.
+- The full-size macro's VDD drop at the fast grade, 2.86% in releases 2.0, 2.4 and 2.5 (runs R28, R53 and R56), still
+  leaves the parent 0.14 points of the 3% limit (integration notes, section 7). The power-grid ECO is its cure, and a
+  chip that keeps the full-size macro without it keeps that margin.
 - The bench runs at the standard grade's period (`design.json`) in every check but the fast grade's power run. The bench
   counts cycles and the gate simulation has no cell delays, so the period changes neither, but only the power workload
   toggles the clock at 0.8 ns in the fast configuration.
@@ -156,12 +166,12 @@ Each product is signed off by a configuration of its own and held to its own loc
 
 | Product | Core clock | Configuration | Locked limits | Build folder |
 |---|---|---|---|---|
-| Full-size macro, fast grade (releases 2.0 and 2.4) | 800 ps, 1.25 GHz | `signoff/balsa_me_fast.toml` | `signoff/balsa_me_fast.limits.toml` | `build/flow` |
-| Full-size macro, standard grade (releases 2.0 and 2.4) | 889 ps, 1.125 GHz | `signoff/balsa_me.toml` | `signoff/balsa_me.limits.toml` | `build/flow`, the same layout |
-| Compact derivative (releases 2.1 and 2.4) | 889 ps, 1.125 GHz | `signoff/balsa_me_compact.toml` | `signoff/balsa_me_compact.limits.toml` | `build/compact` |
-| Compact derivative, fast grade (releases 2.3 and 2.4) | 800 ps, 1.25 GHz | `signoff/balsa_me_compact_fast.toml` | `signoff/balsa_me_compact_fast.limits.toml` | `build/compact_fast` |
-| Power-grid ECO, fast grade (releases 2.2 and 2.4) | 800 ps, 1.25 GHz | `signoff/balsa_me_fast_grid.toml` | `signoff/balsa_me_fast.limits.toml` | `build/grid` |
-| Power-grid ECO, standard grade (releases 2.2 and 2.4) | 889 ps, 1.125 GHz | `signoff/balsa_me_grid.toml` | `signoff/balsa_me.limits.toml` | `build/grid`, the same layout |
+| Full-size macro, fast grade (releases 2.0, 2.4 and 2.5) | 800 ps, 1.25 GHz | `signoff/balsa_me_fast.toml` | `signoff/balsa_me_fast.limits.toml` | `build/flow` |
+| Full-size macro, standard grade (releases 2.0, 2.4 and 2.5) | 889 ps, 1.125 GHz | `signoff/balsa_me.toml` | `signoff/balsa_me.limits.toml` | `build/flow`, the same layout |
+| Compact derivative (releases 2.1, 2.4 and 2.5) | 889 ps, 1.125 GHz | `signoff/balsa_me_compact.toml` | `signoff/balsa_me_compact.limits.toml` | `build/compact` |
+| Compact derivative, fast grade (releases 2.3 to 2.5) | 800 ps, 1.25 GHz | `signoff/balsa_me_compact_fast.toml` | `signoff/balsa_me_compact_fast.limits.toml` | `build/compact_fast` |
+| Power-grid ECO, fast grade (releases 2.2, 2.4 and 2.5) | 800 ps, 1.25 GHz | `signoff/balsa_me_fast_grid.toml` | `signoff/balsa_me_fast.limits.toml` | `build/grid` |
+| Power-grid ECO, standard grade (releases 2.2, 2.4 and 2.5) | 889 ps, 1.125 GHz | `signoff/balsa_me_grid.toml` | `signoff/balsa_me.limits.toml` | `build/grid`, the same layout |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design, bench, coverage and
 mutants checks of the fast grade and the lock and design checks of the standard grade, of both grades of the power-grid
@@ -205,7 +215,7 @@ comparison of both derivatives and the network-band congestion report. The ECO s
 eco-layout CHANGE=NAME`, with the change's patches in eco/NAME, on the routed database of the head.
 
 `make VARIANT=NAME keep-congestion-report RUN=Rnn` copies a product's network-band congestion report to
-`runs/network_band_congestion_release_2.4_VARIANT.rpt`, headed by a line that names the script that wrote it, the
+`runs/network_band_congestion_release_2.5_VARIANT.rpt`, headed by a line that names the script that wrote it, the
 product's final DEF, the run and the commit. It refuses a checkout with uncommitted changes and a final DEF whose
 SHA-256 is not the recorded one, so it is run in the clean checkout that built the layout.
 
@@ -236,6 +246,22 @@ python3-docutils, which `.ci/run` installs, for the document check.
 
 Each release is rebuilt from its commit. The run table in [runs/runs.rst](runs/runs.rst) names the record of every
 run.
+
+### Release 2.5
+
+Release 2.5 is commit 7f9ebc8. It lays out all four products again from the RTL of run R55 (commit 9e46c68), which mends
+the supply rule of release 2.4: a beat of another slot that waits for a ring place leaves the searched slot out only
+where it would still wait if every block before the searched one had left (interface specification, sections 4.2, 4.4
+and 12). The new test `earlier_block` fails on the RTL of release 2.4 and passes on the mend, and the 15 earlier runs
+give the same results and cycle counts on both (run R55). Each product keeps its outline, pins, abstract (the LEF byte
+for byte that of release 2.4) and layout settings. The power-grid ECO's hot row moved beside the new layout's worst VSS
+node, and its script now stops on a strap that takes no via, since release 2.4's hot cell left two straps apart from the
+grid on this layout (specification, section 15.11). The full-size macro gave setup +35.2 ps at 800 ps and +124.2 ps at
+889 ps, hold +7.5 ps at FF, IR drop 2.86% and 2.16% at the fast grade and 2.58% and 1.95% at the standard grade, and
+51.93 and 46.84 mW (run R56); its other figures are the power-grid ECO's in the table above. The recorded sign-off of
+all six configurations passed (run R56), and `make signoff` on a clean clone of 7f9ebc8 rebuilt the four layouts byte
+for byte and passed all six configurations with every own check and both ECO self-tests (run R57). The integration
+notes' section 17 gives what a parent of release 2.4 takes again.
 
 ### Release 2.4
 
